@@ -1,0 +1,92 @@
+{
+  "top": "llc_bank",
+  "files": [
+    "rtl/llc_pkg.sv",
+    "rtl/llc_clock_gate.sv",
+    "rtl/llc_sram_tag.sv",
+    "rtl/llc_sram_data.sv",
+    "rtl/llc_sram_check.sv",
+    "rtl/llc_ecc_enc.sv",
+    "rtl/llc_ecc_dec.sv",
+    "rtl/llc_plru.sv",
+    "rtl/llc_tag_pipe.sv",
+    "rtl/llc_data_array.sv",
+    "rtl/llc_fill_buf.sv",
+    "rtl/llc_wb_buf.sv",
+    "rtl/llc_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "llc_tb",
+    "files": [
+      "rtl/llc_pkg.sv",
+      "rtl/llc_sync.sv",
+      "rtl/llc_rst_sync.sv",
+      "rtl/llc_xbus.sv",
+      "rtl/llc_csr.sv",
+      "rtl/llc_mem_if.sv",
+      "rtl/llc_return.sv",
+      "rtl/llc_issue.sv",
+      "rtl/llc_miss_sb.sv",
+      "rtl/llc_car_ctrl.sv",
+      "rtl/llc_snoop.sv",
+      "rtl/llc_slice.sv",
+      "model/sram/fakeram7_64x256.sv",
+      "model/sram/fakeram_256x128.sv",
+      "model/sram/fakeram7_256x32.sv",
+      "model/llc_ref.sv",
+      "tb/llc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=same_line",
+      "+test=evict",
+      "+test=snoop_race",
+      "+test=car",
+      "+test=teardown",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/llc_ref.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/llc_bank/config.mk",
+    "sdc": [
+      "constraints/llc_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,40 @@
+# ============================================================================
+# llc_bank.toml : sign-off configuration of the bank partition
+# ============================================================================
+
+include = "signoff/llc_bank.limits.toml"
+design  = "designs/llc_bank.json"
+
+[files]
+synth = "build/llc_bank/synth/llc_bank.v"
+def   = "build/llc_bank/final/llc_bank.def"
+gds   = "build/llc_bank/final/llc_bank.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/llc_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/llc_bank.shift.sdc"]
+
+# SRAM macros with the project's own models
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["model/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["model/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["model/sram/fakeram7_256x32.sv"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after placement; the RTL ties the scan outputs low"

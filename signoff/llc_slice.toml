@@ -1,0 +1,56 @@
+# ============================================================================
+# llc_slice.toml : sign-off configuration of the slice top
+# ============================================================================
+
+include        = "signoff/llc_slice.limits.toml"
+design         = "design.json"
+related_clocks = [["core_clk", "reg_clk"]]
+
+[files]
+synth = "build/llc_slice/synth/llc_slice.v"
+def   = "build/llc_slice/final/llc_slice.def"
+gds   = "build/llc_slice/final/llc_slice.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/llc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/llc_slice.shift.sdc"]
+
+# Hardened bank
+[[macro]]
+name  = "llc_bank"
+lef   = "build/llc_bank/views/llc_bank.lef"
+gds   = "build/llc_bank/final/llc_bank.gds"
+lib   = { slow = "build/llc_bank/views/llc_bank_slow.lib", typical = "build/llc_bank/views/llc_bank_typical.lib", fast = "build/llc_bank/views/llc_bank_fast.lib" }
+report = "build/signoff/llc_bank/report.json"
+
+# SRAM macros with the project's own models
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["model/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["model/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["model/sram/fakeram7_256x32.sv"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "chip resets, taken through two-flop reset synchronizers with synchronous assertion and release"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after placement; the RTL ties the scan outputs low"
