@@ -1,0 +1,80 @@
+# ============================================================================
+# synth.mk : gatesyn synthesis and eqcheck equivalence targets
+# ============================================================================
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+
+# gatesyn takes at most 8 threads here, eqcheck 4
+SYNTH_THREADS := $(shell t=$(THREADS); echo $$(( t < 8 ? t : 8 )))
+EQ_THREADS    := $(shell t=$(THREADS); echo $$(( t < 4 ? t : 4 )))
+
+# Threshold flavours, the first one gives the flops
+SYNTH_VTS ?= LVT RVT
+
+NLDM       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),$(sort $(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+              $(NLDM)/fakeram7_64x256.lib \
+              $(NLDM)/fakeram_256x128.lib \
+              $(NLDM)/fakeram7_256x32.lib
+
+# eqcheck refuses a path through a symbolic link, and build/ is one
+BUILD_REAL := $(shell realpath -m $(BUILD))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+.PHONY: synth-llc_bank synth-llc_slice synth-llc_slice-flat
+
+synth-llc_bank: $(BUILD)/llc_bank/synth/llc_bank.v
+synth-llc_slice: $(BUILD)/llc_slice/synth/llc_slice.v
+synth-llc_slice-flat: $(BUILD)/llc_slice/synth_flat/llc_slice.v
+
+# $(1) level, $(2) output folder, $(3) sources, $(4) black boxes
+define run_gatesyn
+	rm -rf $(2)
+	mkdir -p $(2)
+	set -o pipefail; \
+	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_VTS="$(SYNTH_VTS)" SYNTH_THREADS=$(SYNTH_THREADS) $(if $(4),SYNTH_BLACKBOX="$(4)") \
+	$(GATESYN) tools/synth.tcl $(3) 2>&1 | tee $(2)/synth.log
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(2)/
+	cp $(2)/$(1).func.sdc $(2)/$(1).sdc
+endef
+
+$(BUILD)/llc_bank/synth/llc_bank.v: $(BANK_RTL) tools/synth.tcl constraints/llc_bank.func.sdc constraints/llc_bank.shift.sdc
+	$(call run_gatesyn,llc_bank,$(BUILD)/llc_bank/synth,$(BANK_RTL),)
+
+# The bank is a hardened block at the top
+$(BUILD)/llc_slice/synth/llc_slice.v: $(TOP_RTL) tools/synth.tcl constraints/llc_slice.func.sdc constraints/llc_slice.shift.sdc
+	$(call run_gatesyn,llc_slice,$(BUILD)/llc_slice/synth,$(TOP_RTL),llc_bank)
+
+# Flat build, used only to count every cell of the slice
+$(BUILD)/llc_slice/synth_flat/llc_slice.v: $(TOP_RTL) tools/synth.tcl constraints/llc_slice.func.sdc
+	$(call run_gatesyn,llc_slice,$(BUILD)/llc_slice/synth_flat,$(TOP_RTL),)
+
+# ----------------------------------------------------------------------------
+# Equivalence, synthesized netlist against RTL
+# ----------------------------------------------------------------------------
+
+.PHONY: eqcheck-llc_bank eqcheck-llc_slice
+
+comma   := ,
+space   := $(subst ,, )
+EQ_LIBS := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SYNTH_LIBS),'$(lib)')))
+
+# $(1) level; runs in the level's real build folder with the inputs in synth/
+define run_eqcheck
+	mkdir -p $(BUILD_REAL)/$(1)/eqcheck
+	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@THREADS@|$(EQ_THREADS)|" \
+	    tools/eqcheck/$(1).yaml.in > $(BUILD_REAL)/$(1)/eqcheck/job.yaml
+	set -o pipefail; cd $(BUILD_REAL)/$(1) && \
+	$(EQCHECK) --config eqcheck/job.yaml 2>&1 | tee eqcheck/eqcheck.log
+endef
+
+eqcheck-llc_bank: $(BUILD)/llc_bank/synth/llc_bank.v tools/eqcheck/llc_bank.yaml.in
+	$(call run_eqcheck,llc_bank)
+
+eqcheck-llc_slice: $(BUILD)/llc_slice/synth/llc_slice.v tools/eqcheck/llc_slice.yaml.in
+	$(call run_eqcheck,llc_slice)
