@@ -1,0 +1,239 @@
+=====================
+Design Review Record
+=====================
+
+.. sectnum::
+   :suffix: .
+
+The plan of the slice was reviewed before design work began, by reviewers
+who had only the requirements and the plan. Each fault was accepted only
+with a concrete failing case, and each was fixed in the plan before the RTL
+was written. A second review of the fixed plan found six more cases, listed
+as S1 to S6.
+
+
+Review table
+============
+
+The following table lists each fault, its fix and the check meant to catch
+it. Testbench runs are named by their ``+test=`` plusarg. The protocol
+models are the message model and the pipeline model, both run by
+``make model``. A check marked planned does not exist yet. Whether a check
+passes is recorded with the runs and in the status table of the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Check
+   * - R1
+     - high
+     - Read A misses on line X, and read B of X issues two or four cycles
+       later, before A's miss is known at the top. B hits the reserved way
+       and returns stale data, or allocates X a second time.
+     - At compare each lookup is matched against its bank's fill and
+       writeback lines and is retried on a match. A fill entry is freed only
+       once its tag row write is visible (ordering rules 2 and 3).
+     - ``same_line`` run, pipeline model
+   * - R2
+     - high
+     - Dirty X is evicted while ``mem_wb_ready`` is low. A read of X then
+       fetches stale memory, and a snoop of X reports the line absent.
+     - Lookups match writeback lines and retry until the last ``mem_wb_``
+       beat. Writebacks leave in age order, and the memory side orders a
+       read after an accepted writeback (rules 2 and 3).
+     - ``evict`` run, message model
+   * - R3
+     - medium
+     - A write hit rewrites its tag row in the same cycle in which a lookup
+       three cycles behind it reads the single-port tag macro.
+     - Tag reads happen only on the lookup phase and row writes only on the
+       other phase (rule 1).
+     - assertion ``a_tag_phase`` (no tag macro read and write in one
+       cycle), ``same_line`` run
+   * - R4
+     - high
+     - Lookup B reads a row just before A's row write lands and works on the
+       stale row. B's row write then clears A's dirty bit and a write is
+       lost. Fills and snoops have the same window.
+     - Each row reader takes all rows written after its own macro read,
+       from the forwarding register (rule 1).
+     - ``same_line`` run, pipeline model
+   * - R5
+     - medium
+     - With both line buffers of a bank busy, the top would have to stop all
+       requests behind a blocked lookup, and throughput drops to about 0.15
+       lines per cycle while misses are outstanding.
+     - A lookup with no free buffer is retried from the top's retry queue,
+       and hits to other banks keep flowing (rule 2).
+     - ``workload`` run, which prints the sustained cycles per line
+   * - R6
+     - high
+     - With six ways locked and three line-buffer entries, three misses to
+       one set reserve both free ways and the third finds no victim. A
+       masked tree walk then lands on a locked way.
+     - No eligible victim gives a retry, and locked, lock-pending and
+       reserved ways are never chosen (rules 2 and 6).
+     - ``car`` run, assertions ``a_locked_never_victim`` and
+       ``a_victim_unlocked``
+   * - R7
+     - high
+     - An invalidating snoop of X misses in the tag while X's read miss is
+       outstanding and reports absent. The fill then installs the old data.
+       A snoop queued behind a held request can deadlock when the fabric
+       orders the fill after the snoop response.
+     - Snoops issue at their own priority and answer in order, and
+       ``mem_wb_`` never waits for ``snp_rsp_``. A snoop that meets a read
+       fill answers absent and an invalidating one cancels the install. A
+       snoop that meets a write-miss fill retries, and one that meets a
+       writeback waits for it (rule 5).
+     - message model with a fabric that delays fills, ``snoop_race`` run
+   * - R8
+     - high
+     - Reads every two or three cycles leave no free pair of return slots,
+       and a fill forward or write response waits forever.
+     - A waiting forward holds read issue for one lookup slot (rule 8).
+     - ``backpressure`` run with a watchdog on the forward wait
+   * - R9
+     - high
+     - During CAR enable a miss lands in an already flushed way before the
+       lock bit is set, so an ordinary line sits in a locked way. During
+       teardown a firmware write to a flushed line is answered and then lost
+       when the way is invalidated.
+     - Ways become lock-pending at once. Teardown holds requests to the
+       window lines of the closing ways from the start of the flush until
+       release (rule 7).
+     - ``car`` and ``teardown`` runs, message model
+   * - R10
+     - medium
+     - An error pulse raised between two ``reg_clk`` edges is lost, and a
+       register write strobe seen on two core edges makes a one-shot
+       injection act twice.
+     - The core domain takes the register clock phase from a toggle flop
+       and turns each register write into one core-cycle strobe. The error
+       counters live in the core domain.
+     - ``errors`` run
+   * - R11
+     - medium
+     - An asynchronously asserted register reset loads a partial window
+       base. The register port accepts a write while the core domain is in
+       reset. A slice reset drops crossing-bus beats, and a valid flop gated
+       with its data repeats a beat.
+     - Resets assert and release synchronously, each ready is 0 in any
+       cycle that ends with a reset edge, and the crossing-bus stages have
+       no reset and ungated valid flops.
+     - ``reset_core`` and ``reset_reg`` runs
+   * - R12
+     - medium
+     - A path from ``req_valid`` to ``req_ready`` has about 62 ps left after
+       both port budgets, and a request held at issue makes the hit latency
+       vary.
+     - ``req_ready`` is a register output, 1 only when the request can issue
+       at the next lookup slot.
+     - latency check on each hit in all testbench runs, sign-off port
+       timing
+   * - R13
+     - medium
+     - A response queue sized for all misses in flight needs 11,700 to
+       16,000 flops, the size of the whole top.
+     - The queue holds only the hit pipeline's lines, and fill forwards wait
+       in the bank line buffers.
+     - ``backpressure`` run with ``rsp_ready`` low in bursts, planned: cell
+       count at first synthesis of the top
+   * - R14
+     - medium
+     - A full-line write that misses fetches its line, and the fill
+       overwrites the written data.
+     - A full-line write miss allocates without a memory read (rule 4).
+     - ``same_line`` run
+   * - R15
+     - high
+     - A 165 by 128 um bank is 67% macro before any cell, and a tag macro
+       behind a data macro needs 131 um of height.
+     - Utilization counts cells against the core less the macros. Data band
+       and port band, no rotated macro, first estimate 180 by 140 um.
+     - floorplan target check on the placed bank
+   * - R16
+     - high
+     - A bank of about 200 um plus a channel leaves 217 um of unrepeated M6,
+       which gives 123 to 143 ps of transition on about 1,500 crossing-bus
+       segments. B0 would then change far more than 3% of the top.
+     - No top net runs more than about 150 um without a repeater, the spine
+       and channels serve as repeater corridors, and long top nets meet
+       110 ps in A0.
+     - planned: transition report of the long top nets against 110 ps
+   * - R17
+     - high
+     - A top tree balanced at the bank clock pins leaves the bank registers
+       about 200 ps late at SS and 110 ps at FF. Between 3,000 and 5,000
+       bank inputs then need two to four hold buffers each.
+     - The top balances its registers against the banks' registers, using
+       each bank's insertion delay per corner from the routed bank.
+     - planned: flat timing across the levels at the fast corner, and the
+       hold-buffer area script
+   * - S1
+     - high
+     - Tag macros power up with random rows. A valid-looking entry gives a
+       false hit with garbage data, or a dirty one is written back over good
+       memory.
+     - After each core reset a sweep writes all tag rows as all ways
+       invalid with good parity. The request and snoop ports stay not ready
+       until it ends.
+     - ``reset_core`` run with SRAM models that start random, pipeline
+       model
+   * - S2
+     - high
+     - A write hits the victim line of a pending fill in the same set, and
+       the install then overwrites the written line.
+     - The victim is invalidated in the row at the miss and forwarded to the
+       next lookup. A dirty victim's writeback entry is matchable from the
+       compare on.
+     - ``same_line`` run, pipeline model
+   * - S3
+     - high
+     - A miss allocated just before a CAR enable lands later in a way that
+       is being locked, after that way was flushed.
+     - The enable waits for all reservations of its ways to drain before
+       the flush. Teardown makes the same check before release.
+     - ``car`` run, pipeline model
+   * - S4
+     - high
+     - A window line cached before the enable survives in a way that stays
+       unlocked. It is later evicted over the firmware's data, or hit after
+       teardown instead of the flushed CAR line.
+     - Window lines are held at issue from the start of the enable, and the
+       flush removes any copy of a window line in any way.
+     - ``car`` run, message model
+   * - S5
+     - high
+     - After a core reset alone, the memory side still delivers an old fill
+       into a reused tag, or keeps half a writeback.
+     - After each core reset the slice runs the memory reset handshake, and
+       the memory side discards the slice's outstanding reads and any
+       partial writeback before answering.
+     - ``reset_core`` run, message model
+   * - S6
+     - medium
+     - The A0 bank is closed for 5 ps hold and 160 ps transition only. B0
+       then needs more repairs in the bank than its 3% change limit allows.
+     - The A0 bank and all top nets are repaired to the B0 values (10 ps
+       hold uncertainty, 110 ps transition), checked before A0 is frozen.
+     - planned: hold-buffer area script and transition report on the A0
+       databases at the B0 values
+
+
+Cases found sound
+=================
+
+The reviewers also worked these cases and found no fault: address fields
+and macro organization, data-column sharing by back-to-back hits, fills and
+victim reads, back-to-back victim choice in one set, the nine-cycle hit
+latency with its SEC-DED stage, steady-state CAR accesses, port budgets and
+pin counts, crossing-bus stage timing, the SRAM clock 50 ps early against
+the macro hold time, M6 wiring supply across the die, channel area for the
+top's logic, the bank's IR drop against its share and scan in shift mode.
+The top's IR share could not be judged without the chip's M8 pitch.
