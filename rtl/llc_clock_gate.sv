@@ -1,0 +1,19 @@
+// ============================================================================
+// llc_clock_gate.sv : integrated clock gate wrapper
+// ============================================================================
+
+module llc_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (scan_en),
+    .GCLK (gclk)
+  );
+
+endmodule
