@@ -1,0 +1,333 @@
+// ============================================================================
+// llc_car_ctrl.sv : cache-as-RAM registers and sequencer
+// ============================================================================
+
+module llc_car_ctrl
+  import llc_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        init_done,
+
+  // Register writes
+  input  logic                        base_write,
+  input  logic                        ways_write,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [CSR_DATA_W-1:0]       write_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                        base_reject,
+  output logic                        ways_reject,
+  output logic [24:0]                 car_base,
+  output logic [WAYS-1:0]             car_ways,
+
+  // State
+  output logic                        busy,
+  output logic                        enabling,
+  output logic                        window_open,
+  output logic [WAYS-1:0]             lock_ways,
+  output logic [WAYS-1:0]             lock_pend,
+  output logic [WAYS-1:0]             closing_ways,
+  output logic [WAYS-1:0]             released_ways,
+  output logic [WAYS-1:0]             car_mask,
+
+  // Drain conditions
+  input  logic [BANKS-1:0][WAYS-1:0]  resv_ways,
+  input  logic                        window_miss,
+
+  // Lookup slots
+  output logic                        want,
+  output logic [2:0]                  op,
+  output logic [SET_W-1:0]            set,
+  output logic [2:0]                  way,
+  output logic [BANKS-1:0]            banks,
+  output logic [1:0]                  lane,
+  input  logic                        grant,
+  input  logic                        res,
+  input  logic [1:0]                  res_lane,
+  input  logic [BANKS-1:0]            res_banks,
+  input  logic [BANKS-1:0][2:0]       res_code
+);
+
+  localparam int LANES  = 4;
+  localparam int QUIET  = 32;
+  localparam int QUIET_W = $clog2(QUIET + 1);
+  localparam int MAX_WAYS = 6;
+
+  typedef enum logic [2:0] {
+    PH_IDLE     = 3'd0,
+    PH_EN_WAIT  = 3'd1,
+    PH_EN_FLUSH = 3'd2,
+    PH_EN_INIT  = 3'd3,
+    PH_TD_FLUSH = 3'd4,
+    PH_TD_DRAIN = 3'd5
+  } phase_e;
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  phase_e          phase_q;
+  logic [24:0]     base_q;
+  logic [WAYS-1:0] ways_q;
+  logic [WAYS-1:0] lock_q;
+  logic [WAYS-1:0] pend_q;
+  logic [WAYS-1:0] closing_q;
+  logic [WAYS-1:0] released_q;
+  logic [WAYS-1:0] mask_q;
+
+  logic [WAYS-1:0] new_ways;
+  logic [3:0]      new_count;
+  logic            enable_start;
+  logic            teardown_start;
+
+  assign new_ways = write_data[WAYS-1:0];
+
+  always_comb begin
+    new_count = '0;
+    for (int bit_index = 0; bit_index < WAYS; bit_index++) begin
+      new_count = new_count + 4'(new_ways[bit_index]);
+    end
+  end
+
+  assign busy        = phase_q != PH_IDLE;
+  assign base_reject = busy || lock_q != '0;
+  assign ways_reject = busy || ((ways_q == '0) ? new_count > 4'(MAX_WAYS)
+                                               : (new_ways & ~ways_q) != '0);
+
+  assign enable_start   = ways_write && !ways_reject && ways_q == '0 && new_ways != '0;
+  assign teardown_start = ways_write && !ways_reject && ways_q != '0 && new_ways != ways_q;
+
+  // ==========================================================================
+  // Lanes
+  // ==========================================================================
+
+  // Four lanes walk the sets (lane l takes the sets whose low bits are l),
+  // so four sets are in flight while earlier outcomes come back. A set is
+  // finished in a bank when that bank answers HIT; AGAIN repeats it.
+  logic [LANES-1:0]            lane_flight_q;
+  logic [LANES-1:0]            lane_finish_q;
+  logic [LANES-1:0][3:0]       lane_set_q;
+  logic [LANES-1:0][2:0]       lane_way_q;
+  logic [LANES-1:0][BANKS-1:0] lane_done_q;
+  logic                        pass_active;
+  logic                        pass_init;
+  logic                        pass_end;
+  logic                        pass_start;
+  logic [2:0]                  first_way;
+
+  function automatic logic [3:0] next_way(input logic [WAYS-1:0] mask, input logic [2:0] after);
+    logic [3:0] result;
+    result = 4'b1000;
+    for (int candidate = WAYS - 1; candidate >= 0; candidate--) begin
+      if (mask[candidate] && 3'(candidate) > after) begin
+        result = {1'b0, 3'(candidate)};
+      end
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    first_way = '0;
+    for (int candidate = WAYS - 1; candidate >= 0; candidate--) begin
+      if (pend_q[candidate]) begin
+        first_way = 3'(candidate);
+      end
+    end
+  end
+
+  assign pass_active = phase_q == PH_EN_FLUSH || phase_q == PH_EN_INIT || phase_q == PH_TD_FLUSH;
+  assign pass_init   = phase_q == PH_EN_INIT;
+  assign pass_end    = pass_active && (&lane_finish_q) && lane_flight_q == '0;
+
+  always_comb begin
+    want = 1'b0;
+    lane = '0;
+    for (int index = LANES - 1; index >= 0; index--) begin
+      if (pass_active && !lane_flight_q[index] && !lane_finish_q[index]) begin
+        want = 1'b1;
+        lane = 2'(index);
+      end
+    end
+  end
+
+  assign op    = pass_init ? OP_CAR_INIT : OP_CAR_FLUSH;
+  assign set   = {lane_set_q[lane], lane};
+  assign way   = lane_way_q[lane];
+  assign banks = ~lane_done_q[lane];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_start) begin
+      lane_flight_q <= '0;
+      lane_finish_q <= '0;
+      lane_set_q    <= '0;
+      lane_done_q   <= '0;
+      for (int index = 0; index < LANES; index++) begin
+        lane_way_q[index] <= first_way;
+      end
+    end else begin
+      for (int index = 0; index < LANES; index++) begin
+        if (grant && lane == 2'(index)) begin
+          lane_flight_q[index] <= 1'b1;
+        end
+        if (res && res_lane == 2'(index)) begin
+          logic [BANKS-1:0] done;
+          logic [3:0]       following;
+          done = lane_done_q[index];
+          for (int bank = 0; bank < BANKS; bank++) begin
+            if (res_banks[bank] && res_code[bank] == RES_HIT) begin
+              done[bank] = 1'b1;
+            end
+          end
+          following = next_way(pend_q, lane_way_q[index]);
+          lane_flight_q[index] <= 1'b0;
+          lane_done_q[index]   <= done;
+          if (done == '1) begin
+            lane_done_q[index] <= '0;
+            if (pass_init && !following[3]) begin
+              lane_way_q[index] <= following[2:0];
+            end else begin
+              lane_way_q[index] <= first_way;
+              if (lane_set_q[index] == 4'hF) begin
+                lane_finish_q[index] <= 1'b1;
+              end else begin
+                lane_set_q[index] <= lane_set_q[index] + 4'd1;
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  // The enable flushes only after the new ways have stayed unreserved and
+  // no window-line read has been outstanding for QUIET cycles: a fill
+  // installs within a few slots of its last beat, so no window line can
+  // still land after its set is flushed.
+  logic [QUIET_W-1:0] quiet_q;
+  logic               drained;
+  logic               closing_free;
+
+  always_comb begin
+    drained      = !window_miss;
+    closing_free = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if ((resv_ways[bank] & pend_q) != '0) begin
+        drained = 1'b0;
+      end
+      if ((resv_ways[bank] & closing_q) != '0) begin
+        closing_free = 1'b0;
+      end
+    end
+  end
+
+  assign pass_start = (phase_q == PH_EN_WAIT && quiet_q == QUIET_W'(QUIET))
+                      || (phase_q == PH_EN_FLUSH && pass_end)
+                      || teardown_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_q    <= PH_IDLE;
+      base_q     <= '0;
+      ways_q     <= '0;
+      lock_q     <= '0;
+      pend_q     <= '0;
+      closing_q  <= '0;
+      released_q <= '0;
+      mask_q     <= '0;
+      quiet_q    <= '0;
+    end else begin
+      if (base_write && !base_reject) begin
+        base_q <= write_data[24:0];
+      end
+
+      case (phase_q)
+        PH_IDLE: begin
+          if (enable_start) begin
+            phase_q    <= PH_EN_WAIT;
+            ways_q     <= new_ways;
+            pend_q     <= new_ways;
+            mask_q     <= new_ways;
+            released_q <= '0;
+            quiet_q    <= '0;
+          end else if (teardown_start) begin
+            phase_q   <= PH_TD_FLUSH;
+            ways_q    <= new_ways;
+            closing_q <= ways_q & ~new_ways;
+            mask_q    <= ways_q & ~new_ways;
+          end
+        end
+
+        PH_EN_WAIT: begin
+          if (!init_done || !drained) begin
+            quiet_q <= '0;
+          end else if (quiet_q != QUIET_W'(QUIET)) begin
+            quiet_q <= quiet_q + 1'b1;
+          end else begin
+            phase_q <= PH_EN_FLUSH;
+          end
+        end
+
+        PH_EN_FLUSH: begin
+          if (pass_end) begin
+            phase_q <= PH_EN_INIT;
+          end
+        end
+
+        PH_EN_INIT: begin
+          if (pass_end) begin
+            phase_q <= PH_IDLE;
+            lock_q  <= pend_q;
+            pend_q  <= '0;
+            mask_q  <= '0;
+          end
+        end
+
+        PH_TD_FLUSH: begin
+          if (pass_end) begin
+            phase_q <= PH_TD_DRAIN;
+          end
+        end
+
+        PH_TD_DRAIN: begin
+          if (closing_free) begin
+            phase_q    <= PH_IDLE;
+            lock_q     <= lock_q & ~closing_q;
+            released_q <= ((lock_q & ~closing_q) == '0) ? '0 : released_q | closing_q;
+            closing_q  <= '0;
+            mask_q     <= '0;
+          end
+        end
+
+        default: begin
+          phase_q <= PH_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign car_base      = base_q;
+  assign car_ways      = ways_q;
+  assign enabling      = pend_q != '0;
+  assign window_open   = lock_q != '0;
+  assign lock_ways     = lock_q;
+  assign lock_pend     = pend_q;
+  assign closing_ways  = closing_q;
+  assign released_ways = released_q;
+  assign car_mask      = mask_q;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((lock_q & pend_q) == '0) else $error("way both locked and lock pending");
+      if (res) begin
+        assert (lane_flight_q[res_lane]) else $error("CAR outcome for a lane not in flight");
+      end
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,347 @@
+// ============================================================================
+// llc_mem_if.sv : memory reads, fills, writebacks, reset handshake
+// ============================================================================
+
+module llc_mem_if
+  import llc_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // Memory port
+  output logic                              mem_rd_valid,
+  input  logic                              mem_rd_ready,
+  output logic [ADDR_W-1:0]                 mem_rd_addr,
+  output logic [SB_TAG_W-1:0]               mem_rd_tag,
+
+  input  logic                              mem_fill_valid,
+  output logic                              mem_fill_ready,
+  input  logic [SB_TAG_W-1:0]               mem_fill_tag,
+  input  logic [BEAT_W-1:0]                 mem_fill_data,
+  input  logic                              mem_fill_last,
+  input  logic                              mem_fill_err,
+
+  output logic                              mem_wb_valid,
+  input  logic                              mem_wb_ready,
+  output logic [ADDR_W-1:0]                 mem_wb_addr,
+  output logic [BEAT_W-1:0]                 mem_wb_data,
+  output logic                              mem_wb_last,
+
+  output logic                              mem_sync_valid,
+  input  logic                              mem_sync_ready,
+
+  output logic                              sync_done,
+
+  // Read requests from the scoreboard
+  input  logic                              read_valid,
+  input  logic [ADDR_W-1:0]                 read_addr,
+  input  logic [SB_TAG_W-1:0]               read_tag,
+  output logic                              read_take,
+
+  // Fill beats, to the scoreboard and the banks
+  output logic                              fill_seen,
+  output logic [SB_TAG_W-1:0]               fill_seen_tag,
+  output logic                              fill_seen_last,
+
+  output logic [BANKS-1:0]                  bank_fill_valid,
+  output logic [LB_W-1:0]                   bank_fill_entry,
+  output logic [BEAT_W-1:0]                 bank_fill_data,
+  output logic                              bank_fill_last,
+  output logic                              bank_fill_err,
+
+  // Writebacks from the banks
+  input  logic [BANKS-1:0]                  bank_wb_valid,
+  input  logic [BANKS-1:0][TAG_W+SET_W-1:0] bank_wb_addr,
+  input  logic [BANKS-1:0][BEAT_W-1:0]      bank_wb_data,
+  input  logic [BANKS-1:0]                  bank_wb_last,
+  input  logic [BANKS-1:0][LB_W-1:0]        bank_wb_entry,
+  output logic [BANKS-1:0]                  bank_wb_ready,
+
+  input  logic [BANKS-1:0]                  wb_done_block,
+  output logic [BANKS-1:0]                  bank_wb_done,
+  output logic [BANKS-1:0][LB_W-1:0]        bank_wb_done_entry
+);
+
+  // --------------------------------------------------------------------------
+  // Reset handshake
+  // --------------------------------------------------------------------------
+
+  logic sync_valid_q;
+  logic sync_done_q;
+  logic sync_finish;
+
+  assign sync_finish = sync_valid_q && mem_sync_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sync_valid_q <= 1'b1;
+      sync_done_q  <= 1'b0;
+    end else if (sync_finish) begin
+      sync_valid_q <= 1'b0;
+      sync_done_q  <= 1'b1;
+    end
+  end
+
+  assign mem_sync_valid = sync_valid_q;
+  assign sync_done      = sync_done_q;
+
+  // --------------------------------------------------------------------------
+  // Memory reads
+  // --------------------------------------------------------------------------
+
+  logic                rd_valid_q;
+  logic [ADDR_W-1:0]   rd_addr_q;
+  logic [SB_TAG_W-1:0] rd_tag_q;
+
+  assign read_take = read_valid && sync_done_q && (!rd_valid_q || mem_rd_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_valid_q <= 1'b0;
+    end else if (read_take) begin
+      rd_valid_q <= 1'b1;
+    end else if (mem_rd_ready) begin
+      rd_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_take) begin
+      rd_addr_q <= read_addr;
+      rd_tag_q  <= read_tag;
+    end
+  end
+
+  assign mem_rd_valid = rd_valid_q;
+  assign mem_rd_addr  = rd_addr_q;
+  assign mem_rd_tag   = rd_tag_q;
+
+  // --------------------------------------------------------------------------
+  // Fills
+  // --------------------------------------------------------------------------
+
+  logic                fill_ready_q;
+  logic                fill_take;
+  logic                fill_valid_q;
+  logic [BANKS-1:0]    fill_bank_q;
+  logic [SB_TAG_W-1:0] fill_tag_q;
+  logic [BEAT_W-1:0]   fill_data_q;
+  logic                fill_last_q;
+  logic                fill_err_q;
+
+  assign mem_fill_ready = fill_ready_q && rst_n;
+  assign fill_take      = mem_fill_valid && mem_fill_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_ready_q <= 1'b0;
+      fill_valid_q <= 1'b0;
+      fill_bank_q  <= '0;
+    end else begin
+      fill_ready_q <= sync_done_q || sync_finish;
+      fill_valid_q <= fill_take;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        fill_bank_q[bank] <= fill_take && mem_fill_tag[SB_TAG_W-1:LB_W] == BANK_W'(bank);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_take) begin
+      fill_tag_q  <= mem_fill_tag;
+      fill_data_q <= mem_fill_data;
+      fill_last_q <= mem_fill_last;
+      fill_err_q  <= mem_fill_err;
+    end
+  end
+
+  assign fill_seen      = fill_valid_q;
+  assign fill_seen_tag  = fill_tag_q;
+  assign fill_seen_last = fill_last_q;
+
+  assign bank_fill_valid = fill_bank_q;
+  assign bank_fill_entry = fill_tag_q[LB_W-1:0];
+  assign bank_fill_data  = fill_data_q;
+  assign bank_fill_last  = fill_last_q;
+  assign bank_fill_err   = fill_err_q;
+
+  // --------------------------------------------------------------------------
+  // Writeback bank choice
+  // --------------------------------------------------------------------------
+
+  // A bank shows each beat for one cycle and looks at the ready it saw in
+  // that cycle one cycle later, so beats come at most every second cycle.
+  // The top holds ready for the chosen bank until its line has passed.
+  logic             line_open_q;
+  logic [BANK_W-1:0] line_bank_q;
+  logic [BANK_W-1:0] rr_last_q;
+  logic             line_pick;
+  logic [BANK_W-1:0] pick_bank;
+  logic             beat_take;
+  logic             beat_last;
+  logic [BANK_W-1:0] beat_bank;
+
+  always_comb begin
+    line_pick = 1'b0;
+    pick_bank = '0;
+    for (int step = BANKS; step >= 1; step--) begin
+      logic [BANK_W-1:0] bank;
+      bank = rr_last_q + BANK_W'(step);
+      if (bank_wb_valid[bank]) begin
+        line_pick = 1'b1;
+        pick_bank = bank;
+      end
+    end
+  end
+
+  assign beat_bank = line_bank_q;
+  assign beat_take = line_open_q && bank_wb_valid[line_bank_q] && bank_wb_ready[line_bank_q];
+  assign beat_last = bank_wb_last[line_bank_q];
+
+  // --------------------------------------------------------------------------
+  // Writeback port and skid register
+  // --------------------------------------------------------------------------
+
+  logic                port_valid_q;
+  logic [ADDR_W-1:0]   port_addr_q;
+  logic [BEAT_W-1:0]   port_data_q;
+  logic                port_last_q;
+  logic [BANK_W-1:0]   port_bank_q;
+  logic [LB_W-1:0]     port_entry_q;
+
+  logic                skid_valid_q;
+  logic [ADDR_W-1:0]   skid_addr_q;
+  logic [BEAT_W-1:0]   skid_data_q;
+  logic                skid_last_q;
+  logic [BANK_W-1:0]   skid_bank_q;
+  logic [LB_W-1:0]     skid_entry_q;
+
+  logic                port_leave;
+  logic                port_load;
+  logic                skid_load;
+  logic                skid_next;
+  logic [BANKS-1:0]    ready_q;
+  logic [ADDR_W-1:0]   beat_addr;
+
+  assign port_leave = port_valid_q && mem_wb_ready;
+  assign port_load  = (!port_valid_q || mem_wb_ready) && (skid_valid_q || beat_take);
+  assign skid_load  = beat_take && (skid_valid_q || (port_valid_q && !mem_wb_ready));
+  assign skid_next  = skid_load || (skid_valid_q && !port_load);
+  assign beat_addr  = {bank_wb_addr[beat_bank], beat_bank};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+      line_open_q  <= 1'b0;
+      line_bank_q  <= '0;
+      rr_last_q    <= '0;
+      ready_q      <= '0;
+    end else begin
+      if (port_load) begin
+        port_valid_q <= 1'b1;
+      end else if (port_leave) begin
+        port_valid_q <= 1'b0;
+      end
+      skid_valid_q <= skid_next;
+
+      if (!line_open_q) begin
+        if (line_pick && sync_done_q) begin
+          line_open_q <= 1'b1;
+          line_bank_q <= pick_bank;
+          rr_last_q   <= pick_bank;
+        end
+      end else if (beat_take && beat_last) begin
+        line_open_q <= 1'b0;
+      end
+
+      for (int bank = 0; bank < BANKS; bank++) begin
+        ready_q[bank] <= !skid_next && BANK_W'(bank) == line_bank_q && line_open_q
+                         && !(beat_take && beat_last);
+      end
+    end
+  end
+
+  // Skid register loads only when the port register is held
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_addr_q  <= beat_addr;
+      skid_data_q  <= bank_wb_data[beat_bank];
+      skid_last_q  <= beat_last;
+      skid_bank_q  <= beat_bank;
+      skid_entry_q <= bank_wb_entry[beat_bank];
+    end
+    if (port_load) begin
+      if (skid_valid_q) begin
+        port_addr_q  <= skid_addr_q;
+        port_data_q  <= skid_data_q;
+        port_last_q  <= skid_last_q;
+        port_bank_q  <= skid_bank_q;
+        port_entry_q <= skid_entry_q;
+      end else begin
+        port_addr_q  <= beat_addr;
+        port_data_q  <= bank_wb_data[beat_bank];
+        port_last_q  <= beat_last;
+        port_bank_q  <= beat_bank;
+        port_entry_q <= bank_wb_entry[beat_bank];
+      end
+    end
+  end
+
+  assign bank_wb_ready = ready_q;
+  assign mem_wb_valid  = port_valid_q;
+  assign mem_wb_addr   = port_addr_q;
+  assign mem_wb_data   = port_data_q;
+  assign mem_wb_last   = port_last_q;
+
+  // --------------------------------------------------------------------------
+  // Writeback done
+  // --------------------------------------------------------------------------
+
+  // A done is held back while a snoop of that bank is between issue and
+  // outcome, so the snoop's outcome and the done can be put in order.
+  logic [BANKS-1:0][LB_ENTRIES-1:0] done_pend_q;
+  logic [BANKS-1:0]                 done_q;
+  logic [BANKS-1:0][LB_W-1:0]       done_entry_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_pend_q  <= '0;
+      done_q       <= '0;
+      done_entry_q <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        logic [LB_ENTRIES-1:0] pend;
+        logic                  found;
+        logic [LB_W-1:0]       entry;
+        pend  = done_pend_q[bank];
+        found = 1'b0;
+        entry = '0;
+        for (int slot = LB_ENTRIES - 1; slot >= 0; slot--) begin
+          if (done_pend_q[bank][slot]) begin
+            found = 1'b1;
+            entry = LB_W'(slot);
+          end
+        end
+        for (int slot = 0; slot < LB_ENTRIES; slot++) begin
+          if (found && !wb_done_block[bank] && entry == LB_W'(slot)) begin
+            pend[slot] = 1'b0;
+          end
+          if (port_leave && port_last_q && port_bank_q == BANK_W'(bank)
+              && port_entry_q == LB_W'(slot)) begin
+            pend[slot] = 1'b1;
+          end
+        end
+        done_q[bank] <= found && !wb_done_block[bank];
+        if (found && !wb_done_block[bank]) begin
+          done_entry_q[bank] <= entry;
+        end
+        done_pend_q[bank] <= pend;
+      end
+    end
+  end
+
+  assign bank_wb_done       = done_q;
+  assign bank_wb_done_entry = done_entry_q;
+
+endmodule

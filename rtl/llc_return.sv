@@ -1,0 +1,251 @@
+// ============================================================================
+// llc_return.sv : return column mux, response queue and port
+// ============================================================================
+
+module llc_return
+  import llc_pkg::*;
+#(
+  parameter int CREDITS = 6
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  // Return beats from the banks
+  input  logic [BANKS-1:0]             rd_valid,
+  input  logic [BANKS-1:0][BEAT_W-1:0] rd_data,
+  input  logic [BANKS-1:0]             rd_last,
+  input  logic [BANKS-1:0][1:0]        rd_status,
+  input  logic [BANKS-1:0][ID_W-1:0]   rd_id,
+
+  // Slot record, loaded with the issue register
+  input  logic                         slot_load,
+  input  logic                         slot_credit,
+  input  logic                         slot_error,
+  input  logic                         slot_error_read,
+  input  logic [ID_W-1:0]              slot_error_id,
+
+  // Line credits, taken at the slot decision
+  input  logic                         credit_take,
+  output logic                         credit_ok,
+
+  // Response port
+  output logic                         rsp_valid,
+  input  logic                         rsp_ready,
+  output logic [ID_W-1:0]              rsp_id,
+  output logic [1:0]                   rsp_status,
+  output logic [BEAT_W-1:0]            rsp_data,
+  output logic                         rsp_last
+);
+
+  localparam int COLUMNS = BANKS / 2;
+  localparam int DEPTH   = 2 * CREDITS - 1;
+  localparam int PTR_W   = $clog2(DEPTH);
+  localparam int CNT_W   = $clog2(DEPTH + 1);
+  localparam int CRED_W  = $clog2(CREDITS + 1);
+
+  // Beat of 8 + 2 + 1 + 256 bits
+  typedef struct packed {
+    logic [ID_W-1:0]   id;
+    logic [1:0]        status;
+    logic              last;
+    logic [BEAT_W-1:0] data;
+  } beat_t;
+
+  // --------------------------------------------------------------------------
+  // Slot record delay line
+  // --------------------------------------------------------------------------
+
+  // Stage 6 lines up with beat 0 of the slot leaving the column registers,
+  // stage 7 with beat 1.
+  localparam int STAGES = 8;
+
+  logic [STAGES-2:0]           credit_line_q;
+  logic [STAGES-1:0]           error_line_q;
+  logic [STAGES-1:0]           error_read_line_q;
+  logic [STAGES-1:0][ID_W-1:0] error_id_line_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_line_q     <= '0;
+      error_line_q      <= '0;
+      error_read_line_q <= '0;
+      error_id_line_q   <= '0;
+    end else begin
+      credit_line_q     <= {credit_line_q[STAGES-3:0], slot_load && slot_credit};
+      error_line_q      <= {error_line_q[STAGES-2:0], slot_load && slot_error};
+      error_read_line_q <= {error_read_line_q[STAGES-2:0], slot_error_read};
+      error_id_line_q   <= {error_id_line_q[STAGES-2:0], slot_error_id};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Column mux registers
+  // --------------------------------------------------------------------------
+
+  // Bank c (north row) and bank c+4 (south row) share column c
+  logic [COLUMNS-1:0] column_valid_q;
+  beat_t              column_beat_q [COLUMNS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_valid_q <= '0;
+    end else begin
+      for (int column = 0; column < COLUMNS; column++) begin
+        column_valid_q[column] <= rd_valid[column] || rd_valid[column + COLUMNS];
+      end
+    end
+  end
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    always_ff @(posedge clk) begin
+      if (rd_valid[column]) begin
+        column_beat_q[column] <= '{id:     rd_id[column],
+                                   status: rd_status[column],
+                                   last:   rd_last[column],
+                                   data:   rd_data[column]};
+      end else if (rd_valid[column + COLUMNS]) begin
+        column_beat_q[column] <= '{id:     rd_id[column + COLUMNS],
+                                   status: rd_status[column + COLUMNS],
+                                   last:   rd_last[column + COLUMNS],
+                                   data:   rd_data[column + COLUMNS]};
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Merge and access-error beats
+  // --------------------------------------------------------------------------
+
+  logic  error_beat0;
+  logic  error_beat1;
+  logic  arrive_valid;
+  beat_t arrive_beat;
+
+  assign error_beat0 = error_line_q[6];
+  assign error_beat1 = error_line_q[7] && error_read_line_q[7];
+
+  always_comb begin
+    arrive_beat = '0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      if (column_valid_q[column]) begin
+        arrive_beat = arrive_beat | column_beat_q[column];
+      end
+    end
+    if (error_beat0) begin
+      arrive_beat.id     = error_id_line_q[6];
+      arrive_beat.status = RSP_ACCERR;
+      arrive_beat.last   = !error_read_line_q[6];
+    end
+    if (error_beat1) begin
+      arrive_beat.id     = error_id_line_q[7];
+      arrive_beat.status = RSP_ACCERR;
+      arrive_beat.last   = 1'b1;
+    end
+  end
+
+  assign arrive_valid = (|column_valid_q) || error_beat0 || error_beat1;
+
+  // --------------------------------------------------------------------------
+  // Response queue and port register
+  // --------------------------------------------------------------------------
+
+  beat_t            queue_q [DEPTH];
+  logic [PTR_W-1:0] head_q;
+  logic [PTR_W-1:0] tail_q;
+  logic [CNT_W-1:0] count_q;
+
+  logic  port_valid_q;
+  beat_t port_beat_q;
+  logic  port_free;
+  logic  queue_pop;
+  logic  queue_push;
+
+  function automatic logic [PTR_W-1:0] advance(input logic [PTR_W-1:0] pointer);
+    return (pointer == PTR_W'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  assign port_free  = !port_valid_q || rsp_ready;
+  assign queue_pop  = port_free && count_q != '0;
+  assign queue_push = arrive_valid && !(port_free && count_q == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_q       <= '0;
+      tail_q       <= '0;
+      count_q      <= '0;
+      port_valid_q <= 1'b0;
+    end else begin
+      if (queue_push) begin
+        tail_q <= advance(tail_q);
+      end
+      if (queue_pop) begin
+        head_q <= advance(head_q);
+      end
+      count_q <= count_q + CNT_W'(queue_push) - CNT_W'(queue_pop);
+      if (port_free) begin
+        port_valid_q <= queue_pop || arrive_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_q[tail_q] <= arrive_beat;
+    end
+    if (queue_pop) begin
+      port_beat_q <= queue_q[head_q];
+    end else if (port_free && arrive_valid) begin
+      port_beat_q <= arrive_beat;
+    end
+  end
+
+  assign rsp_valid  = port_valid_q;
+  assign rsp_id     = port_beat_q.id;
+  assign rsp_status = port_beat_q.status;
+  assign rsp_data   = port_beat_q.data;
+  assign rsp_last   = port_beat_q.last;
+
+  // --------------------------------------------------------------------------
+  // Line credits
+  // --------------------------------------------------------------------------
+
+  // A credit covers the two beats of one line from the slot decision until
+  // its last beat leaves the port, or until the slot's beat time passes
+  // with nothing returned (miss, retry, held request, idle forward grant).
+  logic [CRED_W-1:0] used_q;
+  logic              release_empty;
+  logic              release_last;
+
+  assign release_empty = credit_line_q[6] && !arrive_valid;
+  assign release_last  = port_valid_q && rsp_ready && port_beat_q.last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used_q <= '0;
+    end else begin
+      used_q <= used_q + CRED_W'(credit_take) - CRED_W'(release_empty) - CRED_W'(release_last);
+    end
+  end
+
+  assign credit_ok = used_q < CRED_W'(CREDITS);
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ($onehot0({column_valid_q, error_beat0, error_beat1}))
+        else $error("two beats on the return path in one cycle");
+      assert (!(queue_push && count_q == CNT_W'(DEPTH)))
+        else $error("response queue overflow");
+      for (int column = 0; column < COLUMNS; column++) begin
+        assert (!(rd_valid[column] && rd_valid[column + COLUMNS]))
+          else $error("two banks of one column return in one cycle");
+      end
+    end
+  end
+`endif
+
+endmodule

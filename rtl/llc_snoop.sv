@@ -1,0 +1,264 @@
+// ============================================================================
+// llc_snoop.sv : snoop queue, lookups and in-order responses
+// ============================================================================
+
+module llc_snoop
+  import llc_pkg::*;
+#(
+  parameter int ENTRIES = 4
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       init_done,
+
+  // Snoop port
+  input  logic                       snp_valid,
+  output logic                       snp_ready,
+  input  logic                       snp_op,
+  input  logic [ADDR_W-1:0]          snp_addr,
+  output logic                       snp_rsp_valid,
+  input  logic                       snp_rsp_ready,
+  output logic [1:0]                 snp_rsp_status,
+
+  // Lookup slots
+  output logic                       want,
+  output logic [1:0]                 index,
+  output logic                       op,
+  output logic [ADDR_W-1:0]          addr,
+  input  logic                       grant,
+  input  logic                       res,
+  input  logic [1:0]                 res_index,
+  input  logic [2:0]                 res_code,
+  input  logic [LB_W-1:0]            res_entry,
+  input  logic [BANK_W-1:0]          res_bank,
+
+  // Writeback completion
+  input  logic [BANKS-1:0]           wb_done,
+  input  logic [BANKS-1:0][LB_W-1:0] wb_done_entry,
+  output logic [BANKS-1:0]           bank_busy,
+
+  // Lines of snoops not yet answered at the port
+  output logic [ENTRIES:0]              pend,
+  output logic [ENTRIES:0][ADDR_W-1:0]  pend_addr
+);
+
+  localparam int BACKOFF = 6;
+
+  typedef enum logic [1:0] {
+    ST_ISSUE = 2'd0,
+    ST_FLIGHT = 2'd1,
+    ST_WB = 2'd2,
+    ST_DONE = 2'd3
+  } state_e;
+
+  // ==========================================================================
+  // Queue in snoop order
+  // ==========================================================================
+
+  logic [ENTRIES-1:0]             valid_q;
+  state_e                         state_q [ENTRIES];
+  logic [ENTRIES-1:0]             op_q;
+  logic [ENTRIES-1:0][ADDR_W-1:0] addr_q;
+  logic [ENTRIES-1:0][1:0]        status_q;
+  logic [ENTRIES-1:0][BANK_W-1:0] wb_bank_q;
+  logic [ENTRIES-1:0][LB_W-1:0]   wb_entry_q;
+  logic [ENTRIES-1:0][2:0]        backoff_q;
+  logic [1:0]                     head_q;
+  logic [1:0]                     tail_q;
+  logic [2:0]                     count_q;
+
+  logic snp_ready_q;
+  logic snp_take;
+  logic              rsp_valid_q;
+  logic [1:0]        rsp_status_q;
+  logic [ADDR_W-1:0] rsp_addr_q;
+  logic rsp_load;
+  logic [2:0] count_next;
+
+  assign snp_ready = snp_ready_q && rst_n;
+  assign snp_take  = snp_valid && snp_ready;
+  assign rsp_load  = valid_q[head_q] && state_q[head_q] == ST_DONE
+                     && (!rsp_valid_q || snp_rsp_ready);
+  assign count_next = count_q + 3'(snp_take) - 3'(rsp_load);
+
+  // --------------------------------------------------------------------------
+  // Candidate for the next lookup slot
+  // --------------------------------------------------------------------------
+
+  // The oldest snoop that may issue; a younger snoop of the same line waits
+  // until the older one has its outcome.
+  logic [ENTRIES-1:0]      open;
+  logic [ENTRIES-1:0][1:0] age;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      age[entry] = 2'(entry) - head_q;
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int other = 0; other < ENTRIES; other++) begin
+        if (valid_q[other] && age[other] < age[entry] && addr_q[other] == addr_q[entry]
+            && (state_q[other] == ST_ISSUE || state_q[other] == ST_FLIGHT)) begin
+          blocked = 1'b1;
+        end
+      end
+      open[entry] = valid_q[entry] && state_q[entry] == ST_ISSUE && backoff_q[entry] == '0
+                    && !blocked;
+    end
+  end
+
+  always_comb begin
+    want  = 1'b0;
+    index = '0;
+    for (int step = ENTRIES - 1; step >= 0; step--) begin
+      logic [1:0] slot;
+      slot = head_q + 2'(step);
+      if (open[slot]) begin
+        want  = 1'b1;
+        index = slot;
+      end
+    end
+  end
+
+  assign op   = op_q[index];
+  assign addr = addr_q[index];
+
+  // --------------------------------------------------------------------------
+  // Entry state
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q     <= '0;
+      head_q      <= '0;
+      tail_q      <= '0;
+      count_q     <= '0;
+      snp_ready_q <= 1'b0;
+      backoff_q   <= '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        state_q[entry] <= ST_ISSUE;
+      end
+    end else begin
+      count_q     <= count_next;
+      snp_ready_q <= init_done && count_next < 3'(ENTRIES);
+      if (snp_take) begin
+        tail_q <= tail_q + 2'd1;
+      end
+      if (rsp_load) begin
+        head_q <= head_q + 2'd1;
+      end
+
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (backoff_q[entry] != '0) begin
+          backoff_q[entry] <= backoff_q[entry] - 3'd1;
+        end
+
+        if (rsp_load && head_q == 2'(entry)) begin
+          valid_q[entry] <= 1'b0;
+        end
+        if (snp_take && tail_q == 2'(entry)) begin
+          valid_q[entry]   <= 1'b1;
+          state_q[entry]   <= ST_ISSUE;
+          backoff_q[entry] <= '0;
+        end
+
+        if (grant && index == 2'(entry)) begin
+          state_q[entry] <= ST_FLIGHT;
+        end
+
+        if (res && res_index == 2'(entry)) begin
+          case (res_code)
+            RES_HIT: begin
+              state_q[entry]  <= ST_DONE;
+              status_q[entry] <= SNP_CLEAN;
+            end
+            RES_WB: begin
+              state_q[entry] <= ST_WB;
+            end
+            RES_RETRY: begin
+              state_q[entry]   <= ST_ISSUE;
+              backoff_q[entry] <= 3'(BACKOFF);
+            end
+            default: begin
+              state_q[entry]  <= ST_DONE;
+              status_q[entry] <= SNP_ABSENT;
+            end
+          endcase
+        end
+
+        if (valid_q[entry] && state_q[entry] == ST_WB && wb_done[wb_bank_q[entry]]
+            && wb_done_entry[wb_bank_q[entry]] == wb_entry_q[entry]) begin
+          state_q[entry]  <= ST_DONE;
+          status_q[entry] <= SNP_DIRTY;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (snp_take && tail_q == 2'(entry)) begin
+        op_q[entry]   <= snp_op;
+        addr_q[entry] <= snp_addr;
+      end
+      if (res && res_index == 2'(entry)) begin
+        wb_bank_q[entry]  <= res_bank;
+        wb_entry_q[entry] <= res_entry;
+      end
+    end
+  end
+
+  // A writeback done for a bank waits while a snoop of that bank is between
+  // grant and outcome, so the snoop knows whether the done came earlier_slot or
+  // after its compare.
+  always_comb begin
+    bank_busy = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (valid_q[entry] && state_q[entry] == ST_FLIGHT) begin
+        bank_busy[addr_q[entry][BANK_W-1:0]] = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Response port
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid_q  <= 1'b0;
+      rsp_status_q <= SNP_ABSENT;
+    end else if (rsp_load) begin
+      rsp_valid_q  <= 1'b1;
+      rsp_status_q <= status_q[head_q];
+    end else if (snp_rsp_ready) begin
+      rsp_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rsp_load) begin
+      rsp_addr_q <= addr_q[head_q];
+    end
+  end
+
+  assign pend      = {rsp_valid_q, valid_q};
+  assign pend_addr = {rsp_addr_q, addr_q};
+
+  assign snp_rsp_valid  = rsp_valid_q;
+  assign snp_rsp_status = rsp_status_q;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && res) begin
+      assert (valid_q[res_index] && state_q[res_index] == ST_FLIGHT)
+        else $error("snoop outcome for a snoop not in flight");
+      assert (res_code == RES_HIT || res_code == RES_WB || res_code == RES_RETRY
+              || res_code == RES_ABSENT)
+        else $error("unexpected snoop outcome");
+    end
+  end
+`endif
+
+endmodule
