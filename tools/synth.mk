@@ -12,11 +12,11 @@ EQ_THREADS    := $(shell t=$(THREADS); echo $$(( t < 4 ? t : 4 )))
 # Threshold flavours, the first one gives the flops
 SYNTH_VTS ?= LVT RVT
 
-NLDM       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),$(sort $(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
-              $(NLDM)/fakeram7_64x256.lib \
-              $(NLDM)/fakeram_256x128.lib \
-              $(NLDM)/fakeram7_256x32.lib
+SYNTH_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),$(sort $(wildcard $(SYNTH_NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+              $(SYNTH_NLDM)/fakeram7_64x256.lib \
+              $(SYNTH_NLDM)/fakeram_256x128.lib \
+              $(SYNTH_NLDM)/fakeram7_256x32.lib
 
 # eqcheck refuses a path through a symbolic link, and build/ is one
 BUILD_REAL := $(shell realpath -m $(BUILD))

@@ -1,9 +1,6 @@
 # ============================================================================
 # synth.tcl : gatesyn synthesis of one level at the slow corner
 # ============================================================================
-# Run as: gatesyn tools/synth.tcl RTL_FILES..
-# with SYNTH_TOP, SYNTH_OUT, SYNTH_SDC, SYNTH_VTS, SYNTH_THREADS and, for a
-# level that holds a hardened block, SYNTH_BLACKBOX in the environment.
 
 set top $env(SYNTH_TOP)
 set out $env(SYNTH_OUT)
@@ -16,7 +13,7 @@ set_thread_count $env(SYNTH_THREADS)
 # ----------------------------------------------------------------------------
 
 # SS corner of each flavour, then the SRAM macros last
-set nldm   $env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set nldm     $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set flavours $env(SYNTH_VTS)
 foreach vt $flavours {
     read_liberty [lsort [glob $nldm/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
@@ -32,10 +29,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 unset_dont_use ICGx1_ASAP7_75t_R
 
 # Flops of the first flavour only, so that the scan swap sees one kind
-set flop_tag [dict get {LVT L RVT R SLVT SL} [lindex $flavours 0]]
+set suffix {LVT L RVT R SLVT SL}
 foreach vt [lrange $flavours 1 end] {
-    set tag [dict get {LVT L RVT R SLVT SL} $vt]
-    set_dont_use [list DFF*_ASAP7_75t_$tag]
+    set_dont_use [list DFF*_ASAP7_75t_[dict get $suffix $vt]]
 }
 
 # ----------------------------------------------------------------------------
@@ -56,6 +52,12 @@ read_rtl -top $top {*}$boxes {*}$argv
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# Port budgets count from the mean clock arrival at the registers, which the
+# SDC names only once a tree is built. A zero latency gives the same reference
+# here, where the estimate would otherwise count port delays from the clock
+# source and take the tree's depth off every output.
+set_clock_latency 0 [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -75,7 +77,7 @@ report_estimate -path_count 4         > $out/estimate.txt
 report_checks -path_count 50          > $out/paths.txt
 report_check_types -violators         > $out/design_rules.txt
 
-# Summary line for the run table
+# Summary for the run table
 set flops 0
 foreach cell [all_registers -cells] {
     if {![get_property $cell is_macro]} {
