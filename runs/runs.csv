@@ -1,0 +1,11 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+001-llc_bank-before,synthesis,-0.068,-2.306,,,,16807.5,19012
+001-llc_bank,synthesis,-0.026,-0.254,,,,16791.5,18671
+001-llc_slice,synthesis,-0.021,-0.121,,,,5691.4,37879
+002-llc_bank-lb1,synthesis,-0.024,-0.051,,,,16253.2,15407
+002-llc_slice-lb1,synthesis,-0.037,-0.073,,,,5470.8,36120
+002-llc_bank-lb2,synthesis,-0.011,-0.019,,,,16806.7,18416
+002-llc_slice-lb2,synthesis,-0.031,-1.884,,,,5749.3,37875
+002-llc_bank-lb3,synthesis,0.022,0.000,,,,17351.2,21245
+002-llc_slice-lb3,synthesis,-0.413,-102.562,,,,6091.3,41003
+002-llc_slice-flat,synthesis,-0.238,-144.404,,,,140414.7,180277
