@@ -1,0 +1,251 @@
+.. ============================================================================
+.. protocol_models.rst : protocol model checks and their results
+.. ============================================================================
+
+========================
+1  Protocol model checks
+========================
+
+The cache protocol is checked by two Murphi models before the RTL of the tag
+pipe, PLRU, miss scoreboard, CAR controller and snoop unit is written. Both run
+under rumur and are built by ``make model`` (``model/protocol/model.mk``), which
+is not part of CI. Each model is run in several configurations, so that no run
+takes more than five minutes.
+
+1.1  Models
+-----------
+
+The message model (``model/protocol/llc_msg.m``) contains the requester, the
+top's request queue, one bank with atomic lookups, its fill and writeback line
+buffers, the snoop queue with in-order responses, the CAR sequencer, the memory
+side with its reset handshake, and a snoop source that takes lines away and
+writes memory. The fabric may deliver a fill at any time after memory has served
+the read, so a fill can arrive after the response to a later snoop.
+
+The pipeline model (``model/protocol/llc_pipe.m``) steps one bank edge by edge.
+Odd edges sample the tag row. Even edges load the bank input register, load the
+compare register, and land the row write of the previous compare. It contains
+the pending-row forwarding register, the fill and writeback entries with their
+match, reservation and no-install state, victim choice under the lock,
+lock-pending and reservation masks, the retry history of the previous two
+slots, installs in slots that the bank holds with ``hold``, forward grants, and
+the top's retry queue, which learns an outcome two slots after its compare.
+
+Both models check the properties in the following table.
+
+======================  ======================================================
+Property                Check
+======================  ======================================================
+One copy                At most one valid way or installable fill entry per
+                        line. No copy remains when an invalidating snoop is
+                        answered.
+Locked ways             A locked way holds only its window line. A locked way
+                        is never a victim or an install target.
+Read data               A read returns the data of the latest write handshaked
+                        before it.
+Memory data             Memory holds the latest data of a line whenever the
+                        slice holds no dirty copy and no write is outstanding.
+Writeback order         A snoop answered WB follows the acceptance of its
+                        writeback. Writebacks leave in age order.
+Deadlock                No reachable state without an enabled rule, and from
+                        every state a state with every request and snoop
+                        answered can be reached.
+======================  ======================================================
+
+1.2  Sizes and configurations
+-----------------------------
+
+Every configuration has one bank, one set, two ways, the lines X and Y, the
+window line W (whose way field names way 0), one requester with two ids, and
+data as a version counter. The runs differ as shown in the following table.
+
+==========  ========  ==========  ======  ======  ======================================
+Run         Model     LB_ENTRIES  Values  Resets  Traffic
+==========  ========  ==========  ======  ======  ======================================
+msg_snoop   message   1           2       0       reads, writes, snoops of X (queue of 2)
+msg_car     message   1           2       0       reads, writes, one CAR enable and teardown
+msg_reset   message   1           2       1       reads, writes, one core reset
+pipe_snoop  pipeline  2           2       0       reads, writes, one snoop of X at a time
+pipe_car    pipeline  2           2       0       reads, writes, one CAR enable and teardown
+==========  ========  ==========  ======  ======  ======================================
+
+In the runs without the CAR sequence, way 0 is locked with W from the end of the
+tag sweep, which leaves one way for X and Y and forces evictions.
+
+1.3  What the models leave out
+------------------------------
+
+The following is not modelled: fill errors, ECC and parity, the PLRU order (any
+eligible victim may be chosen, which covers every PLRU state), return-slot and
+response-queue timing, the register port, windows of more than one way, more
+than one set or bank, and a second reset. The pipeline model has no core reset
+and no CAR_READ or CAR_WRITE. The message model has no cycle timing. Earlier
+message-model runs with LB_ENTRIES 2, or with snoops of Y, the reset and CAR in
+one run, went past five minutes and were cut down to the runs above.
+
+The pipe_car run checks the invariants and the absence of stuck states only.
+Its proof that every request is answered had proved about 12,000 states per
+second with 16.8 million left after five minutes, so it is turned off
+(``LIVENESS_ON``).
+
+The models rely on these rules of the environment:
+
+* The snoop source never snoops a line while a core write to it is
+  outstanding (section 1.5), nor a window line while CAR is active.
+* No core request is made to a line from the issue of an invalidating snoop
+  until the snoop source has released the line.
+* The snoop source writes memory only after its invalidating snoop has been
+  answered and no core request to the line is outstanding.
+* Firmware starts CAR enable with no window request outstanding and makes no
+  window request until the window is open.
+* A core reset also resets the snoop source.
+
+1.4  Results
+------------
+
+Each run was made with ``make model`` (rumur v2025.02.02, ``cc -O2 -mcx16``,
+four threads). The results are listed in the following table.
+
+==========  ==========  ===========  ======  ===================================
+Run         States      Rules fired  Time    Result
+==========  ==========  ===========  ======  ===================================
+msg_snoop      467,100    1,845,064    13 s  no error, liveness proved
+msg_car      3,454,575   12,515,103    89 s  no error, liveness proved
+msg_reset      180,145      603,549     4 s  no error, liveness proved
+pipe_snoop   6,121,936   21,833,504   164 s  no error, liveness proved
+pipe_car    17,313,774   63,189,448   130 s  no error, liveness not checked
+==========  ==========  ===========  ======  ===================================
+
+A full ``make model`` from an empty build folder took 7 min 20 s of wall time,
+compilation included.
+Other jobs shared the machine during the runs.
+
+``make model-cex`` turns each design rule of section 1.5 off in turn and
+expects an error, so that no property passes vacuously. All 20 runs ended in an
+error (3 min 39 s). The search runs on four threads, so the first error of a
+run can differ between runs.
+
+1.5  Decisions
+--------------
+
+The runs found the faults listed below in earlier forms of the protocol. Most
+decisions are a constant of a model, and turning the constant off brings the
+fault back. The counterexample of each is a directed testbench case.
+
+The decisions are listed in the following table, each with the constant that
+turns it off and the first fault found without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Decision
+     - Constant
+     - Fault without it
+   * - A fill entry stops matching lookups at the compare of its own install,
+       not when the row write lands. The next lookup sees the installed way
+       through the forwarding register.
+     - ``FILL_STOPS_AT_CMP``
+     - Install of X in slot k and SNP_INV X in slot k+1. The snoop matches the
+       entry, answers ABSENT and marks it no-install, while the forwarded row
+       holds X valid. X survives the invalidating snoop.
+   * - SNP_INV marks no-install every read of its line that the top holds or
+       has in flight. The mark travels with the lookup on a new bank input
+       (``lk_noinst``), and the fill entry allocated by that read takes it.
+     - ``SNOOP_MARKS_QUEUED``, ``SNOOP_MARKS_READS``
+     - Read X is handshaked, SNP_INV X takes the next slot and answers ABSENT.
+       The read then misses and its fill installs X.
+   * - SNP_INV on a read-miss fill entry whose forward has left frees the entry.
+     - none (found as a deadlock)
+     - The entry is never freed, and every later miss of the bank retries.
+   * - SNP_INV on a read-miss fill answers ABSENT and marks the entry
+       no-install.
+     - ``SNOOP_NO_INSTALL``
+     - Read X misses, SNP_INV X answers ABSENT, and the fill installs X.
+   * - A snoop on a write-miss fill is retried until the install.
+     - ``SNOOP_RETRY_WFILL``
+     - Write X misses and is answered, SNP_INV X answers ABSENT, and the
+       install then puts dirty X into the cache.
+   * - SNP_INV that matches a writeback entry also invalidates a valid way of
+       the line.
+     - ``SNOOP_INV_WB_CLEAN``
+     - Write X, SNP_CLEAN X (data to a writeback entry, X clean in its way),
+       SNP_INV X while the writeback is pending. The snoop is answered WB and
+       X stays valid.
+   * - The retry-queue head keeps its place while it is re-issued and leaves
+       only on an outcome other than RETRY.
+     - ``RETRY_IN_PLACE``
+     - Read X retries, write X is issued blind one slot later and retries on
+       the history, the read is re-issued and retries again. The write reaches
+       the queue first and passes the read, which returns the written data.
+   * - The retry history covers the slots issued before the top acts on an
+       outcome. The top updates its retry queue at B+3, so two slots suffice.
+     - ``RETRY_HISTORY``, ``TOP_DELAY``
+     - With one slot of history, or the queue updated one cycle later, a read
+       of X issued behind a retried write of X returns the old data.
+   * - CAR_INIT writes the window lines dirty instead of clean, so teardown
+       writes every window line back.
+     - ``CAR_INIT_DIRTY``
+     - A window line that firmware never wrote reverts to its old memory data
+       at teardown, and a read held across teardown returns that data instead
+       of the zero that CAR showed.
+
+The design review cases and the cases of the later review were checked as
+shown in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Case
+     - Constant
+     - Fault when the rule is removed
+   * - Same-line requests before the scoreboard has the miss (R1)
+     - ``RETRY_HISTORY``
+     - See the retry history above.
+   * - Lookups of a line in a writeback entry (R2)
+     - none
+     - Holds. Reads retry until wb_done, snoops are answered WB after it.
+   * - Row forwarding (R4)
+     - ``ROW_FORWARD``
+     - Write Y misses and installs Y dirty in the next slot. Read X in the
+       slot after compares the row sampled before that install landed, takes
+       the way of Y as an empty victim, and Y is lost without a writeback.
+   * - No eligible victim, locked way never chosen (R6)
+     - none
+     - Holds. The model's assertion on a locked victim never fires.
+   * - Snoop against a pending read fill (R7)
+     - ``SNOOP_NO_INSTALL``
+     - See the decisions above.
+   * - Lock-pending ways leave victim choice (R9)
+     - ``LOCK_PEND_MASK``
+     - During the enable a miss picks way 0. Its install lands after the
+       flush, and CAR_INIT overwrites it.
+   * - Random tag rows at power-up
+     - ``INIT_SWEEP``
+     - Two valid ways with the same tag before any request.
+   * - Victim invalidated in the miss slot
+     - ``VICTIM_AT_MISS``
+     - Miss X picks the way of Y, write Y in the next slot hits it, and the
+       install of X overwrites the write.
+   * - CAR enable waits for reservations of its ways
+     - ``ENABLE_DRAIN``
+     - A miss allocated in way 0 before the enable installs after the flush,
+       and CAR_INIT overwrites it.
+   * - CAR_FLUSH takes window tags in every way
+     - ``FLUSH_WINDOW_TAGS``
+     - W cached as an ordinary line in way 1 survives the enable, and CAR_INIT
+       places a second copy in way 0.
+   * - Memory reset handshake
+     - ``MEM_SYNC``
+     - A fill for a read issued before a core reset lands on a free entry.
+   * - Snoop of a line with a core write outstanding
+     - ``SNOOP_DURING_WRITE``
+     - The snoop takes the slot before the queued write and answers ABSENT.
+       The write then allocates dirty X. The fabric must not snoop such a
+       line.
+
+The models also rest on two rules that the port description must carry. A core
+reset also resets the snoop source, because queued snoops are dropped without a
+response. The top registers a miss in its scoreboard before it grants the
+forward of that miss.
