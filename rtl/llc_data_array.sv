@@ -7,6 +7,7 @@ module llc_data_array
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              access,
   input  logic              write,
   input  logic [SET_W-1:0]  set,
@@ -27,7 +28,6 @@ module llc_data_array
   logic [1:0]          column;
   logic [7:0]          row;
   logic [COLUMNS-1:0]  select;
-  logic [1:0]          read_column_q;
 
   assign column = {way[2], half};
   assign row    = {set, way[1:0]};
@@ -75,19 +75,64 @@ module llc_data_array
   end
 
   // ------------------------------------------------------------------------
-  // Read column select
+  // Read data registers, one set per column
   // ------------------------------------------------------------------------
+
+  // Each column's output is registered raw next to its macros, a cycle
+  // after the macro read, so rdata lags the read edge by one cycle. A
+  // column not read at the last edge loads zero once, which leaves the
+  // column mux an OR of the four registers with no select to fan out.
+  logic [COLUMNS-1:0]             column_read_q;
+  logic [COLUMNS-1:0]             column_held_q;
+  logic [COLUMNS-1:0][BEAT_W-1:0] held_data;
+  logic [COLUMNS-1:0][31:0]       held_check;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_column_q <= 2'd0;
-    end else if (access && !write) begin
-      read_column_q <= column;
+      column_read_q <= '0;
+    end else begin
+      column_read_q <= write ? '0 : select;
     end
   end
 
-  assign rdata  = column_data[read_column_q];
-  assign rcheck = column_check[read_column_q];
+  for (genvar index = 0; index < COLUMNS; index++) begin : g_hold
+    logic              gated_clk;
+    logic [BEAT_W-1:0] data_q;
+    logic [31:0]       check_q;
+
+    llc_clock_gate u_gate (
+      .clk     (clk),
+      .en      (column_read_q[index] || column_held_q[index]),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      data_q  <= column_read_q[index] ? column_data[index] : '0;
+      check_q <= column_read_q[index] ? column_check[index] : '0;
+    end
+
+    assign held_data[index]  = data_q;
+    assign held_check[index] = check_q;
+  end
+
+  // Columns whose registers hold data, to be cleared at the next edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_held_q <= '1;
+    end else begin
+      column_held_q <= column_read_q;
+    end
+  end
+
+  always_comb begin
+    rdata  = '0;
+    rcheck = '0;
+    for (int index = 0; index < COLUMNS; index++) begin
+      rdata  = rdata | held_data[index];
+      rcheck = rcheck | held_check[index];
+    end
+  end
 
 `ifndef SYNTHESIS
   // One column per edge

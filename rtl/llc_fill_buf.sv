@@ -15,6 +15,7 @@ module llc_fill_buf
   input  logic [SET_W-1:0]                 alloc_set,
   input  logic [TAG_W-1:0]                 alloc_tag,
   input  logic [2:0]                       alloc_way,
+  input  logic [WAYS-1:0]                  alloc_way_mask,
   input  logic                             alloc_write,
   input  logic [ID_W-1:0]                  alloc_id,
   input  logic [BEAT_W-1:0]                alloc_data0,
@@ -40,12 +41,14 @@ module llc_fill_buf
   output logic [LB_ENTRIES-1:0][SET_W-1:0] entry_set,
   output logic [LB_ENTRIES-1:0][TAG_W-1:0] entry_tag,
   output logic [LB_ENTRIES-1:0][2:0]       entry_way,
+  output logic [LB_ENTRIES-1:0][WAYS-1:0]  entry_way_mask,
   output logic [LB_ENTRIES-1:0]            entry_write,
   output logic [LB_ENTRIES-1:0][ID_W-1:0]  entry_id,
   output logic [LB_ENTRIES-1:0]            entry_err,
 
   output logic                             free_any,
   output logic [LB_W-1:0]                  free_entry,
+  output logic [LB_ENTRIES-1:0]            install_ready,
   output logic                             install_any,
   output logic [LB_W-1:0]                  install_entry,
   output logic                             forward_any,
@@ -74,6 +77,7 @@ module llc_fill_buf
   logic [LB_ENTRIES-1:0][SET_W-1:0]      set_q;
   logic [LB_ENTRIES-1:0][TAG_W-1:0]      tag_q;
   logic [LB_ENTRIES-1:0][2:0]            way_q;
+  logic [LB_ENTRIES-1:0][WAYS-1:0]       way_mask_q;
   logic [LB_ENTRIES-1:0][ID_W-1:0]       id_q;
   logic [LB_ENTRIES-1:0][LB_ENTRIES-1:0] older_q;
 
@@ -163,27 +167,28 @@ module llc_fill_buf
     end
   end
 
-  // The fields of a free entry are loaded at every compare that may
-  // allocate it, so that only the state bits wait for the outcome.
+  // Fields of a prepared entry
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < LB_ENTRIES; entry++) begin
-      if (prepare && alloc_entry == LB_W'(entry)) begin
-        set_q[entry] <= alloc_set;
-        tag_q[entry] <= alloc_tag;
-        way_q[entry] <= alloc_way;
-        id_q[entry]  <= alloc_id;
+      if (prepare && alloc_entry == LB_W'(entry) && !active_q[entry]) begin
+        set_q[entry]      <= alloc_set;
+        tag_q[entry]      <= alloc_tag;
+        way_q[entry]      <= alloc_way;
+        way_mask_q[entry] <= alloc_way_mask;
+        id_q[entry]       <= alloc_id;
       end
     end
   end
 
-  assign active      = active_q;
-  assign pending     = active_q & ~landed_q;
-  assign entry_set   = set_q;
-  assign entry_tag   = tag_q;
-  assign entry_way   = way_q;
-  assign entry_write = write_q;
-  assign entry_id    = id_q;
-  assign entry_err   = err_q;
+  assign active         = active_q;
+  assign pending        = active_q & ~landed_q;
+  assign entry_set      = set_q;
+  assign entry_tag      = tag_q;
+  assign entry_way      = way_q;
+  assign entry_way_mask = way_mask_q;
+  assign entry_write    = write_q;
+  assign entry_id       = id_q;
+  assign entry_err      = err_q;
 
   // ------------------------------------------------------------------------
   // Choices
@@ -197,15 +202,15 @@ module llc_fill_buf
     logic [LB_W-1:0] result;
     logic            beaten;
     result = '0;
-    for (int entry = LB_ENTRIES - 1; entry >= 0; entry--) begin
+    for (int index = LB_ENTRIES - 1; index >= 0; index--) begin
       beaten = 1'b0;
       for (int other = 0; other < LB_ENTRIES; other++) begin
-        if (other != entry && candidates[other] && older[other][entry]) begin
+        if (other != index && candidates[other] && older[other][index]) begin
           beaten = 1'b1;
         end
       end
-      if (candidates[entry] && !beaten) begin
-        result = LB_W'(entry);
+      if (candidates[index] && !beaten) begin
+        result = LB_W'(index);
       end
     end
     return result;
@@ -221,6 +226,7 @@ module llc_fill_buf
   end
 
   assign free_any      = !(&active_q);
+  assign install_ready = ready_to_install;
   assign install_any   = |ready_to_install;
   assign install_entry = oldest(ready_to_install, older_q);
   assign forward_any   = |waiting_forward;

@@ -7,9 +7,9 @@ module llc_plru
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             compare,
 
-  input  logic             read,
-  input  logic [SET_W-1:0] read_set,
+  input  logic [SET_W-1:0] early_set,
   input  logic [WAYS-1:0]  eligible,
   input  logic [WAYS-1:0]  locked,
 
@@ -22,6 +22,8 @@ module llc_plru
 
   input  logic             touch,
   input  logic [SET_W-1:0] touch_set,
+  input  logic [WAYS-1:0]  touch_hit_ways,
+  input  logic             touch_take_hit,
   input  logic [WAYS-1:0]  touch_ways
 );
 
@@ -33,20 +35,25 @@ module llc_plru
   // Masked tree walk
   // ------------------------------------------------------------------------
 
-  function automatic logic [2:0] walk(input logic [6:0] bits, input logic [WAYS-1:0] mask);
-    logic       upper;
-    logic       middle_low;
-    logic       middle_high;
-    logic [3:0] lower_pair;
-    logic       middle;
-    upper       = (|mask[7:4]) && (bits[0] || !(|mask[3:0]));
-    middle_low  = (|mask[3:2]) && (bits[1] || !(|mask[1:0]));
-    middle_high = (|mask[7:6]) && (bits[2] || !(|mask[5:4]));
+  // Each node decides on its own half of the mask, and the three levels are
+  // chained afterwards: {lower pairs 3..0, upper middle, lower middle, root}.
+  function automatic logic [6:0] decide(input logic [6:0] bits, input logic [WAYS-1:0] mask);
+    logic [6:0] choice;
+    choice[0] = (|mask[7:4]) && (bits[0] || !(|mask[3:0]));
+    choice[1] = (|mask[3:2]) && (bits[1] || !(|mask[1:0]));
+    choice[2] = (|mask[7:6]) && (bits[2] || !(|mask[5:4]));
     for (int pair = 0; pair < 4; pair++) begin
-      lower_pair[pair] = mask[2*pair + 1] && (bits[3 + pair] || !mask[2*pair]);
+      choice[3 + pair] = mask[2*pair + 1] && (bits[3 + pair] || !mask[2*pair]);
     end
-    middle = upper ? middle_high : middle_low;
-    return {upper, middle, lower_pair[{upper, middle}]};
+    return choice;
+  endfunction
+
+  function automatic logic [2:0] walk(input logic [6:0] choice);
+    logic upper;
+    logic middle;
+    upper  = choice[0];
+    middle = upper ? choice[2] : choice[1];
+    return {upper, middle, choice[3 + {upper, middle}]};
   endfunction
 
   // Path update for a touched way
@@ -60,82 +67,37 @@ module llc_plru
   endfunction
 
   // ------------------------------------------------------------------------
-  // Slot cycle: walk from registers
+  // Touch pipeline
   // ------------------------------------------------------------------------
 
-  // The tree takes a touch two cycles after the compare edge, so the walk of
-  // the next lookup merges a touch of its own set.
+  // A touch is registered at its compare edge, turned into node values in
+  // the next cycle and written to the tree at the edge after. The compare
+  // of the next slot therefore merges the touch from the write registers.
   logic             touch_q;
   logic [SET_W-1:0] touch_set_q;
-  logic [WAYS-1:0]  touch_mask_q;
+  logic [WAYS-1:0]  touch_hit_q;
+  logic             touch_take_hit_q;
+  logic [WAYS-1:0]  touch_other_q;
+  logic [WAYS-1:0]  touch_mask;
   logic [2:0]       touch_way;
-  logic [6:0]       read_bits;
-  logic [WAYS-1:0]  eligible_q;
-  logic [WAYS-1:0]  locked_q;
-  logic [2:0]       tree_way_q;
-
-  // Touched ways arrive one-hot and are encoded after their registers.
-  always_comb begin
-    touch_way = 3'd0;
-    for (int way = 0; way < WAYS; way++) begin
-      if (touch_mask_q[way]) begin
-        touch_way = touch_way | 3'(way);
-      end
-    end
-  end
-
-  always_comb begin
-    read_bits = tree_q[read_set];
-    if (touch_q && touch_set_q == read_set) begin
-      read_bits = update(read_bits, touch_way);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read) begin
-      eligible_q <= eligible;
-      locked_q   <= locked;
-      tree_way_q <= walk(read_bits, eligible);
-    end
-  end
-
-  // ------------------------------------------------------------------------
-  // Compare cycle: an eligible invalid way wins over the tree
-  // ------------------------------------------------------------------------
-
-  logic [WAYS-1:0] free_ways;
-  logic [2:0]      first_free;
-  logic [WAYS-1:0] tree_mask;
-
-  assign free_ways = eligible_q & invalid_ways;
-  assign tree_mask = WAYS'(1) << tree_way_q;
-
-  always_comb begin
-    first_free = 3'd0;
-    for (int way = WAYS - 1; way >= 0; way--) begin
-      if (free_ways[way]) begin
-        first_free = 3'(way);
-      end
-    end
-  end
-
-  assign victim_found   = |eligible_q;
-  assign victim_invalid = |free_ways;
-  assign victim_way     = victim_invalid ? first_free : tree_way_q;
-  assign victim_mask    = victim_invalid ? (free_ways & ~(free_ways - 1'b1)) : tree_mask;
-  assign tree_way       = tree_way_q;
-
-  // ------------------------------------------------------------------------
-  // Update: point every node on the path away from the touched way
-  // ------------------------------------------------------------------------
-
-  // The node values of a touch are registered once more before they reach
-  // the 448 tree flops.
+  logic [6:0]       touch_nodes;
   logic             write_q;
   logic [SET_W-1:0] write_set_q;
   logic [6:0]       write_nodes_q;
   logic [6:0]       write_value_q;
-  logic [6:0]       touch_nodes;
+
+  // Touched ways arrive one-hot, with the hit way apart, and are chosen and
+  // encoded after their registers.
+  assign touch_mask = touch_take_hit_q ? touch_hit_q : touch_other_q;
+
+  always_comb begin
+    touch_way = 3'd0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (touch_mask[way]) begin
+        touch_way = touch_way | 3'(way);
+      end
+    end
+  end
 
   always_comb begin
     touch_nodes                        = 7'h00;
@@ -155,11 +117,13 @@ module llc_plru
   end
 
   always_ff @(posedge clk) begin
-    touch_set_q   <= touch_set;
-    touch_mask_q  <= touch_ways;
-    write_set_q   <= touch_set_q;
-    write_nodes_q <= touch_nodes;
-    write_value_q <= update(7'h00, touch_way);
+    touch_set_q      <= touch_set;
+    touch_hit_q      <= touch_hit_ways;
+    touch_take_hit_q <= touch_take_hit;
+    touch_other_q    <= touch_ways;
+    write_set_q      <= touch_set_q;
+    write_nodes_q    <= touch_nodes;
+    write_value_q    <= update(7'h00, touch_way);
   end
 
   always_ff @(posedge clk) begin
@@ -174,10 +138,99 @@ module llc_plru
     end
   end
 
+  // ------------------------------------------------------------------------
+  // Port cycle: first half of the set mux
+  // ------------------------------------------------------------------------
+
+  // The low set bits pick one row of each group of eight at the bank input
+  // edge, from the set on its way to the tag macro. The high bits are
+  // registered one-hot, so the compare cycle is left with an AND-OR of
+  // eight rows.
+  logic [7:0][6:0] group_row_q;
+  logic [7:0]      group_select_q;
+  logic [6:0]      stored_row;
+  logic            same_set_q;
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 8; group++) begin
+      group_row_q[group]    <= tree_q[{3'(group), early_set[2:0]}];
+      group_select_q[group] <= early_set[5:3] == 3'(group);
+    end
+  end
+
+  // The touch that will sit in the write registers during the compare is
+  // in the touch registers at this edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      same_set_q <= 1'b0;
+    end else begin
+      same_set_q <= touch_q && touch_set_q == early_set;
+    end
+  end
+
+  always_comb begin
+    stored_row = '0;
+    for (int group = 0; group < 8; group++) begin
+      stored_row = stored_row | (group_row_q[group] & {7{group_select_q[group]}});
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Compare cycle: node decisions and walk
+  // ------------------------------------------------------------------------
+
+  // Nodes on the path of a touch of the same set still in the write
+  // registers take their decision from it. No touch is written to the tree
+  // at the edge that loads the group rows, because slots alternate.
+  logic [6:0] stored_choice;
+  logic [6:0] touch_choice;
+  logic [6:0] merged_choice;
+
+  assign stored_choice = decide(stored_row, eligible);
+  assign touch_choice  = decide(write_value_q, eligible);
+
+  always_comb begin
+    for (int node = 0; node < 7; node++) begin
+      merged_choice[node] = (same_set_q && write_nodes_q[node]) ? touch_choice[node] : stored_choice[node];
+    end
+  end
+
+  assign tree_way = walk(merged_choice);
+
+  // ------------------------------------------------------------------------
+  // An eligible invalid way wins over the tree
+  // ------------------------------------------------------------------------
+
+  logic [WAYS-1:0] free_ways;
+  logic [2:0]      first_free;
+  logic [WAYS-1:0] tree_mask;
+
+  assign free_ways = eligible & invalid_ways;
+  assign tree_mask = WAYS'(1) << tree_way;
+
+  always_comb begin
+    first_free = 3'd0;
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (free_ways[way]) begin
+        first_free = 3'(way);
+      end
+    end
+  end
+
+  assign victim_found   = |eligible;
+  assign victim_invalid = |free_ways;
+  assign victim_way     = victim_invalid ? first_free : tree_way;
+  assign victim_mask    = victim_invalid ? (free_ways & ~(free_ways - 1'b1)) : tree_mask;
+
 `ifndef SYNTHESIS
   // A locked way is never a victim
   a_locked_never_victim: assert property (@(posedge clk) disable iff (!rst_n)
-    victim_found |-> !locked_q[victim_way]);
+    victim_found |-> !locked[victim_way]);
+
+  // The tree is written only at compare edges, never at an edge that loads
+  // the group rows of a lookup
+  a_group_stable: assert property (@(posedge clk) disable iff (!rst_n)
+    write_q |-> compare);
 `endif
 
 endmodule

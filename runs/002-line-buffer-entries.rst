@@ -66,10 +66,11 @@ The testbench has not run at 1 or 3, and placement was run only at 2.
 5. Choice
 =========
 
-``LB_ENTRIES`` is set to 3. It is the value nearest the bank's planned 23,000
-cells, and the slice as a whole then comes to about 211,000 cells against the
-planned 200,000. The top exceeds its 16,000 at every value, by its queues
-rather than by its line-buffer count, so it cannot steer the choice, and it
-stays within the size check's 1.5 times the specification's 32,000 at 3
-(41,003). The package default changes together with the scoreboard's
-``{bank, entry}`` indexing, which removes the 224 ps miss above.
+At this trial ``LB_ENTRIES`` = 3 came nearest the bank's planned 23,000
+cells. The bank was then retimed for placement (a raw read-data register per
+column and a compare cycle that starts at the port edge), which added about
+3,900 cells at every value: the retimed bank has 22,597 cells at 2.
+``LB_ENTRIES`` therefore stays at 2, now 2% under the bank's plan, where 3
+would be about 11% over it. The top exceeds its 16,000 at every value, by its
+queues rather than by its line-buffer count, so it cannot steer the choice.
+The whole slice comes to about 219,000 cells at 2.
