@@ -66,6 +66,8 @@ The memory side must meet these obligations:
   reads may be answered in any order.
 * It signals a memory error with ``mem_fill_err`` on the affected beat.
   The slice then returns a data error and does not keep the line.
+* It must order a read after the response to any snoop of the same line
+  that the slice gave before issuing the read.
 * It must take writeback beats without waiting for any snoop response or
   core response of this slice. Snoop responses for dirty lines wait for
   the writeback, so such a dependency deadlocks.
@@ -98,9 +100,10 @@ traffic and writebacks continue.
 
 The fabric must not snoop a line while a core write to that line is
 outstanding, because the snoop can be answered before the write takes
-effect. A core reset of the slice drops queued snoops without a response,
-so the snoop source must be reset with the slice's core domain, or must
-stop waiting for those responses.
+effect. A core reset of the slice drops queued snoops and requests
+without a response, so the requesters and the snoop source must treat
+everything outstanding at that reset as dropped, by being reset with the
+slice's core domain or by a time-out.
 
 Lines held in locked CAR ways are not snooped. The CAR window must
 therefore lie in a region that no other agent caches or writes while CAR
@@ -137,12 +140,13 @@ register port:
    may be used. A line reads as zero until it is written.
 6. After DRAM training, write a subset of the mask to ``CAR_WAYS`` to
    release those ways, or 0 to release all of them.
-7. Poll ``STATUS`` until bit 1 is 0. Each line that was written has then
-   been written back to memory at its window address, and the released
+7. Poll ``STATUS`` until bit 1 is 0. Every line of the released ways has
+   then been written back to memory at its window address, and the released
    ways serve ordinary traffic.
 
 Teardown writes to memory, so the window must map to trained DRAM by step
-6. Lines of the window that firmware never wrote are not written back.
+6. Lines that firmware never wrote are written back as zeros, so memory
+then holds what firmware saw through the window.
 Requests to the window during steps 4 and 7 are held rather than refused,
 and they can stall the request port while the sequence runs.
 

@@ -218,12 +218,12 @@ inside the slice until the written line is installed, and is then answered
 invalidating snoop also cancels that fill's install, so the read still gets
 the fill data but the line is not kept.
 
-An invalidating snoop also applies to reads of the same line that the
-slice holds or has in flight when the snoop is looked up. Such a read is
-still answered, with the memory data read for it, but the line is not
-kept. After an invalidating snoop has been answered, the slice therefore
-holds no copy of the line until a request transferred after the response
-brings it in again.
+The slice issues no memory read for a line while a snoop of that line is
+queued or not yet answered. A read that misses while such a snoop is
+pending issues its memory read only after the snoop response, so the
+memory side orders it after the snoop (see `Reads`_) and its line is kept. A read whose fill
+was already pending when an invalidating snoop was looked up is answered
+with the fill data, but its line is not kept.
 
 The fabric must not snoop a line while a core write to that line is
 outstanding (transferred and not yet answered). A snoop issues ahead of a
@@ -275,8 +275,13 @@ A read is one transfer on ``mem_rd_``. Its tag is unique among the slice's
 outstanding reads, and a tag is reused only after its fill has been
 completely transferred. The slice does not have two reads of one line
 outstanding. It issues no read of a line whose writeback has not yet been
-completely transferred on ``mem_wb_``. A write that misses on a whole line
-issues no read (ordering rule 4).
+completely transferred on ``mem_wb_``, and none while a snoop of that line
+is queued or not yet answered. A write that misses on a whole line issues
+no read (ordering rule 4).
+
+The memory side must order a read after the response to any snoop of the
+same line that the slice gave before issuing the read. The read then
+returns the data that the fabric holds after that snoop.
 
 Fills
 -----
@@ -492,9 +497,9 @@ An enable takes these steps, as seen at the ports:
 3. It flushes the new ways in all sets of all banks, together with any copy
    of a window line in another way. Dirty lines leave over ``mem_wb_`` at
    their addresses.
-4. It writes all lines of the new ways as zero data with the line's
-   window address as tag. A CAR read of a line never written returns zeros
-   with status 00.
+4. It writes all lines of the new ways as dirty lines of zero data with the
+   line's window address as tag. A CAR read of a line never written returns
+   zeros with status 00.
 5. The ways become locked, the window opens and CAR busy drops. Held window
    requests are then served as CAR accesses or access errors.
 
@@ -503,11 +508,11 @@ A teardown takes these steps:
 1. The cleared ways are marked in teardown. Requests to window lines of
    those ways are held, while window lines of ways that stay locked are
    still served.
-2. The slice flushes the cleared ways in all sets of all banks. Dirty
-   lines leave over ``mem_wb_`` at their window addresses. Lines that were
-   never written are dropped without a writeback, so memory keeps its old
-   contents at those addresses. Lines in ways that stay locked are not
-   touched.
+2. The slice flushes the cleared ways in all sets of all banks. Every line
+   of those ways leaves over ``mem_wb_`` at its window address, because the
+   enable wrote each one as a dirty line of zeros. Memory therefore holds
+   afterwards exactly what firmware saw through the window, zeros included.
+   Lines in ways that stay locked are not touched.
 3. When no outstanding miss can land in the cleared ways, their lock bits
    clear and CAR busy drops. Held requests are then served as ordinary
    requests, and a read of a window line returns the data that teardown
@@ -573,8 +578,9 @@ A reset on ``rst_n`` alone has the following effects at the ports:
   unlocked and the window closes. The error counters, ``CAR_BASE`` and
   ``CAR_WAYS`` read 0 afterwards.
 * Requests, snoops, misses and responses in flight are dropped. No response
-  is given for any request or snoop transferred before the reset, and the
-  core and the fabric must not wait for one.
+  is given for any request or snoop transferred before the reset. The
+  requesters and the snoop source must treat everything outstanding at a
+  core reset as dropped, by being reset with the slice or by a time-out.
 * The memory reset handshake runs (see `Reset handshake`_).
 * The register port is not ready during the reset. A register transaction
   already accepted still gets its response, but a write to a core register
@@ -658,8 +664,10 @@ ports.
      - The later write's data stays.
    * - read and snoop, same line
      - The order is free. Each sees the line either before or after the
-       other. After an invalidating snoop the line is not kept, even for a
-       read that was already in flight.
+       other. A read whose fill is pending at an invalidating snoop is
+       answered, but its line is not kept. A read that misses while the
+       snoop is unanswered issues its memory read after the snoop response
+       and returns data ordered after the snoop.
    * - write and snoop, same line
      - Not allowed while the write is outstanding. The fabric must wait for
        the write response.

@@ -371,7 +371,9 @@ module llc_tag_pipe
       case (cmp_op)
         OP_WRITE:     new_entry = make_entry(1'b1, 1'b1, cmp_tag);
         OP_SNP_CLEAN: new_entry = make_entry(1'b1, 1'b0, cmp_tag);
-        OP_CAR_WRITE: new_entry = make_entry(1'b1, 1'b1, {cmp_tag[TAG_W-1:3], cmp_way});
+        // Window lines start dirty, so teardown writes every one back.
+        OP_CAR_WRITE,
+        OP_CAR_INIT:  new_entry = make_entry(1'b1, 1'b1, {cmp_tag[TAG_W-1:3], cmp_way});
         default:      new_entry = make_entry(1'b1, 1'b0, {cmp_tag[TAG_W-1:3], cmp_way});
       endcase
     end
