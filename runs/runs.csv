@@ -9,3 +9,13 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 002-llc_bank-lb3,synthesis,0.022,0.000,,,,17351.2,21245
 002-llc_slice-lb3,synthesis,-0.413,-102.562,,,,6091.3,41003
 002-llc_slice-flat,synthesis,-0.238,-144.404,,,,140414.7,180277
+004-llc_bank,placement,-0.330,-177.125,,,,,
+004-llc_bank-repair,placement,-0.122,-25.987,,,,,
+005-llc_bank-east,placement,-0.132,-7.415,,,,,
+005-llc_bank-middle,placement,-0.087,-1.383,,,,,
+005-llc_bank,placement,-0.098,-2.298,,,,18358.1,32187
+006-llc_slice-free,placement,-0.846,-2277.770,,,,,
+006-llc_slice,placement,-1.014,-2646.164,,,,14864.0,118136
+006-llc_slice-spine,placement,-2.354,-5685.481,,,,,
+004-llc_bank-wide,placement,0.003,0.000,,,,19210.7,37613
+004-llc_bank-dense,placement,0.004,0.000,,,,19248.7,

@@ -1,0 +1,74 @@
+# ============================================================================
+# config.mk : layout settings of the cache bank partition
+# ============================================================================
+
+LEVEL_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+export DESIGN_NAME     = llc_bank
+export DESIGN_NICKNAME = llc_bank
+export PLATFORM        = asap7
+export FLOW_COMMON     = $(abspath $(LEVEL_DIR)/../common)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+export ASAP7_USE_VT = LVT RVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_NAMES := fakeram_256x128 fakeram7_256x32 fakeram7_64x256
+
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Core 172.80 x 137.43 um, sized for 54% utilization at placement. The
+# height holds the 84 um data band, a 16-row gap, the 46.8 um tag macro and
+# about eight rows of port registers. The width leaves data channels of
+# 9.76 um, and with 12 um gaps the top comes to exactly 2.5:1. Each channel
+# row ends in a tap cell, so narrow channels stay tapped.
+
+export DIE_AREA  = 0 0 174.96 141.75
+export CORE_AREA = 1.08 2.16 173.88 139.59
+
+export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X    = 0.54
+export MACRO_ROWS_HALO_Y    = 0.54
+export MIN_CHANNEL_WIDTH    = 8.0
+export PORT_BAND_GAP        = 16
+export HOLD_BUFFER_CELL     = BUFx2_ASAP7_75t_L
+export HOLD_BUFFERS_PER_PIN = 5
+export KEEPOUT_FILL         = 0.6
+export MACRO_ORIENTATIONS   = R0 MY
+
+export PRE_FLOORPLAN_TCL    = $(FLOW_COMMON)/dont_use.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_COMMON)/scan_swap.tcl
+export SCAN_STITCHED        = 0
+
+# ----------------------------------------------------------------------------
+# Pins and power
+# ----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export PIN_EDGE_MARGIN      = 2.0
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M5
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/place_checks.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_COMMON)/place_repair.tcl

@@ -1,0 +1,68 @@
+# ============================================================================
+# config.mk : layout settings of the cache slice top
+# ============================================================================
+
+LEVEL_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+export DESIGN_NAME     = llc_slice
+export DESIGN_NICKNAME = llc_slice
+export PLATFORM        = asap7
+export FLOW_COMMON     = $(abspath $(LEVEL_DIR)/../common)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# BANK_VIEWS is the folder of the placed bank's LEF and timing views.
+
+export ASAP7_USE_VT = LVT RVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/llc_bank.lef
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/llc_bank_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/llc_bank_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/llc_bank_fast.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Die 759.84 x 303.936 um, exactly 2.5:1: four banks of 174.96 um and five
+# gaps of 12 um across, two banks of 141.75 um, a spine of 10.8 um and two
+# edge gaps of 4.818 um down.
+
+export DIE_AREA  = 0 0 759.84 303.936
+export CORE_AREA = 1.08 1.08 758.76 302.856
+
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X   = 0.54
+export MACRO_ROWS_HALO_Y   = 0.54
+export BANK_GAP            = 12.0
+export SPINE_WIDTH         = 10.8
+export MAX_CHANNEL         = 12.0
+export MACRO_ORIENTATIONS  = R0 MX
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_COMMON)/dont_use.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_COMMON)/scan_swap.tcl
+export SCAN_STITCHED       = 0
+
+# ----------------------------------------------------------------------------
+# Pins and power
+# ----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_H          = M6
+export IO_PLACER_V          = M7
+
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/place_checks.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_COMMON)/place_repair.tcl
