@@ -31,6 +31,18 @@ lock-pending and reservation masks, the retry history of the previous two
 slots, installs in slots that the bank holds with ``hold``, forward grants, and
 the top's retry queue, which learns an outcome two slots after its compare.
 
+Both models contain the snoop path as built. The bank marks a read-miss fill
+entry no-install when an SNP_INV compare finds it, and there is no no-install
+bit on a read lookup. The top issues no memory read of a line while a snoop of
+that line is queued or in flight and not yet answered. The memory side orders a
+memory read after the response of every snoop of the same line that the slice
+answered before issuing it. In the models, such a read is served only after the
+snoop source has written the line or released it, so its fill carries the data
+after the snoop. A read issued before the snoop's response can still be served
+at any time and its fill delivered after that response. A second snoop of a
+line looks up only once the outcome of the first is final (its writeback
+accepted), which admits every order that waiting for the first response would.
+
 Both models check the properties in the following table.
 
 ======================  ======================================================
@@ -38,11 +50,14 @@ Property                Check
 ======================  ======================================================
 One copy                At most one valid way or installable fill entry per
                         line. No copy remains when an invalidating snoop is
-                        answered.
+                        answered, and none exists when the snoop source writes
+                        memory. A read-miss entry counts as a copy once memory
+                        has served its read.
 Locked ways             A locked way holds only its window line. A locked way
                         is never a victim or an install target.
 Read data               A read returns the data of the latest write handshaked
-                        before it.
+                        before it, or a value that the snoop source wrote while
+                        the read was outstanding.
 Memory data             Memory holds the latest data of a line whenever the
                         slice holds no dirty copy and no write is outstanding.
 Writeback order         A snoop answered WB follows the acceptance of its
@@ -59,18 +74,26 @@ Every configuration has one bank, one set, two ways, the lines X and Y, the
 window line W (whose way field names way 0), one requester with two ids, and
 data as a version counter. The runs differ as shown in the following table.
 
-==========  ========  ==========  ======  ======  ======================================
-Run         Model     LB_ENTRIES  Values  Resets  Traffic
-==========  ========  ==========  ======  ======  ======================================
-msg_snoop   message   1           2       0       reads, writes, snoops of X (queue of 2)
-msg_car     message   1           2       0       reads, writes, one CAR enable and teardown
-msg_reset   message   1           2       1       reads, writes, one core reset
-pipe_snoop  pipeline  2           2       0       reads, writes, one snoop of X at a time
-pipe_car    pipeline  2           2       0       reads, writes, one CAR enable and teardown
-==========  ========  ==========  ======  ======  ======================================
+=============  ========  ==========  ======  ======  ========  ==================================
+Run            Model     LB_ENTRIES  Values  Resets  Liveness  Traffic
+=============  ========  ==========  ======  ======  ========  ==================================
+msg_snoop      message   1           3       0       yes       reads, writes, snoops of X
+                                                               (queue of 2)
+msg_car        message   1           2       0       yes       reads, writes, one CAR cycle
+msg_reset      message   1           2       1       yes       reads, writes, one core reset
+pipe_snoop     pipeline  2           2       0       no        reads, writes, one snoop of X
+pipe_live      pipeline  2           1       0       yes       as pipe_snoop
+pipe_car       pipeline  2           2       0       no        reads, writes, one CAR cycle
+pipe_car_live  pipeline  2           1       0       yes       as pipe_car
+=============  ========  ==========  ======  ======  ========  ==================================
 
 In the runs without the CAR sequence, way 0 is locked with W from the end of the
-tag sweep, which leaves one way for X and Y and forces evictions.
+tag sweep, which leaves one way for X and Y and forces evictions. The pipeline
+runs with two data values take too long for the liveness proof (about 1,000
+states proved per second), so liveness is proved in separate runs with a single
+value. These keep every control state and leave the data checks to the other
+runs. The message snoop run uses three values because, with two, a read that
+overlaps a write by the snoop source would accept every value.
 
 1.3  What the models leave out
 ------------------------------
@@ -78,24 +101,25 @@ tag sweep, which leaves one way for X and Y and forces evictions.
 The following is not modelled: fill errors, ECC and parity, the PLRU order (any
 eligible victim may be chosen, which covers every PLRU state), return-slot and
 response-queue timing, the register port, windows of more than one way, more
-than one set or bank, and a second reset. The pipeline model has no core reset
-and no CAR_READ or CAR_WRITE. The message model has no cycle timing. Earlier
-message-model runs with LB_ENTRIES 2, or with snoops of Y, the reset and CAR in
-one run, went past five minutes and were cut down to the runs above.
-
-The pipe_car run checks the invariants and the absence of stuck states only.
-Its proof that every request is answered had proved about 12,000 states per
-second with 16.8 million left after five minutes, so it is turned off
-(``LIVENESS_ON``).
+than one set or bank, and a second reset. The pipeline model has no core reset,
+no CAR_READ or CAR_WRITE, and one snoop at a time, so its same-line snoop order
+is checked only in the message model. The message model has no cycle timing.
+Earlier message-model runs with LB_ENTRIES 2, or with snoops of Y, the reset and
+CAR in one run, went past five minutes and were cut down to the runs above. In
+the pipeline runs a read that overlaps a write by the snoop source is checked
+only through the data it installs, because two values cannot tell its old and
+new data from a third.
 
 The models rely on these rules of the environment:
 
 * The snoop source never snoops a line while a core write to it is
   outstanding (section 1.5), nor a window line while CAR is active.
-* No core request is made to a line from the issue of an invalidating snoop
-  until the snoop source has released the line.
+* No core write is made to a line from the issue of an invalidating snoop
+  until the snoop source has released the line. Core reads may be made.
 * The snoop source writes memory only after its invalidating snoop has been
-  answered and no core request to the line is outstanding.
+  answered.
+* Memory orders a read after the response of every snoop of the same line that
+  the slice answered before issuing the read.
 * Firmware starts CAR enable with no window request outstanding and makes no
   window request until the window is open.
 * A core reset also resets the snoop source.
@@ -106,31 +130,34 @@ The models rely on these rules of the environment:
 Each run was made with ``make model`` (rumur v2025.02.02, ``cc -O2 -mcx16``,
 four threads). The results are listed in the following table.
 
-==========  ==========  ===========  ======  ===================================
-Run         States      Rules fired  Time    Result
-==========  ==========  ===========  ======  ===================================
-msg_snoop      467,100    1,845,064    13 s  no error, liveness proved
-msg_car      3,454,575   12,515,103    89 s  no error, liveness proved
-msg_reset      180,145      603,549     4 s  no error, liveness proved
-pipe_snoop   6,121,936   21,833,504   164 s  no error, liveness proved
-pipe_car    17,313,774   63,189,448   130 s  no error, liveness not checked
-==========  ==========  ===========  ======  ===================================
+=============  ==========  ===========  ======  ===============================
+Run            States      Rules fired  Time    Result
+=============  ==========  ===========  ======  ===============================
+msg_snoop       2,607,228   10,290,132    75 s  no error, liveness proved
+msg_car         3,454,575   12,515,103   104 s  no error, liveness proved
+msg_reset         180,145      603,549     5 s  no error, liveness proved
+pipe_snoop     12,662,640   44,855,632   102 s  no error
+pipe_live         565,824    1,979,330    18 s  no error, liveness proved
+pipe_car       17,313,774   63,189,448   139 s  no error
+pipe_car_live   2,137,246    7,533,088    64 s  no error, liveness proved
+=============  ==========  ===========  ======  ===============================
 
-A full ``make model`` from an empty build folder took 7 min 20 s of wall time,
-compilation included.
-Other jobs shared the machine during the runs.
+A full ``make model`` from an empty build folder took 9 min 52 s of wall time,
+compilation included. Other jobs shared the machine during the runs.
 
 ``make model-cex`` turns each design rule of section 1.5 off in turn and
-expects an error, so that no property passes vacuously. All 20 runs ended in an
-error (3 min 39 s). The search runs on four threads, so the first error of a
-run can differ between runs.
+expects an error, so that no property passes vacuously. All 22 runs ended in
+an error. With ``make -j4 MODEL_THREADS=1 model-cex`` (four runs at a time, one
+thread each) they took 1 min 33 s of wall time. With more than one thread per
+run the first error found can differ between runs.
 
 1.5  Decisions
 --------------
 
-The runs found the faults listed below in earlier forms of the protocol. Most
-decisions are a constant of a model, and turning the constant off brings the
-fault back. The counterexample of each is a directed testbench case.
+The runs found the faults listed below in earlier forms of the protocol or in
+the alternatives to the design as built. Most decisions are a constant of a
+model, and turning the constant off brings the fault back. The counterexample
+of each is a directed testbench case.
 
 The decisions are listed in the following table, each with the constant that
 turns it off and the first fault found without it.
@@ -149,12 +176,19 @@ turns it off and the first fault found without it.
      - Install of X in slot k and SNP_INV X in slot k+1. The snoop matches the
        entry, answers ABSENT and marks it no-install, while the forwarded row
        holds X valid. X survives the invalidating snoop.
-   * - SNP_INV marks no-install every read of its line that the top holds or
-       has in flight. The mark travels with the lookup on a new bank input
-       (``lk_noinst``), and the fill entry allocated by that read takes it.
-     - ``SNOOP_MARKS_QUEUED``, ``SNOOP_MARKS_READS``
+   * - The top issues no memory read of a line while a snoop of that line is
+       queued or in flight and not yet answered.
+     - ``MEM_RD_HOLD``
      - Read X is handshaked, SNP_INV X takes the next slot and answers ABSENT.
-       The read then misses and its fill installs X.
+       The read then misses, its memory read is served with the old data
+       before the snoop response, and X is in the slice when the snoop is
+       answered.
+   * - Memory orders a read after the response of every same-line snoop that
+       the slice answered before issuing it (a rule of the memory side).
+     - ``FABRIC_ORDER``
+     - As above with the hold in place. The read is issued after the snoop
+       response and served with the old data, and the snoop source then writes
+       X while the slice's fill entry holds that data for install.
    * - SNP_INV on a read-miss fill entry whose forward has left frees the entry.
      - none (found as a deadlock)
      - The entry is never freed, and every later miss of the bank retries.
@@ -166,9 +200,10 @@ turns it off and the first fault found without it.
      - ``SNOOP_RETRY_WFILL``
      - Write X misses and is answered, SNP_INV X answers ABSENT, and the
        install then puts dirty X into the cache.
-   * - SNP_INV that matches a writeback entry also invalidates a valid way of
-       the line.
-     - ``SNOOP_INV_WB_CLEAN``
+   * - A second snoop of a line waits until the first is answered. An SNP_INV
+       that matches a writeback entry is answered WB and leaves the ways
+       alone.
+     - ``SNOOP_SERIAL``
      - Write X, SNP_CLEAN X (data to a writeback entry, X clean in its way),
        SNP_INV X while the writeback is pending. The snoop is answered WB and
        X stays valid.
@@ -183,8 +218,8 @@ turns it off and the first fault found without it.
      - ``RETRY_HISTORY``, ``TOP_DELAY``
      - With one slot of history, or the queue updated one cycle later, a read
        of X issued behind a retried write of X returns the old data.
-   * - CAR_INIT writes the window lines dirty instead of clean, so teardown
-       writes every window line back.
+   * - CAR_INIT writes the window lines valid and dirty with zero data, so
+       teardown writes every window line back.
      - ``CAR_INIT_DIRTY``
      - A window line that firmware never wrote reverts to its old memory data
        at teardown, and a read held across teardown returns that data instead
@@ -215,8 +250,9 @@ shown in the following table.
      - none
      - Holds. The model's assertion on a locked victim never fires.
    * - Snoop against a pending read fill (R7)
-     - ``SNOOP_NO_INSTALL``
-     - See the decisions above.
+     - ``SNOOP_NO_INSTALL``, ``MEM_RD_HOLD``
+     - See the decisions above. Holds with the fill of a read issued before
+       the snoop response delivered after it.
    * - Lock-pending ways leave victim choice (R9)
      - ``LOCK_PEND_MASK``
      - During the enable a miss picks way 0. Its install lands after the

@@ -4,7 +4,7 @@
 --
 -- Size: one bank, one set, two ways, lines X and Y and the window line W (its
 -- way field names way 0), LB_ENTRIES 1, one requester with two ids, a snoop
--- source for X with a two-entry snoop queue, data as a counter modulo 2, at
+-- source for X with a two-entry snoop queue, data as a counter modulo VALUES, at
 -- most one core reset and one CAR enable and teardown. A bank lookup is atomic
 -- here. The configurations of model.mk turn snoops, CAR and the reset on in
 -- turn. Without CAR, way 0 holds W locked from the tag sweep on.
@@ -18,10 +18,12 @@
 -- Environment rules that the slice relies on:
 --   the snoop source never snoops a line while a core write to it is
 --   outstanding, nor a window line while CAR is active;
---   no core request is made to a line from the issue of an invalidating
---   snoop until the snoop source has released it;
+--   no core write is made to a line from the issue of an invalidating snoop
+--   until the snoop source has released it (reads may be made);
 --   the snoop source writes memory only after the invalidating snoop has
---   been answered and no core request to the line is outstanding;
+--   been answered;
+--   memory serves a read issued after that answer only once the snoop
+--   source has written or released the line;
 --   firmware starts CAR enable with no window request outstanding and makes
 --   no window request until the window is open;
 --   a core reset also resets the snoop source (its snoops are dropped).
@@ -44,8 +46,9 @@ const
   -- design rules
   SNOOP_NO_INSTALL   : true;   -- SNP_INV on a read-miss fill: ABSENT, no-install
   SNOOP_RETRY_WFILL  : true;   -- snoop on a write-miss fill: RETRY
-  SNOOP_INV_WB_CLEAN : true;   -- SNP_INV matching a writeback entry drops a clean copy
-  SNOOP_MARKS_QUEUED : true;   -- SNP_INV marks queued reads of its line no-install
+  SNOOP_SERIAL       : true;   -- a second snoop of a line waits for the first
+  MEM_RD_HOLD        : true;   -- no memory read of a line with a snoop pending
+  FABRIC_ORDER       : true;   -- memory orders a read after answered snoops
   ENABLE_DRAIN       : true;   -- enable waits for reservations and window misses
   FLUSH_WINDOW_TAGS  : true;   -- CAR_FLUSH takes window tags in every way
   MEM_SYNC           : true;   -- memory reset handshake
@@ -100,9 +103,9 @@ type
     busy   : boolean;
     op     : op_t;
     line   : line_t;
-    wdata   : val_t;
-    expect  : val_t;
-    no_inst : boolean;
+    wdata  : val_t;
+    expect : val_t;
+    seen   : array[val_t] of boolean;
   end;
 
   mrd_r : record
@@ -110,6 +113,7 @@ type
     ent    : ent_t;
     line   : line_t;
     served : boolean;
+    behind : boolean;
     data   : val_t;
   end;
 
@@ -234,11 +238,19 @@ begin
   return exists p: pos_t do p < s_count & snoops[p].line = l end;
 end;
 
+-- A read-miss entry holds a copy once memory has served its read.
+function fill_copy(e: ent_t; l: line_t): boolean;
+begin
+  return fill[e].busy & fill[e].line = l & !fill[e].installed & !fill[e].no_inst
+       & (fill[e].have
+          | exists m: mrd_t do mrd[m].busy & mrd[m].served & mrd[m].ent = e
+                               & mrd[m].line = l end);
+end;
+
 function llc_copy(l: line_t): boolean;
 begin
   return (exists w: way_t do ways[w].valid & ways[w].tag = l end)
-       | (exists e: ent_t do fill[e].busy & fill[e].line = l & !fill[e].installed
-                              & !fill[e].no_inst end);
+       | (exists e: ent_t do fill_copy(e, l) end);
 end;
 
 function dirty_copy(l: line_t): boolean;
@@ -296,9 +308,11 @@ begin
   return r;
 end;
 
+-- A read may also return a value that the snoop source wrote while the
+-- read was outstanding.
 procedure respond(i: id_t; v: val_t);
 begin
-  if req[i].op = RD & v != req[i].expect then
+  if req[i].op = RD & v != req[i].expect & !req[i].seen[v] then
     error "read returned data other than the latest earlier write";
   end;
   undefine req[i];
@@ -405,14 +419,16 @@ end;
 
 ruleset i: id_t; l: line_t; o: op_t do
 rule "core request"
-  init_done & !req[i].busy & !owned[l] & (CAR_ON | l != W)
+  init_done & !req[i].busy & !(owned[l] & o = WR) & (CAR_ON | l != W)
   & !(l = W & (car = C_DRAIN | car = C_FLUSH | car = C_INIT))
 ==>
 begin
   req[i].busy := true;
   req[i].op := o;
   req[i].line := l;
-  req[i].no_inst := false;
+  for v: val_t do
+    req[i].seen[v] := false;
+  end;
   if o = WR then
     req[i].wdata := next_val(latest[l]);
     latest[l] := req[i].wdata;
@@ -499,7 +515,7 @@ begin
   fill[e].way := v;
   fill[e].id := i;
   fill[e].op := req[i].op;
-  fill[e].no_inst := req[i].no_inst;
+  fill[e].no_inst := false;
   fill[e].installed := false;
   fill[e].forwarded := false;
   if req[i].op = WR then
@@ -540,19 +556,23 @@ end;
 ruleset e: ent_t; m: mrd_t do
 rule "memory read issue"
   fill[e].busy & fill[e].op = RD & !fill[e].rd_sent & !sync & !mrd[m].busy
+  & !(MEM_RD_HOLD & snoop_queued(fill[e].line))
 ==>
 begin
   mrd[m].busy := true;
   mrd[m].ent := e;
   mrd[m].line := fill[e].line;
   mrd[m].served := false;
+  mrd[m].behind := owned[fill[e].line] & !snoop_queued(fill[e].line);
   fill[e].rd_sent := true;
 end;
 end;
 
+-- A read issued after an invalidating snoop was answered waits in the
+-- fabric until the snoop source has written or released the line.
 ruleset m: mrd_t do
 rule "memory serves read"
-  mrd[m].busy & !mrd[m].served
+  mrd[m].busy & !mrd[m].served & !(FABRIC_ORDER & mrd[m].behind)
 ==>
 begin
   mrd[m].served := true;
@@ -696,10 +716,16 @@ begin
 end;
 end;
 
+-- The top lets a younger snoop of a line look up once the older one's
+-- outcome is final (S_DONE), which admits every order that waiting for its
+-- response would.
 function snoop_next(p: pos_t): boolean;
 begin
-  return p < s_count & snoops[p].st = S_LOOKUP
-       & (p = 0 | snoops[0].st != S_LOOKUP);
+  if p >= s_count then return false; end;
+  if snoops[p].st != S_LOOKUP then return false; end;
+  if p = 0 then return true; end;
+  if snoops[0].st = S_LOOKUP then return false; end;
+  return !SNOOP_SERIAL | snoops[0].line != snoops[p].line | snoops[0].st = S_DONE;
 end;
 
 function snoop_retry(l: line_t): boolean;
@@ -729,24 +755,10 @@ begin
   inv := snoops[p].op = SNP_INV;
   done := false;
 
-  -- reads that the snoop overtakes must not install
-  if inv & SNOOP_MARKS_QUEUED then
-    for q: pos_t do
-      if q < q_count & req[queue[q]].line = l & req[queue[q]].op = RD then
-        req[queue[q]].no_inst := true;
-      end;
-    end;
-  end;
-
   -- writeback entry
   if wb_match(l) then
     snoops[p].st := S_WAIT_WB;
     snoops[p].ent := wb_entry_of(l);
-    if inv & SNOOP_INV_WB_CLEAN then
-      for w: way_t do
-        if hit_way(l, w) then invalidate_way(w); end;
-      end;
-    end;
     done := true;
   end;
 
@@ -800,9 +812,17 @@ begin
   pop_snoop();
 end;
 
+procedure release_line(l: line_t);
+begin
+  owned[l] := false;
+  for m: mrd_t do
+    if mrd[m].busy & mrd[m].line = l then mrd[m].behind := false; end;
+  end;
+end;
+
 ruleset l: line_t do
 rule "snoop source writes memory"
-  owned[l] & !snoop_queued(l) & !request_pending(l) & !(l = W & car != C_IDLE)
+  owned[l] & !snoop_queued(l) & !write_pending(l) & !(l = W & car != C_IDLE)
 ==>
 begin
   if init_done & (llc_copy(l) | wb_match(l)) then
@@ -810,14 +830,19 @@ begin
   end;
   mem[l] := next_val(latest[l]);
   latest[l] := mem[l];
-  owned[l] := false;
+  for i: id_t do
+    if req[i].busy & req[i].line = l & req[i].op = RD & req[i].expect != mem[l] then
+      req[i].seen[mem[l]] := true;
+    end;
+  end;
+  release_line(l);
 end;
 
 rule "snoop source releases line"
   owned[l] & !snoop_queued(l)
 ==>
 begin
-  owned[l] := false;
+  release_line(l);
 end;
 end;
 

@@ -11,12 +11,15 @@
 -- bank input register. The top's retry queue acts on an outcome TOP_DELAY
 -- slots after its compare. Without CAR, way 0 holds W locked from the sweep on.
 --
+-- The memory side holds a read issued after an invalidating snoop was
+-- answered until the snoop source has written or released the line.
+--
 -- Left out: core reset and the memory handshake, CAR_READ and CAR_WRITE,
 -- fill errors, ECC and parity, PLRU order (any eligible victim), return-slot
 -- and response-queue timing (a response is taken at compare), other banks (an
 -- empty slot stands for their traffic), snoops of Y, a two-entry snoop queue,
--- and a second CAR cycle. With CAR on, the liveness proof runs past five
--- minutes and is turned off by LIVENESS_ON.
+-- and a second CAR cycle. Liveness is proved in runs with one data value,
+-- because with two values the proof runs past five minutes.
 
 -- ----------------------------------------------------------------------------
 -- Sizes and design choices
@@ -40,7 +43,8 @@ const
   LOCK_PEND_MASK    : true;   -- lock-pending ways leave victim choice
   ENABLE_DRAIN      : true;   -- enable waits for reservations of its ways
   INIT_SWEEP        : true;   -- tag sweep before the first lookup
-  SNOOP_MARKS_READS : true;   -- SNP_INV marks outstanding reads no-install
+  MEM_RD_HOLD       : true;   -- no memory read of a line with a snoop pending
+  FABRIC_ORDER      : true;   -- memory orders a read after answered snoops
   FILL_STOPS_AT_CMP : true;   -- fill entry stops matching at its install compare
   RETRY_IN_PLACE    : true;   -- retry-queue head keeps its place while re-issued
   CAR_INIT_DIRTY    : true;   -- CAR_INIT writes window lines dirty
@@ -73,7 +77,6 @@ type
     line    : line_t;
     id      : id_t;
     ent     : ent_t;
-    no_inst : boolean;
     grant   : boolean;
   end;
 
@@ -84,6 +87,7 @@ type
     id        : id_t;
     write     : boolean;
     rd_issued : boolean;
+    behind    : boolean;
     served    : boolean;
     beats     : 0..2;
     data      : val_t;
@@ -100,13 +104,13 @@ type
   end;
 
   req_r : record
-    busy    : boolean;
-    write   : boolean;
-    line    : line_t;
-    wdata   : val_t;
-    expect  : val_t;
-    st      : rst_t;
-    no_inst : boolean;
+    busy   : boolean;
+    write  : boolean;
+    line   : line_t;
+    wdata  : val_t;
+    expect : val_t;
+    st     : rst_t;
+    seen   : array[val_t] of boolean;
   end;
 
   res_r : record
@@ -207,11 +211,6 @@ begin
   return exists i: id_t do req[i].busy & req[i].write & req[i].line = l end;
 end;
 
-function request_pending(l: line_t): boolean;
-begin
-  return exists i: id_t do req[i].busy & req[i].line = l end;
-end;
-
 function free_fill(): boolean;
 begin
   return exists e: ent_t do !fill[e].busy end;
@@ -245,7 +244,7 @@ begin
   return (exists w: way_t do row[w].valid & row[w].tag = l end)
        | (pend_ok & exists w: way_t do pend_row[w].valid & pend_row[w].tag = l end)
        | (exists e: ent_t do fill[e].busy & fill[e].line = l & !fill[e].installed
-                              & !fill[e].no_inst end);
+                              & !fill[e].no_inst & (fill[e].write | fill[e].served) end);
 end;
 
 function dirty_copy(l: line_t): boolean;
@@ -264,9 +263,11 @@ begin
   fill[e].busy := false;
 end;
 
+-- A read may also return a value that the snoop source wrote while the
+-- read was outstanding.
 procedure respond(i: id_t; v: val_t);
 begin
-  if !req[i].write & v != req[i].expect then
+  if !req[i].write & v != req[i].expect & !req[i].seen[v] then
     error "read returned data other than the latest earlier write";
   end;
   undefine req[i];
@@ -447,7 +448,7 @@ begin
         fill[e].way := v;
         fill[e].id := inreg.id;
         fill[e].write := inreg.kind = K_WRITE;
-        fill[e].no_inst := inreg.no_inst;
+        fill[e].no_inst := false;
         fill[e].installed := false;
         fill[e].landing := false;
         fill[e].forwarded := false;
@@ -465,10 +466,6 @@ begin
   case K_SNP_CLEAN, K_SNP_INV:
     if wb_match(l) then
       code := WB;
-      if inreg.kind = K_SNP_INV & hitw != 2 then
-        undefine r[hitw];
-        r[hitw].valid := false;
-      end;
     elsif fill_match(l) then
       for f: ent_t do
         if fill[f].busy & fill[f].line = l & !fill[f].installed then
@@ -704,7 +701,6 @@ begin
     if req[i].write then inreg.kind := K_WRITE; else inreg.kind := K_READ; end;
     inreg.line := req[i].line;
     inreg.id := i;
-    inreg.no_inst := req[i].no_inst;
     req[i].st := R_FLIGHT;
   end;
 end;
@@ -793,10 +789,13 @@ begin
   end;
   outcome[0] := o;
 
-  -- memory reads for misses the scoreboard has
+  -- memory reads for misses the scoreboard has, held while a snoop of the
+  -- line is not yet answered
   for e: ent_t do
-    if fill[e].busy & !fill[e].write & !fill[e].rd_issued then
-      if req[fill[e].id].st = R_FILL then fill[e].rd_issued := true; end;
+    if fill[e].busy & !fill[e].write & !fill[e].rd_issued & req[fill[e].id].st = R_FILL
+       & !(MEM_RD_HOLD & s_busy & s_line = fill[e].line) then
+      fill[e].rd_issued := true;
+      fill[e].behind := owned[fill[e].line] & !(s_busy & s_line = fill[e].line);
     end;
   end;
 
@@ -812,14 +811,16 @@ end;
 
 ruleset i: id_t; l: 0..1; wr: boolean do
 rule "core request"
-  init_done & !req[i].busy & !owned[l]
+  init_done & !req[i].busy & !(owned[l] & wr)
 ==>
 begin
   req[i].busy := true;
   req[i].write := wr;
   req[i].line := l;
   req[i].st := R_WAIT;
-  req[i].no_inst := false;
+  for v: val_t do
+    req[i].seen[v] := false;
+  end;
   arrival[a_count] := i;
   a_count := a_count + 1;
   if wr then
@@ -831,9 +832,12 @@ begin
 end;
 end;
 
+-- A read issued after an invalidating snoop was answered waits in the
+-- fabric until the snoop source has written or released the line.
 ruleset e: ent_t do
 rule "memory serves read"
   fill[e].busy & !fill[e].write & fill[e].rd_issued & !fill[e].served
+  & !(FABRIC_ORDER & fill[e].behind)
 ==>
 begin
   fill[e].served := true;
@@ -878,11 +882,6 @@ begin
   s_st := S_WAIT;
   if inv then
     owned[l] := true;
-    if SNOOP_MARKS_READS then
-      for i: id_t do
-        if req[i].busy & req[i].line = l then req[i].no_inst := true; end;
-      end;
-    end;
   end;
 end;
 end;
@@ -900,9 +899,19 @@ begin
   undefine s_st;
 end;
 
+procedure release_line(l: line_t);
+begin
+  owned[l] := false;
+  for e: ent_t do
+    if fill[e].busy & !fill[e].write & fill[e].rd_issued & fill[e].line = l then
+      fill[e].behind := false;
+    end;
+  end;
+end;
+
 ruleset l: 0..1 do
 rule "snoop source writes memory"
-  owned[l] & !(s_busy & s_line = l) & !request_pending(l)
+  owned[l] & !(s_busy & s_line = l) & !write_pending(l)
 ==>
 begin
   if llc_copy(l) | wb_match(l) then
@@ -910,14 +919,19 @@ begin
   end;
   mem[l] := next_val(latest[l]);
   latest[l] := mem[l];
-  owned[l] := false;
+  for i: id_t do
+    if req[i].busy & req[i].line = l & !req[i].write & req[i].expect != mem[l] then
+      req[i].seen[mem[l]] := true;
+    end;
+  end;
+  release_line(l);
 end;
 
 rule "snoop source releases line"
   owned[l] & !(s_busy & s_line = l)
 ==>
 begin
-  owned[l] := false;
+  release_line(l);
 end;
 end;
 

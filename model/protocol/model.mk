@@ -11,12 +11,16 @@ MODEL_CFLAGS  ?= -O2 -mcx16
 
 # Configurations
 # Each run is a model with some of its constants replaced, so that every run
-# stays under five minutes. NAME:SOURCE:CONST=VALUE,CONST=VALUE
-MODEL_RUNS := msg_snoop:llc_msg:MAX_RESETS=0 \
+# stays under five minutes. The pipe_live and pipe_car_live runs prove
+# liveness with a single data value, which keeps every control state and
+# leaves the data checks to the other runs. NAME:SOURCE:CONST=VALUE,...
+MODEL_RUNS := msg_snoop:llc_msg:MAX_RESETS=0,VALUES=3 \
               msg_car:llc_msg:SNOOPS_ON=false,CAR_ON=true,MAX_RESETS=0 \
               msg_reset:llc_msg:SNOOPS_ON=false \
-              pipe_snoop:llc_pipe:SNOOPS_ON=true \
-              pipe_car:llc_pipe:SNOOPS_ON=false,CAR_ON=true,LIVENESS_ON=false
+              pipe_snoop:llc_pipe:SNOOPS_ON=true,LIVENESS_ON=false \
+              pipe_live:llc_pipe:SNOOPS_ON=true,VALUES=1 \
+              pipe_car:llc_pipe:SNOOPS_ON=false,CAR_ON=true,LIVENESS_ON=false \
+              pipe_car_live:llc_pipe:SNOOPS_ON=false,CAR_ON=true,VALUES=1
 
 # Counterexamples
 # Each run turns one design rule off and must end in an error, which keeps the
@@ -27,14 +31,16 @@ MODEL_CEX := cex_forward:llc_pipe:ROW_FORWARD=false \
              cex_victim:llc_pipe:VICTIM_AT_MISS=false \
              cex_fill_match:llc_pipe:FILL_STOPS_AT_CMP=false \
              cex_retry_queue:llc_pipe:RETRY_IN_PLACE=false \
-             cex_mark_reads:llc_pipe:SNOOP_MARKS_READS=false \
+             cex_pipe_hold:llc_pipe:MEM_RD_HOLD=false \
+             cex_pipe_order:llc_pipe:FABRIC_ORDER=false \
              cex_pipe_sweep:llc_pipe:INIT_SWEEP=false \
              cex_lock_pend:llc_pipe:SNOOPS_ON=false,CAR_ON=true,LIVENESS_ON=false,LOCK_PEND_MASK=false \
              cex_pipe_drain:llc_pipe:SNOOPS_ON=false,CAR_ON=true,LIVENESS_ON=false,ENABLE_DRAIN=false \
              cex_no_install:llc_msg:MAX_RESETS=0,SNOOP_NO_INSTALL=false \
              cex_write_fill:llc_msg:MAX_RESETS=0,SNOOP_RETRY_WFILL=false \
-             cex_wb_clean:llc_msg:MAX_RESETS=0,SNOOP_INV_WB_CLEAN=false \
-             cex_mark_queued:llc_msg:MAX_RESETS=0,SNOOP_MARKS_QUEUED=false \
+             cex_serial:llc_msg:MAX_RESETS=0,SNOOP_SERIAL=false \
+             cex_msg_hold:llc_msg:MAX_RESETS=0,MEM_RD_HOLD=false \
+             cex_msg_order:llc_msg:MAX_RESETS=0,FABRIC_ORDER=false \
              cex_snoop_write:llc_msg:MAX_RESETS=0,SNOOP_DURING_WRITE=true \
              cex_init_clean:llc_msg:SNOOPS_ON=false,CAR_ON=true,MAX_RESETS=0,CAR_INIT_DIRTY=false \
              cex_flush_tags:llc_msg:SNOOPS_ON=false,CAR_ON=true,MAX_RESETS=0,FLUSH_WINDOW_TAGS=false \
