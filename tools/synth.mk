@@ -43,15 +43,18 @@ define run_gatesyn
 	cp $(2)/$(1).func.sdc $(2)/$(1).sdc
 endef
 
-$(BUILD)/llc_bank/synth/llc_bank.v: $(BANK_RTL) tools/synth.tcl constraints/llc_bank.func.sdc constraints/llc_bank.shift.sdc
+$(eval $(call content_stamp,synth-llc_bank,$(BANK_RTL) tools/synth.tcl constraints/llc_bank.func.sdc constraints/llc_bank.shift.sdc))
+$(eval $(call content_stamp,synth-llc_slice,$(TOP_RTL) tools/synth.tcl constraints/llc_slice.func.sdc constraints/llc_slice.shift.sdc))
+
+$(BUILD)/llc_bank/synth/llc_bank.v: $(STAMPS)/synth-llc_bank
 	$(call run_gatesyn,llc_bank,$(BUILD)/llc_bank/synth,$(BANK_RTL),)
 
 # The bank is a hardened block at the top
-$(BUILD)/llc_slice/synth/llc_slice.v: $(TOP_RTL) tools/synth.tcl constraints/llc_slice.func.sdc constraints/llc_slice.shift.sdc
+$(BUILD)/llc_slice/synth/llc_slice.v: $(STAMPS)/synth-llc_slice
 	$(call run_gatesyn,llc_slice,$(BUILD)/llc_slice/synth,$(TOP_RTL),llc_bank)
 
 # Flat build, used only to count every cell of the slice
-$(BUILD)/llc_slice/synth_flat/llc_slice.v: $(TOP_RTL) tools/synth.tcl constraints/llc_slice.func.sdc
+$(BUILD)/llc_slice/synth_flat/llc_slice.v: $(STAMPS)/synth-llc_slice
 	$(call run_gatesyn,llc_slice,$(BUILD)/llc_slice/synth_flat,$(TOP_RTL),)
 
 # ----------------------------------------------------------------------------
@@ -78,3 +81,22 @@ eqcheck-llc_bank: $(BUILD)/llc_bank/synth/llc_bank.v tools/eqcheck/llc_bank.yaml
 
 eqcheck-llc_slice: $(BUILD)/llc_slice/synth/llc_slice.v tools/eqcheck/llc_slice.yaml.in
 	$(call run_eqcheck,llc_slice)
+
+# ----------------------------------------------------------------------------
+# Equivalence, placed bank against RTL
+# ----------------------------------------------------------------------------
+# The layout's netlist has scan flops swapped in and taps added; it is
+# compared in functional mode against the synthesis reference.
+
+.PHONY: eqcheck-llc_bank-placed
+
+PLACED_BANK_ODB := $(abspath $(BUILD))/llc_bank/pnr/results/asap7/llc_bank/base/3_place.odb
+
+eqcheck-llc_bank-placed: $(PLACED_BANK_ODB) $(BUILD)/llc_bank/synth/llc_bank.v tools/eqcheck/llc_bank_placed.yaml.in
+	mkdir -p $(BUILD_REAL)/llc_bank/placed $(BUILD_REAL)/llc_bank/eqcheck_placed
+	FLOW_ODB=$(PLACED_BANK_ODB) FLOW_NETLIST=$(BUILD_REAL)/llc_bank/placed/llc_bank.v \
+	  $(PNR_RUN) flow/common/write_netlist.tcl
+	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@THREADS@|$(EQ_THREADS)|" \
+	    tools/eqcheck/llc_bank_placed.yaml.in > $(BUILD_REAL)/llc_bank/eqcheck_placed/job.yaml
+	set -o pipefail; cd $(BUILD_REAL)/llc_bank && \
+	$(EQCHECK) --config eqcheck_placed/job.yaml 2>&1 | tee eqcheck_placed/eqcheck.log
