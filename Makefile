@@ -41,10 +41,52 @@ SRAM_MODELS := model/sram/fakeram7_64x256.sv \
 .PHONY: all
 all: ci
 
+# Content stamps
+# A stamp is rewritten only when the content of its files changes, so a
+# stage that depends on it is redone on a change of content, not of dates.
+STAMPS := $(BUILD)/stamps
+
+define content_stamp
+$(STAMPS)/$(1): FORCE
+	@mkdir -p $$(@D)
+	@cat $(2) | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 # Tool-specific rules live in tools/
 -include tools/*.mk
 
 # Flow, models and bench fragments
--include flow/flow.mk
+-include flow/*.mk
 -include model/protocol/model.mk
 -include tb/tb.mk
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Function at both levels, the bank's layout through placement with its
+# checks and equivalence, and the early constraint run of every level.
+
+SIGNOFF     ?= signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: ci ci-function ci-layout ci-early
+
+ci: ci-function ci-layout ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/llc_bank.toml -j $(THREADS) --only lock,design,bench,mutants \
+	  --out $(SIGNOFF_OUT)/ci-llc_bank
+	$(SIGNOFF) run signoff/llc_slice.toml -j $(THREADS) --only lock,design,bench,mutants \
+	  --out $(SIGNOFF_OUT)/ci-llc_slice
+
+ci-layout: place-llc_bank check-floorplan-llc_bank check-floorplan-test eqcheck-llc_bank-placed
+
+ci-early: def-llc_bank synth-llc_slice
+	$(SIGNOFF) run signoff/llc_bank.toml -j $(THREADS) --early $(BUILD)/llc_bank/place/llc_bank.def \
+	  --out $(SIGNOFF_OUT)/ci-llc_bank-early
+	$(SIGNOFF) run signoff/llc_slice.toml -j $(THREADS) --early $(BUILD)/llc_slice/synth/llc_slice.v \
+	  --out $(SIGNOFF_OUT)/ci-llc_slice-early
