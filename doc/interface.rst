@@ -513,8 +513,9 @@ A teardown takes these steps:
    enable wrote each one as a dirty line of zeros. Memory therefore holds
    afterwards exactly what firmware saw through the window, zeros included.
    Lines in ways that stay locked are not touched.
-3. When no outstanding miss can land in the cleared ways, their lock bits
-   clear and CAR busy drops. Held requests are then served as ordinary
+3. When no outstanding miss can land in the cleared ways and the last beat
+   of the last flush writeback has been taken on ``mem_wb_``, their lock
+   bits clear and CAR busy drops. Held requests are then served as ordinary
    requests, and a read of a window line returns the data that teardown
    wrote back.
 
