@@ -74,8 +74,10 @@
       "+test=reset_reg",
       "+test=errors",
       "+test=backpressure",
-      "+test=random +seed=1"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/llc_ref.sv",

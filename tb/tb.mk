@@ -1,0 +1,32 @@
+# ============================================================================
+# tb.mk : testbench build and local runs
+# ============================================================================
+
+TB_BUILD   ?= $(BUILD)/tb
+TB_SOURCES := rtl/llc_pkg.sv model/llc_ref.sv $(filter-out rtl/llc_pkg.sv,$(TOP_RTL)) $(SRAM_MODELS) tb/llc_tb.sv
+TB_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TB_RUNS    := workload same_line evict snoop_race car teardown reset_core reset_reg errors backpressure random
+TEST       ?= workload
+SEED       ?= 1
+
+# The clock gate cell comes from the kit at build time
+$(TB_BUILD)/llc_tb: $(TB_SOURCES) tb/tb.mk
+	mkdir -p $(TB_BUILD)
+	verilator --binary --timing -j $(THREADS) --top-module llc_tb \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --Mdir $(TB_BUILD)/obj -o ../llc_tb $(TB_SOURCES) $(TB_CELLS)
+
+.PHONY: bench-build bench-local bench-all
+bench-build: $(TB_BUILD)/llc_tb
+
+bench-local: $(TB_BUILD)/llc_tb
+	$(TB_BUILD)/llc_tb +test=$(TEST) +seed=$(SEED) +period_ns=0.909
+
+# Every run once, with its verdict and the wall time of all together
+bench-all: $(TB_BUILD)/llc_tb
+	@start=$$(date +%s.%N); \
+	for run in $(TB_RUNS); do \
+	  $(TB_BUILD)/llc_tb +test=$$run +seed=$(SEED) +period_ns=0.909 > $(TB_BUILD)/$$run.log 2>&1; \
+	  printf '%-14s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)$$' $(TB_BUILD)/$$run.log | tail -1)"; \
+	done; \
+	echo "wall time $$(echo "$$(date +%s.%N) - $$start" | bc) s"
