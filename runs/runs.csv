@@ -19,3 +19,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 006-llc_slice-spine,placement,-2.354,-5685.481,,,,,
 004-llc_bank-wide,placement,0.003,0.000,,,,19210.7,37613
 004-llc_bank-dense,placement,0.004,0.000,,,,19248.7,
+007-llc_bank,placement,-0.020,-0.862,,,,19274.6,38497
+007-llc_slice,placement,-1.083,-2214.720,,,,15069.9,108221
+008-llc_bank-cts,clock tree,-0.079,-6.577,-0.0002,,,20078.6,42644
+008-llc_bank-grt,global route,,,,214689,,,

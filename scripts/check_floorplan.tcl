@@ -22,17 +22,18 @@ proc pass {what} {
 # Targets
 # ----------------------------------------------------------------------------
 # Utilization is measured on the placed design, cells and taps over the core
-# less the macros. The outline is cut from whole rows and sites and sized
-# before repair buffers, so it is held to 54% within 3 points.
+# less the macros. Repair buffers and each new netlist move the cell area by
+# several percent, and one row of the outline moves the figure by about 0.3
+# points, so 54% is held within 3 points either side.
 
-set target(llc_bank,utilization) 0.54
+set target(llc_bank,utilization)           0.54
 set target(llc_bank,utilization_tolerance) 0.03
-set target(llc_bank,layer)       M5
-set target(llc_bank,orients)     {R0 MY}
-set target(llc_slice,layer)      M7
-set target(llc_slice,aspect)     2.5
-set target(llc_slice,aspect_tolerance) 0.02
-set target(llc_slice,channel)    12.0
+set target(llc_bank,layer)                 M5
+set target(llc_bank,orients)               {R0 MY}
+set target(llc_slice,layer)                M7
+set target(llc_slice,aspect)               2.5
+set target(llc_slice,aspect_tolerance)     0.02
+set target(llc_slice,channel)              12.0
 
 # ----------------------------------------------------------------------------
 # Settings of the level

@@ -5,6 +5,13 @@
 
 source $::env(FLOW_COMMON)/dont_use.tcl
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -verbose
+
+# A level far from closure gets a bounded number of passes, because the
+# repair there only strings buffers without gaining slack.
+set passes {}
+if {[info exists ::env(PLACE_REPAIR_PASSES)]} {
+  set passes [list -max_passes $::env(PLACE_REPAIR_PASSES)]
+}
+repair_timing -setup -repair_tns 100 -verbose {*}$passes
 detailed_placement
 estimate_parasitics -placement

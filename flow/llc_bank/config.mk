@@ -72,3 +72,53 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/place_checks.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_COMMON)/place_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Chains are stitched by location once the cells have a first place, so the
+# placement with the ports already follows them.
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export SCAN_STITCHED                 = 1
+export SCAN_CHAINS                   = 4
+export SCAN_BAND_ROWS                = 2
+export SCAN_OUT_BUFFER               = BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The SRAM clock pins leave the tree while it is built and are hung on it
+# afterwards at points that clock them about 50 ps ahead of the registers.
+# The skew bound keeps the builder from spending skew on data paths, which
+# would move the port registers away from the mean arrival. The SDC is read
+# again after the tree, because the port budgets count from that arrival.
+
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW           = 25
+export CTS_ARGS               = -buf_list $(CTS_BUF_LIST) -max_skew $(CTS_MAX_SKEW)
+export CTS_CLOCK_LAYER        = M5
+export SRAM_CLOCK_LEAD        = 50
+export SRAM_CLOCK_BUFFER      = BUFx12_ASAP7_75t_L
+export SRAM_TAP_RADIUS        = 80
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_COMMON)/cts_sram_detach.tcl
+export POST_CTS_TCL           = $(FLOW_COMMON)/cts_repair.tcl
+export CLOCK_SDC_FILE        := $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Hold and slew are repaired to the tighter uncertainty and transition of
+# revision B0 from the tree on, so that the ECO has little left to change.
+
+export REPAIR_HOLD_UNCERTAINTY = 10
+export REPAIR_MAX_TRANSITION   = 110
+export SKIP_REPORT_METRICS     = 1
+
+# ----------------------------------------------------------------------------
+# Routing and views
+# ----------------------------------------------------------------------------
+
+export MIN_CLK_ROUTING_LAYER = M4
+export TYPICAL_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

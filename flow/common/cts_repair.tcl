@@ -1,0 +1,212 @@
+# ============================================================================
+# cts_repair.tcl : SRAM clock branch, then repair against the tree
+# ============================================================================
+
+source $::env(FLOW_COMMON)/macros.tcl
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Register arrival
+# ----------------------------------------------------------------------------
+
+# Late arrival of the rising clock edge at a pin, at the slow corner
+proc arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  set head "(core_clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return {}
+  }
+  return $late
+}
+
+proc mean_register_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set value [arrival $pin]
+    if {$value ne ""} {
+      set total [expr {$total + $value}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+set register_arrival [mean_register_arrival]
+set target [expr {$register_arrival - $::env(SRAM_CLOCK_LEAD)}]
+puts [format "cts: mean register clock arrival %.1f ps, SRAM target %.1f ps" \
+    $register_arrival $target]
+
+# ----------------------------------------------------------------------------
+# Ungated tree nets
+# ----------------------------------------------------------------------------
+# Walked from the clock port through buffers only, so the SRAMs never hang
+# behind a clock gate.
+
+set clock_net [[$block findBTerm clk] getNet]
+set tree [list [list $clock_net 0.0]]
+set frontier [list $clock_net]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out [$inst findITerm Y]
+      if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+        continue
+      }
+      set value [arrival [get_pins [$inst getName]/Y]]
+      if {$value eq ""} {
+        continue
+      }
+      lappend tree [list [$out getNet] $value]
+      lappend next [$out getNet]
+    }
+  }
+  set frontier $next
+}
+puts "cts: [llength $tree] ungated tree nets"
+
+# ----------------------------------------------------------------------------
+# SRAM branches
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock pin gets a buffer of its own, placed at the pin, because
+# one buffer for a column's macros left a slow, resistive net. It is fed from
+# the nearby tree net that brings its clock nearest the target, and kept from
+# repair.
+
+set groups {}
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] ok x y
+  dict set groups $index [list [list $y $x $iterm]]
+  incr index
+}
+
+proc tree_nets_near {tree x y radius} {
+  set near {}
+  foreach entry $tree {
+    lassign $entry net value
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    if {abs($dx - $x) + abs($dy - $y) <= $radius} {
+      lappend near $entry
+    }
+  }
+  return $near
+}
+
+proc hang_branch {buffer net} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  estimate_parasitics -placement
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set radius [dbu $::env(SRAM_TAP_RADIUS)]
+dict for {branch pins} $groups {
+  set pins [lsort -integer -index 0 $pins]
+  lassign [lindex $pins [expr {[llength $pins] / 2}]] y x
+  set iterms [lmap pin $pins {lindex $pin 2}]
+
+  set net [odb::dbNet_create $block "sram_clock_$branch"]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$branch"]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+
+  # Every tree net with its driver in reach is tried
+  set taps [tree_nets_near $tree $x $y $radius]
+  if {[llength $taps] == 0} {
+    set taps $tree
+  }
+  set best {}
+  foreach entry $taps {
+    hang_branch $buffer [lindex $entry 0]
+    set error [expr {abs([mean_arrival $iterms] - $target)}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error {*}$entry]
+    }
+  }
+  lassign $best error tap tap_arrival
+  hang_branch $buffer $tap
+
+  set sram_arrival [mean_arrival $iterms]
+  puts [format "cts: %s on %s (%.1f ps), clock %.1f ps, %.1f ps ahead" \
+      [[[lindex $iterms 0] getInst] getName] [$tap getName] $tap_arrival $sram_arrival \
+      [expr {$register_arrival - $sram_arrival}]]
+  set_dont_touch [get_cells [$buffer getName]]
+  set_dont_touch [get_nets [$net getName]]
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints against the tree
+# ----------------------------------------------------------------------------
+# The scan enable is left free so that shift paths get hold repair too.
+
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC_FILE)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_clock_uncertainty -hold $::env(REPAIR_HOLD_UNCERTAINTY) [all_clocks]
+set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_COMMON)/dont_use.tcl
+estimate_parasitics -placement
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+estimate_parasitics -placement
+
+foreach corner {slow fast} {
+  puts [format "cts repaired %s corner: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner]]
+}

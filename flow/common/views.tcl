@@ -1,0 +1,24 @@
+# ============================================================================
+# views.tcl : LEF and one corner's timing view of a routed block
+# ============================================================================
+# Run once per corner, each in its own session, so that a view never mixes
+# the corners' clock-to-output delays.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(VIEW_ODB)
+
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# The top adds the clock's own source latency
+set_clock_latency -source 0 [all_clocks]
+
+set corner $::env(CORNERS)
+set name   $::env(DESIGN_NAME)
+write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
