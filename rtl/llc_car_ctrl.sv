@@ -48,9 +48,9 @@ module llc_car_ctrl
   input  logic [BANKS-1:0][2:0]       res_code
 );
 
-  localparam int LANES  = 4;
-  localparam int QUIET  = 32;
-  localparam int QUIET_W = $clog2(QUIET + 1);
+  localparam int LANES    = 4;
+  localparam int QUIET    = 32;
+  localparam int QUIET_W  = $clog2(QUIET + 1);
   localparam int MAX_WAYS = 6;
 
   typedef enum logic [2:0] {
@@ -101,9 +101,9 @@ module llc_car_ctrl
   // Lanes
   // ==========================================================================
 
-  // Four lanes walk the sets (lane l takes the sets whose low bits are l),
-  // so four sets are in flight while earlier outcomes come back. A set is
-  // finished in a bank when that bank answers HIT; AGAIN repeats it.
+  // Lane l walks the sets whose low bits are l, so four sets are in flight
+  // while earlier outcomes come back. A set is finished in a bank when the
+  // bank answers HIT, and AGAIN repeats it.
   logic [LANES-1:0]            lane_flight_q;
   logic [LANES-1:0]            lane_finish_q;
   logic [LANES-1:0][3:0]       lane_set_q;
@@ -155,6 +155,28 @@ module llc_car_ctrl
   assign way   = lane_way_q[lane];
   assign banks = ~lane_done_q[lane];
 
+  // Outcomes are registered before the lanes use them, so the banks' result
+  // pins only reach a small register. A lane then frees one cycle later,
+  // still before the next decision that could grant it again.
+  logic             done_q;
+  logic [1:0]       done_lane_q;
+  logic [BANKS-1:0] done_hit_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_q <= 1'b0;
+    end else begin
+      done_q <= res && !pass_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_lane_q <= res_lane;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      done_hit_q[bank] <= res_banks[bank] && res_code[bank] == RES_HIT;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || pass_start) begin
       lane_flight_q <= '0;
@@ -169,15 +191,10 @@ module llc_car_ctrl
         if (grant && lane == 2'(index)) begin
           lane_flight_q[index] <= 1'b1;
         end
-        if (res && res_lane == 2'(index)) begin
+        if (done_q && done_lane_q == 2'(index)) begin
           logic [BANKS-1:0] done;
           logic [3:0]       following;
-          done = lane_done_q[index];
-          for (int bank = 0; bank < BANKS; bank++) begin
-            if (res_banks[bank] && res_code[bank] == RES_HIT) begin
-              done[bank] = 1'b1;
-            end
-          end
+          done = lane_done_q[index] | done_hit_q;
           following = next_way(pend_q, lane_way_q[index]);
           lane_flight_q[index] <= 1'b0;
           lane_done_q[index]   <= done;
@@ -203,10 +220,10 @@ module llc_car_ctrl
   // Sequence
   // ==========================================================================
 
-  // The enable flushes only after the new ways have stayed unreserved and
-  // no window-line read has been outstanding for QUIET cycles: a fill
-  // installs within a few slots of its last beat, so no window line can
-  // still land after its set is flushed.
+  // The enable flushes only after the new ways have stayed unreserved, with
+  // no window-line read outstanding, for QUIET cycles. A fill installs
+  // within a few slots of its last beat, so no window line can still land
+  // after its set is flushed.
   logic [QUIET_W-1:0] quiet_q;
   logic               drained;
   logic               closing_free;

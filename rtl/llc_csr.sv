@@ -36,6 +36,7 @@ module llc_csr
   // Core domain
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         core_rst_in_n,
 
   input  logic                         init_done,
   input  logic                         sync_done,
@@ -96,10 +97,24 @@ module llc_csr
   end
 
   // --------------------------------------------------------------------------
+  // Core reset seen by the port
+  // --------------------------------------------------------------------------
+
+  // A local copy of the core reset synchronizer gives the same edges as the
+  // one that resets the core logic, and keeps the readies low in every
+  // cycle that ends on a core reset edge.
+  logic port_core_rst_n;
+
+  llc_rst_sync u_core_rst_sync (
+    .clk       (clk),
+    .rst_in_n  (core_rst_in_n),
+    .rst_out_n (port_core_rst_n)
+  );
+
+  // --------------------------------------------------------------------------
   // Write channel
   // --------------------------------------------------------------------------
 
-  logic                  core_live_q;
   logic                  awready_q;
   logic                  wready_q;
   logic                  aw_full_q;
@@ -116,16 +131,6 @@ module llc_csr
   logic b_take;
   logic aw_full_next;
   logic w_full_next;
-
-  // Core reset as seen at register edges; the port stays not ready while
-  // the core domain is in reset.
-  always_ff @(posedge reg_clk) begin
-    if (!reg_rst_n) begin
-      core_live_q <= 1'b0;
-    end else begin
-      core_live_q <= rst_n;
-    end
-  end
 
   assign aw_take      = csr_awvalid && csr_awready;
   assign w_take       = csr_wvalid && csr_wready;
@@ -169,8 +174,9 @@ module llc_csr
     end
   end
 
-  assign csr_awready = awready_q && reg_rst_n && core_live_q;
-  assign csr_wready  = wready_q && reg_rst_n && core_live_q;
+  // Either reset clears the readies at once
+  assign csr_awready = awready_q && reg_rst_n && port_core_rst_n;
+  assign csr_wready  = wready_q && reg_rst_n && port_core_rst_n;
   assign csr_bvalid  = bvalid_q;
   assign csr_bresp   = bresp_q;
 
@@ -216,7 +222,7 @@ module llc_csr
     end
   end
 
-  assign csr_arready = arready_q && reg_rst_n && core_live_q;
+  assign csr_arready = arready_q && reg_rst_n && port_core_rst_n;
   assign csr_rvalid  = rvalid_q;
   assign csr_rdata   = rdata_q;
   assign csr_rresp   = RESP_OKAY;
@@ -357,8 +363,9 @@ module llc_csr
   // Read mux
   // --------------------------------------------------------------------------
 
-  // Core registers are read directly; the clocks are synchronous and the
-  // path is timed from the core edge before the register edge.
+  // Core registers are read with no synchronizer. The clocks are
+  // synchronous, and the path is timed from the core edge before the
+  // register edge.
   always_comb begin
     read_value = '0;
     case (ar_addr_q)

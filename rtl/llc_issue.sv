@@ -21,6 +21,7 @@ module llc_issue
   input  logic [BANKS-1:0]             bank_init_done,
   input  logic [BANKS-1:0]             bank_hold,
   input  logic [BANKS-1:0]             bank_fwd_req,
+  input  logic [BANKS-1:0]             wb_done_waiting,
   output logic                         init_done,
 
   // Lookup fan-out
@@ -125,22 +126,25 @@ module llc_issue
     SRC_CAR   = 2'd3
   } source_e;
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic window_class_e classify(input logic [ADDR_W-1:0] addr);
-  /* verilator lint_on UNUSEDSIGNAL */
-    logic [2:0] way;
-    way = addr[11:9];
-    if (addr[ADDR_W-1:12] != car_base) begin
+  function automatic window_class_e classify(
+    input logic            window,
+    input logic [2:0]      way,
+    input logic            enabling,
+    input logic [WAYS-1:0] locked,
+    input logic [WAYS-1:0] closing,
+    input logic [WAYS-1:0] released
+  );
+    if (!window) begin
       return CLASS_ORDINARY;
-    end else if (car_enabling) begin
+    end else if (enabling) begin
       return CLASS_HOLD;
-    end else if (lock_ways == '0) begin
+    end else if (locked == '0) begin
       return CLASS_ORDINARY;
-    end else if (closing_ways[way]) begin
+    end else if (closing[way]) begin
       return CLASS_HOLD;
-    end else if (lock_ways[way]) begin
+    end else if (locked[way]) begin
       return CLASS_CAR;
-    end else if (released_ways[way]) begin
+    end else if (released[way]) begin
       return CLASS_ORDINARY;
     end
     return CLASS_ERROR;
@@ -203,6 +207,7 @@ module llc_issue
   logic [ID_W-1:0]   new_id_q;
   logic [ADDR_W-1:0] new_addr_q;
   logic [BEAT_W-1:0] port_wdata_q;
+  window_class_e     new_class_q;
   logic              grant_new;
 
   assign req_ready = req_ready_q && rst_n;
@@ -223,24 +228,26 @@ module llc_issue
 
   always_ff @(posedge clk) begin
     if (req_take && !beat1_due_q) begin
-      new_op_q   <= req_op;
-      new_id_q   <= req_id;
-      new_addr_q <= req_addr;
+      new_op_q    <= req_op;
+      new_id_q    <= req_id;
+      new_addr_q  <= req_addr;
+      new_class_q <= classify(req_addr[ADDR_W-1:12] == car_base, req_addr[11:9], car_enabling,
+                              lock_ways, closing_ways, released_ways);
     end
     if (req_take) begin
       port_wdata_q <= req_wdata;
     end
   end
 
-  assign check_addr = new_addr_q;
+  assign check_addr = req_addr;
 
   // --------------------------------------------------------------------------
   // Slot arbiter
   // --------------------------------------------------------------------------
 
   // After a forward grant or an empty slot given for a hold, the bank's
-  // registered request stays high for two more decisions; masking it avoids
-  // a second grant for the same request.
+  // registered request stays high for two more decisions. It is masked
+  // then, to avoid a second grant for the same request.
   logic [BANKS-1:0][MASK_DECISIONS-1:0] fwd_mask_q;
   logic [BANKS-1:0][MASK_DECISIONS-1:0] hold_mask_q;
   logic [BANKS-1:0]                     fwd_live;
@@ -298,7 +305,8 @@ module llc_issue
   assign car_open_banks = car_banks & ~hold_live;
 
   assign want_fwd    = fwd_pick && credit_ok;
-  assign grant_snoop = snoop_want && !hold_live[snoop_addr[BANK_W-1:0]];
+  assign grant_snoop = snoop_want && !hold_live[snoop_addr[BANK_W-1:0]]
+                       && !wb_done_waiting[snoop_addr[BANK_W-1:0]];
   assign grant_fwd   = want_fwd;
   assign grant_retry = !grant_snoop && !want_fwd && retry_want && credit_ok
                        && !hold_live[retry_addr[BANK_W-1:0]];
@@ -371,12 +379,18 @@ module llc_issue
     end
   end
 
-  // Beat 1 of a re-issued write is read one cycle after the next grant
-  // has already replaced the granted index.
-  logic       retry_beat1_q;
-  logic [1:0] beat1_index_q;
+  assign retry_sel = granted_index_q;
 
-  assign retry_sel = retry_beat1_q ? beat1_index_q : granted_index_q;
+  // Window class of a re-issued request, taken in the cycle after its grant.
+  // The CAR state can be one cycle old at issue. That is safe, because a
+  // change of it either holds window lines or starts a flush that comes
+  // after any lookup already issued.
+  window_class_e retry_class_q;
+
+  always_ff @(posedge clk) begin
+    retry_class_q <= classify(granted_addr_q[ADDR_W-1:12] == car_base, granted_addr_q[11:9],
+                              car_enabling, lock_ways, closing_ways, released_ways);
+  end
 
   // --------------------------------------------------------------------------
   // Issue
@@ -388,8 +402,8 @@ module llc_issue
   logic          issue_retry;
   logic          new_waits;
 
-  assign new_class   = classify(new_addr_q);
-  assign retry_class = classify(granted_addr_q);
+  assign new_class   = new_class_q;
+  assign retry_class = retry_class_q;
   assign new_waits   = check_waiting || new_class == CLASS_HOLD;
 
   assign issue_new   = decide && new_valid_q && new_class != CLASS_ERROR && !new_waits;
@@ -421,22 +435,28 @@ module llc_issue
   logic [ID_W-1:0]   lk_id_q;
   logic [BANKS-1:0]  fwd_grant_q;
 
+  // Banks addressed in this slot
+  logic [BANKS-1:0] issue_banks;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (granted_snoop_q || issue_retry) begin
+        issue_banks[bank] = granted_addr_q[BANK_W-1:0] == BANK_W'(bank);
+      end else if (granted_car_q) begin
+        issue_banks[bank] = granted_car_banks_q[bank];
+      end else begin
+        issue_banks[bank] = issue_new && new_addr_q[BANK_W-1:0] == BANK_W'(bank);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lk_valid_q  <= '0;
       fwd_grant_q <= '0;
     end else if (decide) begin
+      lk_valid_q  <= issue_banks;
       fwd_grant_q <= granted_fwd_q;
-      lk_valid_q  <= '0;
-      if (granted_snoop_q) begin
-        lk_valid_q[granted_addr_q[BANK_W-1:0]] <= 1'b1;
-      end else if (issue_retry) begin
-        lk_valid_q[granted_addr_q[BANK_W-1:0]] <= 1'b1;
-      end else if (granted_car_q) begin
-        lk_valid_q <= granted_car_banks_q;
-      end else if (issue_new) begin
-        lk_valid_q[new_addr_q[BANK_W-1:0]] <= 1'b1;
-      end
     end else begin
       lk_valid_q  <= '0;
       fwd_grant_q <= '0;
@@ -470,7 +490,12 @@ module llc_issue
     end
   end
 
-  // Write data: beat 0 with the lookup, beat 1 in the next cycle
+  // Write data: beat 0 with the lookup, beat 1 in the next cycle. A
+  // re-issued write is staged a cycle ahead from the request buffer, beat 0
+  // in the cycle after the grant and beat 1 in the cycle after that.
+  logic              retry_beat1_q;
+  logic [BEAT_W-1:0] retry_beat_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retry_beat1_q <= 1'b0;
@@ -480,16 +505,14 @@ module llc_issue
   end
 
   always_ff @(posedge clk) begin
-    if (decide) begin
-      beat1_index_q <= granted_index_q;
+    if (granted_retry_q) begin
+      retry_beat_q <= decide ? retry_wdata[LINE_W-1:BEAT_W] : retry_wdata[BEAT_W-1:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (decide && granted_retry_q) begin
-      lk_wdata <= retry_wdata[BEAT_W-1:0];
-    end else if (retry_beat1_q) begin
-      lk_wdata <= retry_wdata[LINE_W-1:BEAT_W];
+    if ((decide && granted_retry_q) || retry_beat1_q) begin
+      lk_wdata <= retry_beat_q;
     end else begin
       lk_wdata <= port_wdata_q;
     end
@@ -558,18 +581,7 @@ module llc_issue
     end else begin
       track_source_q[0] <= decide ? issue_source : SRC_NONE;
       track_index_q[0]  <= issue_index;
-      track_banks_q[0]  <= '0;
-      if (decide) begin
-        if (granted_snoop_q) begin
-          track_banks_q[0][granted_addr_q[BANK_W-1:0]] <= 1'b1;
-        end else if (issue_retry) begin
-          track_banks_q[0][granted_addr_q[BANK_W-1:0]] <= 1'b1;
-        end else if (granted_car_q) begin
-          track_banks_q[0] <= granted_car_banks_q;
-        end else if (issue_new) begin
-          track_banks_q[0][new_addr_q[BANK_W-1:0]] <= 1'b1;
-        end
-      end
+      track_banks_q[0]  <= decide ? issue_banks : '0;
       for (int stage = 1; stage < TRACK; stage++) begin
         track_source_q[stage] <= track_source_q[stage - 1];
         track_index_q[stage]  <= track_index_q[stage - 1];

@@ -58,6 +58,7 @@ module llc_mem_if
   output logic [BANKS-1:0]                  bank_wb_ready,
 
   input  logic [BANKS-1:0]                  wb_done_block,
+  output logic [BANKS-1:0]                  wb_done_waiting,
   output logic [BANKS-1:0]                  bank_wb_done,
   output logic [BANKS-1:0][LB_W-1:0]        bank_wb_done_entry
 );
@@ -172,14 +173,14 @@ module llc_mem_if
   // A bank shows each beat for one cycle and looks at the ready it saw in
   // that cycle one cycle later, so beats come at most every second cycle.
   // The top holds ready for the chosen bank until its line has passed.
-  logic             line_open_q;
+  logic              line_open_q;
   logic [BANK_W-1:0] line_bank_q;
+  logic [BANKS-1:0]  line_select_q;
   logic [BANK_W-1:0] rr_last_q;
-  logic             line_pick;
+  logic              line_pick;
   logic [BANK_W-1:0] pick_bank;
-  logic             beat_take;
-  logic             beat_last;
-  logic [BANK_W-1:0] beat_bank;
+  logic              beat_take;
+  logic              beat_last;
 
   always_comb begin
     line_pick = 1'b0;
@@ -194,9 +195,52 @@ module llc_mem_if
     end
   end
 
-  assign beat_bank = line_bank_q;
   assign beat_take = line_open_q && bank_wb_valid[line_bank_q] && bank_wb_ready[line_bank_q];
   assign beat_last = bank_wb_last[line_bank_q];
+
+  // --------------------------------------------------------------------------
+  // Writeback mux register
+  // --------------------------------------------------------------------------
+
+  // The open line's bank is selected from a one-hot register and the mux
+  // register loads whenever a line is open, so no bank output reaches a
+  // load enable. cap_valid_q marks the cycle after a beat was taken.
+  logic                cap_valid_q;
+  logic [ADDR_W-1:0]   cap_addr_q;
+  logic [BEAT_W-1:0]   cap_data_q;
+  logic                cap_last_q;
+  logic [BANK_W-1:0]   cap_bank_q;
+  logic [LB_W-1:0]     cap_entry_q;
+
+  logic [TAG_W+SET_W-1:0] select_addr;
+  logic [BEAT_W-1:0]      select_data;
+  logic                   select_last;
+  logic [LB_W-1:0]        select_entry;
+
+  always_comb begin
+    select_addr  = '0;
+    select_data  = '0;
+    select_last  = 1'b0;
+    select_entry = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (line_select_q[bank]) begin
+        select_addr  = select_addr | bank_wb_addr[bank];
+        select_data  = select_data | bank_wb_data[bank];
+        select_last  = select_last | bank_wb_last[bank];
+        select_entry = select_entry | bank_wb_entry[bank];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_open_q) begin
+      cap_addr_q  <= {select_addr, line_bank_q};
+      cap_data_q  <= select_data;
+      cap_last_q  <= select_last;
+      cap_bank_q  <= line_bank_q;
+      cap_entry_q <= select_entry;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Writeback port and skid register
@@ -219,44 +263,55 @@ module llc_mem_if
   logic                port_leave;
   logic                port_load;
   logic                skid_load;
-  logic                skid_next;
+  logic [1:0]          beats_q;
+  logic [1:0]          beats_next;
   logic [BANKS-1:0]    ready_q;
-  logic [ADDR_W-1:0]   beat_addr;
 
   assign port_leave = port_valid_q && mem_wb_ready;
-  assign port_load  = (!port_valid_q || mem_wb_ready) && (skid_valid_q || beat_take);
-  assign skid_load  = beat_take && (skid_valid_q || (port_valid_q && !mem_wb_ready));
-  assign skid_next  = skid_load || (skid_valid_q && !port_load);
-  assign beat_addr  = {bank_wb_addr[beat_bank], beat_bank};
+  assign port_load  = (!port_valid_q || mem_wb_ready) && (skid_valid_q || cap_valid_q);
+  assign skid_load  = cap_valid_q && (skid_valid_q || (port_valid_q && !mem_wb_ready));
+
+  // Beats taken and not yet accepted at the port. Ready is given only with
+  // at most one of them left, so the mux register always finds room in
+  // the port or skid register.
+  assign beats_next = beats_q + 2'(beat_take) - 2'(port_leave);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
-      line_open_q  <= 1'b0;
-      line_bank_q  <= '0;
-      rr_last_q    <= '0;
-      ready_q      <= '0;
+      port_valid_q  <= 1'b0;
+      skid_valid_q  <= 1'b0;
+      cap_valid_q   <= 1'b0;
+      beats_q       <= '0;
+      line_open_q   <= 1'b0;
+      line_bank_q   <= '0;
+      line_select_q <= '0;
+      rr_last_q     <= '0;
+      ready_q       <= '0;
     end else begin
       if (port_load) begin
         port_valid_q <= 1'b1;
       end else if (port_leave) begin
         port_valid_q <= 1'b0;
       end
-      skid_valid_q <= skid_next;
+      skid_valid_q <= skid_load || (skid_valid_q && !port_load);
+      cap_valid_q  <= beat_take;
+      beats_q      <= beats_next;
 
       if (!line_open_q) begin
         if (line_pick && sync_done_q) begin
           line_open_q <= 1'b1;
           line_bank_q <= pick_bank;
           rr_last_q   <= pick_bank;
+          for (int bank = 0; bank < BANKS; bank++) begin
+            line_select_q[bank] <= pick_bank == BANK_W'(bank);
+          end
         end
       end else if (beat_take && beat_last) begin
         line_open_q <= 1'b0;
       end
 
       for (int bank = 0; bank < BANKS; bank++) begin
-        ready_q[bank] <= !skid_next && BANK_W'(bank) == line_bank_q && line_open_q
+        ready_q[bank] <= (beats_next <= 2'd1) && BANK_W'(bank) == line_bank_q && line_open_q
                          && !(beat_take && beat_last);
       end
     end
@@ -265,11 +320,11 @@ module llc_mem_if
   // Skid register loads only when the port register is held
   always_ff @(posedge clk) begin
     if (skid_load) begin
-      skid_addr_q  <= beat_addr;
-      skid_data_q  <= bank_wb_data[beat_bank];
-      skid_last_q  <= beat_last;
-      skid_bank_q  <= beat_bank;
-      skid_entry_q <= bank_wb_entry[beat_bank];
+      skid_addr_q  <= cap_addr_q;
+      skid_data_q  <= cap_data_q;
+      skid_last_q  <= cap_last_q;
+      skid_bank_q  <= cap_bank_q;
+      skid_entry_q <= cap_entry_q;
     end
     if (port_load) begin
       if (skid_valid_q) begin
@@ -279,11 +334,11 @@ module llc_mem_if
         port_bank_q  <= skid_bank_q;
         port_entry_q <= skid_entry_q;
       end else begin
-        port_addr_q  <= beat_addr;
-        port_data_q  <= bank_wb_data[beat_bank];
-        port_last_q  <= beat_last;
-        port_bank_q  <= beat_bank;
-        port_entry_q <= bank_wb_entry[beat_bank];
+        port_addr_q  <= cap_addr_q;
+        port_data_q  <= cap_data_q;
+        port_last_q  <= cap_last_q;
+        port_bank_q  <= cap_bank_q;
+        port_entry_q <= cap_entry_q;
       end
     end
   end
@@ -299,7 +354,9 @@ module llc_mem_if
   // --------------------------------------------------------------------------
 
   // A done is held back while a snoop of that bank is between issue and
-  // outcome, so the snoop's outcome and the done can be put in order.
+  // outcome, so the snoop's outcome and the done can be put in order. No
+  // new snoop of the bank is issued while a done waits, so retrying snoops
+  // cannot hold it back for ever.
   logic [BANKS-1:0][LB_ENTRIES-1:0] done_pend_q;
   logic [BANKS-1:0]                 done_q;
   logic [BANKS-1:0][LB_W-1:0]       done_entry_q;
@@ -341,7 +398,22 @@ module llc_mem_if
     end
   end
 
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      wb_done_waiting[bank] = |done_pend_q[bank];
+    end
+  end
+
   assign bank_wb_done       = done_q;
   assign bank_wb_done_entry = done_entry_q;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(cap_valid_q && skid_valid_q && port_valid_q && !mem_wb_ready))
+        else $error("writeback beat with no room at the port");
+    end
+  end
+`endif
 
 endmodule

@@ -65,13 +65,6 @@ module llc_miss_sb
 );
 
   localparam int ENTRIES = 4;
-  localparam int SB      = BANKS * LB_ENTRIES;
-  localparam int SB_W    = $clog2(SB);
-
-  function automatic logic [SB_W-1:0] sb_index(input logic [BANK_W-1:0] bank,
-                                               input logic [LB_W-1:0]   entry);
-    return SB_W'(32'(bank) * LB_ENTRIES + 32'(entry));
-  endfunction
 
   // ==========================================================================
   // Request buffer
@@ -106,22 +99,33 @@ module llc_miss_sb
   // Line checks
   // --------------------------------------------------------------------------
 
+  // The entries change only at decision edges, so every check below is
+  // registered at the edge in between and is exact when it is used. Only
+  // the CAR state can be a cycle old, and issue checks the window again.
+  logic               check_waiting_q;
   logic [ENTRIES-1:0] held;
   logic [ENTRIES-1:0] behind_older;
   logic [ENTRIES-1:0] ready;
   logic               reissue_busy;
 
   // A new request joins behind a waiting entry of its line, also while
-  // that entry is being re-issued.
-  always_comb begin
-    check_waiting = 1'b0;
+  // that entry is being re-issued. The line comes from the request port.
+  // Window match of each entry, loaded with the entry's line at allocation
+  logic [ENTRIES-1:0] window_q;
+
+  always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (valid_q[entry] && (wait_q[entry] || reissue_q[entry])
-          && addr_q[entry] == check_addr) begin
-        check_waiting = 1'b1;
+      if (alloc && alloc_index == 2'(entry)) begin
+        window_q[entry] <= alloc_addr[ADDR_W-1:12] == car_base;
+      end else begin
+        window_q[entry] <= addr_q[entry][ADDR_W-1:12] == car_base;
       end
-      held[entry] = addr_q[entry][ADDR_W-1:12] == car_base
-                    && (car_enabling || closing_ways[addr_q[entry][11:9]]);
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      held[entry] = window_q[entry] && (car_enabling || closing_ways[addr_q[entry][11:9]]);
       behind_older[entry] = 1'b0;
       for (int other = 0; other < ENTRIES; other++) begin
         if (other != entry && valid_q[other] && older_q[other][entry]
@@ -132,7 +136,18 @@ module llc_miss_sb
     end
   end
 
-  assign reissue_busy = |reissue_q;
+  always_ff @(posedge clk) begin
+    check_waiting_q <= 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (valid_q[entry] && (wait_q[entry] || reissue_q[entry])
+          && addr_q[entry] == check_addr) begin
+        check_waiting_q <= 1'b1;
+      end
+    end
+  end
+
+  assign check_waiting = check_waiting_q;
+  assign reissue_busy  = |reissue_q;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -145,9 +160,17 @@ module llc_miss_sb
   // Oldest ready entry
   // --------------------------------------------------------------------------
 
+  logic                  pick_want;
+  logic [1:0]            pick_index;
+  logic                  retry_want_q;
+  logic [1:0]            retry_index_q;
+  logic                  retry_op_q;
+  logic [ID_W-1:0]       retry_id_q;
+  logic [ADDR_W-1:0]     retry_addr_q;
+
   always_comb begin
-    retry_want  = 1'b0;
-    retry_index = '0;
+    pick_want  = 1'b0;
+    pick_index = '0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
       logic beaten;
       beaten = 1'b0;
@@ -157,25 +180,37 @@ module llc_miss_sb
         end
       end
       if (ready[entry] && !beaten) begin
-        retry_want  = 1'b1;
-        retry_index = 2'(entry);
+        pick_want  = 1'b1;
+        pick_index = 2'(entry);
       end
     end
   end
 
-  assign retry_op   = op_q[retry_index];
-  assign retry_id   = id_q[retry_index];
-  assign retry_addr = addr_q[retry_index];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_want_q <= 1'b0;
+    end else begin
+      retry_want_q <= pick_want;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retry_index_q <= pick_index;
+    retry_op_q    <= op_q[pick_index];
+    retry_id_q    <= id_q[pick_index];
+    retry_addr_q  <= addr_q[pick_index];
+  end
+
+  assign retry_want  = retry_want_q;
+  assign retry_index = retry_index_q;
+  assign retry_op    = retry_op_q;
+  assign retry_id    = retry_id_q;
+  assign retry_addr  = retry_addr_q;
 
   // --------------------------------------------------------------------------
   // Entry state
   // --------------------------------------------------------------------------
 
-  logic            miss_read;
-  logic [SB_W-1:0] miss_slot;
-
-  assign miss_read = core_res && res_code == RES_MISS && res_rd;
-  assign miss_slot = sb_index(res_bank, res_entry);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -299,80 +334,157 @@ module llc_miss_sb
   // Miss scoreboard
   // ==========================================================================
 
-  // One slot per bank fill entry; the memory read tag is {bank, entry}. A
-  // read waits while a snoop of its line is not yet answered, so memory
-  // can order it after that snoop. The search resumes after a waiting slot
-  // to keep other lines moving.
-  logic [SB-1:0]             sb_valid_q;
-  logic [SB-1:0]             sb_sent_q;
-  logic [SB-1:0][ADDR_W-1:0] sb_addr_q;
-  logic [SB_W-1:0]           search_q;
-  logic                      read_found;
-  logic [SB_W-1:0]           read_slot;
-  logic                      read_blocked;
-  logic [SB_W-1:0]           fill_slot;
+  // One slot per bank fill entry, addressed by the memory read tag
+  // {bank, entry}. The next read is picked a cycle ahead into a candidate
+  // register. It waits while a snoop of its line is not yet answered, so
+  // memory can order it after that snoop. A waiting candidate is put back
+  // and the search moves on, to keep other lines moving.
+  logic [BANKS-1:0][LB_ENTRIES-1:0]             sb_valid_q;
+  logic [BANKS-1:0][LB_ENTRIES-1:0]             sb_sent_q;
+  logic [BANKS-1:0][LB_ENTRIES-1:0][ADDR_W-1:0] sb_addr_q;
+
+  logic                  cand_valid_q;
+  logic [SB_TAG_W-1:0]   cand_tag_q;
+  logic [ADDR_W-1:0]     cand_addr_q;
+  logic [SB_TAG_W-1:0]   search_q;
+  logic                  cand_blocked;
+  logic                  cand_leave;
+  logic                  pick_found;
+  logic [SB_TAG_W-1:0]   pick_tag;
+  logic [ADDR_W-1:0]     pick_addr;
 
   always_comb begin
-    read_found = 1'b0;
-    read_slot  = '0;
-    for (int step = SB - 1; step >= 0; step--) begin
-      logic [SB_W-1:0] slot;
-      slot = search_q + SB_W'(step);
-      if (sb_valid_q[slot] && !sb_sent_q[slot]) begin
-        read_found = 1'b1;
-        read_slot  = slot;
-      end
-    end
-    read_blocked = 1'b0;
+    cand_blocked = 1'b0;
     for (int line = 0; line < SNOOP_LINES; line++) begin
-      if (snoop_pend[line] && snoop_pend_addr[line] == sb_addr_q[read_slot]) begin
-        read_blocked = 1'b1;
+      if (snoop_pend[line] && snoop_pend_addr[line] == cand_addr_q) begin
+        cand_blocked = 1'b1;
       end
     end
   end
 
-  assign read_valid = read_found && !read_blocked;
-  assign read_addr  = sb_addr_q[read_slot];
-  assign read_tag   = {BANK_W'(32'(read_slot) / LB_ENTRIES), LB_W'(32'(read_slot) % LB_ENTRIES)};
-  assign fill_slot  = sb_index(fill_seen_tag[SB_TAG_W-1:LB_W], fill_seen_tag[LB_W-1:0]);
+  assign read_valid = cand_valid_q && !cand_blocked;
+  assign read_addr  = cand_addr_q;
+  assign read_tag   = cand_tag_q;
+  assign cand_leave = cand_valid_q && (cand_blocked || read_take);
+
+  // Next unsent slot at or after the search point, other than the
+  // candidate, else the first one from the start
+  always_comb begin
+    logic                found_late;
+    logic [SB_TAG_W-1:0] late_tag;
+    logic [ADDR_W-1:0]   late_addr;
+    logic                found_early;
+    logic [SB_TAG_W-1:0] early_tag;
+    logic [ADDR_W-1:0]   early_addr;
+    found_late  = 1'b0;
+    late_tag    = '0;
+    late_addr   = '0;
+    found_early = 1'b0;
+    early_tag   = '0;
+    early_addr  = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int entry = 0; entry < LB_ENTRIES; entry++) begin
+        logic [SB_TAG_W-1:0] tag;
+        logic                open;
+        tag  = {BANK_W'(bank), LB_W'(entry)};
+        open = sb_valid_q[bank][entry] && !sb_sent_q[bank][entry]
+               && !(cand_valid_q && cand_tag_q == tag);
+        if (open && !found_late && tag >= search_q) begin
+          found_late = 1'b1;
+          late_tag   = tag;
+          late_addr  = sb_addr_q[bank][entry];
+        end
+        if (open && !found_early) begin
+          found_early = 1'b1;
+          early_tag   = tag;
+          early_addr  = sb_addr_q[bank][entry];
+        end
+      end
+    end
+    pick_found = found_late || found_early;
+    pick_tag   = found_late ? late_tag : early_tag;
+    pick_addr  = found_late ? late_addr : early_addr;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cand_valid_q <= 1'b0;
+      search_q     <= '0;
+    end else if (!cand_valid_q || cand_leave) begin
+      cand_valid_q <= pick_found;
+      if (pick_found) begin
+        search_q <= pick_tag + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((!cand_valid_q || cand_leave) && pick_found) begin
+      cand_tag_q  <= pick_tag;
+      cand_addr_q <= pick_addr;
+    end
+  end
+
+  // Outcome register: a read miss enters the scoreboard one cycle after its
+  // outcome, with the request's line taken from the buffer entry.
+  logic                miss_read_q;
+  logic [BANK_W-1:0]   miss_bank_q;
+  logic [LB_W-1:0]     miss_entry_q;
+  logic [ADDR_W-1:0]   miss_addr_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_read_q <= 1'b0;
+    end else begin
+      miss_read_q <= core_res && res_code == RES_MISS && res_rd;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    miss_bank_q  <= res_bank;
+    miss_entry_q <= res_entry;
+    miss_addr_q  <= addr_q[core_res_index];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sb_valid_q <= '0;
       sb_sent_q  <= '0;
-      search_q   <= '0;
     end else begin
-      if (read_found && read_blocked) begin
-        search_q <= read_slot + 1'b1;
-      end
-      for (int slot = 0; slot < SB; slot++) begin
-        if (miss_read && miss_slot == SB_W'(slot)) begin
-          sb_valid_q[slot] <= 1'b1;
-          sb_sent_q[slot]  <= 1'b0;
-        end
-        if (read_valid && read_take && read_slot == SB_W'(slot)) begin
-          sb_sent_q[slot] <= 1'b1;
-        end
-        if (fill_seen && fill_seen_last && fill_slot == SB_W'(slot)) begin
-          sb_valid_q[slot] <= 1'b0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int entry = 0; entry < LB_ENTRIES; entry++) begin
+          if (miss_read_q && miss_bank_q == BANK_W'(bank) && miss_entry_q == LB_W'(entry)) begin
+            sb_valid_q[bank][entry] <= 1'b1;
+            sb_sent_q[bank][entry]  <= 1'b0;
+          end
+          if (read_valid && read_take && cand_tag_q == {BANK_W'(bank), LB_W'(entry)}) begin
+            sb_sent_q[bank][entry] <= 1'b1;
+          end
+          if (fill_seen && fill_seen_last && fill_seen_tag == {BANK_W'(bank), LB_W'(entry)}) begin
+            sb_valid_q[bank][entry] <= 1'b0;
+          end
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SB; slot++) begin
-      if (miss_read && miss_slot == SB_W'(slot)) begin
-        sb_addr_q[slot] <= addr_q[core_res_index];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int entry = 0; entry < LB_ENTRIES; entry++) begin
+        if (miss_read_q && miss_bank_q == BANK_W'(bank) && miss_entry_q == LB_W'(entry)) begin
+          sb_addr_q[bank][entry] <= miss_addr_q;
+        end
       end
     end
   end
 
   always_comb begin
     window_miss = 1'b0;
-    for (int slot = 0; slot < SB; slot++) begin
-      if (sb_valid_q[slot] && sb_addr_q[slot][ADDR_W-1:12] == car_base) begin
-        window_miss = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int entry = 0; entry < LB_ENTRIES; entry++) begin
+        if (sb_valid_q[bank][entry] && sb_addr_q[bank][entry][ADDR_W-1:12] == car_base) begin
+          window_miss = 1'b1;
+        end
       end
     end
   end
@@ -384,12 +496,19 @@ module llc_miss_sb
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      if (miss_read) begin
-        assert (!sb_valid_q[miss_slot]) else $error("miss on a scoreboard slot in use");
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int entry = 0; entry < LB_ENTRIES; entry++) begin
+          if (miss_read_q && miss_bank_q == BANK_W'(bank) && miss_entry_q == LB_W'(entry)) begin
+            assert (!sb_valid_q[bank][entry]) else $error("miss on a scoreboard slot in use");
+          end
+          if (fill_seen && fill_seen_tag == {BANK_W'(bank), LB_W'(entry)}) begin
+            assert (sb_valid_q[bank][entry] && sb_sent_q[bank][entry])
+              else $error("fill for a tag with no read outstanding");
+          end
+        end
       end
       if (fill_seen) begin
-        assert (sb_valid_q[fill_slot] && sb_sent_q[fill_slot])
-          else $error("fill for a tag with no read outstanding");
+        assert (32'(fill_seen_tag[LB_W-1:0]) < LB_ENTRIES) else $error("fill for an entry that does not exist");
       end
       if (alloc) begin
         assert (!valid_q[alloc_index]) else $error("request buffer overflow");

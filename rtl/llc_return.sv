@@ -43,7 +43,6 @@ module llc_return
   localparam int CNT_W   = $clog2(DEPTH + 1);
   localparam int CRED_W  = $clog2(CREDITS + 1);
 
-  // Beat of 8 + 2 + 1 + 256 bits
   typedef struct packed {
     logic [ID_W-1:0]   id;
     logic [1:0]        status;
@@ -82,7 +81,9 @@ module llc_return
   // Column mux registers
   // --------------------------------------------------------------------------
 
-  // Bank c (north row) and bank c+4 (south row) share column c
+  // Bank c (north row) and bank c+4 (south row) share column c. The two
+  // never return in one cycle, so the register loads every cycle with a
+  // plain 2:1 select and column_valid_q marks a real beat.
   logic [COLUMNS-1:0] column_valid_q;
   beat_t              column_beat_q [COLUMNS];
 
@@ -103,7 +104,7 @@ module llc_return
                                    status: rd_status[column],
                                    last:   rd_last[column],
                                    data:   rd_data[column]};
-      end else if (rd_valid[column + COLUMNS]) begin
+      end else begin
         column_beat_q[column] <= '{id:     rd_id[column + COLUMNS],
                                    status: rd_status[column + COLUMNS],
                                    last:   rd_last[column + COLUMNS],
@@ -157,16 +158,21 @@ module llc_return
   logic  port_valid_q;
   beat_t port_beat_q;
   logic  port_free;
-  logic  queue_pop;
-  logic  queue_push;
+  logic  port_load;
+  beat_t head_beat;
 
   function automatic logic [PTR_W-1:0] advance(input logic [PTR_W-1:0] pointer);
     return (pointer == PTR_W'(DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
-  assign port_free  = !port_valid_q || rsp_ready;
-  assign queue_pop  = port_free && count_q != '0;
-  assign queue_push = arrive_valid && !(port_free && count_q == '0);
+  logic [CNT_W-1:0] count_arrive;
+
+  // Every arriving beat is written at the tail, so the queue's write enables
+  // never see rsp_ready. A beat that goes straight to the port register
+  // moves the head past its own copy in the same cycle.
+  assign count_arrive = count_q + CNT_W'(arrive_valid);
+  assign port_free    = !port_valid_q || rsp_ready;
+  assign port_load    = port_free && (count_q != '0 || arrive_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,27 +181,42 @@ module llc_return
       count_q      <= '0;
       port_valid_q <= 1'b0;
     end else begin
-      if (queue_push) begin
+      if (arrive_valid) begin
         tail_q <= advance(tail_q);
       end
-      if (queue_pop) begin
+      if (port_load) begin
         head_q <= advance(head_q);
       end
-      count_q <= count_q + CNT_W'(queue_push) - CNT_W'(queue_pop);
+      count_q <= port_load ? count_arrive - 1'b1 : count_arrive;
       if (port_free) begin
-        port_valid_q <= queue_pop || arrive_valid;
+        port_valid_q <= port_load;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_q[tail_q] <= arrive_beat;
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (arrive_valid && tail_q == PTR_W'(slot)) begin
+        queue_q[slot] <= arrive_beat;
+      end
     end
-    if (queue_pop) begin
-      port_beat_q <= queue_q[head_q];
-    end else if (port_free && arrive_valid) begin
-      port_beat_q <= arrive_beat;
+  end
+
+  always_comb begin
+    head_beat = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (head_q == PTR_W'(slot)) begin
+        head_beat = head_beat | queue_q[slot];
+      end
+    end
+    if (count_q == '0) begin
+      head_beat = arrive_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      port_beat_q <= head_beat;
     end
   end
 
@@ -238,7 +259,7 @@ module llc_return
     if (rst_n) begin
       assert ($onehot0({column_valid_q, error_beat0, error_beat1}))
         else $error("two beats on the return path in one cycle");
-      assert (!(queue_push && count_q == CNT_W'(DEPTH)))
+      assert (!(arrive_valid && !port_load && count_q == CNT_W'(DEPTH)))
         else $error("response queue overflow");
       for (int column = 0; column < COLUMNS; column++) begin
         assert (!(rd_valid[column] && rd_valid[column + COLUMNS]))

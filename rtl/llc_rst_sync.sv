@@ -8,9 +8,8 @@ module llc_rst_sync (
   output logic rst_out_n
 );
 
-  // Both edges of the reset pass through the two flops, so a reset that
-  // starts between clock edges never clears a register part-way through a
-  // cycle. The flops carry no reset of their own.
+  // Assertion and release both pass through the two flops, so the reset
+  // acts only at clock edges. The flops have no reset of their own.
   llc_sync u_sync (
     .clk (clk),
     .d   (rst_in_n),

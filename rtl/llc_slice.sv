@@ -641,6 +641,7 @@ module llc_slice
   logic                  snoop_res;
   logic [1:0]            snoop_res_index;
   logic [BANKS-1:0]      snoop_busy;
+  logic [BANKS-1:0]      wb_done_waiting;
   logic [SNOOP_DEPTH:0]             snoop_pend;
   logic [SNOOP_DEPTH:0][ADDR_W-1:0] snoop_pend_addr;
 
@@ -709,6 +710,7 @@ module llc_slice
     .bank_init_done  (bank_init_done),
     .bank_hold       (hold),
     .bank_fwd_req    (fwd_req),
+    .wb_done_waiting (wb_done_waiting),
     .init_done       (init_done),
     .bank_slot       (bank_slot),
     .lk_valid        (lk_valid),
@@ -973,6 +975,7 @@ module llc_slice
     .bank_wb_entry      (wb_entry),
     .bank_wb_ready      (wb_ready),
     .wb_done_block      (snoop_busy),
+    .wb_done_waiting    (wb_done_waiting),
     .bank_wb_done       (wb_done),
     .bank_wb_done_entry (wb_done_entry)
   );
@@ -1003,6 +1006,7 @@ module llc_slice
     .csr_rresp     (csr_rresp),
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .core_rst_in_n (rst_n),
     .init_done     (init_done),
     .sync_done     (sync_done),
     .car_busy      (car_busy),

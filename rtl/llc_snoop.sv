@@ -38,17 +38,17 @@ module llc_snoop
   output logic [BANKS-1:0]           bank_busy,
 
   // Lines of snoops not yet answered at the port
-  output logic [ENTRIES:0]              pend,
-  output logic [ENTRIES:0][ADDR_W-1:0]  pend_addr
+  output logic [ENTRIES:0]             pend,
+  output logic [ENTRIES:0][ADDR_W-1:0] pend_addr
 );
 
   localparam int BACKOFF = 6;
 
   typedef enum logic [1:0] {
-    ST_ISSUE = 2'd0,
+    ST_ISSUE  = 2'd0,
     ST_FLIGHT = 2'd1,
-    ST_WB = 2'd2,
-    ST_DONE = 2'd3
+    ST_WB     = 2'd2,
+    ST_DONE   = 2'd3
   } state_e;
 
   // ==========================================================================
@@ -67,13 +67,13 @@ module llc_snoop
   logic [1:0]                     tail_q;
   logic [2:0]                     count_q;
 
-  logic snp_ready_q;
-  logic snp_take;
+  logic              snp_ready_q;
+  logic              snp_take;
   logic              rsp_valid_q;
   logic [1:0]        rsp_status_q;
   logic [ADDR_W-1:0] rsp_addr_q;
-  logic rsp_load;
-  logic [2:0] count_next;
+  logic              rsp_load;
+  logic [2:0]        count_next;
 
   assign snp_ready = snp_ready_q && rst_n;
   assign snp_take  = snp_valid && snp_ready;
@@ -85,8 +85,10 @@ module llc_snoop
   // Candidate for the next lookup slot
   // --------------------------------------------------------------------------
 
-  // The oldest snoop that may issue; a younger snoop of the same line waits
-  // until the older one has its outcome.
+  // A younger snoop of a line waits until the older one is answered. An
+  // invalidating snoop behind a clean snoop that left a dirty line in a
+  // writeback entry would otherwise meet that entry, answer from it and
+  // leave the clean copy valid.
   logic [ENTRIES-1:0]      open;
   logic [ENTRIES-1:0][1:0] age;
 
@@ -99,7 +101,7 @@ module llc_snoop
       blocked = 1'b0;
       for (int other = 0; other < ENTRIES; other++) begin
         if (valid_q[other] && age[other] < age[entry] && addr_q[other] == addr_q[entry]
-            && (state_q[other] == ST_ISSUE || state_q[other] == ST_FLIGHT)) begin
+            && state_q[other] != ST_DONE) begin
           blocked = 1'b1;
         end
       end
@@ -108,21 +110,47 @@ module llc_snoop
     end
   end
 
+  // The candidate is registered at the edge before each decision. Only
+  // new snoops, answers and backoff counts change in between, and none of
+  // them turns the registered candidate into a wrong one.
+  logic              pick_want;
+  logic [1:0]        pick_index;
+  logic              want_q;
+  logic [1:0]        index_q;
+  logic              op_sel_q;
+  logic [ADDR_W-1:0] addr_sel_q;
+
   always_comb begin
-    want  = 1'b0;
-    index = '0;
+    pick_want  = 1'b0;
+    pick_index = '0;
     for (int step = ENTRIES - 1; step >= 0; step--) begin
       logic [1:0] slot;
       slot = head_q + 2'(step);
       if (open[slot]) begin
-        want  = 1'b1;
-        index = slot;
+        pick_want  = 1'b1;
+        pick_index = slot;
       end
     end
   end
 
-  assign op   = op_q[index];
-  assign addr = addr_q[index];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      want_q <= 1'b0;
+    end else begin
+      want_q <= pick_want;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    index_q    <= pick_index;
+    op_sel_q   <= op_q[pick_index];
+    addr_sel_q <= addr_q[pick_index];
+  end
+
+  assign want  = want_q;
+  assign index = index_q;
+  assign op    = op_sel_q;
+  assign addr  = addr_sel_q;
 
   // --------------------------------------------------------------------------
   // Entry state
@@ -210,13 +238,16 @@ module llc_snoop
   end
 
   // A writeback done for a bank waits while a snoop of that bank is between
-  // grant and outcome, so the snoop knows whether the done came earlier_slot or
+  // grant and outcome, so the snoop knows whether the done came before or
   // after its compare.
   always_comb begin
-    bank_busy = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (valid_q[entry] && state_q[entry] == ST_FLIGHT) begin
-        bank_busy[addr_q[entry][BANK_W-1:0]] = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_busy[bank] = 1'b0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (valid_q[entry] && state_q[entry] == ST_FLIGHT
+            && addr_q[entry][BANK_W-1:0] == BANK_W'(bank)) begin
+          bank_busy[bank] = 1'b1;
+        end
       end
     end
   end

@@ -92,7 +92,7 @@ module llc_wb_buf
   // Address fields of a free entry load at every compare that may use it.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < LB_ENTRIES; entry++) begin
-      if (prepare && alloc_entry == LB_W'(entry)) begin
+      if (prepare && alloc_entry == LB_W'(entry) && !active_q[entry]) begin
         set_q[entry] <= alloc_set;
         tag_q[entry] <= alloc_tag;
       end
