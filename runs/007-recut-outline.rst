@@ -56,6 +56,13 @@ total slack, are::
 hundreds to thousands of flops along the spine, or a 256-bit bus from the
 spine centre to the banks at the ends of the die, and went back to the RTL.
 
+The top netlist pipelined for this floorplan (09:04, 35,158 cells) placed at
+-1,048.2 ps and -2,109 ns (row ``007-llc_slice-0904``). Its worst groups are
+the same: ``u_return.queue_q`` from ``u_return.column_valid_q`` (-712 ps),
+``u_return.column_beat_q`` from ``u_bank0/rd_valid`` (-1,048 ps),
+``u_mem_if.cap_data_q`` from ``u_mem_if.line_select_q`` (-835 ps) and the
+banks' ``lk_wdata`` from ``u_issue.lk_wdata`` (-716 ps).
+
 4. What was not checked
 =======================
 

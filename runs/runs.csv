@@ -23,3 +23,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 007-llc_slice,placement,-1.083,-2214.720,,,,15069.9,108221
 008-llc_bank-cts,clock tree,-0.079,-6.577,-0.0002,,,20078.6,42644
 008-llc_bank-grt,global route,,,,214689,,,
+007-llc_slice-0904,placement,-1.048,-2109.331,,,,,
