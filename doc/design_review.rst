@@ -5,40 +5,48 @@ Design Review Record
 .. sectnum::
    :suffix: .
 
-The plan of the slice was reviewed before design work began, by reviewers
-who had only the requirements and the plan. Each fault was accepted only
-with a concrete failing case, and each was fixed in the plan before the RTL
-was written. A second review of the fixed plan found six more cases, listed
-as S1 to S6.
+The plan of the slice was reviewed before design work began, with only the
+requirements and the plan as input. A fault was accepted only with a
+concrete failing case, and each was fixed in the plan before the RTL was
+written. A second review of the fixed plan found six more cases, listed as
+S1 to S6, whose fixes are part of the specification.
 
 
 Review table
 ============
 
-The following table lists each fault, its fix and the check meant to catch
-it. Testbench runs are named by their ``+test=`` plusarg. The protocol
-models are the message model and the pipeline model, both run by
-``make model``. A check marked planned does not exist yet. Whether a check
-passes is recorded with the runs and in the status table of the README.
+The following table lists each fault, its fix and the checks that cover it
+now. Testbench runs are named by their ``+test=`` plusarg, with the
+scenario of ``tb/llc_tb.sv`` that holds the case. The testbench also checks
+on every run the port rules that a scenario relies on, such as the hit
+latency and the order of memory reads behind snoops. Assertions are named
+as in the RTL, or by their message where they have no label. Protocol model
+runs (``make model``) and counterexample runs (``make model-cex``) are
+named as in ``model/protocol/model.mk``. A check marked planned does not
+exist yet. Whether a check passes is recorded with the runs and in the
+status table of the README.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 32 30 25
+   :widths: 5 7 28 27 33
 
    * - ID
      - Severity
      - Failing case
      - Fix
-     - Check
+     - Coverage
    * - R1
      - high
      - Read A misses on line X, and read B of X issues two or four cycles
        later, before A's miss is known at the top. B hits the reserved way
        and returns stale data, or allocates X a second time.
      - At compare each lookup is matched against its bank's fill and
-       writeback lines and is retried on a match. A fill entry is freed only
-       once its tag row write is visible (ordering rules 2 and 3).
-     - ``same_line`` run, pipeline model
+       writeback lines and is retried on a match. A fill entry stops
+       matching at the compare of its own install (ordering rules 2 and 3).
+     - ``same_line`` (pairs on a missing line at spacings 2 to 8, a read
+       retried behind a pending fill). Models ``pipe_snoop``,
+       ``pipe_live``. Counterexamples ``cex_fill_match``,
+       ``cex_history``, ``cex_top_delay``, ``cex_retry_queue``.
    * - R2
      - high
      - Dirty X is evicted while ``mem_wb_ready`` is low. A read of X then
@@ -46,15 +54,18 @@ passes is recorded with the runs and in the status table of the README.
      - Lookups match writeback lines and retry until the last ``mem_wb_``
        beat. Writebacks leave in age order, and the memory side orders a
        read after an accepted writeback (rules 2 and 3).
-     - ``evict`` run, message model
+     - ``evict`` (two misses evict two dirty lines while ``mem_wb_ready``
+       stays low, stalled writebacks of several banks). ``snoop_race``
+       (snoop of a line in a stalled writeback). Testbench check of no
+       memory read of a line whose writeback is open. Model ``msg_snoop``.
    * - R3
      - medium
      - A write hit rewrites its tag row in the same cycle in which a lookup
        three cycles behind it reads the single-port tag macro.
      - Tag reads happen only on the lookup phase and row writes only on the
        other phase (rule 1).
-     - assertion ``a_tag_phase`` (no tag macro read and write in one
-       cycle), ``same_line`` run
+     - Assertions ``a_tag_phase`` and ``a_slot_alternates``. ``same_line``
+       (write hits followed by lookups of the same set).
    * - R4
      - high
      - Lookup B reads a row just before A's row write lands and works on the
@@ -62,15 +73,20 @@ passes is recorded with the runs and in the status table of the README.
        lost. Fills and snoops have the same window.
      - Each row reader takes all rows written after its own macro read,
        from the forwarding register (rule 1).
-     - ``same_line`` run, pipeline model
+     - ``same_line`` (a write hit then a miss in its set two cycles later, a
+       fill that lands during write hits to its set). Assertion
+       ``a_row_written``. Model ``pipe_snoop``. Counterexample
+       ``cex_forward``.
    * - R5
      - medium
      - With both line buffers of a bank busy, the top would have to stop all
        requests behind a blocked lookup, and throughput drops to about 0.15
        lines per cycle while misses are outstanding.
-     - A lookup with no free buffer is retried from the top's retry queue,
-       and hits to other banks keep flowing (rule 2).
-     - ``workload`` run, which prints the sustained cycles per line
+     - A lookup with no free buffer is retried from the top's request
+       buffer, and hits to other banks keep flowing (rule 2).
+     - ``workload`` (sustained hits at most 2.0 cycles per line, hits to
+       other banks at most 4.0 cycles per line while misses of bank 0 wait,
+       hits in bank 0 beside its retried miss).
    * - R6
      - high
      - With six ways locked and three line-buffer entries, three misses to
@@ -78,8 +94,9 @@ passes is recorded with the runs and in the status table of the README.
        masked tree walk then lands on a locked way.
      - No eligible victim gives a retry, and locked, lock-pending and
        reserved ways are never chosen (rules 2 and 6).
-     - ``car`` run, assertions ``a_locked_never_victim`` and
-       ``a_victim_unlocked``
+     - ``car`` (three misses to one set with six ways locked). Assertions
+       ``a_locked_never_victim`` and ``a_victim_unlocked``. Models
+       ``msg_car``, ``pipe_car``.
    * - R7
      - high
      - An invalidating snoop of X misses in the tag while X's read miss is
@@ -88,16 +105,26 @@ passes is recorded with the runs and in the status table of the README.
        orders the fill after the snoop response.
      - Snoops issue at their own priority and answer in order, and
        ``mem_wb_`` never waits for ``snp_rsp_``. A snoop that meets a read
-       fill answers absent and an invalidating one cancels the install. A
+       fill answers absent and an invalidating one cancels the install. The
+       top holds memory reads of a line behind its unanswered snoops. A
        snoop that meets a write-miss fill retries, and one that meets a
        writeback waits for it (rule 5).
-     - message model with a fabric that delays fills, ``snoop_race`` run
+     - ``snoop_race`` (invalidating snoop while memory holds the fill back,
+       around the install, while the read waits for a fill entry, and a
+       random race on a few lines). Testbench check of no memory read of a
+       line while its snoop is open. Models ``msg_snoop``, ``pipe_snoop``,
+       ``pipe_live``. Counterexamples ``cex_msg_hold``, ``cex_pipe_hold``,
+       ``cex_msg_order``, ``cex_pipe_order``, ``cex_no_install``,
+       ``cex_write_fill``, ``cex_serial``.
    * - R8
      - high
      - Reads every two or three cycles leave no free pair of return slots,
        and a fill forward or write response waits forever.
      - A waiting forward holds read issue for one lookup slot (rule 8).
-     - ``backpressure`` run with a watchdog on the forward wait
+     - ``backpressure`` (forwards under a read in every slot, a bank
+       offered every slot still installs its fills), with the testbench's
+       wait limit on every request. Models ``pipe_live``,
+       ``pipe_car_live`` (liveness).
    * - R9
      - high
      - During CAR enable a miss lands in an already flushed way before the
@@ -107,7 +134,13 @@ passes is recorded with the runs and in the status table of the README.
      - Ways become lock-pending at once. Teardown holds requests to the
        window lines of the closing ways from the start of the flush until
        release (rule 7).
-     - ``car`` and ``teardown`` runs, message model
+     - ``car`` (enable six ways while a fill is held). ``teardown``
+       (requests to the closing ways wait for the whole flush). Testbench
+       checks that CAR busy stays 1 while a flush writeback waits on
+       ``mem_wb_`` and that every line of a released way is written back
+       with the data firmware saw. Assertion
+       "way both locked and lock pending". Models ``msg_car``,
+       ``pipe_car``, ``pipe_car_live``. Counterexample ``cex_lock_pend``.
    * - R10
      - medium
      - An error pulse raised between two ``reg_clk`` edges is lost, and a
@@ -116,7 +149,8 @@ passes is recorded with the runs and in the status table of the README.
      - The core domain takes the register clock phase from a toggle flop
        and turns each register write into one core-cycle strobe. The error
        counters live in the core domain.
-     - ``errors`` run
+     - ``errors`` (the injection acts once, errors in two banks back to
+       back, both slot alignments against ``reg_clk``).
    * - R11
      - medium
      - An asynchronously asserted register reset loads a partial window
@@ -126,7 +160,11 @@ passes is recorded with the runs and in the status table of the README.
      - Resets assert and release synchronously, each ready is 0 in any
        cycle that ends with a reset edge, and the crossing-bus stages have
        no reset and ungated valid flops.
-     - ``reset_core`` and ``reset_reg`` runs
+     - ``reset_core`` (register read waiting on the port at the reset).
+       ``reset_reg`` (register read in flight, a read presented during the
+       reset, a second reset behind a write). Testbench checks of every
+       ready in reset cycles and of each crossing-bus beat two cycles later,
+       on every run.
    * - R12
      - medium
      - A path from ``req_valid`` to ``req_ready`` has about 62 ps left after
@@ -134,29 +172,35 @@ passes is recorded with the runs and in the status table of the README.
        vary.
      - ``req_ready`` is a register output, 1 only when the request can issue
        at the next lookup slot.
-     - latency check on each hit in all testbench runs, sign-off port
-       timing
+     - Testbench checks of the hit latency and of ``req_ready`` on the lookup
+       phase, on every run. Planned: sign-off timing of the top's ports.
    * - R13
      - medium
      - A response queue sized for all misses in flight needs 11,700 to
        16,000 flops, the size of the whole top.
      - The queue holds only the hit pipeline's lines, and fill forwards wait
        in the bank line buffers.
-     - ``backpressure`` run with ``rsp_ready`` low in bursts, planned: cell
-       count at first synthesis of the top
+     - ``backpressure`` (response port stalled for long stretches).
+       Assertion "response queue overflow". The queue has 11
+       beats, and the top's cell count is measured in runs 001 and 007.
    * - R14
      - medium
      - A full-line write that misses fetches its line, and the fill
        overwrites the written data.
      - A full-line write miss allocates without a memory read (rule 4).
-     - ``same_line`` run
+     - ``same_line`` (writes to missing lines at spacings 2 to 8, read
+       back).
    * - R15
      - high
      - A 165 by 128 um bank is 67% macro before any cell, and a tag macro
        behind a data macro needs 131 um of height.
      - Utilization counts cells against the core less the macros. Data band
-       and port band, no rotated macro, first estimate 180 by 140 um.
-     - floorplan target check on the placed bank
+       and port band, no rotated macro, outline from the measured cell
+       area.
+     - Floorplan check ``scripts/check_floorplan.tcl`` on the placed bank
+       in CI, with its negative test, and on the placed top (runs 004 and
+       007). Global routing of the bank (run 008) shows the outline still
+       too crowded.
    * - R16
      - high
      - A bank of about 200 um plus a channel leaves 217 um of unrepeated M6,
@@ -165,7 +209,8 @@ passes is recorded with the runs and in the status table of the README.
      - No top net runs more than about 150 um without a repeater, the spine
        and channels serve as repeater corridors, and long top nets meet
        110 ps in A0.
-     - planned: transition report of the long top nets against 110 ps
+     - Planned: transition report of the long top nets against 110 ps on
+       the routed top.
    * - R17
      - high
      - A top tree balanced at the bank clock pins leaves the bank registers
@@ -173,8 +218,9 @@ passes is recorded with the runs and in the status table of the README.
        bank inputs then need two to four hold buffers each.
      - The top balances its registers against the banks' registers, using
        each bank's insertion delay per corner from the routed bank.
-     - planned: flat timing across the levels at the fast corner, and the
-       hold-buffer area script
+     - The bank's insertion delay is measured at placement (run 008).
+       Planned: flat timing across the levels at the fast corner, and the
+       hold-buffer area script.
    * - S1
      - high
      - Tag macros power up with random rows. A valid-looking entry gives a
@@ -183,8 +229,10 @@ passes is recorded with the runs and in the status table of the README.
      - After each core reset a sweep writes all tag rows as all ways
        invalid with good parity. The request and snoop ports stay not ready
        until it ends.
-     - ``reset_core`` run with SRAM models that start random, pipeline
-       model
+     - ``reset_core`` (everything reads from memory again), with SRAM
+       models that start random on every run and the testbench check of
+       ``req_ready`` and ``snp_ready`` during the sweep. Counterexamples
+       ``cex_pipe_sweep``, ``cex_msg_sweep``.
    * - S2
      - high
      - A write hits the victim line of a pending fill in the same set, and
@@ -192,14 +240,17 @@ passes is recorded with the runs and in the status table of the README.
      - The victim is invalidated in the row at the miss and forwarded to the
        next lookup. A dirty victim's writeback entry is matchable from the
        compare on.
-     - ``same_line`` run, pipeline model
+     - ``same_line`` (a write that hits the victim of a pending fill).
+       Model ``pipe_snoop``. Counterexample ``cex_victim``.
    * - S3
      - high
      - A miss allocated just before a CAR enable lands later in a way that
        is being locked, after that way was flushed.
      - The enable waits for all reservations of its ways to drain before
        the flush. Teardown makes the same check before release.
-     - ``car`` run, pipeline model
+     - ``car`` (a miss pending in a nearly full set when the enable
+       starts). Models ``msg_car``, ``pipe_car``. Counterexamples
+       ``cex_pipe_drain``, ``cex_msg_drain``.
    * - S4
      - high
      - A window line cached before the enable survives in a way that stays
@@ -207,7 +258,9 @@ passes is recorded with the runs and in the status table of the README.
        teardown instead of the flushed CAR line.
      - Window lines are held at issue from the start of the enable, and the
        flush removes any copy of a window line in any way.
-     - ``car`` run, message model
+     - ``car`` (old copies of window lines taken while the window is
+       closed). ``teardown`` (dirty copies of window lines flushed by the
+       enable). Model ``msg_car``. Counterexample ``cex_flush_tags``.
    * - S5
      - high
      - After a core reset alone, the memory side still delivers an old fill
@@ -215,25 +268,34 @@ passes is recorded with the runs and in the status table of the README.
      - After each core reset the slice runs the memory reset handshake, and
        the memory side discards the slice's outstanding reads and any
        partial writeback before answering.
-     - ``reset_core`` run, message model
+     - ``reset_core`` (dirty set, held fills and half a writeback at the
+       reset), with the testbench check of no memory traffic before the
+       handshake. Model ``msg_reset``. Counterexample ``cex_mem_sync``.
    * - S6
      - medium
      - The A0 bank is closed for 5 ps hold and 160 ps transition only. B0
        then needs more repairs in the bank than its 3% change limit allows.
      - The A0 bank and all top nets are repaired to the B0 values (10 ps
        hold uncertainty, 110 ps transition), checked before A0 is frozen.
-     - planned: hold-buffer area script and transition report on the A0
-       databases at the B0 values
+     - ``flow/common/cts_repair.tcl`` repairs the bank after its tree at
+       the B0 values. In run 008 it added 3,747 hold buffers (5.1% of the
+       cell area) and left hold at +4.0 ps slow and -0.2 ps fast, on
+       placement parasitics. Planned: the check at the B0 values on the
+       routed A0 bank and top, which needs the routed design, the top's
+       repair, and the hold-buffer area script.
 
 
 Cases found sound
 =================
 
-The reviewers also worked these cases and found no fault: address fields
+The review also worked these cases and found no fault: address fields
 and macro organization, data-column sharing by back-to-back hits, fills and
 victim reads, back-to-back victim choice in one set, the nine-cycle hit
 latency with its SEC-DED stage, steady-state CAR accesses, port budgets and
 pin counts, crossing-bus stage timing, the SRAM clock 50 ps early against
 the macro hold time, M6 wiring supply across the die, channel area for the
 top's logic, the bank's IR drop against its share and scan in shift mode.
-The top's IR share could not be judged without the chip's M8 pitch.
+The top's IR share could not be judged without the chip's M8 pitch. Scan in
+shift mode is now covered by the scan shift simulation of the placed bank
+(``make scan-sim-llc_bank``, run 008), which passes on all four chains and
+fails as it must with a chain broken.

@@ -11,4 +11,5 @@ mode, built in ASAP7 for a 1.1 GHz core clock.
    specification
    interface
    integration
+   protocol_models
    design_review

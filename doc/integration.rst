@@ -5,11 +5,13 @@ Skimmia-LLC Slice Integration Notes
 .. sectnum::
    :suffix: .
 
-The slice (``llc_slice``) is a hard block of 780 x 312 um in ASAP7, routed
-on M1 to M7, with eight hardened banks (``llc_bank``) inside. It is placed
-128 times in the last-level cache. These notes give what the chip must
-provide around it. Port behaviour is specified in the interface
-specification, and the design in the slice specification.
+The slice (``llc_slice``) is a hard block in ASAP7, routed on M1 to M7, with
+eight hardened banks (``llc_bank``) inside. It is placed 128 times in the
+last-level cache. Its present outline is 759.84 x 303.936 um, which
+follows from the bank outline and will change when the bank is recut for
+routing. These notes give what the chip must provide around it. Port
+behaviour is specified in the interface specification, and the design in
+the slice specification.
 
 
 Clocks
@@ -32,21 +34,22 @@ uncertainty. Inside the slice the ``reg_clk`` tree is balanced to
 ``core_clk``. The clock insertion delay of the slice at each corner is
 given by its timing view.
 
-In scan shift both clocks run at 10 ns.
+``reg_clk`` must also run while ``rst_n`` is low, because the core reset is
+synchronized on ``reg_clk``. In scan shift both clocks run at 10 ns.
 
 
 Resets
 ======
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register domain.
-Both are active low, synchronized inside the slice with no asynchronous
-clear, and need their clocks running while they are asserted. A reset
-takes effect two edges after it is first sampled low, and ends two edges
-after it is first sampled high.
+Both are active low and are synchronized inside the slice on ``reg_clk``,
+with no asynchronous clear. Each must stay low across at least one rising
+edge of ``reg_clk``. The exact edges at which each domain resets are given
+in the interface specification (Clocks and resets).
 
 At power-up both resets should be asserted together and released in
 either order. Either may later be asserted alone, with the effects given
-in the interface specification, section 10. After a core reset the slice
+in the interface specification (Resets of one domain). After a core reset the slice
 needs at least 128 cycles for its tag initialization sweep, during which
 the request and snoop ports are not ready, and it must complete the memory
 reset handshake before it issues any memory traffic.
@@ -66,8 +69,11 @@ The memory side must meet these obligations:
   reads may be answered in any order.
 * It signals a memory error with ``mem_fill_err`` on the affected beat.
   The slice then returns a data error and does not keep the line.
-* It must order a read after the response to any snoop of the same line
-  that the slice gave before issuing the read.
+* It must order a read after the response of every snoop of the same line
+  that was transferred before the read. The read must return the line as
+  it stands once the agent that sent the snoop has written or released
+  it. The slice holds its reads of a line behind that line's unanswered
+  snoops, and relies on this order for the line it then installs.
 * It must take writeback beats without waiting for any snoop response or
   core response of this slice. Snoop responses for dirty lines wait for
   the writeback, so such a dependency deadlocks.
@@ -77,8 +83,9 @@ The memory side must meet these obligations:
   and then raises ``mem_sync_ready``.
 
 The slice in turn keeps the two beats of each writeback together, does not
-have two reads of one line outstanding, and does not read a line while its
-writeback is still in progress. Fill acceptance does not depend on the
+have two reads of one line outstanding, does not read a line while its
+writeback is still in progress, and does not read a line while a snoop of
+that line is unanswered. Fill acceptance does not depend on the
 core response, snoop response or writeback ports.
 
 
@@ -135,27 +142,37 @@ register port:
 3. Write the ways to lock to ``CAR_WAYS``, at most six bits. A response of
    SLVERR means the write was refused.
 4. Poll ``STATUS`` until bit 1 (CAR busy) is 0 and bit 2 (window open) is
-   1.
+   1. Every line that the enable flushed has then left the slice, with the
+   last beat of its writeback taken by the memory side.
 5. Use the window. Address bits 11:9 select the way, and only locked ways
-   may be used. A line reads as zero until it is written.
+   may be used. An access to another way of the window gets an access
+   error. A line reads as zero until it is written.
 6. After DRAM training, write a subset of the mask to ``CAR_WAYS`` to
    release those ways, or 0 to release all of them.
 7. Poll ``STATUS`` until bit 1 is 0. Every line of the released ways has
-   then been written back to memory at its window address, and the released
-   ways serve ordinary traffic.
+   then been written back to memory at its window address, the last beat
+   taken by the memory side, and the released ways serve ordinary traffic.
 
-Teardown writes to memory, so the window must map to trained DRAM by step
-6. Lines that firmware never wrote are written back as zeros, so memory
-then holds what firmware saw through the window.
-Requests to the window during steps 4 and 7 are held rather than refused,
-and they can stall the request port while the sequence runs.
+A teardown writes back every line of each released way, 512 lines per
+way, including the lines that firmware never wrote, which go back as
+zeros. Memory then holds exactly what firmware saw through the window.
+The window must therefore map to trained DRAM by step 6, and the memory
+side must keep taking writebacks, because CAR busy stays 1 until the last
+one has been taken.
+
+A teardown may release some ways and keep the others. The window lines of
+the released ways are then ordinary cached lines backed by memory, while
+the ways that stay locked keep serving their window lines. Requests to the
+window during steps 4 and 7 are held rather than refused, and they can
+stall the request port while the sequence runs. Snoops are never held.
 
 
 Hand-off views
 ==============
 
-The Makefile builds the views of each level, listed in the following
-table, for revisions A0 and B0.
+The hand-off views of each level are listed in the following table. They
+are to be built for revisions A0 and B0 once each level is routed, and
+none exists yet.
 
 ===============  ====================================  =====================================
 View             Bank (``llc_bank``)                   Slice (``llc_slice``)
@@ -177,6 +194,9 @@ by ``reg_clk``, and the other chains by ``clk``.
 Sign-off status
 ===============
 
-The slice is not yet signed off. The status of each level and revision,
-with the measured figures against the targets, is kept in the table of
-the project README.
+The slice is not signed off. Revision A0 has reached placement at both
+levels, on trial netlists. The top misses timing at placement, and the
+bank's global routing overflows, so detailed routing, the GDS, the
+hand-off views and the sign-off run of either level have not been reached.
+No B0 database exists. The status table in the project README gives the
+measured figures against the targets, with the run that measured each.

@@ -34,22 +34,37 @@ Port           Dir    Meaning
 second rising edge of ``clk``. The ``csr_`` port is timed on ``reg_clk``
 and all other ports on ``clk``.
 
-Each reset passes through a two-flop synchronizer on its own clock, with no
-asynchronous clear, so both assertion and release act at clock edges. Let
-``e`` be the first edge of that clock at which the reset input is
-sampled low, and ``r`` the first later edge at which it is sampled high. The
-logic behind that reset then loads its reset values at edges ``e+2`` to
-``r+1``. These are the *reset edges* of that domain. Edge ``r+2`` is the
-first normal edge.
+Both resets are sampled at rising edges of ``reg_clk``, with no
+asynchronous clear, so assertion and release act at clock edges. For each
+reset let ``e`` be the first ``reg_clk`` edge at which the reset input is
+sampled low, and ``r`` the first later ``reg_clk`` edge at which it is
+sampled high. The edges at which the logic behind a reset loads its reset
+values are the *reset edges* of that domain. They are listed in the
+following table.
+
+=============  ==============================================  ==================================
+Reset          Reset edges                                     First normal edge
+=============  ==============================================  ==================================
+``reg_rst_n``  ``reg_clk`` edges ``e+2`` to ``r+1``            ``reg_clk`` edge ``r+2``
+``rst_n``      ``clk`` edges from the one at ``reg_clk`` edge  the ``clk`` edge at ``reg_clk``
+               ``e+2`` to the one after ``reg_clk`` edge       edge ``r+2``
+               ``r+1``
+=============  ==============================================  ==================================
+
+``rst_n`` must therefore be low at one rising edge of ``reg_clk`` at least,
+and ``reg_clk`` must run while either reset is low.
 
 The following rules hold at all ports:
 
 * A ready output is 0 in each cycle that ends with a reset edge of the logic
-  behind it, so no transfer into the slice happens at a reset edge.
+  behind it, so no transfer into the slice happens at a reset edge. The
+  register port's readies are behind both domains, so they are 0 in every
+  ``reg_clk`` cycle that ends at ``reg_clk`` edge ``e+2`` to ``r+1`` of either
+  reset.
 * A valid output is 0 from the cycle after the first reset edge until the
   logic behind it has something new to send. A transfer out of the slice can
-  still complete at the first reset edge ``e+2``, because the output register
-  has not yet been cleared in the cycle that ends there.
+  still complete at the first reset edge, because the output register has
+  not yet been cleared in the cycle that ends there.
 * The one exception is ``mem_sync_valid``, which is 1 during a core reset
   (see `Reset handshake`_).
 
@@ -218,12 +233,11 @@ inside the slice until the written line is installed, and is then answered
 invalidating snoop also cancels that fill's install, so the read still gets
 the fill data but the line is not kept.
 
-The slice issues no memory read for a line while a snoop of that line is
-queued or not yet answered. A read that misses while such a snoop is
-pending issues its memory read only after the snoop response, so the
-memory side orders it after the snoop (see `Reads`_) and its line is kept. A read whose fill
-was already pending when an invalidating snoop was looked up is answered
-with the fill data, but its line is not kept.
+A read of the snooped line that misses while the snoop is unanswered
+issues its memory read only after the snoop response (see `Reads`_), and
+its line is kept. A read whose fill was already pending when an
+invalidating snoop was looked up is answered with the fill data, but its
+line is not kept.
 
 The fabric must not snoop a line while a core write to that line is
 outstanding (transferred and not yet answered). A snoop issues ahead of a
@@ -275,13 +289,20 @@ A read is one transfer on ``mem_rd_``. Its tag is unique among the slice's
 outstanding reads, and a tag is reused only after its fill has been
 completely transferred. The slice does not have two reads of one line
 outstanding. It issues no read of a line whose writeback has not yet been
-completely transferred on ``mem_wb_``, and none while a snoop of that line
-is queued or not yet answered. A write that misses on a whole line issues
-no read (ordering rule 4).
+completely transferred on ``mem_wb_``. A write that misses on a whole line
+issues no read (ordering rule 4).
 
-The memory side must order a read after the response to any snoop of the
-same line that the slice gave before issuing the read. The read then
-returns the data that the fabric holds after that snoop.
+Reads are held behind snoops of the same line. Let a snoop be transferred
+at edge ``S`` and its response at edge ``T``. No read of the snooped line
+is presented on ``mem_rd_`` in any cycle that ends at an edge from ``S+2``
+to ``T``. A read of that line that is presented in the cycle ending at
+``S+1`` is kept presented until its transfer, as the handshake rules
+require, and may complete.
+
+The memory side must order each read after the response of every snoop of
+the same line that was transferred before the read. Such a read must
+return the line as it stands once the agent that sent the snoop has
+written or released it, and never older data.
 
 Fills
 -----
@@ -408,7 +429,7 @@ Address bits 1:0 are ignored. ``csr_wstrb`` is ignored and a write
 always writes the whole register. Bits that a register does not define read 0.
 
 The port is not ready (``csr_awready``, ``csr_wready`` and ``csr_arready``
-are 0) while either domain is in reset. A write takes effect in the core
+are 0) in the cycles given under `Clocks and resets`_. A write takes effect in the core
 domain before its response is presented, as one strobe of one core cycle,
 so a request or register read that follows the write response sees the new
 value.
@@ -463,10 +484,12 @@ mapped onto up to six ways. A line is in the window when ``addr[36:12]``
 equals ``CAR_BASE``. Inside the window ``addr[11:9]`` names the way,
 ``addr[8:3]`` the set and ``addr[2:0]`` the bank. A window access whose way
 is locked is served from that way with no tag compare and no memory read.
-It always hits, with the latency given in `Read hit latency`_. A window
-access whose way is not locked gets an access error (status 11). Lines
-outside the window are ordinary. While no way is locked the window is closed and all lines are
-ordinary.
+It always hits, with the latency given in `Read hit latency`_. While the
+window is open, a window access whose way was never locked gets an access
+error (status 11). A way released by a teardown while other ways stay
+locked is not part of the window any more, and its window lines are
+ordinary lines. Lines outside the window are ordinary. While no way is
+locked the window is closed and all lines are ordinary.
 
 ``CAR_BASE`` can be written only while no way is locked and no sequence
 runs. A write at any other time gets SLVERR.
@@ -484,7 +507,10 @@ A write to ``CAR_WAYS`` starts a sequence and is treated as follows:
 ``CAR_WAYS`` reads back the requested mask, and ``CAR_STATE`` shows where
 each way stands. ``STATUS`` CAR busy is 1 in any register read whose
 address is transferred after the write response that started a sequence,
-until the sequence ends. Firmware must wait for ``STATUS`` init done before
+until the sequence ends. A sequence ends, for an enable as for a teardown,
+only after the last beat of its last flush writeback has been transferred
+on ``mem_wb_``. Its lock and window changes take effect at that point, and
+no earlier. Firmware must wait for ``STATUS`` init done before
 an enable. An enable written earlier is accepted and starts when the sweep
 ends.
 
@@ -500,8 +526,9 @@ An enable takes these steps, as seen at the ports:
 4. It writes all lines of the new ways as dirty lines of zero data with the
    line's window address as tag. A CAR read of a line never written returns
    zeros with status 00.
-5. The ways become locked, the window opens and CAR busy drops. Held window
-   requests are then served as CAR accesses or access errors.
+5. When the sequence ends, the ways become locked, the window opens and CAR
+   busy drops. Held window requests are then served as CAR accesses or
+   access errors.
 
 A teardown takes these steps:
 
@@ -513,11 +540,10 @@ A teardown takes these steps:
    enable wrote each one as a dirty line of zeros. Memory therefore holds
    afterwards exactly what firmware saw through the window, zeros included.
    Lines in ways that stay locked are not touched.
-3. When no outstanding miss can land in the cleared ways and the last beat
-   of the last flush writeback has been taken on ``mem_wb_``, their lock
-   bits clear and CAR busy drops. Held requests are then served as ordinary
-   requests, and a read of a window line returns the data that teardown
-   wrote back.
+3. When no outstanding miss can land in the cleared ways and the sequence
+   ends, their lock bits clear and CAR busy drops. Held requests are then
+   served as ordinary requests, and a read of a window line returns the
+   data that teardown wrote back.
 
 The window closes when the last locked way is released. Held requests
 occupy the slice's retry queue, so while it is full ``req_ready`` stays 0
@@ -583,15 +609,17 @@ A reset on ``rst_n`` alone has the following effects at the ports:
   requesters and the snoop source must treat everything outstanding at a
   core reset as dropped, by being reset with the slice or by a time-out.
 * The memory reset handshake runs (see `Reset handshake`_).
-* The register port is not ready during the reset. A register transaction
-  already accepted still gets its response, but a write to a core register
-  may be lost to the reset. The order is free.
+* The register port is not ready in the cycles given under `Clocks and
+  resets`_. A register transaction already accepted still gets its
+  response, but a write to a core register may be lost to the reset. The
+  order is free.
 * The crossing bus passes all its beats.
 
 After the reset the tag initialization sweep writes all 64 tag rows of
 each bank, one row every two cycles, so it lasts at least 128 cycles.
 During the sweep ``req_ready`` and ``snp_ready`` are 0, and a CAR enable
-waits. The register port is ready from the first normal edge, and
+waits. The register port can be ready again in the register cycle that
+ends at the first normal edge, and
 ``STATUS`` reads init done 0 and memory sync done 0 until they complete.
 The first request after the sweep misses, whatever the tag macros held at
 power-up. Its memory read waits for the reset handshake.
@@ -604,7 +632,8 @@ A reset on ``reg_rst_n`` alone has the following effects at the ports:
 * The AXI4-Lite state resets. A transaction in flight is dropped with no
   response. If its write strobe had already reached the core domain, the
   write has taken effect, so the order is free.
-* The register port is not ready during the reset.
+* The register port is not ready in the cycles given under `Clocks and
+  resets`_.
 * Core traffic, the CAR state, the window and the counters are unchanged.
   Error events during the reset are counted.
 
@@ -637,7 +666,8 @@ following.
 7. A CAR enable takes its ways out of victim choice at once and holds
    window requests until the ways are locked. A teardown holds requests to
    the released ways' window lines until they are released, then serves
-   them as ordinary requests.
+   them as ordinary requests. Neither changes a lock before its last flush
+   writeback has left on ``mem_wb_``.
 8. A fill or write-miss response waiting in a bank holds new read issue for
    one lookup slot, so its wait is bounded even when a new read is offered
    in each slot.
@@ -698,6 +728,11 @@ ports.
    * - CAR teardown and traffic
      - Window lines of released ways are held until release and are then
        ordinary. Other window lines keep their CAR behaviour.
+   * - window access to a way never locked, window open
+     - Access error, whatever the other ways do.
+   * - snoop and a later memory read of its line
+     - The read is presented after the snoop response, and memory orders
+       it after the snoop.
    * - ``CAR_BASE`` or ``CAR_WAYS`` write during a sequence
      - SLVERR, no effect.
    * - counter clear and error event

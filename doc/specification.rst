@@ -22,33 +22,36 @@ A read hit returns a 64-byte line in two 256-bit beats, nine cycles after
 the request, and the slice sustains one line every two cycles. Everything
 seen at the ports and registers is specified in the interface
 specification. This document gives the design behind it and its physical
-plan.
+plan. Measured figures name the run record under ``runs/`` that produced
+them. Figures that rest on the bank's abstract or on the SRAMs'
+typical-only timing views are estimates.
 
 
 Levels and names
 ================
 
-The design is signed off at two levels, listed in the following table. The
-bank is hardened once and placed eight times.
+The design is signed off at two levels. The bank is hardened once and
+placed eight times. The cell counts of both levels are listed in the
+following table.
 
-=============  ===============  ============================  =======================
-Level          Module           Instances                     Planned cells
-=============  ===============  ============================  =======================
-bank           ``llc_bank``     ``u_bank0`` to ``u_bank7``    about 23,000 each
-slice top      ``llc_slice``    1                             about 16,000 of its own
-=============  ===============  ============================  =======================
+=========  ===============  ==========================  ===============  ====================  ====================
+Level      Module           Instances                   Plan             Synthesis             Placed
+=========  ===============  ==========================  ===============  ====================  ====================
+bank       ``llc_bank``     ``u_bank0`` to ``u_bank7``  about 23,000     22,597 (run 004)      38,497 (run 007)
+top        ``llc_slice``    1                           about 16,000     35,158 (run 007)      108,221 (run 007)
+=========  ===============  ==========================  ===============  ====================  ====================
 
-The sizing parameter ``LB_ENTRIES`` sets the fill and writeback line
-buffer entries per bank. It is 2, and the design allows 1 to 3. It is a
-package default, because the hardened bank is instantiated without
-parameter overrides. In-flight misses per bank equal ``LB_ENTRIES``, so the
-miss scoreboard holds 16 entries.
+Placed counts include taps and repair buffers. The top is counted without
+its banks, and its placed count is that of the netlist before the top's
+pipeline additions. The top exceeds its plan at synthesis because of its
+response queue and request buffer, which hold beats and write data.
 
-The main package fields are listed in the following table.
+The package fields are listed in the following table.
 
 ==================  =====  ================================================
 Name                Value  Meaning
 ==================  =====  ================================================
+``LB_ENTRIES``      2      fill and writeback entries per bank (1 to 3)
 ``ADDR_W``          37     slice-local line address
 ``TAG_W``           28     ``addr[36:9]``
 ``SET_W``           6      ``addr[8:3]``
@@ -60,6 +63,27 @@ Name                Value  Meaning
 ``SCAN_BANK``       4      scan chains per bank
 ``SCAN_TOP_CORE``   10     core-domain scan chains of the top
 ==================  =====  ================================================
+
+``LB_ENTRIES`` is a package default, because the hardened bank is
+instantiated without parameter overrides. In-flight misses per bank equal
+``LB_ENTRIES``, so the miss scoreboard holds 16 entries.
+
+Line buffer entries
+-------------------
+
+Each entry costs about 3,000 cells in every bank and about 2,000 at the
+top (run 002). ``LB_ENTRIES`` stays at 2 for these reasons:
+
+* The retimed bank has 22,597 cells at 2, 2% under its plan. At 3 it
+  would be about 11% over.
+* The top exceeds its plan at every value because of its queues, so its
+  count cannot steer the choice.
+* At 3 the top's scoreboard search missed the clock by 224 ps at
+  synthesis, against 23 ps at 2. Indexing the scoreboard by
+  {bank, entry} has since removed the division behind that path.
+* The whole slice comes to about 219,000 cells at 2.
+
+The testbench has run only at 2.
 
 
 Clocks, resets and modes
@@ -82,43 +106,54 @@ controller and rises with each second rising edge of ``clk``. The two
 clocks are timed together, with no synchronizer between them, and their
 trees are balanced to one insertion delay.
 
-The register domain holds only the AXI4-Lite interface and a toggle flop
-that flips on each ``reg_clk`` edge. The core domain samples the toggle to
-know which core edges coincide with ``reg_clk`` edges. A register write
-becomes a strobe of one core cycle at that phase. The error
-counters, the CAR registers and the injection request live in the core
-domain, so no event is lost between two register edges or counted twice.
+The register domain holds only the AXI4-Lite interface, a toggle flop that
+flips on each ``reg_clk`` edge, and the reset synchronizers. The core
+domain samples the toggle to know which core edges coincide with
+``reg_clk`` edges. A register write becomes a strobe of one core cycle at
+that phase. The error counters, the CAR registers and the injection
+request live in the core domain, so no event is lost between two register
+edges or counted twice.
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register domain.
-Both are active low and pass through a two-flop synchronizer (the
-``llc_rst_sync`` wrapper) with no asynchronous clear, so assertion and
-release are both synchronous to the domain's clock. All registers in
-the design have a synchronous reset, which also lets the scan flops (which
-have no asynchronous reset) replace all flops. Each bank receives the
-synchronized core reset on its ``rst_n`` port. The two crossing-bus stages
-have no reset.
+Both are active low and have no asynchronous clear anywhere. All
+registers have a synchronous reset, which also lets the scan flops (which
+have no asynchronous reset) replace all flops. The two crossing-bus
+stages have no reset.
 
-Each ready output is gated with the synchronized reset of the logic
-behind it, so it is 0 in any cycle that ends with a reset edge. The
-register port is gated with both resets.
+``reg_rst_n`` passes through a two-flop synchronizer (``llc_rst_sync``) on
+``reg_clk``. ``rst_n`` passes through a second two-flop synchronizer on
+``reg_clk`` and is then registered once more by a flop on ``clk``. That
+flop's output is the core reset of all core logic, and each bank receives
+it on its ``rst_n`` port. The core reset therefore changes only at the core
+edge that follows a ``reg_clk`` edge, one core cycle after the
+register-domain copy. Each bank registers ``rst_n`` like its other inputs
+and leaves reset one cycle after the top.
 
-A core reset alone clears the cache (the tag sweep of section 4.3 runs
+Each ready output is gated with the reset of the logic behind it, so it is
+0 in any cycle that ends with a reset edge of that logic. The register
+port gates its readies with the register-domain copy of the core reset
+and with the register reset. The copy is launched at a ``reg_clk`` edge and
+has a full register cycle to reach the port, so the readies are 0 in every
+register cycle that ends with a core reset edge and the path meets the
+register port's output budget.
+
+A core reset alone clears the cache (the tag sweep of `Tag entries`_ runs
 again), unlocks the CAR ways, clears the error counters and the CAR
-registers, drops all misses, retries, queued snoops and responses, and starts
-the memory reset handshake. The register domain keeps running. A register
-reset alone clears the AXI4-Lite state and restarts the phase toggle, and
-leaves the core domain, CAR and the counters as they are. The crossing bus
-runs through both. What each reset shows at the ports is given in the
-interface specification, section 10.
+registers, drops all misses, retries, queued snoops and responses, and
+starts the memory reset handshake. The register domain keeps running. A
+register reset alone clears the AXI4-Lite state and restarts the phase
+toggle, and leaves the core domain, CAR and the counters as they are. The
+crossing bus runs through both. What each reset shows at the ports is
+given in the interface specification (Resets of one domain).
 
 Modes
 -----
 
 The design has two modes, ``func`` and ``shift``. In ``shift`` both clocks
-run at 10 ns and ``scan_en`` is 1. Scan is described in section 14.
+run at 10 ns and ``scan_en`` is 1. Scan is described under `Scan`_.
 
 
 Memories and storage
@@ -141,7 +176,8 @@ check bits   ``fakeram7_256x32``    8.36 x 42.0      4       macro c holds the c
 
 The macros have no write mask and one port each. Their timing view is
 typical only (clock to output 218 ps, setup and hold 50 ps), so they are
-timed with the larger derate of section 13.2.
+timed with the larger derate given under `Uncertainty, derates and
+limits`_, and every slack on a macro path is an estimate.
 
 Line layout
 -----------
@@ -237,16 +273,28 @@ The CAR window is an aligned region of 4096 lines. A line of the window
 held in way ``w`` has the tag ``{CAR_BASE, w}``, so a CAR line and its
 window address are the same thing, and a teardown writes each line back
 to its window address. Inside the window a locked way is accessed with
-no tag compare and no memory read (``CAR_READ`` and ``CAR_WRITE``). A
-window access to a way that is not locked gets an access error from the
-top, without a bank lookup.
+no tag compare and no memory read (``CAR_READ`` and ``CAR_WRITE``).
+
+The top classes each window access at issue, as listed in the following
+table.
+
+======================================================  =========================================
+State of the access's way                               Class
+======================================================  =========================================
+any way, while an enable runs                           held at issue
+way in teardown                                         held at issue
+locked                                                  CAR access
+released by a teardown while other ways stay locked     ordinary line
+never locked, while the window is open                  access error from the top, no lookup
+any way, while no way is locked                         ordinary line
+======================================================  =========================================
 
 
 Hit pipeline
 ============
 
 Edges
------
+---------
 
 A request moves through the stages listed in the following table. Edge
 numbers count from the request handshake edge ``H``, and ``B = H+2`` is the
@@ -256,17 +304,17 @@ edge that loads the bank input register.
 Edge     Register loaded                                                     Place
 =======  ==================================================================  ==================================
 H        request port register (beat 1 of a write at H+1)                    top, north end of centre channel
-H+1      issue register: bank decode, CAR window check, retry queue match,   top, spine centre
-         return slots and response queue slot reserved
+H+1      issue register: bank decode, CAR window check, request buffer       top, spine centre
+         match, return slots and a response credit reserved
 B        bank input register (``lk_*``, ``slot``, write beat 0, beat 1 at    bank port band
-         B+1)
-B+1      tag macro samples the set                                           bank
-B+2      compare register: row after forwarding, 8-way compare with          bank
-         parity, hit way, victim, PLRU update, outcome ``res_*``
-B+3      data macros sample the beat 0 address (beat 1 at B+4), write        bank
-         data written on the same edges
-B+4      bank output register, beat 0 after SEC-DED correction (beat 1 at    bank port band
-         B+5)
+         B+1), and the tag macro samples the set
+B+1      compare register: row after forwarding, 8-way compare with          bank
+         parity, hit way, victim, PLRU update, outcome
+B+2      outcome register ``res_*`` (seen by the top from H+4), data         bank
+         macros sample the beat 0 address (beat 1 at B+3)
+B+3      raw read-data register of the column, beat 0 (beat 1 at B+4)        bank, next to the data macros
+B+4      bank output register, beat 0 after column mux and SEC-DED           bank port band
+         correction (beat 1 at B+5)
 H+7      column mux register                                                 top, spine under the bank column
 H+8      response port register (``rsp_valid`` seen at H+9)                  top, north end of centre channel
 =======  ==================================================================  ==================================
@@ -275,9 +323,69 @@ The first beat leaves nine cycles after the handshake, one under the ten
 cycles allowed. ``req_ready`` comes from a register, because the port
 budgets leave only 62 ps for a path from ``req_valid`` to ``req_ready``.
 It is 1 only when a request taken in that cycle can issue at the next
-lookup slot, so the hit latency is fixed. The outcome ``res_*`` is seen
-at the top from H+4, in time for the scoreboard, the snoop unit and the
-CAR sequencer.
+lookup slot, so the hit latency is fixed.
+
+Bank pipeline
+-------------
+
+The bank's ports and their timing are those of the edge table. Inside,
+the bank works one cycle ahead of its outcome register, because the first
+placement showed the macro output, column mux and SEC-DED path to the
+output register at -166 ps and the install write-data select and encoder
+at -70 ps, both at the slow corner.
+
+The tag macro samples the set at edge B itself, from the ``lk_set`` port
+through the tag address mux, at the edge that also loads the bank input
+register. The choice between a top lookup and an install for the slot is
+made in the cycle before B from the ``slot`` and ``lk_valid`` ports and
+from bank registers. This path uses the bank's input share described
+under `Bank port budgets`_.
+
+The compare register loads at B+1. The outcome is registered once more at
+B+2, so ``res_*`` appear at the same edge as before the retime. Values that
+need the victim's entry, such as the victim tag for a writeback entry, are
+taken at B+2 from registers.
+
+The data macros sample beat 0 at B+2 and beat 1 at B+3, for reads and
+writes alike. Write data and check bits are encoded a cycle earlier and
+registered. Each write source (lookup data and install data) has its own
+encoder, and the source is selected after the encoders. CAR zero data
+needs no encoder, because zero data has zero check bits. Each column's
+read data is registered raw next to its macros, and a column not read
+loads zero once, so the column mux is an OR of the four registers. The
+SEC-DED correction follows in the next cycle into the bank output
+register.
+
+Top pipeline
+------------
+
+The top adds registers where its fan-out spans the die. None of them
+changes a port edge. They are listed in the following table.
+
+==========================================  ==================  ======================================================
+Register                                    Unit                Effect
+==========================================  ==================  ======================================================
+response queue with head and tail pointers  ``llc_return``      every beat is written at the tail, so no write enable
+                                                                sees ``rsp_ready``
+column mux register per column              ``llc_return``      banks ``c`` and ``c+4`` share column ``c`` through a
+                                                                plain 2:1 select
+outcome register of read misses             ``llc_miss_sb``     a read miss enters the scoreboard one cycle after its
+                                                                outcome
+outcome register of CAR lookups             ``llc_car_ctrl``    the bank result pins reach only a small register
+``RETRY`` outcome, kept direct              ``llc_miss_sb``     the request buffer takes it at B+3 (H+5)
+retry pick and window class of a re-issue   ``llc_miss_sb``,    the oldest ready entry is registered, and its window
+                                            ``llc_issue``       class is taken in the cycle after the grant
+staged write data of a re-issued write      ``llc_issue``       beat 0 in the cycle after the grant, beat 1 in the
+                                                                cycle after that
+writeback mux register and skid register    ``llc_mem_if``      the open line's bank is selected from a one-hot
+                                                                register, so no bank output reaches a load enable
+memory read candidate                       ``llc_miss_sb``     the next read is picked a cycle ahead
+snoop candidate                             ``llc_snoop``       registered at the edge before each slot decision
+==========================================  ==================  ======================================================
+
+The CAR state used for a re-issued request can be one cycle old at issue.
+That is safe, because any change of it either holds window lines or
+starts a flush that comes after every lookup already issued.
 
 Slots
 -----
@@ -285,24 +393,24 @@ Slots
 A lookup slot comes every second cycle, slice-wide. The top keeps a toggle
 that the core reset clears and sends it registered to all banks as
 ``slot``, which is 1 in the cycle in which a lookup may be presented. Tag
-reads happen only at edge B+1 of a slot, and tag row writes only on the
-other phase (B+2, B+4 and so on). A lookup's row write is computed at
-compare, registered at B+2 and lands in the macro at B+4. A lookup in the
-next slot reads the macro at B+3 and takes the pending row from the
+reads happen only at edge B of a slot (B, B+2 and so on), and tag row
+writes only on the other phase (B+1, B+3 and so on). A lookup's new row is
+registered at its compare edge B+1 and lands in the macro at B+3. A lookup
+in the next slot reads the macro at B+2 and takes the pending row from the
 forwarding register, and rows written earlier are already in the macro.
 
-Each slot owns the data column pair ``w[2]`` for its two data edges B+3
-and B+4. The lookup of the slot decides what the pair does: a read hit, a
+Each slot owns the data column pair ``w[2]`` for its two data edges B+2
+and B+3. The lookup of the slot decides what the pair does: a read hit, a
 write hit, a victim read into a writeback entry, an install write or a CAR
 zero write. When a bank needs a slot for an internal operation (an
 install or a victim read-out), it raises ``hold`` and the top leaves the
 bank's next slot empty. There is no other arbitration for the data array.
 
-Each read reserves its two return slots and a response queue entry at
-issue. Fill forwards and write-miss responses wait in their bank and are
-sent in return slots that no port lookup has reserved, on ``fwd_grant``.
-The response queue therefore holds only the lines of the hit pipeline,
-five lines.
+Each read reserves its two return slots and one of six line credits of
+the response queue at issue. Fill forwards and write-miss responses wait
+in their bank and are sent in return slots that no port lookup has
+reserved, on ``fwd_grant``. The response queue therefore holds only the
+lines of the hit pipeline, 11 beats.
 
 
 Units
@@ -321,8 +429,8 @@ previous two slots, and it sequences the tag sweep after reset.
 from the lock, lock-pending, reservation and invalid masks.
 
 ``llc_data_array``, ``llc_ecc_enc`` and ``llc_ecc_dec`` (bank) hold the
-data and check-bit macros, encode each write and correct each read.
-Injected errors are applied after encoding.
+data and check-bit macros and the raw read-data registers, encode each
+write and correct each read. Injected errors are applied after encoding.
 
 ``llc_fill_buf`` and ``llc_wb_buf`` (bank) hold the line buffer entries,
 their address match, the forward to the requester and the writeback beats
@@ -330,28 +438,40 @@ in age order.
 
 ``llc_issue`` (top) holds the request port register and the issue
 register, decodes the bank, checks the CAR window and arbitrates each slot.
-The priority is snoop, forward grant (rule 8), retry, CAR sequencer and
+The priority is snoop, forward grant (rule 8), re-issue, CAR sequencer and
 then new request, so a snoop does not wait behind a held core request.
+During a CAR sequence every second slot goes to a waiting request, so
+ordinary traffic keeps moving.
 
-``llc_miss_sb`` (top) tracks the misses in flight by {bank, entry}, issues
-the memory reads and holds the retry queue. The queue has four entries
-with their write data, is served one at a time from its head in arrival
-order, and takes any new request to a line already in it. ``req_ready``
-needs room for all lookups that may still retry.
+``llc_miss_sb`` (top) holds the request buffer, which doubles as the retry
+queue, and the miss scoreboard. Each core lookup holds one of four buffer
+entries, with its write data, from issue to its outcome. A retried entry
+waits and is re-issued later, oldest first and one at a time. It keeps its
+place while re-issued and leaves only on an outcome other than ``RETRY``. A
+new request to a line that a waiting entry holds joins behind it, also
+while that entry is being re-issued. ``req_ready`` needs a free entry. The
+scoreboard tracks the misses in flight by {bank, entry} and issues the
+memory reads. A read candidate waits while ``llc_snoop`` has a snoop of
+its line unanswered, and the search moves on to other lines meanwhile.
 
-``llc_return`` (top) holds the column mux register of each bank column,
-the response queue and the response port.
+``llc_return`` (top) holds the column mux registers, the response queue,
+the line credits and the response port. Access-error beats join the
+return path in the slot's own beat times.
 
 ``llc_mem_if`` (top) issues memory reads, delivers fills to the bank named
-by their tag, merges the bank writebacks round robin by line and returns
-``wb_done``. It also runs the memory reset handshake.
+by their tag, merges the bank writebacks round robin by line, returns
+``wb_done`` and runs the memory reset handshake. A ``wb_done`` for a bank is
+held back while a snoop of that bank is between issue and outcome, so that
+the snoop knows whether the done came before its compare.
 
-``llc_snoop`` (top) queues snoops, issues their lookups at their own
-priority, retries them and answers in snoop order. A response for dirty
-data waits for that entry's ``wb_done``.
+``llc_snoop`` (top) queues up to four snoops, issues their lookups at their
+own priority, retries them and answers in snoop order. A response for
+dirty data waits for that entry's ``wb_done``. A younger snoop of a line
+looks up only once the older one is answered.
 
 ``llc_car_ctrl`` (top) holds the CAR registers and runs the enable and
-teardown sequences of section 8.
+teardown sequences of `CAR sequences`_. Four lanes walk the sets, so four
+sets are in flight while earlier outcomes come back.
 
 ``llc_csr`` (top) is the AXI4-Lite slave on ``reg_clk``. It turns
 register writes into core-domain strobes and reads the counters and state
@@ -369,8 +489,8 @@ Ordering rules
 ==============
 
 The design closes its races with nine rules. Each is stated here as the
-design implements it. The interface specification, section 11, states the
-same rules at the ports.
+design implements it. The interface specification states the same rules
+at the ports.
 
 1. Tag reads happen only on the lookup phase and row writes only on the
    other phase. A row reader (a core lookup, a snoop, an install or a CAR
@@ -379,40 +499,36 @@ same rules at the ports.
 2. At compare each lookup is matched against its bank's fill and
    writeback entries. A match, no free fill entry, a dirty victim with no
    free writeback entry, or no eligible victim gives ``RETRY``. The top
-   keeps the request in the retry queue and issues it again, and the
+   keeps the request in the request buffer and issues it again, and the
    retried read's return slots go unused.
-3. A fill entry stops matching lookups at the compare of its own install.
-   From that edge the forwarding register carries the installed way to the
-   next lookup, so no lookup can miss both. Its data stays until the
-   forward has left. The top's scoreboard entry
-   is freed when the fill's last beat has reached the bank, and is reused
-   only when the bank allocates that entry again. A writeback
-   entry is freed at ``wb_done``, when its last beat has been taken at the
-   slice's memory port. Writebacks leave a bank in age order, and the
-   memory side orders a read after an accepted writeback of the same line.
+3. A fill entry stops matching lookups at the compare edge of its own
+   install slot (B+1 of the install). From that edge the forwarding
+   register carries the installed way to the next lookup, so no lookup can
+   miss both. Its data stays until the forward has left. The top grants a
+   forward only to a bank that requests one, and its scoreboard entry is
+   freed when the fill's last beat has reached the bank and reused only
+   when the bank allocates that entry again. A writeback entry is freed at
+   ``wb_done``, when its last beat has been taken at the slice's memory
+   port. Writebacks leave a bank in age order, and the memory side orders a
+   read after an accepted writeback of the same line.
 4. A full-line write that misses allocates a fill entry with its two
    beats as the fill data, with no memory read.
 5. Snoops have their own issue priority and answer in snoop order.
    ``mem_wb_`` never waits for ``snp_rsp_``. A snoop that meets a writeback
-   entry answers after that entry's ``wb_done``. A snoop that meets the
-   fill entry of a read miss answers absent, and an invalidating snoop
-   marks that entry no-install. If the forward of that entry has already
-   left, the entry is freed at that compare. An invalidating snoop also
-   marks no-install every read of its line that the top still holds or has
-   in flight, and the fill entry allocated by such a read takes the mark. A
-   snoop that meets the fill entry of a write miss is retried.
+   entry answers after that entry's ``wb_done`` and leaves the ways alone. A
+   snoop that meets the fill entry of a read miss answers absent, and an
+   invalidating snoop marks that entry no-install. If the forward of that
+   entry has already left, the entry is freed at that compare. A snoop that
+   meets the fill entry of a write miss is retried. The top issues no
+   memory read for a line while a snoop of that line is queued or
+   unanswered, and the memory side orders a later read after the snoop
+   response, so a line fetched after an invalidating snoop is current and
+   may be installed. A second snoop of a line looks up only after the first
+   is answered.
 6. A victim is chosen among ways that are not locked, lock-pending or
-   reserved, preferring invalid ways. A locked way is not chosen, and an
-   assertion checks this.
-7. CAR enable makes its ways lock-pending at once and holds window lines
-   at issue. It waits until no bank reserves those ways and no miss of a
-   window line is outstanding, flushes the new ways and any copy of a
-   window line in all sets of all banks, writes the new ways with zero
-   data and their window tags, and then sets the lock bits and opens the
-   window. Teardown marks its ways closing and holds requests to their
-   window lines at issue, flushes those ways in all sets, waits until no
-   reservation is left and clears their lock bits. Held requests then
-   issue as ordinary requests.
+   reserved, preferring invalid ways. A locked way is not chosen.
+7. A CAR enable or teardown changes the locks and the window only after
+   its last flush writeback has left the slice (see `CAR sequences`_).
 8. A waiting fill forward or write-miss response holds read issue for one
    slot pair, so its wait is bounded.
 9. A requester does not reuse an id while its response is outstanding.
@@ -420,9 +536,10 @@ same rules at the ports.
 
 A bank remembers the lines it retried in its previous two slots and
 retries them again, because the top learns of a retry only from the
-compare register. The retry queue is updated at B+3 (H+5), so the issue
-register of the third slot after a retry already matches the queue. A
-later update would leave that slot blind and would need a longer history.
+outcome register. The request buffer takes a ``RETRY`` outcome at B+3
+(H+5) at the latest, so the issue register of the third slot after a retry
+already matches it. A later update would leave that slot blind and would
+need a longer history.
 
 The miss path keeps rules 1 to 3 together. At a miss the victim's way is
 invalidated in the same slot's row write, which the forwarding register
@@ -430,19 +547,67 @@ passes to the next lookup, so a later request for the victim line misses
 instead of hitting a line about to be replaced. A dirty victim is read into
 a writeback entry in the same slot and is matchable from the compare on.
 
-A ``CAR_FLUSH`` lookup flushes the valid ways in ``car_mask``, and at
-enable also the valid ways whose tags match the window. Clean ways are
-invalidated in the row write, and at most one dirty way per slot is read
-into a free writeback entry. The outcome is ``AGAIN`` while such a way
-remains, and the sequencer repeats the set. During a teardown the window
-tag match is limited to ways that are not locked, so the lines of the ways
-that stay locked are kept.
+CAR sequences
+-------------
+
+An enable makes its ways lock-pending at once and holds window lines at
+issue. It waits until no bank reserves those ways and no miss of a window
+line is outstanding, and starts the flush only after both have held for
+32 cycles, because a fill installs within a few slots of its last beat.
+It then flushes the new ways and any copy of a window line in all sets of
+all banks, writes every line of the new ways as valid and dirty with zero
+data and its window tag (``CAR_INIT``), and finally sets the lock bits and
+opens the window.
+
+A teardown marks its ways closing and holds requests to their window
+lines at issue, flushes those ways in all sets, waits until no reservation
+of them is left and clears their lock bits. Because the enable wrote every
+window line dirty, every line of a released way is written back, and
+memory afterwards holds what firmware saw through the window. Window lines
+of a released way are ordinary lines while other ways stay locked. The
+window closes when no way stays locked.
+
+A ``CAR_FLUSH`` lookup flushes the valid ways in ``car_mask`` and the
+valid unlocked ways whose tags match the window. Clean ways are
+invalidated in the row write. At most one dirty way per slot is read into a
+free writeback entry and invalidated, and the outcome is then ``WB`` with
+that entry. The outcome is ``AGAIN`` when a dirty way remains and no entry
+was free, and ``HIT`` when no flushable way remains. The sequencer repeats
+the set until it answers ``HIT``. The window match skips locked ways, so a
+teardown of some ways keeps the lines of the ways that stay locked.
+
+The sequencer keeps a pending bit per bank and writeback entry, set by a
+flush ``WB`` outcome and cleared by that bank's ``wb_done`` for the entry.
+CAR busy drops, and the lock and window changes take effect, only when the
+sweep is done and no pending bit is set. The last beat of every flush
+writeback has then been taken at the memory port.
 
 
-Protocol models
-===============
+Protocol decisions
+==================
 
-.. include:: protocol_models.rst
+The protocol models checked the rules above and led to the decisions
+listed in the following table. The models, their runs and the
+counterexample that each decision removes are given in the document
+Protocol model checks.
+
+====  ==========================================================================  ==========================================
+ID    Decision as built                                                           Counterexample run when removed
+====  ==========================================================================  ==========================================
+D1    A fill entry stops matching at the compare edge of its own install slot.    ``cex_fill_match``
+D2    No ``lk_noinst`` port. The top holds a memory read of a line while a        ``cex_msg_hold``, ``cex_pipe_hold``,
+      snoop of it is unanswered, the bank marks a read-miss entry no-install      ``cex_msg_order``, ``cex_pipe_order``,
+      at an invalidating snoop's compare, and the memory side orders a later      ``cex_no_install``
+      read after the snoop response.
+D3    An invalidating snoop that marks an entry whose forward has left frees it.  none (a deadlock without it)
+D4    The request buffer takes ``RETRY`` at B+3, with a two-slot bank history.    ``cex_history``, ``cex_top_delay``
+D5    The snoop outcomes of rule 5 stand.                                         ``cex_write_fill``
+D6    The request buffer's retried entry keeps its place while re-issued.         ``cex_retry_queue``
+D7    A second snoop of a line waits until the first is answered.                 ``cex_serial``
+D8    ``CAR_INIT`` writes window lines valid and dirty with zero data.            ``cex_init_clean``
+C1    A core reset drops everything outstanding with no response.                 none (a rule at the ports)
+C2    No snoop of a line while a core write to it is outstanding.                 ``cex_snoop_write``
+====  ==========================================================================  ==========================================
 
 
 Floorplan
@@ -458,8 +623,9 @@ the pin edges of both face a shared logic channel. The tag macro, the four
 check-bit macros (upright, each under its column) and the port registers
 lie in a port band along the south edge. No macro is rotated, because
 their pins would then run against the M4 direction. All signal pins are on
-the south edge. Taps are placed in short rows only where the row is at
-least 14 um long, and rows beside a macro that are shorter get none.
+the south edge. Rows shorter than 14 um beside a macro get no tap cells,
+and a cell placed there would be farther from a tap than the 30 um that
+the kit allows, so the floorplan leaves no such rows open for placement.
 
 The macro area of a bank is derived in the following table.
 
@@ -480,14 +646,29 @@ The core area of the bank follows as
 
    W \cdot H = A_{macro} + A_{cell} / 0.54
 
-The macros set a floor under the outline. The data band is
-8 x 16.72 = 133.8 um of macro width, plus four pin channels of about 8 um
-and small gaps, about 176 um in all. Its height is the 84 um data band and
-the 46.8 um tag macro, about 136 um with the rows between them. The first
-estimate is 180 x 140 um (25,200 um²), which holds
-0.54 x (25,200 - 14,196) = 5,942 um² of cells. The outline is fixed at RTL
-freeze from the cell area measured at synthesis. At the first estimate the
-macros fill 56% of the bank.
+The macros set a floor under the outline. The core is at least the
+84 um data band and the 46.8 um tag macro high, plus the gap under the
+data band and the port rows. Its width is the four macro pairs,
+8 x 16.72 = 133.76 um, plus four pin channels.
+
+The placed netlist of run 004 holds 5,014 um² of cells, so 54% needs a core
+of 14,196 + 5,014 / 0.54 = 23,481 um². A gap of 16 rows under the data band
+and about eight port rows give a core 137.43 um high, and channels of
+9.76 um give a core 172.80 um wide (23,748 um²). The die is therefore
+174.96 x 141.75 um. The outline reached 53.2% at placement in run 007, and
+the floorplan check holds 54% within 3 points. The clock tree and its
+repair raise the cell area to 5,882 um² (run 008), about 62%.
+
+The router has not accepted this outline. The placer put the most crowded
+5% of the bank at 1.90 times the horizontal routing target (run 007), and
+global routing in run 008 failed with 214,689 tracks missing and 72% of the
+bank over capacity. The overflow lies mostly in the 20 um above the south
+edge, where the pins and port registers meet, in the gap under the data
+band, and across the middle of the bank, where the back-to-back data
+macros of columns 1 and 2 and the tag macro leave 850 tracks for 3,514
+nets. A wider bank or more port rows, a channel between columns 1 and 2,
+or pins on a second edge must be chosen before the outline is frozen, and
+the top outline then follows.
 
 Top
 ---
@@ -499,32 +680,34 @@ mirrored about the x axis (MX). Each gap between two banks, or between a
 bank and the die edge, is at most 12 um wide. The top's logic lives only
 in these channels and in the spine.
 
-The top outline follows from the bank outline ``w`` x ``h``, the vertical
-channel width ``c`` and the spine and edge gaps:
+The top outline follows from the bank die ``w`` x ``h``, the vertical
+channel width ``c``, the spine ``s`` and the north and south edge gaps
+``e``:
 
 .. math::
 
    W = 4w + 5c, \qquad H = W / 2.5 = 2h + s + 2e
 
-With ``w`` = 180 um, ``h`` = 140 um and ``c`` = 12 um, the die is
-780 x 312 um (243,360 um²). This leaves 32 um for the spine ``s`` and the
-north and south gaps ``e``, which are 12 um and 10 um. When the bank
-outline changes at RTL freeze, the bank's aspect ratio must keep
-``s + 2e`` between the minimum gaps and 36 um. The channels add up to
-41,760 um², of which the spine has 9,360 um² for the issue, scoreboard,
-CAR, return and crossing-bus logic and for the repeaters of the long nets.
+With ``w`` = 174.96 um, ``h`` = 141.75 um and ``c`` = 12 um, the die is
+759.84 x 303.936 um (230,943 um²). This leaves 20.436 um for ``s + 2e``,
+taken as a 10.8 um spine and edge gaps of 4.818 um. The channels add up to
+32,538 um², of which the spine has 8,206 um². The top's cells, taps and
+repair buffers took 15,070 um² at placement (run 007), so they spread over
+every channel, and the spine holds mainly the issue, scoreboard and
+crossing-bus logic and the repeaters of the long nets.
 
-Stage 1 of the crossing bus sits in the west third of the spine and stage
-2 in the east third. The request and response port registers sit at the
-north end of the centre channel, and each bank column's mux register sits
-in the spine under that column.
+Stage 1 of the crossing bus is held in the west third of the spine and
+stage 2 in the east third, because left free the first stage landed far
+from its pins (run 006). The request and response port registers sit at
+the north end of the centre channel, and each bank column's mux register
+sits in the spine under that column.
 
 Pins
 ----
 
 The bank's pins all lie on its port edge. They are counted in the
-following table against the M5 tracks of the 180 um edge (48 nm pitch,
-3,750 tracks).
+following table against the M5 tracks of the 174.96 um edge (48 nm pitch,
+3,645 tracks).
 
 ===========================================================  ======
 Group                                                        Pins
@@ -540,9 +723,12 @@ scan out                                                     4
 all                                                          1,195
 ===========================================================  ======
 
-The bank therefore uses 32% of its edge tracks, and at a pitch of two
-tracks its pins span 115 um of the 180 um edge. They are grouped by
-interface in the order in which the spine reaches them.
+The pins use 33% of the edge tracks, and at a pitch of two tracks they
+span 115 um of the 175 um edge. From west to east the groups are fill,
+lookup, return, clock and scan, writeback, outcome and write data, so the
+return and writeback data sit under the centre of the four columns (run
+005). The track supply at the edge is sufficient, but the pins and the port
+registers together crowd the rows behind the edge (run 008).
 
 The top's pins are counted in the following table. North and south pins
 are on M7 (64 nm pitch), west and east pins on M6.
@@ -579,61 +765,89 @@ return data of column 0                   about 268
 all                                       about 2,020
 ========================================  ======
 
-The cut offers 312 / 0.064 = 4,875 M6 tracks, about 3,900 after the power
-straps, so the demand is about half of the supply.
+The cut offers 303.936 / 0.064 = 4,749 M6 tracks, about 3,800 after the
+power straps, so the demand is about half of the supply.
 
 No top net runs more than 150 um without a repeater. The spine and the
 channels are repeater corridors along their whole length, so a net that
 crosses a bank drops into the spine or a channel for its repeater. The
-longest top nets and their repeated segments are listed in the following
-table.
+longest top nets on the present outline and their repeated segments are
+listed in the following table.
 
 ===========================================================  ===========  ========
 Net                                                          Length (um)  Segments
 ===========================================================  ===========  ========
-crossing bus, stage 1 to stage 2                             about 520    4
+crossing bus, stage 1 to stage 2                             about 505    4
 column mux register (column 0) to response port register     about 430    3
-issue register to the input pins of banks 0, 3, 4 and 7      about 380    3
-request port register to issue register                      about 145    1
-west pin to crossing-bus stage 1                             up to 290    2
+issue register to the input pins of banks 0, 3, 4 and 7      about 370    3
+request port register to issue register                      about 150    1
+west pin to crossing-bus stage 1                             up to 255    2
 ===========================================================  ===========  ========
 
 The transition at the end of an unrepeated M6 net of length ``L`` is
 estimated as a driver term that grows with ``L`` plus the distributed-line
 term ``0.9 r c L²``, with ``r`` = 11.9 ohm/um and ``c`` = 0.176 fF/um from
-the kit's extraction settings. The design review (R16) estimated a 217 um
-net at 123 to 143 ps, of which the line term is 89 ps. Scaling the driver
-term by length gives 66 to 80 ps at 150 um, and the B0 limit of 110 ps is
-reached only at 184 to 203 um. The 150 um rule therefore meets 110 ps already in A0, with room for
-coupling and via stacks. These figures are estimates, to be replaced by the
-transition report of the routed top.
+the kit's extraction settings. A 217 um net gives 123 to 143 ps, of which
+the line term is 89 ps. Scaling the driver term by length gives 66 to
+80 ps at 150 um, and the B0 limit of 110 ps is reached only at 184 to
+203 um. The 150 um rule therefore meets 110 ps already in A0, with room for
+coupling and via stacks. These figures are estimates until the transition
+report of the routed top exists.
 
 
 Clock tree
 ==========
 
+Plan
+----
+
 ``clk`` enters at the centre of the north edge. A balanced top tree runs
 down the centre channel and along the spine, with branches up each
 channel. It does not balance the top's registers against the bank clock
 pins. It balances them against the bank registers behind those pins, so
-each bank clock pin is reached earlier by the bank's insertion delay.
-That delay (about 200 ps at the slow corner and 110 ps at the fast corner)
-is taken at each corner from the routed bank's timing view. Without it,
-the bank registers would be clocked late against the top, and several
-thousand bank inputs would need hold buffers. Both levels build their trees
-from the same buffers and layers, so that the offset holds at the fast
-corner too.
+each bank clock pin is reached earlier by the bank's insertion delay,
+taken at each corner from the routed bank's timing view. Without this
+offset the bank registers would be clocked late against the top, and
+several thousand bank inputs would need hold buffers. Both levels build
+their trees from the same buffers and layers, so that the offset holds at
+the fast corner too.
 
 Inside the bank the SRAM clock pins are reached about 50 ps before the
 bank registers. This covers the macros' 50 ps hold time on about 1,500
 macro inputs per bank (eight data macros with 138 inputs, four check
 macros with 42 and the tag macro with 264) without long delay chains.
-The read path out of the macros gains the same 50 ps, and the write path
+The read path out of the macros gains the same time, and the write path
 into them loses it, which its slack allows.
 
 ``reg_clk`` enters at the south-east corner. Its tree is balanced to
 ``core_clk`` at the registers that cross between the domains, because the
 two clocks are timed as one synchronous pair.
+
+Bank tree as built
+------------------
+
+The bank's tree was built on the placed bank in run 008, from BUFx12 (LVT)
+cells with a skew bound of 25 ps and the SRAM clock pins off the tree net.
+Each SRAM clock pin then gets a buffer of its own at the pin, fed from the
+tree net within 80 um whose arrival brings it nearest 50 ps ahead of the
+mean register arrival. One buffer per column was tried first and left a
+193 ps slew and macros clocked up to 99 ps late. The figures reached at the
+slow corner, with placement parasitics, are listed in the following table.
+
+======================================  ====================
+Figure                                  Run 008
+======================================  ====================
+register clock latency                  288.6 to 318.8 ps
+skew                                    30.2 ps
+check-bit and tag macros, ahead         44.6 to 52.2 ps
+data macros of columns 0 to 2, ahead    27.7 to 49.5 ps
+data macros of column 3, ahead          19.7 and 20.1 ps
+======================================  ====================
+
+The bank's insertion delay is therefore about 300 ps at the slow corner,
+half again the 200 ps first assumed, and the top's offset must use the
+routed figure. Where an SRAM clock is less than 50 ps ahead, the hold
+repair after the tree covers the rest. The top's tree has not been built.
 
 
 Power grid
@@ -661,7 +875,7 @@ all                                       30.8 mW
 
 The macros of the slice draw 246 mW, fed through the top grid into the
 banks' M5 straps. The logic's share comes from the activity of the
-sustained workload run.
+sustained workload run. No drop has been analysed yet.
 
 
 Timing budgets
@@ -709,46 +923,70 @@ Bank port budgets
 -----------------
 
 The bank has no locked budgets, so its port delays are derived from the
-top's pipeline and the first floorplan. Each bank input is loaded by a
-register in the port band and launched by a top register, and each bank
-output comes from a register and lands in a top register. Because the top
-balances its registers against the bank's registers, both ends of a
-crossing path see the same edge, and the budgets count from the mean clock
-arrival at the bank's registers. Each side is timed with the full
-uncertainty and derate, so the two shares add up to less than the period.
+top's pipeline and the floorplan. Each bank input is loaded by a register
+in the port band (or, for ``lk_set``, by the tag macro) and launched by a
+top register, and each bank output comes from a register and lands in a
+top register. Because the top balances its registers against the bank's
+registers, both ends of a crossing path see the same edge, and the budgets
+count from the mean clock arrival at the bank's registers. Each side is
+timed with the full uncertainty and derate, so the two shares add up to
+less than the period.
 
-The farthest bank pin lies about 380 um from the spine centre, reached in
-three repeated segments of about 60 ps each. The stage delays come from the
-kit's SS Liberty (LVT) and the extraction settings: a flop's clock to
-output 88 to 115 ps, its setup 10 to 20 ps, and about 35 ps for the port
-buffer that the flow adds. The split is derived in the following table.
+The farthest bank pin is the west end of bank 0 or 4 (or the east end of
+bank 3 or 7). On the present outline it lies 368 um along the spine and
+5 um across it from the spine centre, and is reached in three repeated
+segments of about 123 um. The first estimate, on a 780 x 312 um die, had
+380 um and segments of 130 to 150 um. The stage delays come from the kit's
+SS Liberty (LVT) and the extraction settings: a flop's clock to output 88
+to 115 ps, its setup 10 to 20 ps, a BUFx12f stage 37 ps, 16 ps of wire
+delay on a 123 um M6 segment, and about 35 ps for the port buffer that the
+flow adds. The split is derived in the following table for the present
+outline.
 
 ====================================  ============  ============  ==========  ==========  ===========
 Path                                  Top share     Bank share    Port delay  Top margin  Bank margin
 ====================================  ============  ============  ==========  ==========  ===========
-top register to bank input register   about 330 ps  about 90 ps   input 550   220 ps      269 ps
-bank output to spine register         about 395 ps  about 145 ps  output 550  155 ps      187 ps
+top register to bank input register   about 290 ps  about 90 ps   input 550   260 ps      269 ps
+bank output to spine register         about 375 ps  about 145 ps  output 550  175 ps      187 ps
 bank output to column mux register    about 143 ps  about 145 ps  output 550  407 ps      187 ps
 ====================================  ============  ============  ==========  ==========  ===========
 
+The top share of an input is the clock to output (100 ps), three segments
+(about 160 ps) and the last hop, plus 5% derate and a 15% detour on the
+wire. The top share of an output to the spine adds about six logic levels
+(150 ps), setup and the uncertainty. The smaller outline shortens the
+three segments by about 20 ps, so the 550 ps figure still holds, with the
+top's margins 20 to 40 ps larger than on the first estimate. These are hand
+estimates, and the placed top does not meet them yet. With its pipeline
+additions the top still misses by 1,048 ps at placement (run 007), and
+its paths from the issue register's write data to the banks' ``lk_wdata``
+pins by 716 ps, through the fan-out of one register to all eight banks.
+
 Each bank port therefore takes 550 ps outside the bank, on inputs and on
 outputs, which leaves 359 ps inside (332 ps after the uncertainty). A bank
-input that passes through logic before its port register has about 270 ps
-for that logic at the slow corner. The minimum delays are 0 ps, because the
-nearest top register can sit next to the pins of banks 1, 2, 5 and 6, so
-the bank closes hold at its pins. Bank inputs are driven by a
-``BUFx4_ASAP7_75t_R`` and bank outputs see 10 fF. In shift mode each bank
-port takes 4,000 ps outside (40% of the period), with a minimum of 0 ps.
+input that passes through logic before its port register, such as the
+tag address mux in front of the tag macro, has about 270 ps for that logic
+at the slow corner. With the bank's own tree in place these paths lose the
+late and early derates on about 300 ps of tree, which no common-path
+credit returns for a port. Run 008 measured -79 ps on the paths from
+``lk_valid`` to the PLRU row registers after the tree, of which about
+45 ps are these derates. The bank's share of its inputs must absorb them
+before the bank can close.
+
+The minimum delays are 0 ps, because the nearest top register can sit
+next to the pins of banks 1, 2, 5 and 6, so the bank closes hold at its
+pins. Bank inputs are driven by a ``BUFx4_ASAP7_75t_R`` and bank outputs
+see 10 fF. In shift mode each bank port takes 4,000 ps outside (40% of the
+period), with a minimum of 0 ps.
 
 
 Scan
 ====
 
-Each bank has four chains. The top has ten core-domain chains, each under
-about 1,100 flops, and one register-domain chain. The scan ports of the top
-map them as chains 0 to 31 for the banks (bank ``b`` on ``4b`` to
-``4b+3``), 32 to 41 for the top's core domain and 42 for the register
-domain.
+Each bank has four chains and the top has ten core-domain chains and one
+register-domain chain. The scan ports of the top map them as chains 0 to
+31 for the banks (bank ``b`` on ``4b`` to ``4b+3``), 32 to 41 for the top's
+core domain and 42 for the register domain.
 
 Flops are swapped for scan flops after the floorplan. None of them has an
 asynchronous reset, which the synchronous resets of the design allow.
@@ -756,6 +994,13 @@ Chains are stitched by location after placement, so ``scan_out`` is tied
 low in the RTL. No chain mixes the two clocks, and no chain ends on the
 first stage of a synchronizer. In shift mode ``scan_en`` also enables all
 clock gates through its SE input.
+
+In the bank each chain takes one data column, climbs the west half of it
+and comes down the east half, so both ends lie at the south edge. The
+chains hold 1,645, 1,645, 1,645 and 1,646 of the bank's 6,581 flops
+(run 008), and ``scan_en`` reaches its 6,595 loads through a buffer tree.
+The top's chains are planned at under about 1,100 flops each and have not
+been stitched.
 
 
 Revision B0
@@ -766,17 +1011,25 @@ uncertainty from 5 ps to 10 ps and the transition limit from 160 ps to
 110 ps, for the aging sign-off of the ten-year part. It changes no
 function and is not limited to metal. Macros, pins and the clock tree stay
 frozen, at most 3% of the instances of each level may change, and setup
-must stay closed. With the planned cell counts, 3% is about 690 instances
-in the bank and 480 in the top.
+must stay closed. With the counts measured so far, 3% is about 1,280
+instances in the bank (42,644 after its tree, run 008) and about 3,250 in
+the top (108,221 placed, run 007). Both are estimates until the routed
+counts exist.
 
 A0 is laid out so that B0 stays within that limit:
 
 * Placement density is kept low near macro inputs and at the channel ends,
   where B0's hold buffers will go.
-* Long top nets meet 110 ps already in A0 (section 10.4).
+* Long top nets meet 110 ps already in A0 (see `Long wires`_).
 * The A0 bank and all top nets are repaired against the B0 values (10 ps
-  hold uncertainty and 110 ps transition) and checked at those values
-  before A0 is frozen.
+  hold uncertainty and 110 ps transition) and are checked at those values
+  on the routed design before A0 is frozen.
+
+The bank's repair after its tree already uses the B0 values. In run 008
+it added 3,747 hold buffers (5.1% of the cell area) and left hold at
++4.0 ps at the slow corner and -0.2 ps at the fast corner, with placement
+parasitics, and it left no SLVT cell. The check on the routed bank, and all
+of the top's repair, are still to come.
 
 B0 then only repairs what is left. The ECO is a script on the frozen A0
 databases, so the A0 RTL and scripts stay as they are, and B0 has separate
