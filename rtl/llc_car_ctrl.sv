@@ -45,7 +45,12 @@ module llc_car_ctrl
   input  logic                        res,
   input  logic [1:0]                  res_lane,
   input  logic [BANKS-1:0]            res_banks,
-  input  logic [BANKS-1:0][2:0]       res_code
+  input  logic [BANKS-1:0][2:0]       res_code,
+  input  logic [BANKS-1:0][LB_W-1:0]  res_entry,
+
+  // Flush writebacks leaving the slice
+  input  logic [BANKS-1:0]            wb_done,
+  input  logic [BANKS-1:0][LB_W-1:0]  wb_done_entry
 );
 
   localparam int LANES    = 4;
@@ -58,8 +63,9 @@ module llc_car_ctrl
     PH_EN_WAIT  = 3'd1,
     PH_EN_FLUSH = 3'd2,
     PH_EN_INIT  = 3'd3,
-    PH_TD_FLUSH = 3'd4,
-    PH_TD_DRAIN = 3'd5
+    PH_EN_DRAIN = 3'd4,
+    PH_TD_FLUSH = 3'd5,
+    PH_TD_DRAIN = 3'd6
   } phase_e;
 
   // ==========================================================================
@@ -158,9 +164,11 @@ module llc_car_ctrl
   // Outcomes are registered before the lanes use them, so the banks' result
   // pins only reach a small register. A lane then frees one cycle later,
   // still before the next decision that could grant it again.
-  logic             done_q;
-  logic [1:0]       done_lane_q;
-  logic [BANKS-1:0] done_hit_q;
+  logic                        done_q;
+  logic [1:0]                  done_lane_q;
+  logic [BANKS-1:0]            done_hit_q;
+  logic [BANKS-1:0]            done_wb_q;
+  logic [BANKS-1:0][LB_W-1:0]  done_entry_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,11 +179,41 @@ module llc_car_ctrl
   end
 
   always_ff @(posedge clk) begin
-    done_lane_q <= res_lane;
+    done_lane_q  <= res_lane;
+    done_entry_q <= res_entry;
     for (int bank = 0; bank < BANKS; bank++) begin
       done_hit_q[bank] <= res_banks[bank] && res_code[bank] == RES_HIT;
+      done_wb_q[bank]  <= res_banks[bank] && res_code[bank] == RES_WB;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Flush writebacks in flight
+  // --------------------------------------------------------------------------
+
+  // A bank reallocates an entry only after its done, so a set and a clear
+  // of one bit in the same cycle belong to different allocations. The set
+  // wins.
+  logic [BANKS-1:0][LB_ENTRIES-1:0] flush_pend_q;
+  logic                             flush_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_pend_q <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int entry = 0; entry < LB_ENTRIES; entry++) begin
+          if (done_q && done_wb_q[bank] && done_entry_q[bank] == LB_W'(entry)) begin
+            flush_pend_q[bank][entry] <= 1'b1;
+          end else if (wb_done[bank] && wb_done_entry[bank] == LB_W'(entry)) begin
+            flush_pend_q[bank][entry] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  assign flush_pending = flush_pend_q != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n || pass_start) begin
@@ -296,6 +334,12 @@ module llc_car_ctrl
 
         PH_EN_INIT: begin
           if (pass_end) begin
+            phase_q <= PH_EN_DRAIN;
+          end
+        end
+
+        PH_EN_DRAIN: begin
+          if (!flush_pending) begin
             phase_q <= PH_IDLE;
             lock_q  <= pend_q;
             pend_q  <= '0;
@@ -310,7 +354,7 @@ module llc_car_ctrl
         end
 
         PH_TD_DRAIN: begin
-          if (closing_free) begin
+          if (closing_free && !flush_pending) begin
             phase_q    <= PH_IDLE;
             lock_q     <= lock_q & ~closing_q;
             released_q <= ((lock_q & ~closing_q) == '0) ? '0 : released_q | closing_q;

@@ -36,7 +36,7 @@ module llc_csr
   // Core domain
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic                         core_rst_in_n,
+  input  logic                         reg_core_rst_n,
 
   input  logic                         init_done,
   input  logic                         sync_done,
@@ -97,21 +97,6 @@ module llc_csr
   end
 
   // --------------------------------------------------------------------------
-  // Core reset seen by the port
-  // --------------------------------------------------------------------------
-
-  // A local copy of the core reset synchronizer gives the same edges as the
-  // one that resets the core logic, and keeps the readies low in every
-  // cycle that ends on a core reset edge.
-  logic port_core_rst_n;
-
-  llc_rst_sync u_core_rst_sync (
-    .clk       (clk),
-    .rst_in_n  (core_rst_in_n),
-    .rst_out_n (port_core_rst_n)
-  );
-
-  // --------------------------------------------------------------------------
   // Write channel
   // --------------------------------------------------------------------------
 
@@ -150,8 +135,8 @@ module llc_csr
     end else begin
       aw_full_q <= aw_full_next;
       w_full_q  <= w_full_next;
-      awready_q <= !aw_full_next && rst_n;
-      wready_q  <= !w_full_next && rst_n;
+      awready_q <= !aw_full_next && reg_core_rst_n;
+      wready_q  <= !w_full_next && reg_core_rst_n;
 
       if (write_pending_q) begin
         write_pending_q <= 1'b0;
@@ -174,9 +159,11 @@ module llc_csr
     end
   end
 
-  // Either reset clears the readies at once
-  assign csr_awready = awready_q && reg_rst_n && port_core_rst_n;
-  assign csr_wready  = wready_q && reg_rst_n && port_core_rst_n;
+  // The reg_clk copy of the core reset leads the core logic by one core
+  // cycle, so it is low in every register cycle that ends on a core reset
+  // edge. Either reset clears the readies at once.
+  assign csr_awready = awready_q && reg_rst_n && reg_core_rst_n;
+  assign csr_wready  = wready_q && reg_rst_n && reg_core_rst_n;
   assign csr_bvalid  = bvalid_q;
   assign csr_bresp   = bresp_q;
 
@@ -204,7 +191,7 @@ module llc_csr
       rvalid_q       <= 1'b0;
     end else begin
       read_pending_q <= ar_take;
-      arready_q      <= rst_n && !ar_take && !read_pending_q && (!rvalid_q || r_take);
+      arready_q      <= reg_core_rst_n && !ar_take && !read_pending_q && (!rvalid_q || r_take);
       if (read_pending_q) begin
         rvalid_q <= 1'b1;
       end else if (r_take) begin
@@ -222,7 +209,7 @@ module llc_csr
     end
   end
 
-  assign csr_arready = arready_q && reg_rst_n && port_core_rst_n;
+  assign csr_arready = arready_q && reg_rst_n && reg_core_rst_n;
   assign csr_rvalid  = rvalid_q;
   assign csr_rdata   = rdata_q;
   assign csr_rresp   = RESP_OKAY;

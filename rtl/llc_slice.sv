@@ -92,14 +92,22 @@ module llc_slice
   // Resets
   // ==========================================================================
 
+  logic reg_core_rst_n;
   logic core_rst_n;
   logic reg_rst_sync_n;
 
+  // The core reset is synchronized on reg_clk and re-registered on clk, so
+  // it changes only at the core edge after a register edge. The register
+  // port gates its readies with the reg_clk copy.
   llc_rst_sync u_core_rst_sync (
-    .clk       (clk),
+    .clk       (reg_clk),
     .rst_in_n  (rst_n),
-    .rst_out_n (core_rst_n)
+    .rst_out_n (reg_core_rst_n)
   );
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= reg_core_rst_n;
+  end
 
   llc_rst_sync u_reg_rst_sync (
     .clk       (reg_clk),
@@ -901,7 +909,10 @@ module llc_slice
     .res           (car_res),
     .res_lane      (car_res_lane),
     .res_banks     (car_res_banks),
-    .res_code      (res_code)
+    .res_code      (res_code),
+    .res_entry     (res_entry),
+    .wb_done       (wb_done),
+    .wb_done_entry (wb_done_entry)
   );
 
   // ==========================================================================
@@ -985,48 +996,48 @@ module llc_slice
   // ==========================================================================
 
   llc_csr u_csr (
-    .reg_clk       (reg_clk),
-    .reg_rst_n     (reg_rst_sync_n),
-    .csr_awvalid   (csr_awvalid),
-    .csr_awready   (csr_awready),
-    .csr_awaddr    (csr_awaddr),
-    .csr_wvalid    (csr_wvalid),
-    .csr_wready    (csr_wready),
-    .csr_wdata     (csr_wdata),
-    .csr_wstrb     (csr_wstrb),
-    .csr_bvalid    (csr_bvalid),
-    .csr_bready    (csr_bready),
-    .csr_bresp     (csr_bresp),
-    .csr_arvalid   (csr_arvalid),
-    .csr_arready   (csr_arready),
-    .csr_araddr    (csr_araddr),
-    .csr_rvalid    (csr_rvalid),
-    .csr_rready    (csr_rready),
-    .csr_rdata     (csr_rdata),
-    .csr_rresp     (csr_rresp),
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .core_rst_in_n (rst_n),
-    .init_done     (init_done),
-    .sync_done     (sync_done),
-    .car_busy      (car_busy),
-    .window_open   (window_open),
-    .lock_ways     (lock_ways),
-    .lock_pend     (lock_pend),
-    .teardown_ways (closing_ways),
-    .car_base      (car_base),
-    .car_ways      (car_ways),
-    .base_write    (base_write),
-    .ways_write    (ways_write),
-    .write_data    (write_data),
-    .base_reject   (base_reject),
-    .ways_reject   (ways_reject),
-    .err_corr      (err_corr),
-    .err_uncorr    (err_uncorr),
-    .err_parity    (err_parity),
-    .inj_valid     (inj_valid),
-    .inj_kind      (inj_kind),
-    .inj_ack       (inj_ack)
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_sync_n),
+    .csr_awvalid    (csr_awvalid),
+    .csr_awready    (csr_awready),
+    .csr_awaddr     (csr_awaddr),
+    .csr_wvalid     (csr_wvalid),
+    .csr_wready     (csr_wready),
+    .csr_wdata      (csr_wdata),
+    .csr_wstrb      (csr_wstrb),
+    .csr_bvalid     (csr_bvalid),
+    .csr_bready     (csr_bready),
+    .csr_bresp      (csr_bresp),
+    .csr_arvalid    (csr_arvalid),
+    .csr_arready    (csr_arready),
+    .csr_araddr     (csr_araddr),
+    .csr_rvalid     (csr_rvalid),
+    .csr_rready     (csr_rready),
+    .csr_rdata      (csr_rdata),
+    .csr_rresp      (csr_rresp),
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .reg_core_rst_n (reg_core_rst_n),
+    .init_done      (init_done),
+    .sync_done      (sync_done),
+    .car_busy       (car_busy),
+    .window_open    (window_open),
+    .lock_ways      (lock_ways),
+    .lock_pend      (lock_pend),
+    .teardown_ways  (closing_ways),
+    .car_base       (car_base),
+    .car_ways       (car_ways),
+    .base_write     (base_write),
+    .ways_write     (ways_write),
+    .write_data     (write_data),
+    .base_reject    (base_reject),
+    .ways_reject    (ways_reject),
+    .err_corr       (err_corr),
+    .err_uncorr     (err_uncorr),
+    .err_parity     (err_parity),
+    .inj_valid      (inj_valid),
+    .inj_kind       (inj_kind),
+    .inj_ack        (inj_ack)
   );
 
   // ==========================================================================

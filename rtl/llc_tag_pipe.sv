@@ -488,18 +488,18 @@ module llc_tag_pipe
           set_entry   = way_mask;
         end
 
-        // At most one dirty way per slot goes to a writeback entry.
+        // At most one dirty way per slot goes to a writeback entry. The
+        // entry is reported with WB so that the sequencer can wait for its
+        // done, and the set is repeated until it answers HIT.
         OP_CAR_FLUSH: begin
           clear_entry = clear_entry | (flush_ways & ~way_dirty);
           res_entry   = cmp_wb_free_entry;
           if ((|flush_dirty) && cmp_wb_free) begin
+            res_code     = RES_WB;
             clear_entry  = clear_entry | flush_first;
             wb_alloc     = 1'b1;
             data_access  = 1'b1;
             data_capture = 1'b1;
-            if ((flush_dirty & (flush_dirty - 1'b1)) != '0) begin
-              res_code = RES_AGAIN;
-            end
           end else if (|flush_dirty) begin
             res_code = RES_AGAIN;
           end
