@@ -17,8 +17,7 @@ package llc_ref_pkg;
   typedef enum int {
     ACCESS_ORDINARY,
     ACCESS_CAR,
-    ACCESS_ERROR,
-    ACCESS_EITHER
+    ACCESS_ERROR
   } access_e;
 
   // Stored error in a line
@@ -190,8 +189,7 @@ package llc_ref_pkg;
       bit [2:0] way;
       if (!is_window(addr)) return ACCESS_ORDINARY;
       way = addr[11:9];
-      if (car_closing[way] && (car_locked & ~car_closing) == 0) return ACCESS_ORDINARY;
-      if (car_released[way]) return ACCESS_EITHER;
+      if (car_closing[way] || car_released[way]) return ACCESS_ORDINARY;
       if (car_locked[way] || car_enabling[way]) return ACCESS_CAR;
       return ACCESS_ERROR;
     endfunction
@@ -212,6 +210,12 @@ package llc_ref_pkg;
       foreach (open_requests[id]) begin
         open_requests[id].car_crossed = 1;
         open_requests[id].known_hit   = 0;
+        // A read of a window line still queued when the lock takes effect
+        // is served from the window
+        if (is_window(open_requests[id].addr) && mask[open_requests[id].addr[11:9]] && !open_requests[id].write) begin
+          open_requests[id].has_alt  = 1;
+          open_requests[id].alt_data = '0;
+        end
       end
       foreach (state[addr]) begin
         if (addr[36:12] == car_base) begin
@@ -228,15 +232,42 @@ package llc_ref_pkg;
       car_open     = 1;
     endfunction
 
-    // Teardown starts: firmware data becomes the golden value of its line
+    // Every line of a closing way is written back once, with the data
+    // firmware saw through the window (zeros where it never wrote).
+    line_t teardown_due [addr_t];
+    bit    teardown_rewritten [addr_t];
+
+    function addr_t window_line(int way, int set, int bank);
+      return {car_base, 3'(way), 6'(set), 3'(bank)};
+    endfunction
+
+    function bit is_closing_line(addr_t addr);
+      return is_window(addr) && car_closing[addr[11:9]];
+    endfunction
+
     function void car_teardown_start(bit [7:0] mask);
-      addr_t keys [$];
+      addr_t addr;
+      line_t value;
       car_closing = mask;
-      foreach (car_store[addr]) keys.push_back(addr);
-      foreach (keys[i]) begin
-        if (mask[keys[i][11:9]]) begin
-          golden[keys[i]] = car_store[keys[i]];
-          car_store.delete(keys[i]);
+      foreach (state[addr])
+        if (addr[36:12] == car_base && state[addr] == LINE_PRESENT) state[addr] = LINE_UNKNOWN;
+      teardown_due.delete();
+      teardown_rewritten.delete();
+      for (int way = 0; way < ways; way++) begin
+        if (!mask[way]) continue;
+        for (int set = 0; set < 64; set++) begin
+          for (int bank = 0; bank < 8; bank++) begin
+            addr  = window_line(way, set, bank);
+            value = '0;
+            if (car_store.exists(addr)) begin
+              value = car_store[addr];
+              car_store.delete(addr);
+            end
+            golden[addr]       = value;
+            written[addr]      = 1;
+            teardown_due[addr] = value;
+            add_history(addr, value);
+          end
         end
       end
     endfunction
@@ -437,9 +468,9 @@ package llc_ref_pkg;
       r.first_status = 0;
       r.invalidated  = 0;
       r.has_alt      = 0;
-      r.car_crossed  = 0;
       r.snooped      = 0;
       r.took_alt     = 0;
+      r.car_crossed  = is_closing_line(addr);
 
       case (r.access)
         ACCESS_CAR: begin
@@ -456,21 +487,21 @@ package llc_ref_pkg;
         ACCESS_ERROR: begin
           r.expect_data = '0;
         end
-        ACCESS_EITHER: begin
-          r.expect_data = golden_line(addr);
-        end
         default: begin
           st = line_state(addr);
           if (st == LINE_PRESENT && now >= present_from[addr] && only_known_hits_to(addr)
               && snoop_quiet(addr, now))
             r.known_hit = 1;
-          if (st == LINE_ABSENT && requests_to(addr) == 0 && snoop_quiet(addr, now))
+          // A closing way's line taken just before the teardown acts is
+          // still a CAR access and hits
+          if (st == LINE_ABSENT && requests_to(addr) == 0 && snoop_quiet(addr, now) && !is_closing_line(addr))
             r.known_miss = 1;
           if (st == LINE_ABSENT) list_line(addr);
           if (write) begin
             golden[addr]  = data;
             written[addr] = 1;
             add_history(addr, data);
+            if (is_closing_line(addr)) teardown_rewritten[addr] = 1;
             if (injection_kind.exists(addr)) begin
               error_kind[addr]    = injection_kind[addr];
               ever_injected[addr] = 1;
@@ -494,10 +525,6 @@ package llc_ref_pkg;
       request_t r;
       r = open_requests[id];
       open_requests.delete(id);
-      if (r.access == ACCESS_EITHER) begin
-        list_line(r.addr);
-        state[r.addr] = LINE_UNKNOWN;
-      end
       if (r.access != ACCESS_ORDINARY) return;
       if (r.write) write_settle[r.addr] = now + settle;
       if (r.invalidated) return;
@@ -538,6 +565,8 @@ package llc_ref_pkg;
       car_released = 0;
       car_window   = 0;
       car_open     = 0;
+      teardown_due.delete();
+      teardown_rewritten.delete();
     endfunction
 
   endclass

@@ -278,7 +278,8 @@ module llc_tb;
   // Reset tracking
   // ==========================================================================
 
-  bit [7:0] rst_seen          = 0;
+  bit [1:0] core_sync         = 0;
+  bit       core_flop         = 0;
   bit [7:0] reg_rst_seen      = 0;
   bit       core_in_reset     = 0;
   bit       reg_in_reset      = 0;
@@ -292,22 +293,21 @@ module llc_tb;
   bit       sync_seen_high    = 0;
   longint   sync_deadline     = 0;
   int       ready_parity      = -1;
-  bit       release_reg_phase = 0;
 
-  // Edge k is a reset edge of a domain when its two-flop synchronizer saw
-  // the reset input low two edges of that domain earlier. Outputs may still
-  // complete a transfer at the first reset edge, so the bench drops its
-  // state at the end of that edge.
+  // The core reset passes two flops on reg_clk and one on clk, so core
+  // edge k is a reset edge when that clk flop held 0 before it. The register
+  // reset passes two flops on reg_clk. Outputs may still complete a transfer
+  // at the first reset edge, so the bench drops its state at the end of it.
   function automatic void track_core_reset();
     bit was_in_reset;
-    rst_seen      = {rst_seen[6:0], rst_n};
-    was_in_reset  = core_in_reset;
-    core_in_reset   = !rst_seen[2];
+    was_in_reset    = core_in_reset;
+    core_in_reset   = !core_flop;
+    core_flop       = core_sync[1];
+    if (!reg_clk) core_sync = {core_sync[0], rst_n};
     core_first_edge = core_in_reset && !was_in_reset;
     core_quiet      = core_in_reset && !core_first_edge;
-    if (rst_seen[1:0] == 2'b01) release_reg_phase = reg_clk;
     if (core_in_reset) port_up = 0;
-    if (core_in_reset && rst_seen[1]) begin
+    if (core_in_reset && core_flop) begin
       if (trace) $display("%0d last core reset edge", cyc);
       sweep_until   = cyc + 120;
       sync_deadline = cyc + 300;
@@ -508,7 +508,6 @@ module llc_tb;
   endfunction
 
   function automatic bit status_ok_for(request_t r, int beat, bit [1:0] status);
-    if (r.access == ACCESS_EITHER) return status == 2'b00 || status == 2'b11;
     return status == beat_status(r, beat);
   endfunction
 
@@ -879,7 +878,14 @@ module llc_tb;
       if (!mem_rd_valid) fail("mem_rd_valid dropped before the transfer");
       else if ({mem_rd_addr, mem_rd_tag} != prev_rd_payload) fail("mem_rd payload changed while waiting");
     end
-    if (mem_rd_valid && !prev_rd_hold) rd_shown_at = cyc;
+    if (mem_rd_valid && !prev_rd_hold) begin
+      rd_shown_at = cyc;
+      // A read first presented two or more edges after a snoop of its line
+      // was taken must wait for that snoop's response.
+      foreach (snoop_open[i])
+        if (snoop_open[i].addr == mem_rd_addr && cyc >= snoop_open[i].handshake + 2 && !core_in_reset && !sync_pending)
+          fail($sformatf("memory read of %s presented while a snoop of it is open", hex_addr(mem_rd_addr)));
+    end
     prev_rd_hold    = mem_rd_valid && !mem_rd_ready;
     prev_rd_payload = {mem_rd_addr, mem_rd_tag};
     if (prev_wb_hold && !core_quiet) begin
@@ -965,11 +971,6 @@ module llc_tb;
         fail($sformatf("memory read of window line %s of a locked way", hex_addr(addr)));
       if ((wb_first_half && wb_half_addr == addr) || (mem_wb_valid && !mem_wb_ready && mem_wb_addr == addr))
         fail($sformatf("memory read of %s while its writeback is not complete", hex_addr(addr)));
-      // A read first presented two or more edges after a snoop of its line
-      // was taken must wait for that snoop's response.
-      foreach (snoop_open[i])
-        if (snoop_open[i].addr == addr && rd_shown_at >= snoop_open[i].handshake + 2)
-          fail($sformatf("memory read of %s issued while a snoop of it is open", hex_addr(addr)));
       problem = model.check_memory_read(addr, cyc);
       if (problem != "") fail($sformatf("%s (%s)", problem, hex_addr(addr)));
       model.memory_read_taken(addr);
@@ -1000,6 +1001,17 @@ module llc_tb;
   endfunction
 
   function automatic void check_writeback(addr_t addr, line_t line);
+    if (model.teardown_due.exists(addr)) begin
+      if (model.teardown_rewritten.exists(addr) ? !model.in_history(addr, line) : line != model.teardown_due[addr])
+        fail($sformatf("teardown writeback of %s carries %h, firmware saw %h", hex_addr(addr), line[63:0],
+                       model.teardown_due[addr] & 64'hFFFF_FFFF_FFFF_FFFF));
+      model.teardown_due.delete(addr);
+      return;
+    end
+    if (model.is_closing_line(addr)) begin
+      fail($sformatf("window line %s written back twice in one teardown", hex_addr(addr)));
+      return;
+    end
     if (!model.written.exists(addr)) begin
       fail($sformatf("writeback of %s, a line not written since reset", hex_addr(addr)));
       return;
@@ -1376,12 +1388,10 @@ module llc_tb;
       fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, addr, data, value, mask));
   endtask
 
-  // Reset of the core domain: low for the given cycles, released at a
-  // chosen phase of reg_clk so that both slot alignments can be tested.
-  task automatic core_reset(int cycles, bit release_with_reg_high = 0);
+  // Reset of the core domain, low for the given cycles
+  task automatic core_reset(int cycles);
     rst_cmd = 0;
     step(cycles);
-    while (reg_clk != release_with_reg_high) step();
     rst_cmd = 1;
     step(3);
   endtask
@@ -1570,14 +1580,53 @@ module llc_tb;
     end
   endtask
 
-  task automatic car_enable(bit [7:0] ways);
+  // CAR busy covers the last beat of the sequence's flush writebacks. With
+  // no ordinary miss in flight every writeback is a flush writeback.
+  bit flush_only = 0;
+
+  task automatic check_flush_finished(string what);
+    if (model.teardown_due.size() > 0)
+      fail($sformatf("%s: CAR done with %0d lines of the released ways not written back", what,
+                     model.teardown_due.size()));
+    if (!flush_only) return;
+    repeat (24) begin
+      if (mem_wb_valid || wb_first_half) begin
+        fail($sformatf("%s: flush writeback of %s on mem_wb_ after CAR busy dropped", what,
+                       hex_addr(wb_first_half ? wb_half_addr : mem_wb_addr)));
+        return;
+      end
+      step();
+    end
+  endtask
+
+  // Writebacks held back at the memory port keep CAR busy
+  task automatic hold_flush_writebacks(int cycles);
+    bit [31:0] value;
+    longint    start;
+    wb_block = 1;
+    start = cyc;
+    while (cyc - start < cycles) begin
+      step(40);
+      csr_read(CSR_STATUS, value);
+      if (!value[1] && mem_wb_valid) begin
+        fail($sformatf("CAR busy dropped while the flush writeback of %s waits on mem_wb_", hex_addr(mem_wb_addr)));
+        break;
+      end
+    end
+    wb_block = 0;
+  endtask
+
+  task automatic car_enable(bit [7:0] ways, int hold = 0);
     car_transition = 1;
+    flush_only     = 1;
     model.car_enable_start(ways);
     csr_write(CSR_CAR_WAYS, {24'h0, ways});
+    if (hold > 0) hold_flush_writebacks(hold);
     poll(CSR_STATUS, 32'h6, 32'h4, "cache-as-RAM enable");
+    check_flush_finished("enable");
     model.car_enable_done();
     csr_expect(CSR_CAR_STATE, 32'hFF_FFFF, {16'h0, model.car_locked}, "locked ways after enable");
-    writebacks_quiet();
+    flush_only     = 0;
     car_transition = 0;
   endtask
 
@@ -1586,22 +1635,11 @@ module llc_tb;
     model.car_teardown_start(model.car_locked & ~keep);
     csr_write(CSR_CAR_WAYS, {24'h0, keep});
     poll(CSR_CAR_STATE, 32'hFF_FFFF, {16'h0, keep}, "cache-as-RAM teardown");
+    check_flush_finished("teardown");
     model.car_teardown_done();
     if (keep == 0) csr_expect(CSR_STATUS, 32'h6, 32'h0, "window closed after teardown");
-    writebacks_quiet();
+    else csr_expect(CSR_STATUS, 32'h6, 32'h4, "window open after a partial teardown");
     car_transition = 0;
-  endtask
-
-  // The last flush writebacks may still be on mem_wb_ when CAR busy drops
-  task automatic writebacks_quiet(int limit = 400);
-    longint start;
-    int     quiet;
-    start = cyc;
-    quiet = 0;
-    while (quiet < 16 && cyc - start < limit) begin
-      quiet = (mem_wb_valid || wb_first_half) ? 0 : quiet + 1;
-      step();
-    end
   endtask
 
   // Error injection into the next data or row write of a bank
@@ -2080,6 +2118,7 @@ module llc_tb;
     addr_t old_locked;
     addr_t old_unlocked;
     addr_t pending;
+    addr_t window_pending;
     addr_t firmware [$];
     addr_t addr;
     bit [31:0] value;
@@ -2106,6 +2145,14 @@ module llc_tb;
     send_read(pending);
     wait_memory_read(pending);
 
+    // A window line read twice with its fill held, so the second read waits
+    // in the retry queue when the lock begins
+    window_pending = window_addr(5, 30, 6);
+    fill_hold_line[window_pending] = 1;
+    send_read(window_pending);
+    wait_memory_read(window_pending);
+    send_read(window_pending, 2);
+
     // Register checks before the enable
     csr_write(CSR_CAR_BASE, {7'h0, model.car_base});
     csr_expect(CSR_CAR_BASE, 32'h1FF_FFFF, {7'h0, model.car_base}, "window base");
@@ -2125,10 +2172,16 @@ module llc_tb;
     csr_write(CSR_CAR_WAYS, 32'h0C, SLVERR);
     send_read(window_addr(4, 7, 3));
     send_read(window_addr(1, 7, 3));
+    step(100);
+    release_fill(window_pending);
     release_fill(pending);
+    wait_fill_delivered(pending);
+    flush_only = 1;
+    hold_flush_writebacks(2500);
     poll(CSR_STATUS, 32'h6, 32'h4, "cache-as-RAM enable");
+    check_flush_finished("enable");
     model.car_enable_done();
-    writebacks_quiet();
+    flush_only     = 0;
     car_transition = 0;
     csr_expect(CSR_CAR_STATE, 32'hFF_FFFF, 32'h0000_FC, "locked ways");
     csr_expect(CSR_CAR_BASE, 32'h1FF_FFFF, {7'h0, model.car_base}, "window base kept");
@@ -2230,8 +2283,21 @@ module llc_tb;
     start_run();
     load_lines(8, 2, 3, 3, 0);
     lines = loaded;
+    // Dirty copies of window lines, two per bank, flushed by the enable
+    for (int bank = 0; bank < 8; bank++) begin
+      send_write(window_addr(1, 10 + bank, bank), model.rand_line());
+      send_write(window_addr(6, 20 + bank, bank), model.rand_line());
+    end
+    wait_idle();
     csr_write(CSR_CAR_BASE, {7'h0, model.car_base});
-    car_enable(8'h0F);
+    car_enable(8'h0F, 2500);
+
+    // Window lines start as zeros, old copies included
+    for (int bank = 0; bank < 8; bank++) begin
+      send_read(window_addr(1, 10 + bank, bank));
+      send_read(window_addr(1, 40 + bank, bank));
+    end
+    wait_idle();
 
     // Firmware data in the locked ways
     for (int i = 0; i < 32; i++) begin
@@ -2249,6 +2315,9 @@ module llc_tb;
       background_traffic();
     join_none
     step(60);
+
+    // Requests to the closing ways wait for the whole flush of 2048 lines
+    request_age_limit = 20000;
     car_transition = 1;
     model.car_teardown_start(8'h0F);
     csr_write(CSR_CAR_WAYS, 32'h0);
@@ -2260,9 +2329,9 @@ module llc_tb;
     send_read(firmware[8], 2);
     send_read(clean_lines[0]);
     poll(CSR_CAR_STATE, 32'hFF_FFFF, 32'h0, "teardown");
+    check_flush_finished("teardown");
     model.car_teardown_done();
     csr_expect(CSR_STATUS, 32'h6, 32'h0, "window closed after teardown");
-    writebacks_quiet();
     car_transition = 0;
     for (int i = 9; i < firmware.size(); i++) begin
       if (model.memory_line(firmware[i]) != model.golden_line(firmware[i]))
@@ -2271,6 +2340,7 @@ module llc_tb;
     step(200);
     traffic_on = 0;
     wait_idle();
+    request_age_limit = 3000;
 
     // Window lines are ordinary lines again
     foreach (firmware[i]) send_read(firmware[i]);
@@ -2373,7 +2443,7 @@ module llc_tb;
     // A second reset, short, right after traffic
     for (int i = 0; i < 12; i++) send_read(pick(lines));
     step(11);
-    core_reset(3, 0);
+    core_reset(3);
     wait_port_up();
     foreach (lines[i]) if (i % 4 == 0) send_read(lines[i]);
     wait_idle();
@@ -2540,6 +2610,22 @@ module llc_tb;
     csr_expect(CSR_ERR_UNCORR, 32'hFFFF_FFFF, 0, "cleared counter");
     csr_expect(CSR_ERR_PARITY, 32'hFFFF_FFFF, 0, "cleared counter");
 
+    // Clears meet corrected errors of a read stream
+    for (int i = 0; i < 40; i++) send_read(a2[0]);
+    step(20);
+    repeat (3) csr_write(CSR_ERR_CORR, 32'h0);
+    wait_idle();
+    step(20);
+    csr_read(CSR_ERR_CORR, value);
+    if (value > 40) fail($sformatf("ERR_CORR reads %0d after a stream of 40 corrected reads", value));
+    csr_write(CSR_ERR_CORR, 32'h0);
+    csr_expect(CSR_ERR_CORR, 32'hFFFF_FFFF, 0, "cleared counter");
+    send_read(a2[0]);
+    wait_idle();
+    step(20);
+    csr_expect(CSR_ERR_CORR, 32'hFFFF_FFFF, 1, "one corrected error after a clear");
+    csr_write(CSR_ERR_CORR, 32'h0);
+
     // Clean copies of the injected lines
     send_write(a2[0], model.rand_line());
     send_write(a2[2], model.rand_line());
@@ -2555,8 +2641,8 @@ module llc_tb;
     load_lines(8, 1, 4, 6, 0);
     error_round();
 
-    // Other slot alignment against reg_clk
-    core_reset(4, release_reg_phase);
+    // Second round after a core reset
+    core_reset(4);
     wait_port_up();
     csr_expect(CSR_ERR_CORR, 32'hFFFF_FFFF, 0, "counter after reset");
     pool.delete();

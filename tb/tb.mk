@@ -5,7 +5,7 @@
 TB_BUILD   ?= $(BUILD)/tb
 TB_SOURCES := rtl/llc_pkg.sv model/llc_ref.sv $(filter-out rtl/llc_pkg.sv,$(TOP_RTL)) $(SRAM_MODELS) tb/llc_tb.sv
 TB_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-TB_RUNS    := workload same_line evict snoop_race car teardown reset_core reset_reg errors backpressure random
+TB_RUNS    := workload same_line evict snoop_race car teardown reset_core reset_reg errors backpressure random random:2
 TEST       ?= workload
 SEED       ?= 1
 
@@ -26,7 +26,9 @@ bench-local: $(TB_BUILD)/llc_tb
 bench-all: $(TB_BUILD)/llc_tb
 	@start=$$(date +%s.%N); \
 	for run in $(TB_RUNS); do \
-	  $(TB_BUILD)/llc_tb +test=$$run +seed=$(SEED) +period_ns=0.909 > $(TB_BUILD)/$$run.log 2>&1; \
-	  printf '%-14s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)$$' $(TB_BUILD)/$$run.log | tail -1)"; \
+	  test=$${run%%:*}; seed=$(SEED); [ "$$test" = "$$run" ] || seed=$${run#*:}; \
+	  log=$(TB_BUILD)/$$test.$$seed.log; \
+	  $(TB_BUILD)/llc_tb +test=$$test +seed=$$seed +period_ns=0.909 > $$log 2>&1; \
+	  printf '%-14s %-4s %s\n' $$test $$seed "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1)"; \
 	done; \
 	echo "wall time $$(echo "$$(date +%s.%N) - $$start" | bc) s"
