@@ -92,8 +92,8 @@ set_output_delay {*}$arrival(reg_clk)  -min 0   [get_ports {scan_out[42]}]
 # Chip resets
 # ----------------------------------------------------------------------------
 
-# rst_n is asynchronous and feeds only the core reset synchronizer, so its
-# path to the first stage is bounded to half a core period.
+# rst_n is asynchronous and feeds only the core reset synchronizer, whose
+# first stage is on reg_clk. Its path there is bounded to half a core period.
 set_max_delay 455 -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on the asynchronous core reset.
 set_false_path -hold -from [get_ports rst_n]
