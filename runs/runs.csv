@@ -24,3 +24,15 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 008-llc_bank-cts,clock tree,-0.079,-6.577,-0.0002,,,20078.6,42644
 008-llc_bank-grt,global route,,,,214689,,,
 007-llc_slice-0904,placement,-1.048,-2109.331,,,,,
+009-llc_bank-A,placement,-0.003,-0.019,,,,,
+009-llc_bank-A-grt,global route,,,,127579,,,
+009-llc_bank-E,placement,-0.030,-1.569,,,,,
+009-llc_bank-E-grt,global route,,,,155367,,,
+009-llc_bank-F,placement,-0.034,-1.855,,,,,
+009-llc_bank-F-grt,global route,,,,131429,,,
+009-llc_bank-B,placement,0.022,0.000,,,,,
+009-llc_bank-B-grt,global route,,,,86227,,,
+009-llc_bank-C,placement,0.025,0.000,,,,,
+009-llc_bank-C-grt,global route,,,,70803,,,
+009-llc_bank-D,placement,-0.003,-0.006,,,,,
+009-llc_bank-D-grt,global route,,,,64299,,,

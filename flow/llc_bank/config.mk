@@ -28,10 +28,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ----------------------------------------------------------------------------
 # Core 172.80 x 137.43 um, sized for 54% utilization at placement. The
-# height holds the 84 um data band, a 16-row gap, the 46.8 um tag macro and
-# about eight rows of port registers. The width leaves data channels of
-# 9.76 um, and with 12 um gaps the top comes to exactly 2.5:1. Each channel
-# row ends in a tap cell, so narrow channels stay tapped.
+# height holds the 84 um data band, a 16-row gap and the 46.8 um tag macro,
+# which leaves 11 um of the die for nets that cross the bank beside the tag.
+# The width leaves data channels of 9.76 um, and with 12 um gaps the top
+# comes to exactly 2.5:1. Each channel row ends in a tap cell, so narrow
+# channels stay tapped.
 
 export DIE_AREA  = 0 0 174.96 141.75
 export CORE_AREA = 1.08 2.16 173.88 139.59
@@ -57,7 +58,7 @@ export SCAN_STITCHED        = 0
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export PIN_EDGE_MARGIN      = 2.0
 export IO_PLACER_H          = M4
-export IO_PLACER_V          = M5
+export IO_PLACER_V          = M3 M5
 
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 

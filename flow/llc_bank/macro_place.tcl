@@ -65,22 +65,24 @@ for {set c 0} {$c < 4} {incr c} {
 # ----------------------------------------------------------------------------
 # Port band
 # ----------------------------------------------------------------------------
-# The tag macro stands under the inner halves of columns 1 and 2, its pins on
-# channel 1. Each check-bit macro stands under its own column with its pins on
-# that column's channel, so channels 0 to 3 run down to the port registers.
-# A gap of PORT_BAND_GAP rows under the data band carries the set, way and
-# write data across the columns.
+# The tag macro stands on the core edge under the back-to-back halves of
+# columns 0 and 1, mirrored so that its pins face channel 1. Only 11 um of
+# height is left beside it for nets to cross the bank, so it goes where the
+# fewest nets cross, and the ports start east of it. Each check-bit macro
+# stands under a data half with its pins facing its column's channel, column
+# 3's under the outer half, where no net has to pass it. A gap of
+# PORT_BAND_GAP rows under the data band carries the set, way and write data
+# across the columns.
 
 set band_top [snap [expr {$data_y - $::env(PORT_BAND_GAP) * $row_h}] $y0 $row_h]
 
-set tag_x [expr {$channel_x(1) + $channel_w}]
-place_fixed [lindex $tag_macros 0] $tag_x [expr {$band_top - $tag_h}] R0
+place_fixed [lindex $tag_macros 0] [expr {$channel_x(0) + $channel_w}] $y0 MY
 
 set check_y [expr {$band_top - $check_h}]
-place_fixed $check_macro(0) [expr {$channel_x(0) + $channel_w}] $check_y R0
-place_fixed $check_macro(1) [expr {$channel_x(1) - $check_w}]   $check_y MY
+place_fixed $check_macro(0) [expr {$channel_x(0) - $check_w}]   $check_y MY
+place_fixed $check_macro(1) [expr {$channel_x(1) + $channel_w}] $check_y R0
 place_fixed $check_macro(2) [expr {$channel_x(2) + $channel_w}] $check_y R0
-place_fixed $check_macro(3) [expr {$channel_x(3) - $check_w}]   $check_y MY
+place_fixed $check_macro(3) [expr {$channel_x(3) + $channel_w}] $check_y R0
 
 # ----------------------------------------------------------------------------
 # Hold-buffer keep-outs

@@ -6,8 +6,8 @@ source $::env(FLOW_COMMON)/macros.tcl
 source $::env(FLOW_COMMON)/pins.tcl
 
 # Every column feeds the return data and the writeback buffers, so those two
-# groups take the middle of the edge, around the clock and the lookup pins
-# under the tag macro. Fill data and write data enter at the two ends.
+# groups take the middle of the stretch, around the clock pins. Fill data and
+# write data enter at its two ends.
 set groups {
   fill    {fill_*}
   lookup  {slot lk_valid lk_op lk_set lk_tag lk_way lk_id fwd_grant
@@ -21,5 +21,10 @@ set groups {
 
 set die [[ord::get_db_block] getDieArea]
 set margin $::env(PIN_EDGE_MARGIN)
-set placed [place_groups_on_edge bottom $margin [expr {[um [$die xMax]] - $margin}] $groups]
+
+# No port lies under the tag macro, which leaves too little height for the
+# ports' wires to pass it
+set tag_box [[lindex [macros_of_master fakeram7_64x256] 0] getBBox]
+set from [expr {[um [$tag_box xMax]] + $margin}]
+set placed [place_groups_on_edge bottom $from [expr {[um [$die xMax]] - $margin}] $groups]
 expect_every_port_once $placed
