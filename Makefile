@@ -73,15 +73,15 @@ FORCE:
 SIGNOFF     ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-function ci-layout ci-early
+.PHONY: ci ci-function ci-function-llc_bank ci-function-llc_slice ci-layout ci-early
 
 ci: ci-function ci-layout ci-early
 
-ci-function:
-	$(SIGNOFF) run signoff/llc_bank.toml -j $(THREADS) --only lock,design,bench,mutants \
-	  --out $(SIGNOFF_OUT)/ci-llc_bank
-	$(SIGNOFF) run signoff/llc_slice.toml -j $(THREADS) --only lock,design,bench,mutants \
-	  --out $(SIGNOFF_OUT)/ci-llc_slice
+ci-function: ci-function-llc_bank ci-function-llc_slice
+
+ci-function-llc_bank ci-function-llc_slice: ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants \
+	  --out $(SIGNOFF_OUT)/ci-$*
 
 ci-layout: place-llc_bank check-floorplan-llc_bank check-floorplan-test eqcheck-llc_bank-placed
 
