@@ -143,6 +143,29 @@ An access to a locked CAR way (see `CAR window`_) always hits at its
 first lookup unless a CAR sequence holds it. Misses, retried requests and
 held requests answer later, with no fixed latency.
 
+Replacement
+-----------
+
+Which line a miss replaces is visible at the ports (the victim's writeback,
+or a later miss on a line that was resident), so the policy is given
+exactly. Each set has a 7-bit tree, cleared by a core reset. Node 0 splits
+ways 0-3 from ways 4-7, nodes 1 and 2 split the pairs of ways 0-3 and 4-7,
+and nodes 3 to 6 split ways 0/1, 2/3, 4/5 and 6/7. A node bit of 1 points
+at the upper half.
+
+A miss chooses among the eligible ways, which are those not locked, not
+lock pending and not reserved by a pending fill in that set. If an eligible
+way is invalid, the lowest-numbered one is chosen. Otherwise the tree is
+walked from node 0, and at each node the upper half is taken when it holds
+an eligible way and either the node bit is 1 or the lower half holds none.
+
+A touch of way ``w`` sets node 0 to ``!w[2]``, node ``1+w[2]`` to
+``!w[1]`` and node ``3+w[2:1]`` to ``!w[0]``, so the tree points away from
+``w``. The ways touched are the hit way of a read or write hit, the chosen
+way of a miss (at the miss, not at its fill), and the way of an install.
+Snoops, CAR accesses and CAR sequences leave the tree unchanged. Touches
+act in lookup order, so a miss sees every touch of the lookups before it.
+
 
 Core response port
 ==================

@@ -2283,6 +2283,7 @@ module llc_tb;
     start_run();
     load_lines(8, 2, 3, 3, 0);
     lines = loaded;
+
     // Dirty copies of window lines, two per bank, flushed by the enable
     for (int bank = 0; bank < 8; bank++) begin
       send_write(window_addr(1, 10 + bank, bank), model.rand_line());
@@ -2749,6 +2750,7 @@ module llc_tb;
 
   task automatic test_random();
     addr_t lines [$];
+    addr_t failed [$];
     addr_t addr;
     bit [31:0] value;
 
@@ -2776,6 +2778,7 @@ module llc_tb;
       else if (roll < 33) begin
         addr = fresh_line(model.range(10, 20), model.range(0, 7));
         fill_fail_line[addr] = 1;
+        failed.push_back(addr);
         send_read(addr);
       end else send_read(addr, model.range(0, 3));
       if (i % 150 == 75) csr_expect(CSR_STATUS, 32'hF, 32'h9, "status");
@@ -2783,6 +2786,10 @@ module llc_tb;
     end
     wait_idle();
     fill_fail_line.delete();
+
+    // A line whose fill failed was never installed
+    foreach (failed[i]) send_read(failed[i]);
+    wait_idle();
     rsp_ready_pct = 100;
     final_check();
   endtask
