@@ -79,8 +79,12 @@ ci: ci-function ci-layout ci-early
 
 ci-function: ci-function-llc_bank ci-function-llc_slice
 
+# Coverage is judged once, at the top, whose runs reach every module.
+CI_CHECKS_llc_bank  := lock,design,bench,mutants
+CI_CHECKS_llc_slice := lock,design,bench,coverage,mutants
+
 ci-function-llc_bank ci-function-llc_slice: ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(CI_CHECKS_$*) \
 	  --out $(SIGNOFF_OUT)/ci-$*
 
 ci-layout: place-llc_bank check-floorplan-llc_bank check-floorplan-test eqcheck-llc_bank-placed
