@@ -61,7 +61,7 @@ $(BUILD)/llc_slice/synth_flat/llc_slice.v: $(STAMPS)/synth-llc_slice
 # Equivalence, synthesized netlist against RTL
 # ----------------------------------------------------------------------------
 
-.PHONY: eqcheck-llc_bank eqcheck-llc_slice
+.PHONY: equiv-llc_bank equiv-llc_slice
 
 comma   := ,
 space   := $(subst ,, )
@@ -76,10 +76,10 @@ define run_eqcheck
 	$(EQCHECK) --config eqcheck/job.yaml 2>&1 | tee eqcheck/eqcheck.log
 endef
 
-eqcheck-llc_bank: $(BUILD)/llc_bank/synth/llc_bank.v tools/eqcheck/llc_bank.yaml.in
+equiv-llc_bank: $(BUILD)/llc_bank/synth/llc_bank.v tools/eqcheck/llc_bank.yaml.in
 	$(call run_eqcheck,llc_bank)
 
-eqcheck-llc_slice: $(BUILD)/llc_slice/synth/llc_slice.v tools/eqcheck/llc_slice.yaml.in
+equiv-llc_slice: $(BUILD)/llc_slice/synth/llc_slice.v tools/eqcheck/llc_slice.yaml.in
 	$(call run_eqcheck,llc_slice)
 
 # ----------------------------------------------------------------------------
@@ -88,11 +88,11 @@ eqcheck-llc_slice: $(BUILD)/llc_slice/synth/llc_slice.v tools/eqcheck/llc_slice.
 # The layout's netlist has scan flops swapped in and taps added; it is
 # compared in functional mode against the synthesis reference.
 
-.PHONY: eqcheck-llc_bank-placed
+.PHONY: equiv-llc_bank-placed
 
 PLACED_BANK_ODB := $(abspath $(BUILD))/llc_bank/pnr/results/asap7/llc_bank/base/3_place.odb
 
-eqcheck-llc_bank-placed: $(PLACED_BANK_ODB) $(BUILD)/llc_bank/synth/llc_bank.v tools/eqcheck/llc_bank_placed.yaml.in
+equiv-llc_bank-placed: $(PLACED_BANK_ODB) $(BUILD)/llc_bank/synth/llc_bank.v tools/eqcheck/llc_bank_placed.yaml.in
 	mkdir -p $(BUILD_REAL)/llc_bank/placed $(BUILD_REAL)/llc_bank/eqcheck_placed
 	FLOW_ODB=$(PLACED_BANK_ODB) FLOW_NETLIST=$(BUILD_REAL)/llc_bank/placed/llc_bank.v \
 	  $(PNR_RUN) flow/common/write_netlist.tcl
