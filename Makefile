@@ -87,7 +87,7 @@ ci-function-llc_bank ci-function-llc_slice: ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(CI_CHECKS_$*) \
 	  --out $(SIGNOFF_OUT)/ci-$*
 
-ci-layout: place-llc_bank check-floorplan-llc_bank check-floorplan-test eqcheck-llc_bank-placed
+ci-layout: place-llc_bank check-floorplan-llc_bank check-floorplan-test equiv-llc_bank-placed
 
 ci-early: def-llc_bank synth-llc_slice
 	$(SIGNOFF) run signoff/llc_bank.toml -j $(THREADS) --early $(BUILD)/llc_bank/place/llc_bank.def \
