@@ -36,3 +36,10 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 009-llc_bank-C-grt,global route,,,,70803,,,
 009-llc_bank-D,placement,-0.003,-0.006,,,,,
 009-llc_bank-D-grt,global route,,,,64299,,,
+010-llc_slice-E,placement,-4.047,-11417.211,,,,,82895
+010-llc_slice-G,placement,-3.669,-8832.688,,,,,94252
+010-llc_slice-I,placement,-1.474,-3793.676,,,,,126769
+010-llc_slice-J,placement,-2.222,-5589.184,,,,,110246
+010-llc_slice-K,placement,-2.111,-6288.619,,,,,120463
+010-llc_slice-L,placement,-1.491,-3912.328,,,,,113542
+010-llc_slice,placement,-1.048,-2109.331,,,,,114410

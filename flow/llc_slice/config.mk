@@ -40,6 +40,13 @@ export BANK_GAP            = 12.0
 export SPINE_WIDTH         = 10.8
 export MAX_CHANNEL         = 12.0
 export MACRO_ORIENTATIONS  = R0 MX
+export UNIT_REGIONS_TCL    = $(LEVEL_DIR)/regions.tcl
+
+# The return path's own regions (column registers, queue and response port)
+# are off. At placement they lost about 440 ps of worst slack against the
+# crossing-bus regions alone, because the legalizer keeps repair buffers out
+# of region boxes and the queue's enable still fans out over the channel.
+export UNIT_REGIONS        = 0
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_COMMON)/dont_use.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_COMMON)/scan_swap.tcl

@@ -47,37 +47,7 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # ----------------------------------------------------------------------------
-# Crossing bus stages
+# Regions
 # ----------------------------------------------------------------------------
-# Stage 1 is held in the west third of the spine and stage 2 in the east
-# third, so that each port path stays short and the stage-to-stage path
-# crosses the die in a whole cycle. The regions are inclusive, so other
-# logic may still share the rows.
 
-proc spine_group {name x_from x_to patterns} {
-  global spine_bottom spine_top
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [dbu $x_from] [dbu $spine_bottom] [dbu $x_to] [dbu $spine_top]
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
-  }
-  if {$count == 0} {
-    error "floorplan: region $name holds no instance"
-  }
-  puts [format "region %-12s %4d instances, x %.1f to %.1f" $name $count $x_from $x_to]
-}
-
-set spine_bottom [expr {$south_y + $bank_h}]
-set spine_top    $north_y
-spine_group xbus_stage1 0 [expr {$die_w / 3.0}] {u_xbus.stage1_* u_xbus.u_stage1_gate*}
-spine_group xbus_stage2 [expr {2.0 * $die_w / 3.0}] $die_w {u_xbus.stage2_* u_xbus.u_stage2_gate*}
+source $::env(UNIT_REGIONS_TCL)

@@ -1,0 +1,187 @@
+# ============================================================================
+# regions.tcl : placement regions of the slice top units
+# ============================================================================
+
+source $::env(FLOW_COMMON)/macros.tcl
+
+set block [ord::get_db_block]
+lassign [core_box] core_left core_bottom core_right core_top
+set die_w [um [[$block getDieArea] getDX]]
+
+# ----------------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------------
+# Measured from the placed banks: columns from the north row, the spine
+# between the rows and the centre channel between banks 1 and 2.
+
+foreach index {0 1 2 3 4} {
+  set box [[$block findInst u_bank$index] getBBox]
+  set bank_left($index)   [um [$box xMin]]
+  set bank_right($index)  [um [$box xMax]]
+  set bank_bottom($index) [um [$box yMin]]
+  set bank_top($index)    [um [$box yMax]]
+}
+
+set spine_bottom $bank_top(4)
+set spine_top    $bank_bottom(0)
+set centre_left  $bank_right(1)
+set centre_right $bank_left(2)
+
+# ----------------------------------------------------------------------------
+# Region helper
+# ----------------------------------------------------------------------------
+# An instance joins the first region, in the order below, that lists a
+# prefix of its name. Names are compared without the escapes that the
+# database keeps in front of brackets. Only registers and clock gates keep
+# their unit's name in the flat netlist.
+
+set ::region_owner [dict create]
+
+proc unit_region {name boxes prefixes} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  }
+  set group [odb::dbGroup_create $region $name]
+
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $::region_owner $inst_name]} {
+      continue
+    }
+    foreach prefix $prefixes {
+      if {[string first $prefix $inst_name] == 0} {
+        $group addInst $inst
+        dict set ::region_owner $inst_name $name
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "floorplan: region $name holds no instance"
+  }
+}
+
+# Cells next to a region's registers on nets of up to max_pins pins join the
+# region that most of those neighbours belong to, one step deep.
+proc grow_regions {names max_pins} {
+  set block [ord::get_db_block]
+  set joins {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pins [$net getITerms]
+      if {[llength $pins] > $max_pins} {
+        continue
+      }
+      foreach pin $pins {
+        set group [[$pin getInst] getGroup]
+        if {$group ne "NULL" && [$group getName] in $names} {
+          dict incr votes [$group getName]
+        }
+      }
+    }
+    if {[dict size $votes] > 0} {
+      lappend joins $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    }
+  }
+  foreach {inst name} $joins {
+    [$block findGroup $name] addInst $inst
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Return path
+# ----------------------------------------------------------------------------
+# Each column register stands in the spine under the read data pins of its
+# bank pair (50 to 89 um from the bank's west edge). The queue and the
+# response port take the middle of the centre channel and the spine between
+# the inner columns. Every box leaves 2.16 um of spine or 2.5 um of channel
+# free on each side, because the legalizer keeps cells of no region, repair
+# buffers among them, out of region boxes.
+
+set spine_cut {}
+set west_x    [expr {$die_w / 3.0}]
+set east_x    [expr {2.0 * $die_w / 3.0}]
+if {$::env(UNIT_REGIONS)} {
+  set band_bottom   [expr {$spine_bottom + 2.16}]
+  set band_top      [expr {$spine_top - 2.16}]
+  set channel_left  [expr {$centre_left + 2.5}]
+  set channel_right [expr {$centre_right - 2.5}]
+
+  foreach column {0 1 2 3} {
+    set column_left($column)  [expr {$bank_left($column) + 44.0}]
+    set column_right($column) [expr {$bank_left($column) + 96.0}]
+    unit_region return_column$column \
+        [list [list $column_left($column) $band_bottom $column_right($column) $band_top]] \
+        [list "u_return.column_beat_q\[$column\]"]
+  }
+  set spine_cut [list $column_left(0) $column_right(0) $column_left(3) $column_right(3)]
+  set west_x    $bank_right(0)
+  set east_x    $bank_left(3)
+
+  unit_region return [list \
+      [list $column_right(1) $band_bottom $column_left(2) $band_top] \
+      [list $channel_left $core_bottom $channel_right $band_bottom] \
+      [list $channel_left $band_top $channel_right $core_top]] \
+      {u_return.}
+
+  grow_regions {return_column0 return_column1 return_column2 return_column3 return} 16
+}
+
+# ----------------------------------------------------------------------------
+# Crossing bus stages
+# ----------------------------------------------------------------------------
+# Stage 1 is held in the west third of the spine and stage 2 in the east
+# third, so that each port path stays short and the stage-to-stage path
+# crosses the die in a whole cycle. With the unit regions, the stages end
+# at the inner columns and the outer column registers are cut out of their
+# boxes, because the legalizer finds no site for a cell where two regions
+# overlap.
+
+if {[llength $spine_cut] == 0} {
+  set stage1_boxes [list [list 0 $spine_bottom $west_x $spine_top]]
+  set stage2_boxes [list [list $east_x $spine_bottom $die_w $spine_top]]
+} else {
+  lassign $spine_cut cut0_left cut0_right cut3_left cut3_right
+  set stage1_boxes [list \
+      [list 0 $spine_bottom $cut0_left $spine_top] \
+      [list $cut0_right $spine_bottom $west_x $spine_top]]
+  set stage2_boxes [list \
+      [list $east_x $spine_bottom $cut3_left $spine_top] \
+      [list $cut3_right $spine_bottom $die_w $spine_top]]
+}
+unit_region xbus_stage1 $stage1_boxes {u_xbus.stage1_ u_xbus.u_stage1_gate}
+unit_region xbus_stage2 $stage2_boxes {u_xbus.stage2_ u_xbus.u_stage2_gate}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+foreach region [$block getRegions] {
+  set area 0.0
+  foreach box [$region getBoundaries] {
+    set area [expr {$area + [um [$box getDX]] * [um [$box getDY]]}]
+  }
+  set cell_area 0.0
+  set count 0
+  foreach inst [[$block findGroup [$region getName]] getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr count
+  }
+  puts [format "region %-16s %5d cells %7.1f um2 in %7.1f um2 (%4.1f%%)" \
+      [$region getName] $count $cell_area $area [expr {100.0 * $cell_area / $area}]]
+}
