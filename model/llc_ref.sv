@@ -337,6 +337,123 @@ package llc_ref_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Replacement tree of sets followed way by way
+    // ------------------------------------------------------------------------
+    // Node 0 splits ways 0-3 from 4-7, nodes 1 and 2 the pairs of each half,
+    // nodes 3 to 6 the ways of each pair. A node bit of 1 points at the upper
+    // half. Only sets handed to follow_set() are tracked.
+    bit [6:0] tree [set_key_t];
+    bit [7:0] way_valid [set_key_t];
+    bit [7:0] way_dirty [set_key_t];
+    bit [7:0] way_filling [set_key_t];
+    addr_t    way_line [int];
+
+    function bit followed(addr_t addr);
+      return way_valid.exists(addr[8:0]);
+    endfunction
+
+    function void follow_set(set_key_t key);
+      tree[key]        = 0;
+      way_valid[key]   = 0;
+      way_dirty[key]   = 0;
+      way_filling[key] = 0;
+    endfunction
+
+    function void follow_none();
+      tree.delete();
+      way_valid.delete();
+      way_dirty.delete();
+      way_filling.delete();
+      way_line.delete();
+    endfunction
+
+    function addr_t line_in_way(set_key_t key, int way);
+      addr_t addr = '0;
+      if (way_line.exists(int'(key) * ways + way)) addr = way_line[int'(key) * ways + way];
+      return addr;
+    endfunction
+
+    // Way that holds the line, -1 when absent or still being filled
+    function int resident_way(addr_t addr);
+      set_key_t key = addr[8:0];
+      bit [7:0] ready_ways;
+      if (!followed(addr)) return -1;
+      ready_ways = way_valid[key] & ~way_filling[key];
+      for (int way = 0; way < ways; way++) begin
+        if (!ready_ways[way]) continue;
+        if (line_in_way(key, way) == addr) return way;
+      end
+      return -1;
+    endfunction
+
+    function void touch_way(set_key_t key, int way);
+      bit [2:0] w;
+      bit [6:0] bits;
+      w    = 3'(way);
+      bits = tree[key];
+      bits[0]                = !w[2];
+      bits[1 + int'(w[2])]   = !w[1];
+      bits[3 + int'(w[2:1])] = !w[0];
+      tree[key] = bits;
+    endfunction
+
+    // Lowest eligible invalid way, else the tree walked over eligible ways
+    function int choose_victim(set_key_t key, bit [7:0] eligible);
+      bit [7:0] free;
+      bit [6:0] bits;
+      bit       upper;
+      bit       middle;
+      bit       low;
+      int       base;
+      free = eligible & ~way_valid[key];
+      for (int way = 0; way < ways; way++) if (free[way]) return way;
+      bits   = tree[key];
+      upper  = (|eligible[7:4]) && (bits[0] || !(|eligible[3:0]));
+      base   = upper ? 4 : 0;
+      middle = (|eligible[base + 2 +: 2]) && (bits[1 + int'(upper)] || !(|eligible[base +: 2]));
+      base   = base + (middle ? 2 : 0);
+      low    = eligible[base + 1] && (bits[3 + 2 * int'(upper) + int'(middle)] || !eligible[base]);
+      return base + int'(low);
+    endfunction
+
+    // A miss of addr takes its victim way at once. The way is marked as
+    // filling until the bench knows the install has landed.
+    function int take_miss(addr_t addr, bit [7:0] eligible, bit dirty,
+                           output addr_t old_line, output bit old_valid, output bit old_dirty);
+      set_key_t key = addr[8:0];
+      int       way;
+      bit [7:0] valid;
+      bit [7:0] dirty_ways;
+      way        = choose_victim(key, eligible);
+      valid      = way_valid[key];
+      dirty_ways = way_dirty[key];
+      old_valid  = valid[way];
+      old_dirty  = dirty_ways[way];
+      old_line  = line_in_way(key, way);
+      way_line[int'(key) * ways + way] = addr;
+      way_valid[key]   = way_valid[key] | (8'd1 << way);
+      way_dirty[key]   = dirty ? way_dirty[key] | (8'd1 << way) : way_dirty[key] & ~(8'd1 << way);
+      way_filling[key] = way_filling[key] | (8'd1 << way);
+      touch_way(key, way);
+      return way;
+    endfunction
+
+    function bit line_dirty(set_key_t key, int way);
+      bit [7:0] dirty_ways;
+      dirty_ways = way_dirty[key];
+      return dirty_ways[way];
+    endfunction
+
+    function void drop_way(set_key_t key, int way);
+      way_valid[key] = way_valid[key] & ~(8'd1 << way);
+      way_dirty[key] = way_dirty[key] & ~(8'd1 << way);
+    endfunction
+
+    function void installs_landed();
+      foreach (way_filling[key]) way_filling[key] = 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Requests in flight
     // ------------------------------------------------------------------------
     request_t open_requests [int];
@@ -567,6 +684,7 @@ package llc_ref_pkg;
       car_open     = 0;
       teardown_due.delete();
       teardown_rewritten.delete();
+      follow_none();
     endfunction
 
   endclass

@@ -945,6 +945,7 @@ module llc_tb;
         line = {mem_wb_data, wb_half_data};
         if (trace) $display("%0d writeback %s data %h", cyc, hex_addr(wb_half_addr), line[63:0]);
         check_writeback(wb_half_addr, line);
+        check_victim(wb_half_addr);
         model.memory_write(wb_half_addr, line);
         wb_done_at[wb_half_addr] = cyc;
         if (!wb_count.exists(wb_half_addr)) wb_count[wb_half_addr] = 0;
@@ -973,6 +974,8 @@ module llc_tb;
         fail($sformatf("memory read of %s while its writeback is not complete", hex_addr(addr)));
       problem = model.check_memory_read(addr, cyc);
       if (problem != "") fail($sformatf("%s (%s)", problem, hex_addr(addr)));
+      if (model.resident_way(addr) >= 0)
+        fail($sformatf("memory read of %s, resident in way %0d", hex_addr(addr), model.resident_way(addr)));
       model.memory_read_taken(addr);
       tag_busy[mem_rd_tag] = 1;
       m.tag   = mem_rd_tag;
@@ -998,6 +1001,15 @@ module llc_tb;
         fill_beat = 1;
       end
     end
+  endfunction
+
+  // Replaced lines of followed sets, due for writeback
+  bit victim_due [addr_t];
+
+  function automatic void check_victim(addr_t addr);
+    if (!model.followed(addr)) return;
+    if (victim_due.exists(addr)) victim_due.delete(addr);
+    else fail($sformatf("writeback of %s, not the line its set should replace", hex_addr(addr)));
   endfunction
 
   function automatic void check_writeback(addr_t addr, line_t line);
@@ -1967,7 +1979,264 @@ module llc_tb;
       wait_idle();
     end
 
+    // Snoops of a victim whose writeback completes around their lookup
+    for (int delay = 0; delay < 16; delay++) begin
+      addr_t lines [$];
+      addr_t victim;
+      for (int i = 0; i < 8; i++) begin
+        lines.push_back(fresh_line(40 + delay, 5));
+        send_write(lines[i], model.rand_line());
+      end
+      wait_idle();
+      step(20);
+      wb_block = 1;
+      send_read(fresh_line(40 + delay, 5));
+      wait_writeback_presented(victim);
+      step(4);
+      send_snoop(delay % 2, victim);
+      step(delay);
+      wb_block = 0;
+      wait_idle();
+    end
+
+    // Reads that meet the pending fill of their own line in bank 1, before
+    // the dirty victims of that bank below
+    for (int spacing = 2; spacing < 10; spacing++) begin
+      addr_t line;
+      line = fresh_line(50 + spacing, 1);
+      send_read(line);
+      send_read(line, spacing);
+      wait_idle();
+    end
+
+    // A failed fill is never installed, so the next read misses again.
+    // Two at a time, so that both line buffers of bank 0 take one.
+    for (int i = 0; i < 4; i++) begin
+      addr_t lines [2];
+      foreach (lines[j]) begin
+        lines[j] = fresh_line(20 + 2 * i + j, 0);
+        fill_fail_line[lines[j]] = 1;
+        send_read(lines[j]);
+      end
+      wait_idle();
+      step(20);
+      foreach (lines[j]) send_read(lines[j]);
+      wait_idle();
+    end
+
+    // Victim order in every unused set of banks 0 and 1, with the upper
+    // half locked last
+    cycle_limit = cycle_limit + 150000;
+    follow_sets(2);
+    victim_rounds(8'hFF, 8);
+    victim_reserved(16);
+    victim_rounds(8'hFF, 2);
+    victim_rounds_locked(8'hF0, 8);
+
     final_check();
+  endtask
+
+  // ==========================================================================
+  // Victim order of the replacement tree
+  // ==========================================================================
+
+  // Order of touches that leaves the tree pointing at the given way
+  function automatic void order_for_victim(int victim, ref int order [8]);
+    int steps [8] = '{0, 1, 3, 2, 4, 5, 7, 6};
+    foreach (steps[i]) order[i] = victim ^ steps[i];
+  endfunction
+
+  function automatic void shuffled_order(ref int order [8]);
+    foreach (order[i]) order[i] = i;
+    for (int i = 7; i > 0; i--) begin
+      int j;
+      int keep;
+      j        = model.rand32() % (i + 1);
+      keep     = order[i];
+      order[i] = order[j];
+      order[j] = keep;
+    end
+  endfunction
+
+  task automatic send_touch(set_key_t key, int way);
+    model.touch_way(key, way);
+    send_read(model.line_in_way(key, way));
+  endtask
+
+  // Every line a miss replaces is checked at the ports: a dirty victim by
+  // its writeback address, a clean one by the miss of its next read, and
+  // the lines left resident by their hits. Lookups of one set are never
+  // in flight together, so the model can apply them in handshake order.
+  set_key_t followed_keys [$];
+  addr_t    last_victim [set_key_t];
+
+  // Unused sets of the first banks, filled way by way
+  task automatic follow_sets(int banks);
+    bit used [set_key_t];
+    followed_keys.delete();
+    last_victim.delete();
+    foreach (model.touched[addr]) used[addr[8:0]] = 1;
+    for (int b = 0; b < banks; b++)
+      for (int s = 0; s < 64; s++)
+        if (!used.exists({6'(s), 3'(b)})) followed_keys.push_back({6'(s), 3'(b)});
+    foreach (followed_keys[i]) model.follow_set(followed_keys[i]);
+
+    for (int way = 0; way < 8; way++) begin
+      foreach (followed_keys[i]) begin
+        addr_t line;
+        addr_t old;
+        bit    old_valid;
+        bit    old_dirty;
+        line = fresh_line(followed_keys[i][8:3], followed_keys[i][2:0]);
+        if (model.take_miss(line, 8'hFF, 1, old, old_valid, old_dirty) != way || old_valid)
+          fail("followed set not empty");
+        send_write(line, model.rand_line());
+      end
+      wait_idle();
+      step(40);
+      model.installs_landed();
+    end
+  endtask
+
+  task automatic victim_rounds(bit [7:0] eligible, int rounds);
+    int order [8];
+    int touches [$];
+
+    for (int round = 0; round < rounds; round++) begin
+      bit constructed;
+      constructed = round % 2 == 0;
+
+      // Touch every eligible way of every set
+      foreach (followed_keys[i]) begin
+        set_key_t key;
+        key = followed_keys[i];
+        if (constructed) order_for_victim((key[8:3] + round / 2) % 8, order);
+        else shuffled_order(order);
+        foreach (order[position]) if (eligible[order[position]]) send_touch(key, order[position]);
+      end
+      wait_idle();
+      step(20);
+
+      // One miss per set, right behind a hit in the same bank: the set's
+      // last touch again in constructed rounds, else a hit in the next set
+      foreach (followed_keys[i]) begin
+        set_key_t key;
+        set_key_t partner;
+        addr_t    line;
+        addr_t    old;
+        bit       old_valid;
+        bit       old_dirty;
+        bit       refetch;
+        key = followed_keys[i];
+        if (constructed) begin
+          order_for_victim((key[8:3] + round / 2) % 8, order);
+          touches.delete();
+          foreach (order[position]) if (eligible[order[position]]) touches.push_back(order[position]);
+          send_touch(key, touches[touches.size() - 1]);
+        end else if (i + 1 < followed_keys.size()) begin
+          partner = followed_keys[i + 1];
+          if (partner[2:0] == key[2:0]) begin
+            int way;
+            do way = model.rand32() % 8; while (!eligible[way]);
+            send_touch(partner, way);
+          end
+        end
+
+        refetch = !constructed && last_victim.exists(key);
+        line    = refetch ? last_victim[key] : fresh_line(key[8:3], key[2:0]);
+        void'(model.take_miss(line, eligible, !refetch, old, old_valid, old_dirty));
+        if (!old_valid) fail("followed set with an invalid way");
+        model.forget_line(old);
+        last_victim[key] = old;
+        if (old_dirty) victim_due[old] = 1;
+        if (refetch) send_read(line);
+        else send_write(line, model.rand_line());
+      end
+      wait_idle();
+      for (int wait_cycles = 0; wait_cycles < 2000 && victim_due.size() > 0; wait_cycles++) step();
+      step(40);
+      model.installs_landed();
+      foreach (victim_due[addr]) fail($sformatf("replaced line %s not written back", hex_addr(addr)));
+      victim_due.delete();
+    end
+  endtask
+
+  // A way reserved by a held fill is skipped even when the tree points at
+  // it again. Fills are held one set at a time, so the line buffers of a
+  // bank are never short.
+  task automatic victim_reserved(int sets_per_bank);
+    int order [8];
+    int counted [8];
+
+    foreach (followed_keys[i]) begin
+      set_key_t key;
+      addr_t    held;
+      addr_t    line;
+      addr_t    old;
+      bit       old_valid;
+      bit       old_dirty;
+      int       victim;
+      int       way;
+      key = followed_keys[i];
+      if (counted[key[2:0]] >= sets_per_bank) continue;
+      counted[key[2:0]]++;
+      victim = key[8:3] % 8;
+
+      // Tree at the victim, then a read miss takes it with its fill held
+      order_for_victim(victim, order);
+      foreach (order[position]) send_touch(key, order[position]);
+      wait_idle();
+      held = fresh_line(key[8:3], key[2:0]);
+      fill_hold_line[held] = 1;
+      way = model.take_miss(held, 8'hFF, 0, old, old_valid, old_dirty);
+      if (way != victim) fail("tree of a followed set not at the expected way");
+      model.forget_line(old);
+      if (old_dirty) victim_due[old] = 1;
+      send_read(held);
+      wait_memory_read(held);
+
+      // Tree back at the reserved way, then a write miss
+      for (int position = 1; position < 8; position++) send_touch(key, order[position]);
+      while (request_queue.size() > 0 || request_active || model.open_requests.size() > 1) step();
+      line = fresh_line(key[8:3], key[2:0]);
+      void'(model.take_miss(line, ~(8'd1 << victim), 1, old, old_valid, old_dirty));
+      model.forget_line(old);
+      if (old_dirty) victim_due[old] = 1;
+      send_write(line, model.rand_line());
+      step(100);
+
+      // The held fill installs last
+      release_fill(held);
+      wait_idle();
+      for (int wait_cycles = 0; wait_cycles < 2000 && victim_due.size() > 0; wait_cycles++) step();
+      step(40);
+      model.touch_way(key, victim);
+      model.installs_landed();
+      foreach (victim_due[addr]) fail($sformatf("replaced line %s not written back", hex_addr(addr)));
+      victim_due.delete();
+    end
+  endtask
+
+  // The enable flushes the locked ways of followed sets like any others
+  task automatic victim_rounds_locked(bit [7:0] ways, int rounds);
+    foreach (followed_keys[i]) begin
+      for (int way = 0; way < 8; way++) begin
+        addr_t line;
+        if (!ways[way]) continue;
+        line = model.line_in_way(followed_keys[i], way);
+        if (model.resident_way(line) != way) continue;
+        if (model.line_dirty(followed_keys[i], way)) victim_due[line] = 1;
+        model.drop_way(followed_keys[i], way);
+        model.forget_line(line);
+      end
+    end
+    csr_write(CSR_CAR_BASE, {7'h0, model.car_base});
+    car_enable(ways);
+    foreach (victim_due[addr]) fail($sformatf("line %s of a way being locked not written back", hex_addr(addr)));
+    victim_due.delete();
+    victim_rounds(~ways, rounds);
+    model.follow_none();
+    car_teardown(8'h00);
   endtask
 
   // ==========================================================================
