@@ -5,112 +5,113 @@
 module llc_issue
   import llc_pkg::*;
 (
-  input  logic                         clk,
-  input  logic                         rst_n,
+  input  logic                            clk,
+  input  logic                            rst_n,
 
   // Request port
-  input  logic                         req_valid,
-  output logic                         req_ready,
-  input  logic                         req_op,
-  input  logic [ID_W-1:0]              req_id,
-  input  logic [ADDR_W-1:0]            req_addr,
-  input  logic [BEAT_W-1:0]            req_wdata,
-  input  logic                         req_last,
+  input  logic                            req_valid,
+  output logic                            req_ready,
+  input  logic                            req_op,
+  input  logic [ID_W-1:0]                 req_id,
+  input  logic [ADDR_W-1:0]               req_addr,
+  input  logic [BEAT_W-1:0]               req_wdata,
+  input  logic                            req_last,
 
   // Bank state
-  input  logic [BANKS-1:0]             bank_init_done,
-  input  logic [BANKS-1:0]             bank_hold,
-  input  logic [BANKS-1:0]             bank_fwd_req,
-  input  logic [BANKS-1:0]             wb_done_waiting,
-  output logic                         init_done,
+  input  logic [BANKS-1:0]                bank_init_done,
+  input  logic [BANKS-1:0]                bank_hold,
+  input  logic [BANKS-1:0]                bank_fwd_req,
+  input  logic [BANKS-1:0]                wb_done_waiting,
+  output logic                            init_done,
 
   // Lookup fan-out
-  output logic                         bank_slot,
-  output logic [BANKS-1:0]             lk_valid,
-  output logic [2:0]                   lk_op,
-  output logic [SET_W-1:0]             lk_set,
-  output logic [TAG_W-1:0]             lk_tag,
-  output logic [2:0]                   lk_way,
-  output logic [ID_W-1:0]              lk_id,
-  output logic [BEAT_W-1:0]            lk_wdata,
-  output logic [BANKS-1:0]             fwd_grant,
+  output logic [BANKS/2-1:0]              bank_slot,
+  output logic [BANKS-1:0]                lk_valid,
+  output logic [BANKS/2-1:0][2:0]         lk_op,
+  output logic [BANKS/2-1:0][SET_W-1:0]   lk_set,
+  output logic [BANKS/2-1:0][TAG_W-1:0]   lk_tag,
+  output logic [BANKS/2-1:0][2:0]         lk_way,
+  output logic [BANKS/2-1:0][ID_W-1:0]    lk_id,
+  output logic [BANKS/2-1:0][BEAT_W-1:0]  lk_wdata,
+  output logic [BANKS-1:0]                fwd_grant,
 
   // Lookup outcomes
-  input  logic [BANKS-1:0]             res_valid,
-  input  logic [BANKS-1:0][2:0]        res_code,
-  input  logic [BANKS-1:0][LB_W-1:0]   res_entry,
-  input  logic [BANKS-1:0]             res_rd,
+  input  logic [BANKS-1:0]                res_valid,
+  input  logic [BANKS-1:0][2:0]           res_code,
+  input  logic [BANKS-1:0][LB_W-1:0]      res_entry,
+  input  logic [BANKS-1:0]                res_rd,
 
   // CAR window state
-  input  logic [24:0]                  car_base,
-  input  logic                         car_enabling,
-  input  logic [WAYS-1:0]              lock_ways,
-  input  logic [WAYS-1:0]              closing_ways,
-  input  logic [WAYS-1:0]              released_ways,
+  input  logic [24:0]                     car_base,
+  input  logic                            car_enabling,
+  input  logic [WAYS-1:0]                 lock_ways,
+  input  logic [WAYS-1:0]                 closing_ways,
+  input  logic [WAYS-1:0]                 released_ways,
 
   // CAR sequencer
-  input  logic                         car_want,
-  input  logic [2:0]                   car_op,
-  input  logic [SET_W-1:0]             car_set,
-  input  logic [2:0]                   car_way,
-  input  logic [BANKS-1:0]             car_banks,
-  input  logic [1:0]                   car_lane,
-  output logic                         car_grant,
-  output logic                         car_res,
-  output logic [1:0]                   car_res_lane,
-  output logic [BANKS-1:0]             car_res_banks,
+  input  logic                            car_want,
+  input  logic [2:0]                      car_op,
+  input  logic [SET_W-1:0]                car_set,
+  input  logic [2:0]                      car_way,
+  input  logic [BANKS-1:0]                car_banks,
+  input  logic [1:0]                      car_lane,
+  output logic                            car_grant,
+  output logic                            car_res,
+  output logic [1:0]                      car_res_lane,
+  output logic [BANKS-1:0]                car_res_banks,
 
   // Snoop queue
-  input  logic                         snoop_want,
-  input  logic [1:0]                   snoop_index,
-  input  logic                         snoop_op,
-  input  logic [ADDR_W-1:0]            snoop_addr,
-  output logic                         snoop_grant,
-  output logic                         snoop_res,
-  output logic [1:0]                   snoop_res_index,
+  input  logic                            snoop_want,
+  input  logic [1:0]                      snoop_index,
+  input  logic                            snoop_op,
+  input  logic [ADDR_W-1:0]               snoop_addr,
+  output logic                            snoop_grant,
+  output logic                            snoop_res,
+  output logic [1:0]                      snoop_res_index,
 
   // Request buffer and retry queue
-  output logic [ADDR_W-1:0]            check_addr,
-  input  logic                         check_waiting,
-  input  logic [2:0]                   entries_free,
-  input  logic [1:0]                   alloc_index,
-  output logic                         alloc,
-  output logic                         alloc_wait,
-  output logic                         alloc_op,
-  output logic [ID_W-1:0]              alloc_id,
-  output logic [ADDR_W-1:0]            alloc_addr,
+  output logic [ADDR_W-1:0]               check_addr,
+  input  logic                            check_waiting,
+  input  logic [2:0]                      entries_free,
+  input  logic [1:0]                      alloc_index,
+  output logic                            alloc,
+  output logic                            alloc_wait,
+  output logic                            alloc_op,
+  output logic [ID_W-1:0]                 alloc_id,
+  output logic [ADDR_W-1:0]               alloc_addr,
 
-  input  logic                         retry_want,
-  input  logic [1:0]                   retry_index,
-  input  logic                         retry_op,
-  input  logic [ID_W-1:0]              retry_id,
-  input  logic [ADDR_W-1:0]            retry_addr,
-  input  logic [LINE_W-1:0]            retry_wdata,
-  output logic                         retry_grant,
-  output logic [1:0]                   retry_sel,
-  output logic                         reissue_abort,
-  output logic                         reissue_error,
+  input  logic                            retry_want,
+  input  logic [1:0]                      retry_index,
+  input  logic                            retry_op,
+  input  logic [ID_W-1:0]                 retry_id,
+  input  logic [ADDR_W-1:0]               retry_addr,
+  input  logic [LINE_W-1:0]               retry_wdata,
+  output logic                            retry_grant,
+  output logic [1:0]                      retry_sel,
+  output logic                            reissue_abort,
+  output logic                            reissue_error,
 
-  output logic                         core_res,
-  output logic [1:0]                   core_res_index,
+  output logic                            core_res,
+  output logic [1:0]                      core_res_index,
 
   // Outcome of the single bank addressed in a slot
-  output logic [2:0]                   slot_res_code,
-  output logic [LB_W-1:0]              slot_res_entry,
-  output logic                         slot_res_rd,
-  output logic [BANK_W-1:0]            slot_res_bank,
+  output logic [2:0]                      slot_res_code,
+  output logic [LB_W-1:0]                 slot_res_entry,
+  output logic                            slot_res_rd,
+  output logic [BANK_W-1:0]               slot_res_bank,
 
   // Return path
-  output logic                         slot_load,
-  output logic                         slot_credit,
-  output logic                         slot_error,
-  output logic                         slot_error_read,
-  output logic [ID_W-1:0]              slot_error_id,
-  output logic                         credit_take,
-  input  logic                         credit_ok
+  output logic                            slot_load,
+  output logic                            slot_credit,
+  output logic                            slot_error,
+  output logic                            slot_error_read,
+  output logic [ID_W-1:0]                 slot_error_id,
+  output logic                            credit_take,
+  input  logic                            credit_ok
 );
 
   localparam int MASK_DECISIONS = 2;
+  localparam int COLUMNS        = BANKS / 2;
 
   typedef enum logic [1:0] {
     CLASS_ORDINARY = 2'd0,
@@ -167,8 +168,7 @@ module llc_issue
     end
   end
 
-  assign decide    = !slot_q;
-  assign bank_slot = slot_q;
+  assign decide = !slot_q;
 
   // --------------------------------------------------------------------------
   // Bank state registers
@@ -234,7 +234,7 @@ module llc_issue
       new_class_q <= classify(req_addr[ADDR_W-1:12] == car_base, req_addr[11:9], car_enabling,
                               lock_ways, closing_ways, released_ways);
     end
-    if (req_take) begin
+    if (req_valid && req_ready_q) begin
       port_wdata_q <= req_wdata;
     end
   end
@@ -428,12 +428,14 @@ module llc_issue
 
   // Lookup registers
   logic [BANKS-1:0]  lk_valid_q;
-  logic [2:0]        lk_op_q;
-  logic [SET_W-1:0]  lk_set_q;
-  logic [TAG_W-1:0]  lk_tag_q;
-  logic [2:0]        lk_way_q;
-  logic [ID_W-1:0]   lk_id_q;
   logic [BANKS-1:0]  fwd_grant_q;
+  logic [2:0]        lk_op_next;
+  logic [SET_W-1:0]  lk_set_next;
+  logic [TAG_W-1:0]  lk_tag_next;
+  logic              lk_way_load;
+  logic [2:0]        lk_way_next;
+  logic              lk_id_load;
+  logic [ID_W-1:0]   lk_id_next;
 
   // Banks addressed in this slot
   logic [BANKS-1:0] issue_banks;
@@ -463,67 +465,105 @@ module llc_issue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decide) begin
-      if (granted_snoop_q) begin
-        lk_op_q  <= granted_op_q ? OP_SNP_INV : OP_SNP_CLEAN;
-        lk_set_q <= granted_addr_q[BANK_W +: SET_W];
-        lk_tag_q <= granted_addr_q[ADDR_W-1 -: TAG_W];
-      end else if (granted_retry_q) begin
-        lk_op_q  <= core_op(granted_op_q, retry_class);
-        lk_set_q <= granted_addr_q[BANK_W +: SET_W];
-        lk_tag_q <= granted_addr_q[ADDR_W-1 -: TAG_W];
-        lk_way_q <= granted_addr_q[11:9];
-        lk_id_q  <= granted_id_q;
-      end else if (granted_car_q) begin
-        lk_op_q  <= granted_car_op_q;
-        lk_set_q <= granted_car_set_q;
-        lk_tag_q <= {car_base, 3'b000};
-        lk_way_q <= granted_car_way_q;
+  always_comb begin
+    lk_way_load = 1'b1;
+    lk_id_load  = 1'b1;
+    lk_set_next = granted_addr_q[BANK_W +: SET_W];
+    lk_tag_next = granted_addr_q[ADDR_W-1 -: TAG_W];
+    lk_way_next = granted_addr_q[11:9];
+    lk_id_next  = granted_id_q;
+    if (granted_snoop_q) begin
+      lk_op_next  = granted_op_q ? OP_SNP_INV : OP_SNP_CLEAN;
+      lk_way_load = 1'b0;
+      lk_id_load  = 1'b0;
+    end else if (granted_retry_q) begin
+      lk_op_next  = core_op(granted_op_q, retry_class);
+    end else if (granted_car_q) begin
+      lk_op_next  = granted_car_op_q;
+      lk_set_next = granted_car_set_q;
+      lk_tag_next = {car_base, 3'b000};
+      lk_way_next = granted_car_way_q;
+      lk_id_load  = 1'b0;
+    end else begin
+      lk_op_next  = core_op(new_op_q, new_class);
+      lk_set_next = new_addr_q[BANK_W +: SET_W];
+      lk_tag_next = new_addr_q[ADDR_W-1 -: TAG_W];
+      lk_way_next = new_addr_q[11:9];
+      lk_id_next  = new_id_q;
+    end
+  end
+
+  // The lookup fields are sent from one copy per bank column, placed under
+  // the column, because lk_set goes straight to the tag macro inside the
+  // bank. Each copy keeps its own slot toggle as the load enable.
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_lookup
+    logic column_slot_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        column_slot_q <= 1'b0;
       end else begin
-        lk_op_q  <= core_op(new_op_q, new_class);
-        lk_set_q <= new_addr_q[BANK_W +: SET_W];
-        lk_tag_q <= new_addr_q[ADDR_W-1 -: TAG_W];
-        lk_way_q <= new_addr_q[11:9];
-        lk_id_q  <= new_id_q;
+        column_slot_q <= !column_slot_q;
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (!column_slot_q) begin
+        lk_op[column]  <= lk_op_next;
+        lk_set[column] <= lk_set_next;
+        lk_tag[column] <= lk_tag_next;
+        if (lk_way_load) begin
+          lk_way[column] <= lk_way_next;
+        end
+        if (lk_id_load) begin
+          lk_id[column] <= lk_id_next;
+        end
+      end
+    end
+
+    assign bank_slot[column] = column_slot_q;
   end
 
   // Write data: beat 0 with the lookup, beat 1 in the next cycle. A
   // re-issued write is staged a cycle ahead from the request buffer, beat 0
-  // in the cycle after the grant and beat 1 in the cycle after that.
-  logic              retry_beat1_q;
+  // in the cycle after the grant and beat 1 in the cycle after that. Both
+  // selects come straight from registers, because each drives 256 bits.
+  logic              retry_high_q;
   logic [BEAT_W-1:0] retry_beat_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retry_beat1_q <= 1'b0;
+      retry_high_q <= 1'b0;
     end else begin
-      retry_beat1_q <= decide && granted_retry_q;
+      retry_high_q <= slot_q && granted_retry_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (granted_retry_q) begin
-      retry_beat_q <= decide ? retry_wdata[LINE_W-1:BEAT_W] : retry_wdata[BEAT_W-1:0];
-    end
+    retry_beat_q <= retry_high_q ? retry_wdata[LINE_W-1:BEAT_W] : retry_wdata[BEAT_W-1:0];
   end
 
-  always_ff @(posedge clk) begin
-    if ((decide && granted_retry_q) || retry_beat1_q) begin
-      lk_wdata <= retry_beat_q;
-    end else begin
-      lk_wdata <= port_wdata_q;
+  // One copy of the write data per bank column, each placed under its
+  // column. The long haul from the port and retry registers is made in
+  // the cycle before, so the copy reaches both banks of its column in the
+  // bank input cycle.
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_wdata
+    logic retry_lane_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        retry_lane_q <= 1'b0;
+      end else begin
+        retry_lane_q <= granted_retry_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      lk_wdata[column] <= retry_lane_q ? retry_beat_q : port_wdata_q;
     end
   end
 
   assign lk_valid  = lk_valid_q;
-  assign lk_op     = lk_op_q;
-  assign lk_set    = lk_set_q;
-  assign lk_tag    = lk_tag_q;
-  assign lk_way    = lk_way_q;
-  assign lk_id     = lk_id_q;
   assign fwd_grant = fwd_grant_q;
 
   // --------------------------------------------------------------------------

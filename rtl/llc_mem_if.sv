@@ -45,7 +45,7 @@ module llc_mem_if
 
   output logic [BANKS-1:0]                  bank_fill_valid,
   output logic [LB_W-1:0]                   bank_fill_entry,
-  output logic [BEAT_W-1:0]                 bank_fill_data,
+  output logic [BANKS/2-1:0][BEAT_W-1:0]    bank_fill_data,
   output logic                              bank_fill_last,
   output logic                              bank_fill_err,
 
@@ -156,15 +156,45 @@ module llc_mem_if
     end
   end
 
-  assign fill_seen      = fill_valid_q;
-  assign fill_seen_tag  = fill_tag_q;
-  assign fill_seen_last = fill_last_q;
+  // Fill beats take one more register on their way to the banks, with one
+  // data copy under each bank column, to cut the broadcast. Fills have no
+  // latency target. The scoreboard sees each beat in the same cycle as the
+  // bank.
+  logic                           out_valid_q;
+  logic [BANKS-1:0]               out_bank_q;
+  logic [SB_TAG_W-1:0]            out_tag_q;
+  logic [BANKS/2-1:0][BEAT_W-1:0] out_data_q;
+  logic                           out_last_q;
+  logic                           out_err_q;
 
-  assign bank_fill_valid = fill_bank_q;
-  assign bank_fill_entry = fill_tag_q[LB_W-1:0];
-  assign bank_fill_data  = fill_data_q;
-  assign bank_fill_last  = fill_last_q;
-  assign bank_fill_err   = fill_err_q;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      out_bank_q  <= '0;
+    end else begin
+      out_valid_q <= fill_valid_q;
+      out_bank_q  <= fill_bank_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_tag_q  <= fill_tag_q;
+    out_last_q <= fill_last_q;
+    out_err_q  <= fill_err_q;
+    for (int column = 0; column < BANKS / 2; column++) begin
+      out_data_q[column] <= fill_data_q;
+    end
+  end
+
+  assign fill_seen      = out_valid_q;
+  assign fill_seen_tag  = out_tag_q;
+  assign fill_seen_last = out_last_q;
+
+  assign bank_fill_valid = out_bank_q;
+  assign bank_fill_entry = out_tag_q[LB_W-1:0];
+  assign bank_fill_data  = out_data_q;
+  assign bank_fill_last  = out_last_q;
+  assign bank_fill_err   = out_err_q;
 
   // --------------------------------------------------------------------------
   // Writeback bank choice
@@ -199,47 +229,79 @@ module llc_mem_if
   assign beat_last = bank_wb_last[line_bank_q];
 
   // --------------------------------------------------------------------------
-  // Writeback mux register
+  // Writeback column and mux registers
   // --------------------------------------------------------------------------
 
-  // The open line's bank is selected from a one-hot register and the mux
-  // register loads whenever a line is open, so no bank output reaches a
-  // load enable. cap_valid_q marks the cycle after a beat was taken.
-  logic                cap_valid_q;
-  logic [ADDR_W-1:0]   cap_addr_q;
-  logic [BEAT_W-1:0]   cap_data_q;
-  logic                cap_last_q;
-  logic [BANK_W-1:0]   cap_bank_q;
-  logic [LB_W-1:0]     cap_entry_q;
+  // Banks c and c+4 share column c. Each column register sits under its
+  // column and loads every cycle with the open line's beat, or zero when
+  // the line is in another column. Two half registers (columns 0 and 1,
+  // columns 2 and 3) then merge them, and the mux register merges the
+  // halves, so no beat crosses more than half the die in one cycle.
+  // column_valid_q, half_valid_q and cap_valid_q follow a taken beat.
+  localparam int COLUMNS = BANKS / 2;
+  localparam int HALVES  = 2;
 
-  logic [TAG_W+SET_W-1:0] select_addr;
-  logic [BEAT_W-1:0]      select_data;
-  logic                   select_last;
-  logic [LB_W-1:0]        select_entry;
+  typedef struct packed {
+    logic [TAG_W+SET_W-1:0] addr;
+    logic [BEAT_W-1:0]      data;
+    logic                   last;
+    logic [LB_W-1:0]        entry;
+  } wb_beat_t;
 
-  always_comb begin
-    select_addr  = '0;
-    select_data  = '0;
-    select_last  = 1'b0;
-    select_entry = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (line_select_q[bank]) begin
-        select_addr  = select_addr | bank_wb_addr[bank];
-        select_data  = select_data | bank_wb_data[bank];
-        select_last  = select_last | bank_wb_last[bank];
-        select_entry = select_entry | bank_wb_entry[bank];
-      end
+  wb_beat_t          column_beat_q [COLUMNS];
+  logic              column_valid_q;
+  logic [BANK_W-1:0] column_bank_q;
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_wb_column
+    wb_beat_t north_beat;
+    wb_beat_t south_beat;
+
+    assign north_beat = '{addr:  bank_wb_addr[column],
+                          data:  bank_wb_data[column],
+                          last:  bank_wb_last[column],
+                          entry: bank_wb_entry[column]};
+    assign south_beat = '{addr:  bank_wb_addr[column + COLUMNS],
+                          data:  bank_wb_data[column + COLUMNS],
+                          last:  bank_wb_last[column + COLUMNS],
+                          entry: bank_wb_entry[column + COLUMNS]};
+
+    always_ff @(posedge clk) begin
+      column_beat_q[column] <= (line_select_q[column] ? north_beat : '0)
+                               | (line_select_q[column + COLUMNS] ? south_beat : '0);
+    end
+  end
+
+  wb_beat_t          half_beat_q [HALVES];
+  logic              half_valid_q;
+  logic [BANK_W-1:0] half_bank_q;
+
+  for (genvar half = 0; half < HALVES; half++) begin : g_wb_half
+    always_ff @(posedge clk) begin
+      half_beat_q[half] <= column_beat_q[2 * half] | column_beat_q[2 * half + 1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (line_open_q) begin
-      cap_addr_q  <= {select_addr, line_bank_q};
-      cap_data_q  <= select_data;
-      cap_last_q  <= select_last;
-      cap_bank_q  <= line_bank_q;
-      cap_entry_q <= select_entry;
-    end
+    column_bank_q <= line_bank_q;
+    half_bank_q   <= column_bank_q;
+  end
+
+  logic              cap_valid_q;
+  logic [ADDR_W-1:0] cap_addr_q;
+  logic [BEAT_W-1:0] cap_data_q;
+  logic              cap_last_q;
+  logic [BANK_W-1:0] cap_bank_q;
+  logic [LB_W-1:0]   cap_entry_q;
+  wb_beat_t          merged_beat;
+
+  assign merged_beat = half_beat_q[0] | half_beat_q[1];
+
+  always_ff @(posedge clk) begin
+    cap_addr_q  <= {merged_beat.addr, half_bank_q};
+    cap_data_q  <= merged_beat.data;
+    cap_last_q  <= merged_beat.last;
+    cap_bank_q  <= half_bank_q;
+    cap_entry_q <= merged_beat.entry;
   end
 
   // --------------------------------------------------------------------------
@@ -278,24 +340,28 @@ module llc_mem_if
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_valid_q  <= 1'b0;
-      skid_valid_q  <= 1'b0;
-      cap_valid_q   <= 1'b0;
-      beats_q       <= '0;
-      line_open_q   <= 1'b0;
-      line_bank_q   <= '0;
-      line_select_q <= '0;
-      rr_last_q     <= '0;
-      ready_q       <= '0;
+      port_valid_q   <= 1'b0;
+      skid_valid_q   <= 1'b0;
+      column_valid_q <= 1'b0;
+      half_valid_q   <= 1'b0;
+      cap_valid_q    <= 1'b0;
+      beats_q        <= '0;
+      line_open_q    <= 1'b0;
+      line_bank_q    <= '0;
+      line_select_q  <= '0;
+      rr_last_q      <= '0;
+      ready_q        <= '0;
     end else begin
       if (port_load) begin
         port_valid_q <= 1'b1;
       end else if (port_leave) begin
         port_valid_q <= 1'b0;
       end
-      skid_valid_q <= skid_load || (skid_valid_q && !port_load);
-      cap_valid_q  <= beat_take;
-      beats_q      <= beats_next;
+      skid_valid_q   <= skid_load || (skid_valid_q && !port_load);
+      column_valid_q <= beat_take;
+      half_valid_q   <= column_valid_q;
+      cap_valid_q    <= half_valid_q;
+      beats_q        <= beats_next;
 
       if (!line_open_q) begin
         if (line_pick && sync_done_q) begin

@@ -82,8 +82,9 @@ module llc_return
   // --------------------------------------------------------------------------
 
   // Bank c (north row) and bank c+4 (south row) share column c. The two
-  // never return in one cycle, so the register loads every cycle with a
-  // plain 2:1 select and column_valid_q marks a real beat.
+  // never return in one cycle. The register loads every cycle from its own
+  // column's valids, and holds zero when neither bank returns, so the merge
+  // below needs no select from column_valid_q.
   logic [COLUMNS-1:0] column_valid_q;
   beat_t              column_beat_q [COLUMNS];
 
@@ -98,18 +99,21 @@ module llc_return
   end
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    beat_t north_beat;
+    beat_t south_beat;
+
+    assign north_beat = '{id:     rd_id[column],
+                          status: rd_status[column],
+                          last:   rd_last[column],
+                          data:   rd_data[column]};
+    assign south_beat = '{id:     rd_id[column + COLUMNS],
+                          status: rd_status[column + COLUMNS],
+                          last:   rd_last[column + COLUMNS],
+                          data:   rd_data[column + COLUMNS]};
+
     always_ff @(posedge clk) begin
-      if (rd_valid[column]) begin
-        column_beat_q[column] <= '{id:     rd_id[column],
-                                   status: rd_status[column],
-                                   last:   rd_last[column],
-                                   data:   rd_data[column]};
-      end else begin
-        column_beat_q[column] <= '{id:     rd_id[column + COLUMNS],
-                                   status: rd_status[column + COLUMNS],
-                                   last:   rd_last[column + COLUMNS],
-                                   data:   rd_data[column + COLUMNS]};
-      end
+      column_beat_q[column] <= (rd_valid[column] ? north_beat : '0)
+                               | (rd_valid[column + COLUMNS] ? south_beat : '0);
     end
   end
 
@@ -128,9 +132,7 @@ module llc_return
   always_comb begin
     arrive_beat = '0;
     for (int column = 0; column < COLUMNS; column++) begin
-      if (column_valid_q[column]) begin
-        arrive_beat = arrive_beat | column_beat_q[column];
-      end
+      arrive_beat = arrive_beat | column_beat_q[column];
     end
     if (error_beat0) begin
       arrive_beat.id     = error_id_line_q[6];
@@ -154,40 +156,61 @@ module llc_return
   logic [PTR_W-1:0] head_q;
   logic [PTR_W-1:0] tail_q;
   logic [CNT_W-1:0] count_q;
+  logic [DEPTH-1:0] write_q;
+  logic [DEPTH-1:0] head_hot_q;
+  logic             empty_q;
 
-  logic  port_valid_q;
-  beat_t port_beat_q;
-  logic  port_free;
-  logic  port_load;
-  beat_t head_beat;
+  logic             port_valid_q;
+  beat_t            port_beat_q;
+  logic             port_free;
+  logic             port_load;
+  beat_t            head_beat;
+  logic [PTR_W-1:0] head_next;
+  logic [PTR_W-1:0] tail_next;
+  logic [CNT_W-1:0] count_next;
 
   function automatic logic [PTR_W-1:0] advance(input logic [PTR_W-1:0] pointer);
     return (pointer == PTR_W'(DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
-  logic [CNT_W-1:0] count_arrive;
+  function automatic logic [DEPTH-1:0] decode(input logic [PTR_W-1:0] pointer);
+    logic [DEPTH-1:0] hot;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      hot[slot] = pointer == PTR_W'(slot);
+    end
+    return hot;
+  endfunction
 
   // Every arriving beat is written at the tail, so the queue's write enables
   // never see rsp_ready. A beat that goes straight to the port register
   // moves the head past its own copy in the same cycle.
-  assign count_arrive = count_q + CNT_W'(arrive_valid);
-  assign port_free    = !port_valid_q || rsp_ready;
-  assign port_load    = port_free && (count_q != '0 || arrive_valid);
+  assign port_free  = !port_valid_q || rsp_ready;
+  assign port_load  = port_free && (!empty_q || arrive_valid);
+  assign head_next  = port_load ? advance(head_q) : head_q;
+  assign tail_next  = arrive_valid ? advance(tail_q) : tail_q;
+  assign count_next = count_q + CNT_W'(arrive_valid) - CNT_W'(port_load);
 
+  // Write and head selects are decoded a cycle ahead. The tail entry is
+  // written in every cycle and only kept when a beat arrives, so the
+  // 2,937 queue bits never wait for column_valid_q. A full queue keeps its
+  // tail entry, which is then the head. Line credits leave no room for an
+  // arrival there.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_q       <= '0;
       tail_q       <= '0;
       count_q      <= '0;
+      write_q      <= DEPTH'(1);
+      head_hot_q   <= DEPTH'(1);
+      empty_q      <= 1'b1;
       port_valid_q <= 1'b0;
     end else begin
-      if (arrive_valid) begin
-        tail_q <= advance(tail_q);
-      end
-      if (port_load) begin
-        head_q <= advance(head_q);
-      end
-      count_q <= port_load ? count_arrive - 1'b1 : count_arrive;
+      head_q     <= head_next;
+      tail_q     <= tail_next;
+      count_q    <= count_next;
+      write_q    <= (count_next == CNT_W'(DEPTH)) ? '0 : decode(tail_next);
+      head_hot_q <= decode(head_next);
+      empty_q    <= count_next == '0;
       if (port_free) begin
         port_valid_q <= port_load;
       end
@@ -196,7 +219,7 @@ module llc_return
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_queue
     always_ff @(posedge clk) begin
-      if (arrive_valid && tail_q == PTR_W'(slot)) begin
+      if (write_q[slot]) begin
         queue_q[slot] <= arrive_beat;
       end
     end
@@ -205,18 +228,17 @@ module llc_return
   always_comb begin
     head_beat = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      if (head_q == PTR_W'(slot)) begin
+      if (head_hot_q[slot]) begin
         head_beat = head_beat | queue_q[slot];
       end
     end
-    if (count_q == '0) begin
-      head_beat = arrive_beat;
-    end
   end
 
+  // The port register loads whenever it is free. Its contents only count
+  // with port_valid_q.
   always_ff @(posedge clk) begin
-    if (port_load) begin
-      port_beat_q <= head_beat;
+    if (port_free) begin
+      port_beat_q <= empty_q ? arrive_beat : head_beat;
     end
   end
 
@@ -259,7 +281,7 @@ module llc_return
     if (rst_n) begin
       assert ($onehot0({column_valid_q, error_beat0, error_beat1}))
         else $error("two beats on the return path in one cycle");
-      assert (!(arrive_valid && !port_load && count_q == CNT_W'(DEPTH)))
+      assert (!(arrive_valid && count_q == CNT_W'(DEPTH)))
         else $error("response queue overflow");
       for (int column = 0; column < COLUMNS; column++) begin
         assert (!(rd_valid[column] && rd_valid[column + COLUMNS]))

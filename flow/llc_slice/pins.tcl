@@ -12,7 +12,11 @@ set centre_x [expr {$die_w / 2.0}]
 set centre_y [expr {$die_h / 2.0}]
 set placed {}
 
-# Core side on the north edge, over the centre channel
+# ----------------------------------------------------------------------------
+# North edge
+# ----------------------------------------------------------------------------
+
+# Core side over the centre channel
 lappend placed {*}[place_groups_on_edge top [expr {$centre_x - 90}] [expr {$centre_x + 90}] {
   request  {req_*}
   clock    {clk rst_n}
@@ -20,14 +24,72 @@ lappend placed {*}[place_groups_on_edge top [expr {$centre_x - 90}] [expr {$cent
   snoop    {snp_*}
 }]
 
-# Memory side and scan on the south edge, register port at its east end
-lappend placed {*}[place_groups_on_edge bottom [expr {0.15 * $die_w}] [expr {0.75 * $die_w}] {
-  scan   {scan_*}
-  memory {mem_*}
+# ----------------------------------------------------------------------------
+# South edge
+# ----------------------------------------------------------------------------
+# Each bank's scan chains get pins under its own column, so that a chain
+# does not cross the die to its pin. Banks c and c+4 share column c. The
+# memory port is split around the windows of columns 1 and 2, and the top's
+# own chains sit between columns 2 and 3.
+
+proc bank_scan_pins {column} {
+  set pins {}
+  foreach bank [list $column [expr {$column + 4}]] {
+    for {set bit [expr {4 * $bank}]} {$bit < 4 * $bank + 4} {incr bit} {
+      lappend pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+  }
+  return $pins
+}
+
+proc place_pins_at {edge from to name pins} {
+  set_io_pin_constraint -region [format "%s:%.3f-%.3f" $edge $from $to] -pin_names $pins
+  puts [format "pins %-10s %4d on %s %8.3f to %8.3f" $name [llength $pins] $edge $from $to]
+  return $pins
+}
+
+set scan_window 16.0
+for {set column 0} {$column < 4} {incr column} {
+  set box [[[ord::get_db_block] findInst u_bank$column] getBBox]
+  set column_x($column) [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+  set column_west($column) [um [$box xMin]]
+}
+
+set scan_from(0) [expr {$column_x(0) - $scan_window / 2}]
+set scan_from(1) [expr {$column_x(1) - $scan_window / 2}]
+set scan_from(2) [expr {$column_x(2) - $scan_window / 2}]
+set scan_from(3) [expr {$column_west(3) + 2}]
+for {set column 0} {$column < 4} {incr column} {
+  set scan_to($column) [expr {$scan_from($column) + $scan_window}]
+  lappend placed {*}[place_pins_at bottom $scan_from($column) $scan_to($column) \
+      scan_column$column [bank_scan_pins $column]]
+}
+
+set register_x [expr {0.80 * $die_w}]
+if {$scan_to(3) > $register_x} {
+  error "pins: column 3 scan pins reach the register port"
+}
+
+lappend placed {*}[place_groups_on_edge bottom [expr {0.15 * $die_w}] $scan_from(1) {
+  memory_read {mem_rd_* mem_fill_* mem_sync_*}
 }]
-lappend placed {*}[place_groups_on_edge bottom [expr {0.80 * $die_w}] [expr {0.98 * $die_w}] {
+lappend placed {*}[place_groups_on_edge bottom $scan_to(1) $scan_from(2) {
+  memory_wb {mem_wb_*}
+}]
+
+set top_scan {scan_en}
+for {set bit 32} {$bit < 43} {incr bit} {
+  lappend top_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+lappend placed {*}[place_pins_at bottom $scan_to(2) [expr {$scan_from(3) - 2}] scan_top $top_scan]
+
+lappend placed {*}[place_groups_on_edge bottom $register_x [expr {0.98 * $die_w}] {
   register {csr_* reg_*}
 }]
+
+# ----------------------------------------------------------------------------
+# West and east edges
+# ----------------------------------------------------------------------------
 
 # Crossing bus along the spine, in at the west and out at the east
 lappend placed {*}[place_groups_on_edge left [expr {$centre_y - 60}] [expr {$centre_y + 60}] {
