@@ -43,3 +43,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 010-llc_slice-K,placement,-2.111,-6288.619,,,,,120463
 010-llc_slice-L,placement,-1.491,-3912.328,,,,,113542
 010-llc_slice,placement,-1.048,-2109.331,,,,,114410
+011-llc_slice,placement,-0.820,-859.300,,,,,44364
