@@ -100,3 +100,7 @@ equiv-llc_bank-placed: $(PLACED_BANK_ODB) $(BUILD)/llc_bank/synth/llc_bank.v too
 	    tools/eqcheck/llc_bank_placed.yaml.in > $(BUILD_REAL)/llc_bank/eqcheck_placed/job.yaml
 	set -o pipefail; cd $(BUILD_REAL)/llc_bank && \
 	$(EQCHECK) --config eqcheck_placed/job.yaml 2>&1 | tee eqcheck_placed/eqcheck.log
+
+# The constraints are copied beside each netlist by its rule
+$(BUILD)/llc_bank/synth/llc_bank.sdc: $(BUILD)/llc_bank/synth/llc_bank.v ;
+$(BUILD)/llc_slice/synth/llc_slice.sdc: $(BUILD)/llc_slice/synth/llc_slice.v ;
