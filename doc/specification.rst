@@ -38,7 +38,7 @@ following table.
 Level      Module           Instances                   Plan             Synthesis             Placed
 =========  ===============  ==========================  ===============  ====================  ====================
 bank       ``llc_bank``     ``u_bank0`` to ``u_bank7``  about 23,000     22,597 (run 004)      38,497 (run 007)
-top        ``llc_slice``    1                           about 16,000     35,158 (run 007)      108,221 (run 007)
+top        ``llc_slice``    1                           about 16,000     44,364 (run 011)      108,221 (run 007)
 =========  ===============  ==========================  ===============  ====================  ====================
 
 Placed counts include taps and repair buffers. The top is counted without
@@ -365,10 +365,14 @@ changes a port edge. They are listed in the following table.
 ==========================================  ==================  ======================================================
 Register                                    Unit                Effect
 ==========================================  ==================  ======================================================
-response queue with head and tail pointers  ``llc_return``      every beat is written at the tail, so no write enable
-                                                                sees ``rsp_ready``
+response queue with head and tail pointers  ``llc_return``      a write enable per entry and the head select are
+                                                                decoded a cycle ahead, and ``rsp_ready`` only moves
+                                                                the head and the port register
 column mux register per column              ``llc_return``      banks ``c`` and ``c+4`` share column ``c`` through a
-                                                                plain 2:1 select
+                                                                plain select that holds zero when neither returns
+lookup fields and write data per column     ``llc_issue``       one copy per bank column, loaded a cycle before the
+                                                                bank input register
+fill beats per column                       ``llc_mem_if``      one more register stage with one copy per column
 outcome register of read misses             ``llc_miss_sb``     a read miss enters the scoreboard one cycle after its
                                                                 outcome
 outcome register of CAR lookups             ``llc_car_ctrl``    the bank result pins reach only a small register
@@ -377,8 +381,8 @@ retry pick and window class of a re-issue   ``llc_miss_sb``,    the oldest ready
                                             ``llc_issue``       class is taken in the cycle after the grant
 staged write data of a re-issued write      ``llc_issue``       beat 0 in the cycle after the grant, beat 1 in the
                                                                 cycle after that
-writeback mux register and skid register    ``llc_mem_if``      the open line's bank is selected from a one-hot
-                                                                register, so no bank output reaches a load enable
+writeback column, half and mux registers    ``llc_mem_if``      a register per column, then per half of the die,
+                                                                then the port and skid registers
 memory read candidate                       ``llc_miss_sb``     the next read is picked a cycle ahead
 snoop candidate                             ``llc_snoop``       registered at the edge before each slot decision
 ==========================================  ==================  ======================================================
@@ -958,9 +962,11 @@ wire. The top share of an output to the spine adds about six logic levels
 three segments by about 20 ps, so the 550 ps figure still holds, with the
 top's margins 20 to 40 ps larger than on the first estimate. These are hand
 estimates, and the placed top does not meet them yet. With its pipeline
-additions the top still misses by 1,048 ps at placement (run 007), and
-its paths from the issue register's write data to the banks' ``lk_wdata``
-pins by 716 ps, through the fan-out of one register to all eight banks.
+additions the top missed by 1,048 ps at placement (run 007), its paths
+from the issue register's write data to the banks' ``lk_wdata`` pins by
+716 ps, through the fan-out of one register to all eight banks. With one
+copy of the lookup fields and write data per column the top misses by
+820 ps (run 011), and the write-data paths to the banks by 182 ps.
 
 Each bank port therefore takes 550 ps outside the bank, on inputs and on
 outputs, which leaves 359 ps inside (332 ps after the uncertainty). A bank
