@@ -27,7 +27,8 @@ $(1)_PLACED  := $(BUILD)/$(1)/place
 $(1)_SCRIPTS := flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) \
                 $$(addprefix flow/common/,dont_use.tcl macros.tcl pins.tcl scan_swap.tcl \
                   place_checks.tcl place_repair.tcl)
-$(1)_ORFS     = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+# The stock flow's stages of one call run in order, even under make -j.
+$(1)_ORFS     = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$($(1)_WORK) \
                 SDC_FILE=$$(abspath $$($(1)_SDC)) NUM_CORES=$$(THREADS) $$(PNR_VARS) $$($(1)_EXTRA)
 
