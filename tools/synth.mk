@@ -85,16 +85,24 @@ equiv-llc_slice: $(BUILD)/llc_slice/synth/llc_slice.v tools/eqcheck/llc_slice.ya
 # ----------------------------------------------------------------------------
 # Equivalence, placed bank against RTL
 # ----------------------------------------------------------------------------
-# The layout's netlist has scan flops swapped in and taps added; it is
-# compared in functional mode against the synthesis reference.
+# The layout's netlist has scan flops swapped in and stitched, and taps
+# added; it is compared in functional mode (scan_en low). The RTL ties the
+# scan outputs low and the stitched netlist drives them from the chains, so
+# both the reference and the netlist copy leave the scan outputs out.
 
 .PHONY: equiv-llc_bank-placed
 
 PLACED_BANK_ODB := $(abspath $(BUILD))/llc_bank/pnr/results/asap7/llc_bank/base/3_place.odb
+PLACED_DIR      := $(BUILD_REAL)/llc_bank/placed
+REF_LIBS        := $(foreach lib,$(SYNTH_LIBS),--lib $(lib))
 
-equiv-llc_bank-placed: $(PLACED_BANK_ODB) $(BUILD)/llc_bank/synth/llc_bank.v tools/eqcheck/llc_bank_placed.yaml.in
-	mkdir -p $(BUILD_REAL)/llc_bank/placed $(BUILD_REAL)/llc_bank/eqcheck_placed
-	FLOW_ODB=$(PLACED_BANK_ODB) FLOW_NETLIST=$(BUILD_REAL)/llc_bank/placed/llc_bank.v \
+equiv-llc_bank-placed: $(PLACED_BANK_ODB) $(BANK_RTL) tools/eqcheck/llc_bank_placed.yaml.in
+	rm -rf $(PLACED_DIR) $(BUILD_REAL)/llc_bank/eqcheck_placed
+	mkdir -p $(PLACED_DIR) $(BUILD_REAL)/llc_bank/eqcheck_placed
+	set -o pipefail; $(GATESYN) ref --top llc_bank $(REF_LIBS) --remove-port scan_out \
+	  --findings $(PLACED_DIR)/llc_bank.ref.findings -o $(PLACED_DIR)/llc_bank.ref.v \
+	  $(BANK_RTL) 2>&1 | tee $(PLACED_DIR)/ref.log
+	FLOW_ODB=$(PLACED_BANK_ODB) FLOW_NETLIST=$(PLACED_DIR)/llc_bank.v FLOW_DROP_PORTS='scan_out*' \
 	  $(PNR_RUN) flow/common/write_netlist.tcl
 	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@THREADS@|$(EQ_THREADS)|" \
 	    tools/eqcheck/llc_bank_placed.yaml.in > $(BUILD_REAL)/llc_bank/eqcheck_placed/job.yaml
