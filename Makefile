@@ -77,20 +77,26 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 ci: ci-function ci-layout ci-early
 
+# Only one sign-off run goes at a time, since runs side by side share its
+# scratch files; the layout steps go beside them.
+SIGNOFF_THREADS ?= 8
+
 ci-function: ci-function-llc_bank ci-function-llc_slice
 
 # Coverage is judged once, at the top, whose runs reach every module.
 CI_CHECKS_llc_bank  := lock,design,bench,mutants
 CI_CHECKS_llc_slice := lock,design,bench,coverage,mutants
 
+ci-function-llc_slice: | ci-function-llc_bank
+
 ci-function-llc_bank ci-function-llc_slice: ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(CI_CHECKS_$*) \
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) --only $(CI_CHECKS_$*) \
 	  --out $(SIGNOFF_OUT)/ci-$*
 
 ci-layout: place-llc_bank check-floorplan-llc_bank check-floorplan-test equiv-llc_bank-placed
 
-ci-early: def-llc_bank synth-llc_slice
-	$(SIGNOFF) run signoff/llc_bank.toml -j $(THREADS) --early $(BUILD)/llc_bank/place/llc_bank.def \
+ci-early: def-llc_bank synth-llc_slice | ci-function-llc_slice
+	$(SIGNOFF) run signoff/llc_bank.toml -j $(SIGNOFF_THREADS) --early $(BUILD)/llc_bank/place/llc_bank.def \
 	  --out $(SIGNOFF_OUT)/ci-llc_bank-early
-	$(SIGNOFF) run signoff/llc_slice.toml -j $(THREADS) --early $(BUILD)/llc_slice/synth/llc_slice.v \
+	$(SIGNOFF) run signoff/llc_slice.toml -j $(SIGNOFF_THREADS) --early $(BUILD)/llc_slice/synth/llc_slice.v \
 	  --out $(SIGNOFF_OUT)/ci-llc_slice-early
