@@ -1001,11 +1001,11 @@ module llc_bank
 
 `ifndef SYNTHESIS
   // Slot phase alternates
-  a_slot_alternates: assert property (@(posedge clk) disable iff (!reset_n_q)
+  a_slot_alternates: assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
     slot_q |=> !slot_q);
 
   // Return beats never collide
-  a_one_return: assert property (@(posedge clk) disable iff (!reset_n_q)
+  a_one_return: assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
     forward_now |-> !(rsp_read || rsp_write));
 `endif
 

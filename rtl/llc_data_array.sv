@@ -136,7 +136,7 @@ module llc_data_array
 
 `ifndef SYNTHESIS
   // One column per edge
-  a_one_column: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_column: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (select & (select - 1'b1)) == '0);
 `endif
 

@@ -224,12 +224,12 @@ module llc_plru
 
 `ifndef SYNTHESIS
   // A locked way is never a victim
-  a_locked_never_victim: assert property (@(posedge clk) disable iff (!rst_n)
+  a_locked_never_victim: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     victim_found |-> !locked[victim_way]);
 
   // The tree is written only at compare edges, never at an edge that loads
   // the group rows of a lookup
-  a_group_stable: assert property (@(posedge clk) disable iff (!rst_n)
+  a_group_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     write_q |-> compare);
 `endif
 

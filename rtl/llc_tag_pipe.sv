@@ -607,23 +607,23 @@ module llc_tag_pipe
 
 `ifndef SYNTHESIS
   // No tag macro read and write in one cycle
-  a_tag_phase: assert property (@(posedge clk) disable iff (!rst_n)
+  a_tag_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(read && write_phase));
 
   // A locked way is never allocated
-  a_victim_unlocked: assert property (@(posedge clk) disable iff (!rst_n)
+  a_victim_unlocked: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fill_alloc |-> (victim_mask & cmp_locked) == '0);
 
   // Every change of the row is written back
-  a_row_written: assert property (@(posedge clk) disable iff (!rst_n)
+  a_row_written: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ((|set_entry) || (|clear_entry) || fill_alloc) |-> row_write);
 
   // The short parity check agrees with the full one on a matching way
-  a_match_parity: assert property (@(posedge clk) disable iff (!rst_n)
+  a_match_parity: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     reads_row |-> (way_match & way_bad) == '0);
 
   // At most one way hits
-  a_one_hit: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_hit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     reads_row |-> (way_match & (way_match - 1'b1)) == '0);
 `endif
 
