@@ -68,14 +68,15 @@ FORCE:
 # Continuous integration
 # ============================================================================
 # Function at both levels, the bank's layout through placement with its
-# checks and equivalence, and the early constraint run of every level.
+# checks and equivalence, the early constraint run of every level, and the
+# four-state reset bench.
 
 SIGNOFF     ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-function ci-function-llc_bank ci-function-llc_slice ci-layout ci-early
+.PHONY: ci ci-function ci-function-llc_bank ci-function-llc_slice ci-layout ci-early ci-reset
 
-ci: ci-function ci-layout ci-early
+ci: ci-function ci-layout ci-early ci-reset
 
 # Only one sign-off run goes at a time, since runs side by side share its
 # scratch files; the layout steps go beside them.
@@ -92,6 +93,9 @@ ci-function-llc_slice: | ci-function-llc_bank
 ci-function-llc_bank ci-function-llc_slice: ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) --only $(CI_CHECKS_$*) \
 	  --out $(SIGNOFF_OUT)/ci-$*
+
+# Control outputs known after reset, in four states, with the negative run
+ci-reset: reset-x reset-x-test
 
 ci-layout: place-llc_bank check-floorplan-llc_bank check-floorplan-test equiv-llc_bank-placed
 
