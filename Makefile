@@ -97,7 +97,8 @@ ci-function-llc_bank ci-function-llc_slice: ci-function-%:
 # Control outputs known after reset, in four states, with the negative run
 ci-reset: reset-x reset-x-test
 
-ci-layout: place-llc_bank check-floorplan-llc_bank check-floorplan-test equiv-llc_bank-placed
+ci-layout: place-llc_bank check-floorplan-llc_bank check-floorplan-test check-cells-llc_bank \
+           check-cells-test equiv-llc_bank-placed
 
 ci-early: def-llc_bank synth-llc_slice | ci-function-llc_slice
 	$(SIGNOFF) run signoff/llc_bank.toml -j $(SIGNOFF_THREADS) --early $(BUILD)/llc_bank/place/llc_bank.def \

@@ -9,6 +9,8 @@ BANK_ABSTRACT    := $(BUILD)/llc_bank/abstract
 llc_slice_INPUTS := $(BANK_ABSTRACT)/llc_bank.lef
 llc_slice_EXTRA  := BANK_VIEWS=$(abspath $(BANK_ABSTRACT))
 
+CELLS_STAGE ?= 3_place
+
 # ----------------------------------------------------------------------------
 # Per-level stages
 # ----------------------------------------------------------------------------
@@ -56,7 +58,7 @@ $$($(1)_PLACED)/$(1).def: $$($(1)_RESULTS)/3_place.odb
 	test -s $$@
 
 .PHONY: floorplan-$(1) place-$(1)-gpl place-$(1) def-$(1) early-$(1) check-floorplan-$(1) \
-        clean-flow-$(1)
+        check-cells-$(1) clean-flow-$(1)
 
 floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
 place-$(1)-gpl: $$($(1)_RESULTS)/3_3_place_gp.odb
@@ -69,6 +71,10 @@ early-$(1): $$($(1)_PLACED)/$(1).def
 check-floorplan-$(1): $$($(1)_RESULTS)/3_place.odb
 	CHECK_LEVEL=$(1) CHECK_ODB=$$< CHECK_CONFIG=flow/$(1)/config.mk \
 	$$(PNR_RUN) scripts/check_floorplan.tcl
+
+# SLVT share and hold-buffer area, on the latest stage named by CELLS_STAGE
+check-cells-$(1):
+	CHECK_ODB=$$($(1)_RESULTS)/$$(CELLS_STAGE).odb $$(PNR_RUN) scripts/check_cells.tcl
 
 clean-flow-$(1):
 	rm -rf $$($(1)_WORK) $$($(1)_PLACED)
@@ -152,3 +158,19 @@ check-floorplan-test: $(llc_bank_RESULTS)/3_place.odb
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(llc_bank_PLACED)/check_wrong_layer.log 2>&1
 	grep -q "FAIL: MAX_ROUTING_LAYER is M7" $(llc_bank_PLACED)/check_wrong_layer.log
 	@echo "floorplan check refused the wrong routing layer"
+
+# ----------------------------------------------------------------------------
+# Cell check, negative test
+# ----------------------------------------------------------------------------
+# The placed bank is spoiled in memory twice, every cell made SLVT and every
+# buffer taken as a hold buffer, and the check must refuse both.
+
+.PHONY: check-cells-test
+check-cells-test: $(llc_bank_RESULTS)/3_place.odb
+	mkdir -p $(llc_bank_PLACED)
+	for kind in slvt hold; do \
+	  ! CHECK_BREAK=$$kind CHECK_ODB=$< $(PNR_RUN) scripts/check_cells.tcl \
+	    > $(llc_bank_PLACED)/check_cells_$$kind.log 2>&1 || exit 1; \
+	  grep -q "cell check of llc_bank: FAILED" $(llc_bank_PLACED)/check_cells_$$kind.log || exit 1; \
+	done
+	@echo "cell check refused the SLVT and the hold-buffer spoils"
