@@ -598,9 +598,22 @@ module llc_tb;
     response_line_id = rsp_id;
   endfunction
 
+  // Lines written while an injection was armed, and those read back with it
+  bit    inject_open [addr_t];
+  addr_t inject_seen [$];
+
   function automatic void check_beat(request_t r, int beat);
     bit [255:0] expected;
     expected = r.expect_data[256*beat +: 256];
+    if (beat == 0 && rsp_status == 2'b01 && r.error_kind == ERROR_NONE && inject_open.exists(r.addr)) begin
+      inject_open.delete(r.addr);
+      inject_seen.push_back(r.addr);
+      corr_expected++;
+      if (rsp_data != expected)
+        fail($sformatf("read id %0h addr %s corrected beat %h expected %h", r.id, hex_addr(r.addr),
+                       rsp_data[63:0], expected[63:0]));
+      return;
+    end
     if (!status_ok_for(r, beat, rsp_status)) begin
       fail($sformatf("read id %0h addr %s beat %0d status %b, expected %b", r.id, hex_addr(r.addr), beat,
                      rsp_status, beat_status(r, beat)));
@@ -2374,6 +2387,28 @@ module llc_tb;
     end
     foreach (race[j]) release_fill(race[j]);
     wait_idle();
+
+    // Snoops of a dirty victim in every bank, with the victim's writeback
+    // let go in the cycles around the snoop's lookup. Twelve snoops per
+    // bank, so that every snoop queue entry meets every offset.
+    evictions_allowed = 1;
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int i = 0; i < 8; i++) send_write(fresh_line(62, bank), model.rand_line());
+      wait_idle();
+      step(20);
+      for (int delay = 0; delay < 12; delay++) begin
+        wb_block = 1;
+        send_write(fresh_line(62, bank), model.rand_line());
+        wait_writeback_presented(victim);
+        step(4);
+        send_snoop(delay % 2, victim);
+        step(delay);
+        wb_block = 0;
+        wait_snoops(200);
+        wait_idle();
+      end
+    end
+    evictions_allowed = 0;
     final_check();
   endtask
 
@@ -2904,6 +2939,80 @@ module llc_tb;
     wait_idle();
   endtask
 
+  // Injections in every bank. Lines of one bank: four sets of eight ways.
+  task automatic inject_every_bank();
+    bit [31:0] value;
+    bit        armed;
+
+    load_lines(8, 4, 8, 30, 40);
+    corr_expected = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      addr_t lines [$];
+      addr_t lost;
+      foreach (loaded[i]) if (loaded[i][2:0] == bank) lines.push_back(loaded[i]);
+
+      // Parity flip on a write hit's row, with a read hit of the same set in
+      // the next slot. The read takes the forwarded row and leaves the flip
+      // in the macro, so the written line is lost and its next read misses.
+      csr_write(CSR_ERR_PARITY, 0);
+      inject(bank, 2);
+      lost = lines[0];
+      send_write(lost, model.rand_line());
+      send_read(lines[4], 2);
+      wait_idle();
+      step(20);
+      model.golden[lost] = model.memory_line(lost);
+      model.forget_line(lost);
+      send_read(lost);
+      wait_idle();
+      step(20);
+      csr_read(CSR_ERR_PARITY, value);
+      if (value < 1 || value > 2)
+        fail($sformatf("bank %0d: tag parity error counted %0d times", bank, value));
+
+      // A single error acts on the first write only
+      inject(bank, 0);
+      model.injection_kind[lines[1]] = ERROR_SINGLE;
+      send_write(lines[1], model.rand_line());
+      send_write(lines[2], model.rand_line());
+      wait_idle();
+      step(16);
+      send_read(lines[1]);
+      send_read(lines[2]);
+      wait_idle();
+
+      // Register write in the middle of a write in every slot of the bank:
+      // exactly one of the lines written carries the error
+      inject_seen.delete();
+      for (int i = 8; i < lines.size(); i++) inject_open[lines[i]] = 1;
+      armed = 0;
+      fork
+        begin
+          step(6);
+          csr_write(CSR_INJECT, {26'h0, 2'd0, 1'b0, 3'(bank)});
+          armed = 1;
+        end
+      join_none
+      for (int i = 8; i < lines.size(); i++) send_write(lines[i], model.rand_line(), 2);
+      while (!armed) step();
+      if (request_queue.size() < 4) fail("bench: write stream ended before the injection was armed");
+      wait_idle();
+      step(16);
+      for (int i = 8; i < lines.size(); i++) send_read(lines[i]);
+      wait_idle();
+      if (inject_seen.size() != 1) begin
+        fail($sformatf("bank %0d: injection under a write stream acted on %0d lines", bank, inject_seen.size()));
+      end else begin
+        model.error_kind[inject_seen[0]]    = ERROR_SINGLE;
+        model.ever_injected[inject_seen[0]] = 1;
+      end
+      inject_open.delete();
+    end
+    csr_expect(CSR_ERR_CORR, 32'hFFFF_FFFF, corr_expected, "corrected errors of every bank");
+    csr_write(CSR_ERR_CORR, 0);
+    csr_write(CSR_ERR_PARITY, 0);
+  endtask
+
   task automatic test_errors();
     addr_t lines [$];
     cycle_limit = 25000;
@@ -2918,6 +3027,7 @@ module llc_tb;
     pool.delete();
     load_lines(8, 1, 4, 8, 10);
     error_round();
+    inject_every_bank();
     final_check(0, 0, -1);
   endtask
 
