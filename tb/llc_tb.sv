@@ -1810,10 +1810,11 @@ module llc_tb;
   task automatic test_same_line();
     addr_t lines [$];
     addr_t addr;
+    addr_t victim;
     addr_t other;
     addr_t set_lines [$];
 
-    cycle_limit = 20000;
+    cycle_limit = 30000;
     fill_latency_min = 16;
     fill_latency_max = 28;
     start_run();
@@ -1912,6 +1913,49 @@ module llc_tb;
       foreach (set_lines[i]) send_read(set_lines[i]);
       send_read(addr);
       wait_idle();
+    end
+
+    // A write retried on the pending fill of its line, then a read of the
+    // line one or two slots behind it, around the slot in which the fill
+    // installs. The read must return the written data.
+    fill_latency_min = 4;
+    fill_latency_max = 4;
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int delay = 0; delay < 16; delay++) begin
+        addr = fresh_line(60 + delay % 4, bank);
+        fill_hold_line[addr] = 1;
+        send_read(addr);
+        wait_memory_read(addr);
+        step(6);
+        release_fill(addr);
+        step(delay / 2);
+        send_write(addr, model.rand_line());
+        send_read(addr, 2 + 2 * (delay % 2));
+        wait_idle();
+      end
+    end
+    fill_latency_min = 16;
+    fill_latency_max = 28;
+
+    // A write retried on the writeback of its line, then a read of the line
+    // in the next slot, around the cycle in which the writeback completes.
+    // The read must return the written data, not the line written back.
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int i = 0; i < 8; i++) send_write(fresh_line(57, bank), model.rand_line());
+      wait_idle();
+      step(20);
+      for (int delay = 0; delay < 12; delay++) begin
+        wb_block = 1;
+        send_write(fresh_line(57, bank), model.rand_line());
+        wait_writeback_presented(victim);
+        step(10);
+        wb_block = 0;
+        step(delay);
+        send_write(victim, model.rand_line());
+        send_read(victim, 2);
+        wait_idle();
+        step(20);
+      end
     end
 
     final_check();
@@ -2418,6 +2462,8 @@ module llc_tb;
 
   task automatic test_car();
     addr_t lines [$];
+    addr_t held;
+    addr_t snooped [$];
     addr_t set_lines [$];
     addr_t old_locked;
     addr_t old_unlocked;
@@ -2555,6 +2601,37 @@ module llc_tb;
     send_read(old_unlocked);
     foreach (firmware[i]) if (i % 3 == 0) send_read(firmware[i]);
     wait_idle();
+
+    // An enable of an empty way ends while snoop writebacks wait at the
+    // memory port, because only flush writebacks keep a sequence busy. Two
+    // dirty lines of each bank are snooped, so that both writeback entries
+    // are used. The snoop queue takes four snoops, so the banks go in pairs.
+    csr_write(CSR_CAR_BASE, {7'h0, model.car_base});
+    for (int pair = 0; pair < 4; pair++) begin
+      snooped.delete();
+      for (int bank = 2 * pair; bank < 2 * pair + 2; bank++) begin
+        snooped.push_back(fresh_line(10, bank));
+        snooped.push_back(fresh_line(11, bank));
+      end
+      foreach (snooped[i]) send_write(snooped[i], model.rand_line());
+      wait_idle();
+      step(20);
+      wb_block = 1;
+      foreach (snooped[i]) send_snoop(0, snooped[i]);
+      wait_writeback_presented(held);
+      step(40);
+      car_transition = 1;
+      model.car_enable_start(8'h80);
+      csr_write(CSR_CAR_WAYS, 32'h80);
+      poll(CSR_STATUS, 32'h6, 32'h4, "enable beside held snoop writebacks", 1500);
+      if (!mem_wb_valid || mem_wb_addr != held) fail("snoop writeback not held through the enable");
+      wb_block = 0;
+      wait_idle();
+      model.car_enable_done();
+      car_transition = 0;
+      csr_expect(CSR_CAR_STATE, 32'hFF_FFFF, 32'h80, "locked way");
+      car_teardown(8'h00);
+    end
     final_check();
   endtask
 
