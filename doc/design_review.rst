@@ -44,7 +44,9 @@ status table of the README.
        writeback lines and is retried on a match. A fill entry stops
        matching at the compare of its own install (ordering rules 2 and 3).
      - ``same_line`` (pairs on a missing line at spacings 2 to 8, a read
-       retried behind a pending fill). Models ``pipe_snoop``,
+       retried behind a pending fill, and in every bank a write retried on
+       a fill that installs in the next free slot, followed one or two
+       slots later by a read of the line). Models ``pipe_snoop``,
        ``pipe_live``. Counterexamples ``cex_fill_match``,
        ``cex_history``, ``cex_top_delay``, ``cex_retry_queue``.
    * - R2
@@ -110,12 +112,14 @@ status table of the README.
        snoop that meets a write-miss fill retries, and one that meets a
        writeback waits for it (rule 5).
      - ``snoop_race`` (invalidating snoop while memory holds the fill back,
-       around the install, while the read waits for a fill entry, and a
-       random race on a few lines). Testbench check of no memory read of a
-       line while its snoop is open. Models ``msg_snoop``, ``pipe_snoop``,
-       ``pipe_live``. Counterexamples ``cex_msg_hold``, ``cex_pipe_hold``,
-       ``cex_msg_order``, ``cex_pipe_order``, ``cex_no_install``,
-       ``cex_write_fill``, ``cex_serial``.
+       around the install, while the read waits for a fill entry, a random
+       race on a few lines, and snoops of a dirty victim in every bank
+       whose writeback is let go around the snoop's lookup, so that each
+       snoop queue entry meets each offset). Testbench check of no memory
+       read of a line while its snoop is open. Models ``msg_snoop``,
+       ``pipe_snoop``, ``pipe_live``. Counterexamples ``cex_msg_hold``,
+       ``cex_pipe_hold``, ``cex_msg_order``, ``cex_pipe_order``,
+       ``cex_no_install``, ``cex_write_fill``, ``cex_serial``.
    * - R8
      - high
      - Reads every two or three cycles leave no free pair of return slots,
@@ -134,7 +138,9 @@ status table of the README.
      - Ways become lock-pending at once. Teardown holds requests to the
        window lines of the closing ways from the start of the flush until
        release (rule 7).
-     - ``car`` (enable six ways while a fill is held). ``teardown``
+     - ``car`` (enable six ways while a fill is held, and an enable that
+       must end while snoop writebacks of every bank wait at the memory
+       port, since only flush writebacks keep a sequence busy). ``teardown``
        (requests to the closing ways wait for the whole flush). Testbench
        checks that CAR busy stays 1 while a flush writeback waits on
        ``mem_wb_`` and that every line of a released way is written back
@@ -150,7 +156,11 @@ status table of the README.
        and turns each register write into one core-cycle strobe. The error
        counters live in the core domain.
      - ``errors`` (the injection acts once, errors in two banks back to
-       back, both slot alignments against ``reg_clk``).
+       back, both slot alignments against ``reg_clk``). In every bank, a
+       single error acts on the first write only, an ``INJECT`` write in
+       the middle of a write in every slot acts on exactly one line, and a
+       tag parity flip stays in the macro when a read hit of its set comes
+       in the next slot, so the written line is lost.
    * - R11
      - medium
      - An asynchronously asserted register reset loads a partial window
