@@ -598,9 +598,22 @@ module llc_tb;
     response_line_id = rsp_id;
   endfunction
 
+  // Lines written while an injection was armed, and those read back with it
+  bit    inject_open [addr_t];
+  addr_t inject_seen [$];
+
   function automatic void check_beat(request_t r, int beat);
     bit [255:0] expected;
     expected = r.expect_data[256*beat +: 256];
+    if (beat == 0 && rsp_status == 2'b01 && r.error_kind == ERROR_NONE && inject_open.exists(r.addr)) begin
+      inject_open.delete(r.addr);
+      inject_seen.push_back(r.addr);
+      corr_expected++;
+      if (rsp_data != expected)
+        fail($sformatf("read id %0h addr %s corrected beat %h expected %h", r.id, hex_addr(r.addr),
+                       rsp_data[63:0], expected[63:0]));
+      return;
+    end
     if (!status_ok_for(r, beat, rsp_status)) begin
       fail($sformatf("read id %0h addr %s beat %0d status %b, expected %b", r.id, hex_addr(r.addr), beat,
                      rsp_status, beat_status(r, beat)));
@@ -1797,10 +1810,11 @@ module llc_tb;
   task automatic test_same_line();
     addr_t lines [$];
     addr_t addr;
+    addr_t victim;
     addr_t other;
     addr_t set_lines [$];
 
-    cycle_limit = 20000;
+    cycle_limit = 30000;
     fill_latency_min = 16;
     fill_latency_max = 28;
     start_run();
@@ -1899,6 +1913,49 @@ module llc_tb;
       foreach (set_lines[i]) send_read(set_lines[i]);
       send_read(addr);
       wait_idle();
+    end
+
+    // A write retried on the pending fill of its line, then a read of the
+    // line one or two slots behind it, around the slot in which the fill
+    // installs. The read must return the written data.
+    fill_latency_min = 4;
+    fill_latency_max = 4;
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int delay = 0; delay < 16; delay++) begin
+        addr = fresh_line(60 + delay % 4, bank);
+        fill_hold_line[addr] = 1;
+        send_read(addr);
+        wait_memory_read(addr);
+        step(6);
+        release_fill(addr);
+        step(delay / 2);
+        send_write(addr, model.rand_line());
+        send_read(addr, 2 + 2 * (delay % 2));
+        wait_idle();
+      end
+    end
+    fill_latency_min = 16;
+    fill_latency_max = 28;
+
+    // A write retried on the writeback of its line, then a read of the line
+    // in the next slot, around the cycle in which the writeback completes.
+    // The read must return the written data, not the line written back.
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int i = 0; i < 8; i++) send_write(fresh_line(57, bank), model.rand_line());
+      wait_idle();
+      step(20);
+      for (int delay = 0; delay < 12; delay++) begin
+        wb_block = 1;
+        send_write(fresh_line(57, bank), model.rand_line());
+        wait_writeback_presented(victim);
+        step(10);
+        wb_block = 0;
+        step(delay);
+        send_write(victim, model.rand_line());
+        send_read(victim, 2);
+        wait_idle();
+        step(20);
+      end
     end
 
     final_check();
@@ -2374,6 +2431,28 @@ module llc_tb;
     end
     foreach (race[j]) release_fill(race[j]);
     wait_idle();
+
+    // Snoops of a dirty victim in every bank, with the victim's writeback
+    // let go in the cycles around the snoop's lookup. Twelve snoops per
+    // bank, so that every snoop queue entry meets every offset.
+    evictions_allowed = 1;
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int i = 0; i < 8; i++) send_write(fresh_line(62, bank), model.rand_line());
+      wait_idle();
+      step(20);
+      for (int delay = 0; delay < 12; delay++) begin
+        wb_block = 1;
+        send_write(fresh_line(62, bank), model.rand_line());
+        wait_writeback_presented(victim);
+        step(4);
+        send_snoop(delay % 2, victim);
+        step(delay);
+        wb_block = 0;
+        wait_snoops(200);
+        wait_idle();
+      end
+    end
+    evictions_allowed = 0;
     final_check();
   endtask
 
@@ -2383,6 +2462,8 @@ module llc_tb;
 
   task automatic test_car();
     addr_t lines [$];
+    addr_t held;
+    addr_t snooped [$];
     addr_t set_lines [$];
     addr_t old_locked;
     addr_t old_unlocked;
@@ -2520,6 +2601,37 @@ module llc_tb;
     send_read(old_unlocked);
     foreach (firmware[i]) if (i % 3 == 0) send_read(firmware[i]);
     wait_idle();
+
+    // An enable of an empty way ends while snoop writebacks wait at the
+    // memory port, because only flush writebacks keep a sequence busy. Two
+    // dirty lines of each bank are snooped, so that both writeback entries
+    // are used. The snoop queue takes four snoops, so the banks go in pairs.
+    csr_write(CSR_CAR_BASE, {7'h0, model.car_base});
+    for (int pair = 0; pair < 4; pair++) begin
+      snooped.delete();
+      for (int bank = 2 * pair; bank < 2 * pair + 2; bank++) begin
+        snooped.push_back(fresh_line(10, bank));
+        snooped.push_back(fresh_line(11, bank));
+      end
+      foreach (snooped[i]) send_write(snooped[i], model.rand_line());
+      wait_idle();
+      step(20);
+      wb_block = 1;
+      foreach (snooped[i]) send_snoop(0, snooped[i]);
+      wait_writeback_presented(held);
+      step(40);
+      car_transition = 1;
+      model.car_enable_start(8'h80);
+      csr_write(CSR_CAR_WAYS, 32'h80);
+      poll(CSR_STATUS, 32'h6, 32'h4, "enable beside held snoop writebacks", 1500);
+      if (!mem_wb_valid || mem_wb_addr != held) fail("snoop writeback not held through the enable");
+      wb_block = 0;
+      wait_idle();
+      model.car_enable_done();
+      car_transition = 0;
+      csr_expect(CSR_CAR_STATE, 32'hFF_FFFF, 32'h80, "locked way");
+      car_teardown(8'h00);
+    end
     final_check();
   endtask
 
@@ -2904,6 +3016,80 @@ module llc_tb;
     wait_idle();
   endtask
 
+  // Injections in every bank. Lines of one bank: four sets of eight ways.
+  task automatic inject_every_bank();
+    bit [31:0] value;
+    bit        armed;
+
+    load_lines(8, 4, 8, 30, 40);
+    corr_expected = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      addr_t lines [$];
+      addr_t lost;
+      foreach (loaded[i]) if (loaded[i][2:0] == bank) lines.push_back(loaded[i]);
+
+      // Parity flip on a write hit's row, with a read hit of the same set in
+      // the next slot. The read takes the forwarded row and leaves the flip
+      // in the macro, so the written line is lost and its next read misses.
+      csr_write(CSR_ERR_PARITY, 0);
+      inject(bank, 2);
+      lost = lines[0];
+      send_write(lost, model.rand_line());
+      send_read(lines[4], 2);
+      wait_idle();
+      step(20);
+      model.golden[lost] = model.memory_line(lost);
+      model.forget_line(lost);
+      send_read(lost);
+      wait_idle();
+      step(20);
+      csr_read(CSR_ERR_PARITY, value);
+      if (value < 1 || value > 2)
+        fail($sformatf("bank %0d: tag parity error counted %0d times", bank, value));
+
+      // A single error acts on the first write only
+      inject(bank, 0);
+      model.injection_kind[lines[1]] = ERROR_SINGLE;
+      send_write(lines[1], model.rand_line());
+      send_write(lines[2], model.rand_line());
+      wait_idle();
+      step(16);
+      send_read(lines[1]);
+      send_read(lines[2]);
+      wait_idle();
+
+      // Register write in the middle of a write in every slot of the bank:
+      // exactly one of the lines written carries the error
+      inject_seen.delete();
+      for (int i = 8; i < lines.size(); i++) inject_open[lines[i]] = 1;
+      armed = 0;
+      fork
+        begin
+          step(6);
+          csr_write(CSR_INJECT, {26'h0, 2'd0, 1'b0, 3'(bank)});
+          armed = 1;
+        end
+      join_none
+      for (int i = 8; i < lines.size(); i++) send_write(lines[i], model.rand_line(), 2);
+      while (!armed) step();
+      if (request_queue.size() < 4) fail("bench: write stream ended before the injection was armed");
+      wait_idle();
+      step(16);
+      for (int i = 8; i < lines.size(); i++) send_read(lines[i]);
+      wait_idle();
+      if (inject_seen.size() != 1) begin
+        fail($sformatf("bank %0d: injection under a write stream acted on %0d lines", bank, inject_seen.size()));
+      end else begin
+        model.error_kind[inject_seen[0]]    = ERROR_SINGLE;
+        model.ever_injected[inject_seen[0]] = 1;
+      end
+      inject_open.delete();
+    end
+    csr_expect(CSR_ERR_CORR, 32'hFFFF_FFFF, corr_expected, "corrected errors of every bank");
+    csr_write(CSR_ERR_CORR, 0);
+    csr_write(CSR_ERR_PARITY, 0);
+  endtask
+
   task automatic test_errors();
     addr_t lines [$];
     cycle_limit = 25000;
@@ -2918,6 +3104,7 @@ module llc_tb;
     pool.delete();
     load_lines(8, 1, 4, 8, 10);
     error_round();
+    inject_every_bank();
     final_check(0, 0, -1);
   endtask
 
