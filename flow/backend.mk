@@ -36,6 +36,12 @@ $(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb flow/common/cts_sram_deta
 # Global routing is judged on its own first: overflow and timing there decide
 # whether the detailed router is worth its run time.
 
+# A floorplan is judged by a global route of the placed bank, before the tree.
+.PHONY: grt-llc_bank-placed
+grt-llc_bank-placed: $(BANK_RESULTS)/3_place.odb
+	$(llc_bank_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/place_route.tcl \
+	    RUN_LOG_NAME_STEM=3_place_grt
+
 $(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb
 	$(llc_bank_ORFS) do-5_1_grt
 	$(call bank_stage_report,5_1_grt,5_1_grt.odb,5_1_grt.sdc,global_routing)
