@@ -24,25 +24,34 @@ proc ports_matching {patterns} {
 # group gets a share of the stretch in proportion to its number of ports.
 # Returns the ports constrained.
 proc place_groups_on_edge {edge from to groups} {
-  set total 0
-  set placed {}
+  set lists {}
   foreach {name patterns} $groups {
-    set members($name) [ports_matching $patterns]
-    if {[llength $members($name)] == 0} {
+    set members [ports_matching $patterns]
+    if {[llength $members] == 0} {
       error "pins: group $name matches no port"
     }
-    incr total [llength $members($name)]
-    lappend placed {*}$members($name)
+    lappend lists $name $members
+  }
+  return [place_lists_on_edge $edge $from $to $lists]
+}
+
+# The same for groups given as lists of port names
+proc place_lists_on_edge {edge from to lists} {
+  set total 0
+  set placed {}
+  foreach {name members} $lists {
+    incr total [llength $members]
+    lappend placed {*}$members
   }
 
   set start $from
-  foreach {name patterns} $groups {
-    set share [expr {($to - $from) * [llength $members($name)] / double($total)}]
+  foreach {name members} $lists {
+    set share [expr {($to - $from) * [llength $members] / double($total)}]
     set end [expr {$start + $share}]
     set_io_pin_constraint -region [format "%s:%.3f-%.3f" $edge $start $end] \
-        -pin_names $members($name)
+        -pin_names $members
     puts [format "pins %-10s %4d on %s %8.3f to %8.3f" $name \
-        [llength $members($name)] $edge $start $end]
+        [llength $members] $edge $start $end]
     set start $end
   }
   return $placed

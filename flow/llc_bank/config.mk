@@ -27,12 +27,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core 172.80 x 137.43 um, sized for 54% utilization at placement. The
-# height holds the 84 um data band, a 16-row gap and the 46.8 um tag macro,
-# which leaves 11 um of the die for nets that cross the bank beside the tag.
-# The width leaves data channels of 9.76 um, and with 12 um gaps the top
-# comes to exactly 2.5:1. Each channel row ends in a tap cell, so narrow
-# channels stay tapped.
+# Core 172.80 x 137.43 um, sized for 54% utilization at placement, and with
+# 12 um gaps the top comes to exactly 2.5:1. The check-bit column takes
+# 19.22 um of the data band's width, which leaves data channels of 4.96 um.
+# Each channel row ends in a tap cell, so narrow channels stay tapped.
 
 export DIE_AREA  = 0 0 174.96 141.75
 export CORE_AREA = 1.08 2.16 173.88 139.59
@@ -40,8 +38,9 @@ export CORE_AREA = 1.08 2.16 173.88 139.59
 export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X    = 0.54
 export MACRO_ROWS_HALO_Y    = 0.54
-export MIN_CHANNEL_WIDTH    = 8.0
-export PORT_BAND_GAP        = 16
+export MIN_CHANNEL_WIDTH    = 4.5
+export CHECK_CHANNEL_WIDTH  = 2.5
+export NORTH_CORRIDOR       = 6.0
 export HOLD_BUFFER_CELL     = BUFx2_ASAP7_75t_L
 export HOLD_BUFFERS_PER_PIN = 5
 export KEEPOUT_FILL         = 0.6
@@ -68,6 +67,8 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M5
+export FASTROUTE_TCL          = $(LEVEL_DIR)/fastroute.tcl
+export VERTICAL_LAYER_ADJUSTMENT = 0.10
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

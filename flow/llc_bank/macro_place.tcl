@@ -1,5 +1,5 @@
 # ============================================================================
-# macro_place.tcl : bank data band and port band
+# macro_place.tcl : bank data band and tag corner
 # ============================================================================
 
 source $::env(FLOW_COMMON)/macros.tcl
@@ -40,49 +40,67 @@ lassign [master_size $tag_master]   tag_w   tag_h
 set row_h [um [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 
 # ----------------------------------------------------------------------------
-# Data band
+# Check-bit column
+# ----------------------------------------------------------------------------
+# The four check-bit macros stand at the west end of the data band, two
+# stacks of two facing each other across their own pin channel. Under 42 um
+# macros in the port band no more than 11 um of height was left for the
+# nets that cross the bank (run 012).
+
+set top_y      [snap [expr {$y1 - $data_h}] $y0 $row_h]
+set check_gap  $::env(CHECK_CHANNEL_WIDTH)
+set check_x(0) $x0
+set check_x(1) [expr {$x0 + $check_w + $check_gap}]
+
+place_fixed $check_macro(0) $check_x(0) $top_y                     MY
+place_fixed $check_macro(1) $check_x(0) [expr {$top_y + $check_h}] MY
+place_fixed $check_macro(2) $check_x(1) $top_y                     R0
+place_fixed $check_macro(3) $check_x(1) [expr {$top_y + $check_h}] R0
+
+# ----------------------------------------------------------------------------
+# Data columns
 # ----------------------------------------------------------------------------
 # Column c is a facing pair: the low half mirrored about y with its pins on
 # the east edge, the high half as drawn with its pins on the west edge, and
-# the shared logic channel between them. Pairs stand back to back across the
-# core width.
+# the shared logic channel between them. Pairs stand back to back east of
+# the check-bit column.
+#
+# A channel cannot pass a column's 256 read and 256 write nets at one end,
+# so every macro east of the tag stands NORTH_CORRIDOR below the core top.
+# The write data then reach the channels from the corridor above them, and
+# the read data leave at the bottom. The low half of column 0 stays at the
+# top, which keeps a strip under it for the check-bit nets.
 
-set pair_w    [expr {($x1 - $x0) / 4.0}]
-set channel_w [expr {$pair_w - 2.0 * $data_w}]
+set band_x    [expr {$check_x(1) + $check_w}]
+set channel_w [expr {($x1 - $band_x - 8.0 * $data_w) / 4.0}]
 if {$channel_w < $::env(MIN_CHANNEL_WIDTH)} {
   error "floorplan: data channel of [format %.2f $channel_w] um is too narrow"
 }
-
-set data_y [snap [expr {$y1 - $data_h}] $y0 $row_h]
+set pair_w [expr {2.0 * $data_w + $channel_w}]
+set low_y  [snap [expr {$y1 - $data_h - $::env(NORTH_CORRIDOR)}] $y0 $row_h]
+if {$low_y < $y0} {
+  error "floorplan: the north corridor leaves no port band"
+}
 
 for {set c 0} {$c < 4} {incr c} {
-  set pair_x [expr {$x0 + $c * $pair_w}]
-  place_fixed $data_macro($c,0) $pair_x $data_y MY
-  place_fixed $data_macro($c,1) [expr {$pair_x + $data_w + $channel_w}] $data_y R0
+  set pair_x [expr {$band_x + $c * $pair_w}]
+  place_fixed $data_macro($c,0) $pair_x [expr {$c == 0 ? $top_y : $low_y}] MY
+  place_fixed $data_macro($c,1) [expr {$pair_x + $data_w + $channel_w}] $low_y R0
   set channel_x($c) [expr {$pair_x + $data_w}]
 }
 
 # ----------------------------------------------------------------------------
-# Port band
+# Tag macro
 # ----------------------------------------------------------------------------
-# The tag macro stands on the core edge under the back-to-back halves of
-# columns 0 and 1, mirrored so that its pins face channel 1. Only 11 um of
-# height is left beside it for nets to cross the bank, so it goes where the
-# fewest nets cross, and the ports start east of it. Each check-bit macro
-# stands under a data half with its pins facing its column's channel, column
-# 3's under the outer half, where no net has to pass it. A gap of
-# PORT_BAND_GAP rows under the data band carries the set, way and write data
-# across the columns.
+# The tag stands in the south-west corner under the check-bit column and the
+# low half of column 0, mirrored so that its pins face east into the port
+# band. No data channel ends on it, so no column has to cross it.
 
-set band_top [snap [expr {$data_y - $::env(PORT_BAND_GAP) * $row_h}] $y0 $row_h]
-
-place_fixed [lindex $tag_macros 0] [expr {$channel_x(0) + $channel_w}] $y0 MY
-
-set check_y [expr {$band_top - $check_h}]
-place_fixed $check_macro(0) [expr {$channel_x(0) - $check_w}]   $check_y MY
-place_fixed $check_macro(1) [expr {$channel_x(1) + $channel_w}] $check_y R0
-place_fixed $check_macro(2) [expr {$channel_x(2) + $channel_w}] $check_y R0
-place_fixed $check_macro(3) [expr {$channel_x(3) + $channel_w}] $check_y R0
+set tag [lindex $tag_macros 0]
+if {$x0 + $tag_w > $channel_x(0)} {
+  error "floorplan: tag macro reaches under the channel of column 0"
+}
+place_fixed $tag $x0 $y0 MY
 
 # ----------------------------------------------------------------------------
 # Hold-buffer keep-outs
