@@ -9,7 +9,9 @@ The plan of the slice was reviewed before design work began, with only the
 requirements and the plan as input. A fault was accepted only with a
 concrete failing case, and each was fixed in the plan before the RTL was
 written. A second review of the fixed plan found six more cases, listed as
-S1 to S6, whose fixes are part of the specification.
+S1 to S6, whose fixes are part of the specification. Row F1 records a
+fault that the bank's global routing showed later (runs 009 and 012), with
+the change it made to the floorplan.
 
 
 Review table
@@ -283,6 +285,23 @@ status table of the README.
        placement parasitics. Planned: the check at the B0 values on the
        routed A0 bank and top, which needs the routed design, the top's
        repair, and the hold-buffer area script.
+   * - F1
+     - high
+     - The tag macro (46.8 um tall) and the check-bit macros (42 um) in
+       the bank's port band leave at most 11 um of its 53 um height for
+       the nets that cross the bank under the data band. Beside the tag
+       6.4 um remain for the 522 nets of column 0, and global routing of
+       the placed bank overflows by 127,579 to 143,629 tracks.
+     - The check-bit macros form a column of two facing stacks at the west
+       end of the data band, and the tag stands in the south-west corner
+       under that column and the low half of column 0, so that no data
+       channel ends on a macro. The data macros east of the tag stand 6 um
+       below the core top. The data channels narrow to 4.96 um and still
+       overflow by 7,007 tracks, because each must pass 523 nets. The
+       outline is open until the macros are turned or the bank grows.
+     - Global route of the placed bank (``make grt-llc_bank-placed``,
+       run 012) and the floorplan check, which passes on orientations and
+       keep-outs and fails on utilization (48.5%).
 
 
 Cases found sound

@@ -623,13 +623,25 @@ Bank
 The bank is drawn with its port edge at the south. The eight data macros
 stand upright in a data band 84 um tall along the north edge, in four
 facing pairs. One macro of each pair is mirrored about the y axis so that
-the pin edges of both face a shared logic channel. The tag macro, the four
-check-bit macros (upright, each under its column) and the port registers
-lie in a port band along the south edge. No macro is rotated, because
-their pins would then run against the M4 direction. All signal pins are on
-the south edge. Rows shorter than 14 um beside a macro get no tap cells,
-and a cell placed there would be farther from a tap than the 30 um that
-the kit allows, so the floorplan leaves no such rows open for placement.
+the pin edges of both face a shared logic channel. The four check-bit
+macros form a column at the west end of the data band, two stacks of two
+facing each other across their own pin channel. The tag macro stands in
+the south-west corner under the check-bit column and the low half of
+column 0, mirrored so that its pins face east into the port band. The
+port registers and the rest of the logic lie in the port band east of the
+tag. No macro is rotated, because their pins would then run against the
+M4 direction and their M4 supply bars parallel to the M5 straps. All
+signal pins are on the south edge. Rows shorter than 14 um beside a macro
+get no tap cells, and a cell placed there would be farther from a tap than
+the 30 um that the kit allows, so the floorplan leaves no such rows open
+for placement.
+
+The tag and check-bit macros first stood in the port band. There they
+left at most 11 um of its 53 um height for the nets that cross the bank,
+and global routing overflowed by 127,579 to 143,629 tracks (runs 009 and
+012). In the check-bit column they cut no crossing, and the column and the
+low half of column 0 together are 35.94 um wide, so the 33.25 um tag fits
+under them without closing a data channel.
 
 The macro area of a bank is derived in the following table.
 
@@ -650,29 +662,34 @@ The core area of the bank follows as
 
    W \cdot H = A_{macro} + A_{cell} / 0.54
 
-The macros set a floor under the outline. The core is at least the
-84 um data band and the 46.8 um tag macro high, plus the gap under the
-data band and the port rows. Its width is the four macro pairs,
-8 x 16.72 = 133.76 um, plus four pin channels.
-
 The placed netlist of run 004 holds 5,014 um² of cells, so 54% needs a core
-of 14,196 + 5,014 / 0.54 = 23,481 um². A gap of 16 rows under the data band
-and about eight port rows give a core 137.43 um high, and channels of
-9.76 um give a core 172.80 um wide (23,748 um²). The die is therefore
-174.96 x 141.75 um. The outline reached 53.2% at placement in run 007, and
-the floorplan check holds 54% within 3 points. The clock tree and its
-repair raise the cell area to 5,882 um² (run 008), about 62%.
+of 14,196 + 5,014 / 0.54 = 23,481 um². The core is 172.80 x 137.43 um
+(23,748 um²) and the die 174.96 x 141.75 um. The width holds the eight data
+macros (133.76 um), the check-bit column (2 x 8.36 um and a 2.5 um pin
+channel) and four data channels of 4.96 um. At the west end the height
+holds the tag (46.8 um), a strip of 6.4 um through which the check-bit
+nets leave their channel, and the check-bit column (84 um). Every data
+macro east of the tag stands 6 um below the core top, and the corridor
+above them lets write data enter a channel from the top while read data
+leave at the bottom. The port band under them is 47.2 um high.
 
-The router has not accepted this outline. The placer put the most crowded
-5% of the bank at 1.90 times the horizontal routing target (run 007), and
-global routing in run 008 failed with 214,689 tracks missing and 72% of the
-bank over capacity. The overflow lies mostly in the 20 um above the south
-edge, where the pins and port registers meet, in the gap under the data
-band, and across the middle of the bank, where the back-to-back data
-macros of columns 1 and 2 and the tag macro leave 850 tracks for 3,514
-nets. A wider bank or more port rows, a channel between columns 1 and 2,
-or pins on a second edge must be chosen before the outline is frozen, and
-the top outline then follows.
+The outline reached 53.2% at placement in run 007, and the floorplan check
+holds 54% within 3 points. On the present floorplan the shorter wires need
+fewer repair buffers, and the placed cells come to 4,632 um², 48.5% (run
+012), so the check fails on utilization. A core sized for 54% would lose
+the strip under the check-bit column. The clock tree and its repair raised
+the cell area by 16% in run 008.
+
+The router has not accepted this outline either. Global routing of the
+placed bank overflows by 7,007 tracks, all of it at the data channels
+(run 012). Each channel serves two data macros and must pass 523 nets
+(256 read bits, 256 write bits, the address and three controls) on the M3
+and M5 tracks inside it, because M2 and M4 are closed over the macros. A
+channel of 4.96 um offers about 200 tracks at each end. Channels of 9.76 um
+would suffice, but without the check-bit column the tag covers channel 0
+or cuts the port band. A bank that routes needs the tag and check-bit
+macros turned with power grids of their own, a taller outline, or M6 in the
+bank, and this must be settled together with the top's outline.
 
 Top
 ---
@@ -709,9 +726,8 @@ sits in the spine under that column.
 Pins
 ----
 
-The bank's pins all lie on its port edge. They are counted in the
-following table against the M5 tracks of the 174.96 um edge (48 nm pitch,
-3,645 tracks).
+The bank's pins all lie on its port edge, east of the tag macro, on M3
+and M5. They are counted in the following table.
 
 ===========================================================  ======
 Group                                                        Pins
@@ -727,12 +743,15 @@ scan out                                                     4
 all                                                          1,195
 ===========================================================  ======
 
-The pins use 33% of the edge tracks, and at a pitch of two tracks they
-span 115 um of the 175 um edge. From west to east the groups are fill,
-lookup, return, clock and scan, writeback, outcome and write data, so the
-return and writeback data sit under the centre of the four columns (run
-005). The track supply at the edge is sufficient, but the pins and the port
-registers together crowd the rows behind the edge (run 008).
+The pins span 136.6 um, from 2 um east of the tag to 2 um short of the east
+edge, where M3 and M5 offer 6,640 tracks. From west to east they hold the
+lookup ports, the outcome ports, the control ports of the return,
+writeback and fill interfaces, and then 32 data slices. Each slice holds
+the same eight bits of the fill, write, return and writeback data, and the
+clock, reset and scan ports stand between slices 15 and 16. Every data bit
+goes to all four columns, so no order puts a column's data under it, and
+the slices keep each bit's fill buffer, write select, correction and
+writeback buffer beside its pins (run 012).
 
 The top's pins are counted in the following table. North and south pins
 are on M7 (64 nm pitch), west and east pins on M6.

@@ -44,3 +44,13 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 010-llc_slice-L,placement,-1.491,-3912.328,,,,,113542
 010-llc_slice,placement,-1.048,-2109.331,,,,,114410
 011-llc_slice,placement,-0.820,-859.300,,,,,44364
+012-llc_bank-A,placement,0.032,0.000,,,,5020.0,
+012-llc_bank-A-grt,global route,-0.099,-3.481,,143629,,,
+012-llc_bank-F1,placement,0.017,0.000,,,,,
+012-llc_bank-F1-grt,global route,-0.049,-0.142,,18815,,,
+012-llc_bank-F1L,placement,-0.006,-0.032,,,,,
+012-llc_bank-F1L-grt,global route,,,,7963,,,
+012-llc_bank,placement,-0.001,-0.001,,,,4632.0,32489
+012-llc_bank-grt,global route,-0.158,-2.151,,7007,,,
+012-llc_bank-cts,clock tree,-0.045,-2.486,0.0000,,,4891.2,32527
+012-llc_bank-cts-grt,global route,-0.156,-20.627,,7751,,,
