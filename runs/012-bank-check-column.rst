@@ -178,12 +178,18 @@ The worst setup paths end at the tag macro's address pins and at
 in the port band alone and no longer in the channels. The overflow after
 the tree is on M2 982, M3 1,501, M4 2,800 and M5 2,468 tracks.
 
-8. Not run
-==========
+8. Checks and what was not run
+==============================
+
+The placed netlist is proved equal to the RTL (``make
+equiv-llc_bank-placed``), and the scan shift simulation of it passes on
+all four chains (1,645, 1,645, 1,645 and 1,646 flops). The floorplan check
+passes on layers, pin sides, orientations (R0 and MY, as before, so the
+check was not changed), keep-outs and scan chains, and fails on
+utilization. Its negative test (``make check-floorplan-test``) still
+refuses a wrong top layer.
 
 Detailed routing was not run, because the global route overflows. The
-floorplan check passes on layers, pin sides, orientations (R0 and MY, as
-before, so the check was not changed), keep-outs and scan chains, and
-fails on utilization. The equivalence check of the placed netlist, the
-scan shift simulation and the early sign-off run were not repeated on
-this floorplan.
+early sign-off run was not repeated on this floorplan, and the bank's
+abstract for the top was not rebuilt, so the top still sees the pins of
+run 009.
