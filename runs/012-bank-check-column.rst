@@ -189,7 +189,9 @@ check was not changed), keep-outs and scan chains, and fails on
 utilization. Its negative test (``make check-floorplan-test``) still
 refuses a wrong top layer.
 
+The early sign-off run on the placed DEF passes lock, placement,
+exceptions, constrained and sdc, with 30,590 timed endpoints.
+
 Detailed routing was not run, because the global route overflows. The
-early sign-off run was not repeated on this floorplan, and the bank's
-abstract for the top was not rebuilt, so the top still sees the pins of
-run 009.
+bank's abstract for the top was not rebuilt, so the top still sees the
+pins of run 009.

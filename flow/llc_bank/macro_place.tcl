@@ -45,7 +45,7 @@ set row_h [um [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 # The four check-bit macros stand at the west end of the data band, two
 # stacks of two facing each other across their own pin channel. Under 42 um
 # macros in the port band no more than 11 um of height was left for the
-# nets that cross the bank (run 012).
+# nets that cross the bank.
 
 set top_y      [snap [expr {$y1 - $data_h}] $y0 $row_h]
 set check_gap  $::env(CHECK_CHANNEL_WIDTH)
