@@ -58,18 +58,21 @@ place_fixed $check_macro(2) $check_x(1) $top_y                     R0
 place_fixed $check_macro(3) $check_x(1) [expr {$top_y + $check_h}] R0
 
 # ----------------------------------------------------------------------------
-# Data columns
+# Data pairs
 # ----------------------------------------------------------------------------
-# Column c is a facing pair: the low half mirrored about y with its pins on
-# the east edge, the high half as drawn with its pins on the west edge, and
-# the shared logic channel between them. Pairs stand back to back east of
-# the check-bit column.
+# Each channel is faced by the same half of two columns, the west macro
+# mirrored about y with its pins on the east edge and the east macro as
+# drawn. Both macros of a channel then take the same 128 write nets, and a
+# channel passes about 400 nets where a column's own pair passed 523. The
+# low halves of columns 0 to 3 stand west of the high halves, so each bit's
+# columns lie in one half of the bank. Pairs stand back to back east of the
+# check-bit column.
 #
-# A channel cannot pass a column's 256 read and 256 write nets at one end,
-# so every macro east of the tag stands NORTH_CORRIDOR below the core top.
-# The write data then reach the channels from the corridor above them, and
-# the read data leave at the bottom. The low half of column 0 stays at the
-# top, which keeps a strip under it for the check-bit nets.
+# A channel cannot pass its nets at one end alone, so every macro east of
+# the tag stands NORTH_CORRIDOR below the core top. The write data then
+# reach the channels from the corridor above them, and the read data leave
+# at the bottom. The low half of column 0 stays at the top, which keeps a
+# strip under it for the check-bit nets.
 
 set band_x    [expr {$check_x(1) + $check_w}]
 set channel_w [expr {($x1 - $band_x - 8.0 * $data_w) / 4.0}]
@@ -82,11 +85,19 @@ if {$low_y < $y0} {
   error "floorplan: the north corridor leaves no port band"
 }
 
-for {set c 0} {$c < 4} {incr c} {
-  set pair_x [expr {$band_x + $c * $pair_w}]
-  place_fixed $data_macro($c,0) $pair_x [expr {$c == 0 ? $top_y : $low_y}] MY
-  place_fixed $data_macro($c,1) [expr {$pair_x + $data_w + $channel_w}] $low_y R0
-  set channel_x($c) [expr {$pair_x + $data_w}]
+# Half, west column and east column of each channel, west to east
+set pairs {
+  {0 0 1}
+  {0 2 3}
+  {1 0 1}
+  {1 2 3}
+}
+for {set p 0} {$p < 4} {incr p} {
+  lassign [lindex $pairs $p] half west east
+  set pair_x [expr {$band_x + $p * $pair_w}]
+  place_fixed $data_macro($west,$half) $pair_x [expr {$p == 0 ? $top_y : $low_y}] MY
+  place_fixed $data_macro($east,$half) [expr {$pair_x + $data_w + $channel_w}] $low_y R0
+  set channel_x($p) [expr {$pair_x + $data_w}]
 }
 
 # ----------------------------------------------------------------------------

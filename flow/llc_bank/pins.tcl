@@ -26,11 +26,12 @@ foreach {name patterns} $control_groups {
 # ----------------------------------------------------------------------------
 # Data slices
 # ----------------------------------------------------------------------------
-# Every data bit goes to all four columns, so no order of the buses puts a
-# column's data under it. Each slice holds the same eight bits of the fill,
-# write, return and writeback data, which keeps the fill buffer, the write
-# select, the correction and the writeback buffer of a bit beside its pins.
-# The clock, reset and scan ports stand in the middle of the slices.
+# Bits 0 to 127 are stored in the two western channels and bits 128 to 255
+# in the two eastern ones, so the slices run from bit 0 in the west to bit
+# 255 in the east. Each slice holds the same eight bits of the fill, write,
+# return and writeback data, which keeps the fill buffer, the write select,
+# the correction and the writeback buffer of a bit beside its pins. The
+# clock, reset and scan ports stand in the middle of the slices.
 
 set slice_bits 8
 set slices     [expr {256 / $slice_bits}]
