@@ -296,12 +296,14 @@ status table of the README.
        end of the data band, and the tag stands in the south-west corner
        under that column and the low half of column 0, so that no data
        channel ends on a macro. The data macros east of the tag stand 6 um
-       below the core top. The data channels narrow to 4.96 um and still
-       overflow by 7,007 tracks, because each must pass 523 nets. The
-       outline is open until the macros are turned or the bank grows.
+       below the core top, and each channel is faced by the same half of
+       two columns, so its two macros share their write nets. The data
+       channels narrow to 4.96 um and still overflow by 3,140 tracks,
+       because each must pass about 396 nets. The outline is open until
+       the macros are turned or the bank grows.
      - Global route of the placed bank (``make grt-llc_bank-placed``,
        run 012) and the floorplan check, which passes on orientations and
-       keep-outs and fails on utilization (48.5%).
+       keep-outs and fails on utilization (47.6%).
 
 
 Cases found sound

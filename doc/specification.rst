@@ -623,7 +623,11 @@ Bank
 The bank is drawn with its port edge at the south. The eight data macros
 stand upright in a data band 84 um tall along the north edge, in four
 facing pairs. One macro of each pair is mirrored about the y axis so that
-the pin edges of both face a shared logic channel. The four check-bit
+the pin edges of both face a shared logic channel. Each channel is faced
+by the same half of two columns, from west to east the low halves of
+columns 0 and 1, those of columns 2 and 3, and then the high halves in the
+same order, so that both macros of a channel take the same write data.
+The four check-bit
 macros form a column at the west end of the data band, two stacks of two
 facing each other across their own pin channel. The tag macro stands in
 the south-west corner under the check-bit column and the low half of
@@ -675,21 +679,22 @@ leave at the bottom. The port band under them is 47.2 um high.
 
 The outline reached 53.2% at placement in run 007, and the floorplan check
 holds 54% within 3 points. On the present floorplan the shorter wires need
-fewer repair buffers, and the placed cells come to 4,632 um², 48.5% (run
+fewer repair buffers, and the placed cells come to 4,544 um², 47.6% (run
 012), so the check fails on utilization. A core sized for 54% would lose
 the strip under the check-bit column. The clock tree and its repair raised
 the cell area by 16% in run 008.
 
 The router has not accepted this outline either. Global routing of the
-placed bank overflows by 7,007 tracks, all of it at the data channels
-(run 012). Each channel serves two data macros and must pass 523 nets
-(256 read bits, 256 write bits, the address and three controls) on the M3
-and M5 tracks inside it, because M2 and M4 are closed over the macros. A
-channel of 4.96 um offers about 200 tracks at each end. Channels of 9.76 um
-would suffice, but without the check-bit column the tag covers channel 0
-or cuts the port band. A bank that routes needs the tag and check-bit
-macros turned with power grids of their own, a taller outline, or M6 in the
-bank, and this must be settled together with the top's outline.
+placed bank overflows by 3,140 tracks, nearly all of it at the bottom of
+the data channels (run 012). Each channel must pass about 396 nets (256
+read bits, 128 shared write bits, the address and the controls) on the M3
+and M5 tracks inside it, because M2 and M4 are closed over the macros, and
+its bottom end carries the 256 read bits. A channel of 4.96 um offers about
+200 tracks at each end. Channels of 9.76 um would suffice, but without the
+check-bit column the tag covers a channel or cuts the port band. A bank
+that routes needs the tag and check-bit macros turned with power grids of
+their own, a taller outline, or M6 in the bank, and this must be settled
+together with the top's outline.
 
 Top
 ---
@@ -748,10 +753,11 @@ edge, where M3 and M5 offer 6,640 tracks. From west to east they hold the
 lookup ports, the outcome ports, the control ports of the return,
 writeback and fill interfaces, and then 32 data slices. Each slice holds
 the same eight bits of the fill, write, return and writeback data, and the
-clock, reset and scan ports stand between slices 15 and 16. Every data bit
-goes to all four columns, so no order puts a column's data under it, and
-the slices keep each bit's fill buffer, write select, correction and
-writeback buffer beside its pins (run 012).
+clock, reset and scan ports stand between slices 15 and 16. Bits 0 to 127
+lie in the two western channels and bits 128 to 255 in the two eastern
+ones, so the slices run from bit 0 in the west to bit 255 in the east and
+keep each bit's fill buffer, write select, correction and writeback buffer
+beside its pins and its channels (run 012).
 
 The top's pins are counted in the following table. North and south pins
 are on M7 (64 nm pitch), west and east pins on M6.

@@ -50,7 +50,11 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 012-llc_bank-F1-grt,global route,-0.049,-0.142,,18815,,,
 012-llc_bank-F1L,placement,-0.006,-0.032,,,,,
 012-llc_bank-F1L-grt,global route,,,,7963,,,
-012-llc_bank,placement,-0.001,-0.001,,,,4632.0,32489
-012-llc_bank-grt,global route,-0.158,-2.151,,7007,,,
-012-llc_bank-cts,clock tree,-0.045,-2.486,0.0000,,,4891.2,32527
-012-llc_bank-cts-grt,global route,-0.156,-20.627,,7751,,,
+012-llc_bank-S,placement,-0.001,-0.001,,,,4632.0,32489
+012-llc_bank-S-grt,global route,-0.158,-2.151,,7007,,,
+012-llc_bank-S-cts,clock tree,-0.045,-2.486,0.0000,,,4891.2,32527
+012-llc_bank-S-cts-grt,global route,-0.156,-20.627,,7751,,,
+012-llc_bank,placement,0.021,0.000,,,,4544.3,31540
+012-llc_bank-grt,global route,-0.019,-0.057,,3140,,,
+012-llc_bank-cts,clock tree,-0.014,-0.397,0.0000,,,4948.2,32101
+012-llc_bank-cts-grt,global route,-0.051,-1.229,,3513,,,
