@@ -165,7 +165,10 @@ the tag and check-bit macros turned, with a power grid of their own and
 another place in the port band than the one tried, a taller bank, or M6
 in the bank. No change of the bank's ports helps: a shared data input for
 fill and write data would remove 256 pins and the merge of the two, but
-not one net from a channel.
+not one net from a channel. Inside the data array, one choice per bit
+between the two macros of a channel ahead of the read registers could cut
+a channel's read nets from 256 to 128, since the two are never read in
+the same cycle. That changes the RTL and was not tried.
 
 The placed cells came to 4,544 um2 (31,540 cells), 476 um2 less than on
 the floorplan of run 009, because the shorter wires need fewer repair
@@ -209,9 +212,10 @@ gave -44.8 ps and 7,751 tracks after its tree.
 8. Checks and what was not run
 ==============================
 
-The placed netlist is proved equal to the RTL (``make
-equiv-llc_bank-placed``), and the scan shift simulation of it passes on
-all four chains (1,645, 1,645, 1,645 and 1,646 flops). The floorplan check
+These checks were run on floorplan S and again on the kept floorplan,
+with the same outcome. The placed netlist is proved equal to the RTL
+(``make equiv-llc_bank-placed``), and the scan shift simulation of it
+passes on all four chains (1,645, 1,645, 1,645 and 1,646 flops). The floorplan check
 passes on layers, pin sides, orientations (R0 and MY, as before, so the
 check was not changed), keep-outs and scan chains, and fails on
 utilization. Its negative test (``make check-floorplan-test``) still
