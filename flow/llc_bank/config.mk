@@ -65,15 +65,15 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER      = M2
-export MAX_ROUTING_LAYER      = M5
-export FASTROUTE_TCL          = $(LEVEL_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER         = M2
+export MAX_ROUTING_LAYER         = M5
+export FASTROUTE_TCL             = $(LEVEL_DIR)/fastroute.tcl
 export VERTICAL_LAYER_ADJUSTMENT = 0.10
-export PLACE_DENSITY          = 0.62
-export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/place_checks.tcl
-export POST_DETAIL_PLACE_TCL  = $(FLOW_COMMON)/place_repair.tcl
+export PLACE_DENSITY             = 0.62
+export GPL_TIMING_DRIVEN         = 1
+export GPL_ROUTABILITY_DRIVEN    = 1
+export POST_GLOBAL_PLACE_TCL     = $(FLOW_COMMON)/place_checks.tcl
+export POST_DETAIL_PLACE_TCL     = $(FLOW_COMMON)/place_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Scan chains
