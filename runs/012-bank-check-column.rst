@@ -168,7 +168,12 @@ fill and write data would remove 256 pins and the merge of the two, but
 not one net from a channel. Inside the data array, one choice per bit
 between the two macros of a channel ahead of the read registers could cut
 a channel's read nets from 256 to 128, since the two are never read in
-the same cycle. That changes the RTL and was not tried.
+the same cycle. A trial of that on a scratch copy of the RTL, which is not
+part of the project, gave 3,194 tracks with the new registers placed
+freely under the channels, and 5,172 with them moved into the channels
+after global placement, where the legalizer pushed those of the lowest
+bits back out. The choice only helps if its cells can stay in the
+channels, next to the read pins.
 
 The placed cells came to 4,544 um2 (31,540 cells), 476 um2 less than on
 the floorplan of run 009, because the shorter wires need fewer repair
