@@ -23,8 +23,8 @@ route's parasitics.
 
 Run 009 showed that the tag and check-bit macros in the port band cut the
 only horizontal layers below the data band. On today's netlist the
-floorplan of run 009 (A) overflows by 143,629 tracks, 86% of it on M2 and
-M4 between x = 20 and 130 um. The tag macro is 46.8 um tall and a
+floorplan of run 009 (A) overflows by 143,629 tracks, 90% of it on M2 and
+M4 in the port band. The tag macro is 46.8 um tall and a
 check-bit macro 42 um, in a port band 53.2 um tall, so no position of
 them in the port band leaves a crossing of more than 11 um.
 
@@ -51,8 +51,7 @@ one. The check-bit nets leave their channel at the bottom, through the
 
 Every data macro east of the tag stands 6 um below the core top. The
 corridor above the data band lets the router bring write data into a
-channel from the top while the read data leave at the bottom, so that each
-end of a channel carries about half of its nets.
+channel from the top while the read data leave at the bottom.
 
 The ports lie east of the tag on M3 and M5, lookup and outcome ports
 first, beside the tag. The data ports follow in 32 slices, each holding
