@@ -99,7 +99,7 @@ channel, so in S and 012 the check-bit column and the low half of column 0
 stay at the top. The routed slack of S reads worse than the placed one
 because the route's parasitics follow the detours around the overflow.
 Pairing the halves (012) removed 121,000 tracks of demand, and the worst
-paths now end at ``u_plru.group_row_q`` with slack to spare.
+placed paths end at ``u_plru.group_row_q`` with 20.7 ps to spare.
 
 What is left lies at the bottom of the four data channels and in the 10
 um under them (2,233 tracks on M3 and M5), beside the channels at the
@@ -145,6 +145,9 @@ first five were tried on floorplan S, the rest on the kept one.
   12 um corridor. The router still brings those read nets down the channel.
 * The write registers fenced in the corridor over the two channels of
   their half: 18,168 tracks.
+* The read registers of each channel's east macro moved into the corridor
+  after global placement, so that half of the read nets leave at the top:
+  40,915 tracks, nearly all on M2 and M4 in the corridor.
 * A check-bit channel of 2.0 um: 3,188 tracks.
 * A reserve of 5% on M3 and none on M5, only to see the margin: 1,280
   tracks remain.
