@@ -147,7 +147,9 @@ first five were tried on floorplan S, the rest on the kept one.
   their half: 18,168 tracks.
 * The read registers of each channel's east macro moved into the corridor
   after global placement, so that half of the read nets leave at the top:
-  40,915 tracks, nearly all on M2 and M4 in the corridor.
+  40,915 tracks, nearly all on M2 and M4 in the corridor. With the east
+  macros mirrored about x as well, so that those read pins lie at the top,
+  50,946 tracks with an 8 um corridor and 18,356 with 12 um.
 * A check-bit channel of 2.0 um: 3,188 tracks.
 * A reserve of 5% on M3 and none on M5, only to see the margin: 1,280
   tracks remain.
