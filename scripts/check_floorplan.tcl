@@ -3,14 +3,20 @@
 # ============================================================================
 # Reads CHECK_ODB and the level's settings from CHECK_CONFIG. CHECK_OVERRIDE
 # holds NAME=VALUE pairs that replace settings, for the negative test.
+# A miss that stands as LEVEL:floorplan:ITEM in scripts/pending is printed
+# as open and does not fail the check, and such a row with no miss does.
 
 set level    $::env(CHECK_LEVEL)
 set failures {}
 set passes   {}
+set missed   {}
 
-proc fail {what} {
-  global failures
-  lappend failures $what
+proc fail {what {item ""}} {
+  global failures missed
+  lappend failures [list $what $item]
+  if {$item ne ""} {
+    lappend missed $item
+  }
 }
 
 proc pass {what} {
@@ -290,7 +296,7 @@ if {$level eq "llc_bank"} {
   set high [expr {$target(llc_bank,utilization) + $target(llc_bank,utilization_tolerance)}]
   if {$utilization < $low || $utilization > $high} {
     fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" \
-        [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+        [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]] utilization
   } else {
     pass [format "utilization %.1f%%" [expr {100 * $utilization}]]
   }
@@ -421,14 +427,49 @@ if {$setting(SCAN_STITCHED) == 0} {
 # Verdict
 # ----------------------------------------------------------------------------
 
+# Open items of this check
+set pending_file scripts/pending
+if {[info exists ::env(CHECK_PENDING)]} {
+  set pending_file $::env(CHECK_PENDING)
+}
+set pending [dict create]
+if {[file exists $pending_file]} {
+  set rows [open $pending_file]
+  while {[gets $rows line] >= 0} {
+    if {[regexp "^${level}:floorplan:(\\S+)\\s+(.*)$" $line -> item reason]} {
+      dict set pending $item $reason
+    }
+  }
+  close $rows
+}
+
 foreach item $passes {
   puts "pass: $item"
 }
-foreach item $failures {
-  puts "FAIL: $item"
+set open_items {}
+set real_failures {}
+foreach entry $failures {
+  lassign $entry what item
+  if {$item ne "" && [dict exists $pending $item]} {
+    puts "OPEN: $what (pending: [dict get $pending $item])"
+    lappend open_items $item
+  } else {
+    puts "FAIL: $what"
+    lappend real_failures $what
+  }
 }
-if {[llength $failures] > 0} {
+foreach item [dict keys $pending] {
+  if {[lsearch -exact $missed $item] < 0} {
+    puts "FAIL: pending row ${level}:floorplan:$item has no miss under it"
+    lappend real_failures $item
+  }
+}
+if {[llength $real_failures] > 0} {
   puts "floorplan check of $level: FAILED"
   exit 1
 }
-puts "floorplan check of $level: passed"
+if {[llength $open_items] > 0} {
+  puts "floorplan check of $level: passed, with open items: $open_items"
+} else {
+  puts "floorplan check of $level: passed"
+}

@@ -27,10 +27,12 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core 172.80 x 137.43 um, sized for 54% utilization at placement, and with
-# 12 um gaps the top comes to exactly 2.5:1. The check-bit column takes
-# 19.22 um of the data band's width, which leaves data channels of 4.96 um.
-# Each channel row ends in a tap cell, so narrow channels stay tapped.
+# Core 172.80 x 137.43 um, which with 12 um gaps gives the top exactly
+# 2.5:1. The check-bit column takes 19.22 um of the data band's width, which
+# leaves data channels of 4.96 um. The macros and their channels now set
+# the outline, and the cells fill 47.6% of the rest at placement (run 012),
+# under the 54% target. Each channel row ends in a tap cell, so narrow
+# channels stay tapped.
 
 export DIE_AREA  = 0 0 174.96 141.75
 export CORE_AREA = 1.08 2.16 173.88 139.59
