@@ -40,7 +40,7 @@ $$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_INPUTS)
 	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
 	$$($(1)_ORFS) do-1_synth
 
-$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_SCRIPTS)
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$(STAMPS)/scripts-$(1)
 	$$($(1)_ORFS) do-floorplan
 
 $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/2_floorplan.odb
@@ -73,8 +73,8 @@ check-floorplan-$(1): $$($(1)_RESULTS)/3_place.odb
 	$$(PNR_RUN) scripts/check_floorplan.tcl
 
 # SLVT share and hold-buffer area, on the latest stage named by CELLS_STAGE
-check-cells-$(1):
-	CHECK_ODB=$$($(1)_RESULTS)/$$(CELLS_STAGE).odb $$(PNR_RUN) scripts/check_cells.tcl
+check-cells-$(1): $$($(1)_RESULTS)/$$(CELLS_STAGE).odb
+	CHECK_ODB=$$< $$(PNR_RUN) scripts/check_cells.tcl
 
 clean-flow-$(1):
 	rm -rf $$($(1)_WORK) $$($(1)_PLACED)
@@ -83,6 +83,11 @@ endef
 
 $(eval $(call flow_level,llc_bank))
 $(eval $(call flow_level,llc_slice))
+
+# A change to a level's scripts redoes its floorplan only when their content
+# changes
+$(eval $(call content_stamp,scripts-llc_bank,$(llc_bank_SCRIPTS)))
+$(eval $(call content_stamp,scripts-llc_slice,$(llc_slice_SCRIPTS)))
 
 # ----------------------------------------------------------------------------
 # Pictures
