@@ -168,7 +168,8 @@ check-floorplan-test: $(llc_bank_RESULTS)/3_place.odb
 # Cell check, negative test
 # ----------------------------------------------------------------------------
 # The placed bank is spoiled in memory twice, every cell made SLVT and every
-# buffer taken as a hold buffer, and the check must refuse both.
+# cell but the registers taken as a hold buffer, and the check must refuse
+# both.
 
 .PHONY: check-cells-test
 check-cells-test: $(llc_bank_RESULTS)/3_place.odb

@@ -2,8 +2,8 @@
 # check_cells.tcl : SLVT share and hold-buffer area of a layout
 # ============================================================================
 # Reads CHECK_ODB. CHECK_BREAK=slvt or CHECK_BREAK=hold spoils the design in
-# memory first (every cell made SLVT, or every buffer taken as a hold buffer),
-# for the negative test.
+# memory first (every cell made SLVT, or every cell but the registers taken
+# as a hold buffer), for the negative test.
 
 set slvt_limit 0.28
 set hold_limit 0.10
@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
     incr slvt
   }
   set is_hold [expr {[string match hold* [$inst getName]] && ![$master isSequential]}]
-  if {$break_kind eq "hold" && [string match BUF* $name]} {
+  if {$break_kind eq "hold" && ![$master isSequential]} {
     set is_hold 1
   }
   if {$is_hold} {
