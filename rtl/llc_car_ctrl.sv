@@ -145,21 +145,54 @@ module llc_car_ctrl
   assign pass_init   = phase_q == PH_EN_INIT;
   assign pass_end    = pass_active && (&lane_finish_q) && lane_flight_q == '0;
 
+  logic       want_next;
+  logic [1:0] lane_next;
+
   always_comb begin
-    want = 1'b0;
-    lane = '0;
+    want_next = 1'b0;
+    lane_next = '0;
     for (int index = LANES - 1; index >= 0; index--) begin
       if (pass_active && !lane_flight_q[index] && !lane_finish_q[index]) begin
-        want = 1'b1;
-        lane = 2'(index);
+        want_next = 1'b1;
+        lane_next = 2'(index);
       end
     end
   end
 
-  assign op    = pass_init ? OP_CAR_INIT : OP_CAR_FLUSH;
-  assign set   = {lane_set_q[lane], lane};
-  assign way   = lane_way_q[lane];
-  assign banks = ~lane_done_q[lane];
+  // The lookup request is registered, so the slot decision sees no lane
+  // logic. Decisions come every second cycle, and the register loads at
+  // the edge before each one from lanes that change only at a grant, at an
+  // outcome or at a pass start. A lane freed at that very edge waits for
+  // the next decision, and a pass start clears the request.
+  logic                  want_q;
+  logic [1:0]            lane_q;
+  logic [2:0]            op_q;
+  logic [SET_W-1:0]      set_q;
+  logic [2:0]            way_q;
+  logic [BANKS-1:0]      banks_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      want_q <= 1'b0;
+    end else begin
+      want_q <= want_next && !pass_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_q  <= lane_next;
+    op_q    <= pass_init ? OP_CAR_INIT : OP_CAR_FLUSH;
+    set_q   <= {lane_set_q[lane_next], lane_next};
+    way_q   <= lane_way_q[lane_next];
+    banks_q <= ~lane_done_q[lane_next];
+  end
+
+  assign want  = want_q;
+  assign lane  = lane_q;
+  assign op    = op_q;
+  assign set   = set_q;
+  assign way   = way_q;
+  assign banks = banks_q;
 
   // Outcomes are registered before the lanes use them, so the banks' result
   // pins only reach a small register. A lane then frees one cycle later,
@@ -266,18 +299,30 @@ module llc_car_ctrl
   logic               drained;
   logic               closing_free;
 
-  always_comb begin
-    drained      = !window_miss;
-    closing_free = 1'b1;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if ((resv_ways[bank] & pend_q) != '0) begin
-        drained = 1'b0;
-      end
-      if ((resv_ways[bank] & closing_q) != '0) begin
-        closing_free = 1'b0;
+  // Reservations of all banks, merged per way and registered before the
+  // drain decisions, so the bank pins over the whole die reach only this
+  // register. The view is one cycle old. That is safe, because lock-pending
+  // ways and locked ways (closing ones too) are never chosen as victims, so
+  // their reservations only clear.
+  logic [WAYS-1:0] resv_union_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resv_union_q <= '0;
+    end else begin
+      for (int way_index = 0; way_index < WAYS; way_index++) begin
+        logic reserved;
+        reserved = 1'b0;
+        for (int bank = 0; bank < BANKS; bank++) begin
+          reserved = reserved | resv_ways[bank][way_index];
+        end
+        resv_union_q[way_index] <= reserved;
       end
     end
   end
+
+  assign drained      = !window_miss && (resv_union_q & pend_q) == '0;
+  assign closing_free = (resv_union_q & closing_q) == '0;
 
   assign pass_start = (phase_q == PH_EN_WAIT && quiet_q == QUIET_W'(QUIET))
                       || (phase_q == PH_EN_FLUSH && pass_end)
