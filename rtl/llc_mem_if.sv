@@ -203,14 +203,34 @@ module llc_mem_if
   // A bank shows each beat for one cycle and looks at the ready it saw in
   // that cycle one cycle later, so beats come at most every second cycle.
   // The top holds ready for the chosen bank until its line has passed.
+  // Each bank's valid is registered first, split into a beat that waits
+  // and a beat taken, so the bank pins over the whole die reach only these
+  // registers. The line is picked from the waiting beats one cycle later,
+  // and ready is raised at the pick, in time for the bank's next showing.
   logic              line_open_q;
   logic [BANK_W-1:0] line_bank_q;
   logic [BANKS-1:0]  line_select_q;
   logic [BANK_W-1:0] rr_last_q;
+  logic [BANKS-1:0]  wait_q;
+  logic [BANKS-1:0]  take_q;
+  logic [BANKS-1:0]  take_last_q;
+  logic [BANKS-1:0]  ready_q;
   logic              line_pick;
   logic [BANK_W-1:0] pick_bank;
   logic              beat_take;
   logic              beat_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_q      <= '0;
+      take_q      <= '0;
+      take_last_q <= '0;
+    end else begin
+      wait_q      <= bank_wb_valid & ~ready_q;
+      take_q      <= bank_wb_valid & ready_q;
+      take_last_q <= bank_wb_valid & ready_q & bank_wb_last;
+    end
+  end
 
   always_comb begin
     line_pick = 1'b0;
@@ -218,15 +238,16 @@ module llc_mem_if
     for (int step = BANKS; step >= 1; step--) begin
       logic [BANK_W-1:0] bank;
       bank = rr_last_q + BANK_W'(step);
-      if (bank_wb_valid[bank]) begin
+      if (wait_q[bank]) begin
         line_pick = 1'b1;
         pick_bank = bank;
       end
     end
   end
 
-  assign beat_take = line_open_q && bank_wb_valid[line_bank_q] && bank_wb_ready[line_bank_q];
-  assign beat_last = bank_wb_last[line_bank_q];
+  // A beat taken at a bank in the cycle before
+  assign beat_take = |take_q;
+  assign beat_last = |take_last_q;
 
   // --------------------------------------------------------------------------
   // Writeback column and mux registers
@@ -237,7 +258,7 @@ module llc_mem_if
   // the line is in another column. Two half registers (columns 0 and 1,
   // columns 2 and 3) then merge them, and the mux register merges the
   // halves, so no beat crosses more than half the die in one cycle.
-  // column_valid_q, half_valid_q and cap_valid_q follow a taken beat.
+  // column_valid, half_valid_q and cap_valid_q follow a taken beat.
   localparam int COLUMNS = BANKS / 2;
   localparam int HALVES  = 2;
 
@@ -249,8 +270,10 @@ module llc_mem_if
   } wb_beat_t;
 
   wb_beat_t          column_beat_q [COLUMNS];
-  logic              column_valid_q;
+  logic              column_valid;
   logic [BANK_W-1:0] column_bank_q;
+
+  assign column_valid = beat_take;
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_wb_column
     wb_beat_t north_beat;
@@ -327,7 +350,6 @@ module llc_mem_if
   logic                skid_load;
   logic [1:0]          beats_q;
   logic [1:0]          beats_next;
-  logic [BANKS-1:0]    ready_q;
 
   assign port_leave = port_valid_q && mem_wb_ready;
   assign port_load  = (!port_valid_q || mem_wb_ready) && (skid_valid_q || cap_valid_q);
@@ -335,14 +357,15 @@ module llc_mem_if
 
   // Beats taken and not yet accepted at the port. Ready is given only with
   // at most one of them left, so the mux register always finds room in
-  // the port or skid register.
+  // the port or skid register. A beat is counted one cycle after it was
+  // taken. That is in time, because its bank shows no beat in that cycle
+  // and every other bank's ready is low.
   assign beats_next = beats_q + 2'(beat_take) - 2'(port_leave);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid_q   <= 1'b0;
       skid_valid_q   <= 1'b0;
-      column_valid_q <= 1'b0;
       half_valid_q   <= 1'b0;
       cap_valid_q    <= 1'b0;
       beats_q        <= '0;
@@ -358,8 +381,7 @@ module llc_mem_if
         port_valid_q <= 1'b0;
       end
       skid_valid_q   <= skid_load || (skid_valid_q && !port_load);
-      column_valid_q <= beat_take;
-      half_valid_q   <= column_valid_q;
+      half_valid_q   <= column_valid;
       cap_valid_q    <= half_valid_q;
       beats_q        <= beats_next;
 
@@ -372,13 +394,17 @@ module llc_mem_if
             line_select_q[bank] <= pick_bank == BANK_W'(bank);
           end
         end
-      end else if (beat_take && beat_last) begin
+      end else if (beat_last) begin
         line_open_q <= 1'b0;
       end
 
       for (int bank = 0; bank < BANKS; bank++) begin
-        ready_q[bank] <= (beats_next <= 2'd1) && BANK_W'(bank) == line_bank_q && line_open_q
-                         && !(beat_take && beat_last);
+        if (!line_open_q) begin
+          ready_q[bank] <= (beats_next <= 2'd1) && line_pick && sync_done_q
+                           && BANK_W'(bank) == pick_bank;
+        end else begin
+          ready_q[bank] <= (beats_next <= 2'd1) && BANK_W'(bank) == line_bank_q && !beat_last;
+        end
       end
     end
   end
