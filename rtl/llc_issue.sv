@@ -33,6 +33,7 @@ module llc_issue
   output logic [BANKS/2-1:0][2:0]         lk_way,
   output logic [BANKS/2-1:0][ID_W-1:0]    lk_id,
   output logic [BANKS/2-1:0][BEAT_W-1:0]  lk_wdata,
+  output logic [BEAT_W-1:0]               port_wdata,
   output logic [BANKS-1:0]                fwd_grant,
 
   // Lookup outcomes
@@ -43,6 +44,7 @@ module llc_issue
 
   // CAR window state
   input  logic [24:0]                     car_base,
+  output logic [24:0]                     window_base,
   input  logic                            car_enabling,
   input  logic [WAYS-1:0]                 lock_ways,
   input  logic [WAYS-1:0]                 closing_ways,
@@ -196,6 +198,27 @@ module llc_issue
   assign init_done = init_all_q;
 
   // --------------------------------------------------------------------------
+  // Window base copy
+  // --------------------------------------------------------------------------
+
+  // The window checks compare with a copy of the CAR base next to the
+  // request port, one cycle behind the CAR register. The base changes only
+  // while no way is locked and no sequence runs, and then every access is
+  // an ordinary line whatever the window match, so the late copy never
+  // changes a class.
+  logic [24:0] base_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base_q <= '0;
+    end else begin
+      base_q <= car_base;
+    end
+  end
+
+  assign window_base = base_q;
+
+  // --------------------------------------------------------------------------
   // Request port register
   // --------------------------------------------------------------------------
 
@@ -231,7 +254,7 @@ module llc_issue
       new_op_q    <= req_op;
       new_id_q    <= req_id;
       new_addr_q  <= req_addr;
-      new_class_q <= classify(req_addr[ADDR_W-1:12] == car_base, req_addr[11:9], car_enabling,
+      new_class_q <= classify(req_addr[ADDR_W-1:12] == base_q, req_addr[11:9], car_enabling,
                               lock_ways, closing_ways, released_ways);
     end
     if (req_valid && req_ready_q) begin
@@ -388,7 +411,7 @@ module llc_issue
   window_class_e retry_class_q;
 
   always_ff @(posedge clk) begin
-    retry_class_q <= classify(granted_addr_q[ADDR_W-1:12] == car_base, granted_addr_q[11:9],
+    retry_class_q <= classify(granted_addr_q[ADDR_W-1:12] == base_q, granted_addr_q[11:9],
                               car_enabling, lock_ways, closing_ways, released_ways);
   end
 
@@ -481,7 +504,7 @@ module llc_issue
     end else if (granted_car_q) begin
       lk_op_next  = granted_car_op_q;
       lk_set_next = granted_car_set_q;
-      lk_tag_next = {car_base, 3'b000};
+      lk_tag_next = {base_q, 3'b000};
       lk_way_next = granted_car_way_q;
       lk_id_load  = 1'b0;
     end else begin
@@ -563,8 +586,9 @@ module llc_issue
     end
   end
 
-  assign lk_valid  = lk_valid_q;
-  assign fwd_grant = fwd_grant_q;
+  assign lk_valid   = lk_valid_q;
+  assign fwd_grant  = fwd_grant_q;
+  assign port_wdata = port_wdata_q;
 
   // --------------------------------------------------------------------------
   // Return slot record

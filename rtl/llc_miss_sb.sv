@@ -26,7 +26,7 @@ module llc_miss_sb
   input  logic                    alloc_op,
   input  logic [ID_W-1:0]         alloc_id,
   input  logic [ADDR_W-1:0]       alloc_addr,
-  input  logic [BEAT_W-1:0]       lk_wdata,
+  input  logic [BEAT_W-1:0]       port_wdata,
 
   // Lines of snoops not yet answered
   input  logic [SNOOP_LINES-1:0]               snoop_pend,
@@ -275,28 +275,25 @@ module llc_miss_sb
   // Write data, clock-gated per half line
   // --------------------------------------------------------------------------
 
-  // Beat 0 sits in the lookup register one cycle after allocation and
-  // beat 1 the cycle after that.
-  logic       capture0_q;
+  // Beat 0 sits in the request port's write data register in the
+  // allocation cycle and beat 1 in the cycle after. The data is taken from
+  // there, next to the request port, and not from a bank column's lookup
+  // copy, which would pull that copy away from its banks.
   logic       capture1_q;
-  logic [1:0] capture_index0_q;
   logic [1:0] capture_index1_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      capture0_q <= 1'b0;
       capture1_q <= 1'b0;
     end else begin
-      capture0_q <= alloc && alloc_op;
-      capture1_q <= capture0_q;
+      capture1_q <= alloc && alloc_op;
     end
   end
 
   always_ff @(posedge clk) begin
     if (alloc) begin
-      capture_index0_q <= alloc_index;
+      capture_index1_q <= alloc_index;
     end
-    capture_index1_q <= capture_index0_q;
   end
 
   logic [ENTRIES-1:0][1:0][BEAT_W-1:0] data;
@@ -308,7 +305,7 @@ module llc_miss_sb
       logic [BEAT_W-1:0] stored_q;
 
       if (half == 0) begin : g_beat0
-        assign load = capture0_q && capture_index0_q == 2'(entry);
+        assign load = alloc && alloc_op && alloc_index == 2'(entry);
       end else begin : g_beat1
         assign load = capture1_q && capture_index1_q == 2'(entry);
       end
@@ -321,7 +318,7 @@ module llc_miss_sb
       );
 
       always_ff @(posedge gated_clk) begin
-        stored_q <= lk_wdata;
+        stored_q <= port_wdata;
       end
 
       assign data[entry][half] = stored_q;
@@ -368,42 +365,43 @@ module llc_miss_sb
   assign cand_leave = cand_valid_q && (cand_blocked || read_take);
 
   // Next unsent slot at or after the search point, other than the
-  // candidate, else the first one from the start
+  // candidate, else the first one from the start. Slots are numbered
+  // bank-major like their tags. Each first slot is found with a wide OR
+  // per slot, and the address is taken by an AND-OR of one-hot selects,
+  // so the search stays a few gates deep.
+  logic [SB_SIZE-1:0] slot_open;
+  logic [SB_SIZE-1:0] slot_late;
+  logic [SB_SIZE-1:0] first_open;
+  logic [SB_SIZE-1:0] first_late;
+  logic [SB_SIZE-1:0] pick_hot;
+
+  function automatic logic [SB_TAG_W-1:0] slot_tag(input int slot);
+    return {BANK_W'(slot / LB_ENTRIES), LB_W'(slot % LB_ENTRIES)};
+  endfunction
+
   always_comb begin
-    logic                found_late;
-    logic [SB_TAG_W-1:0] late_tag;
-    logic [ADDR_W-1:0]   late_addr;
-    logic                found_early;
-    logic [SB_TAG_W-1:0] early_tag;
-    logic [ADDR_W-1:0]   early_addr;
-    found_late  = 1'b0;
-    late_tag    = '0;
-    late_addr   = '0;
-    found_early = 1'b0;
-    early_tag   = '0;
-    early_addr  = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int entry = 0; entry < LB_ENTRIES; entry++) begin
-        logic [SB_TAG_W-1:0] tag;
-        logic                open;
-        tag  = {BANK_W'(bank), LB_W'(entry)};
-        open = sb_valid_q[bank][entry] && !sb_sent_q[bank][entry]
-               && !(cand_valid_q && cand_tag_q == tag);
-        if (open && !found_late && tag >= search_q) begin
-          found_late = 1'b1;
-          late_tag   = tag;
-          late_addr  = sb_addr_q[bank][entry];
-        end
-        if (open && !found_early) begin
-          found_early = 1'b1;
-          early_tag   = tag;
-          early_addr  = sb_addr_q[bank][entry];
-        end
+    for (int slot = 0; slot < SB_SIZE; slot++) begin
+      slot_open[slot] = sb_valid_q[slot / LB_ENTRIES][slot % LB_ENTRIES]
+                        && !sb_sent_q[slot / LB_ENTRIES][slot % LB_ENTRIES]
+                        && !(cand_valid_q && cand_tag_q == slot_tag(slot));
+      slot_late[slot] = slot_open[slot] && slot_tag(slot) >= search_q;
+    end
+    for (int slot = 0; slot < SB_SIZE; slot++) begin
+      logic [SB_SIZE-1:0] below;
+      below = (SB_SIZE'(1) << slot) - SB_SIZE'(1);
+      first_open[slot] = slot_open[slot] && (slot_open & below) == '0;
+      first_late[slot] = slot_late[slot] && (slot_late & below) == '0;
+    end
+    pick_found = slot_open != '0;
+    pick_hot   = (slot_late != '0) ? first_late : first_open;
+    pick_tag   = '0;
+    pick_addr  = '0;
+    for (int slot = 0; slot < SB_SIZE; slot++) begin
+      if (pick_hot[slot]) begin
+        pick_tag  = pick_tag | slot_tag(slot);
+        pick_addr = pick_addr | sb_addr_q[slot / LB_ENTRIES][slot % LB_ENTRIES];
       end
     end
-    pick_found = found_late || found_early;
-    pick_tag   = found_late ? late_tag : early_tag;
-    pick_addr  = found_late ? late_addr : early_addr;
   end
 
   always_ff @(posedge clk) begin

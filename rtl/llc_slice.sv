@@ -617,6 +617,7 @@ module llc_slice
 
   // CAR state
   logic [24:0]           car_base;
+  logic [24:0]           window_base;
   logic [WAYS-1:0]       car_ways;
   logic                  car_busy;
   logic                  car_enabling;
@@ -672,6 +673,7 @@ module llc_slice
   logic [ID_W-1:0]       retry_id;
   logic [ADDR_W-1:0]     retry_addr;
   logic [LINE_W-1:0]     retry_wdata;
+  logic [BEAT_W-1:0]     port_wdata;
   logic                  retry_grant;
   logic [1:0]            retry_sel;
   logic                  reissue_abort;
@@ -731,12 +733,14 @@ module llc_slice
     .lk_way          (lk_way),
     .lk_id           (lk_id),
     .lk_wdata        (lk_wdata),
+    .port_wdata      (port_wdata),
     .fwd_grant       (fwd_grant),
     .res_valid       (res_valid),
     .res_code        (res_code),
     .res_entry       (res_entry),
     .res_rd          (res_rd),
     .car_base        (car_base),
+    .window_base     (window_base),
     .car_enabling    (car_enabling),
     .lock_ways       (lock_ways),
     .closing_ways    (closing_ways),
@@ -802,7 +806,7 @@ module llc_slice
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
-    .car_base       (car_base),
+    .car_base       (window_base),
     .car_enabling   (car_enabling),
     .closing_ways   (closing_ways),
     .check_addr     (check_addr),
@@ -814,7 +818,7 @@ module llc_slice
     .alloc_op       (alloc_op),
     .alloc_id       (alloc_id),
     .alloc_addr     (alloc_addr),
-    .lk_wdata       (lk_wdata[0]),
+    .port_wdata     (port_wdata),
     .snoop_pend      (snoop_pend),
     .snoop_pend_addr (snoop_pend_addr),
     .retry_want     (retry_want),
