@@ -274,6 +274,9 @@ module llc_csr
   logic [BANKS-1:0] corr_q;
   logic [BANKS-1:0] uncorr_q;
   logic [BANKS-1:0] parity_q;
+  logic [3:0]       ones_corr_q;
+  logic [3:0]       ones_uncorr_q;
+  logic [3:0]       ones_parity_q;
   logic [15:0]      count_corr_q;
   logic [15:0]      count_uncorr_q;
   logic [15:0]      count_parity_q;
@@ -288,20 +291,26 @@ module llc_csr
   endfunction
 
   function automatic logic [15:0] count_next(
-    input logic [15:0]      count,
-    input logic [BANKS-1:0] events,
-    input logic             clear
+    input logic [15:0] count,
+    input logic [3:0]  events,
+    input logic        clear
   );
     logic [16:0] total;
-    total = clear ? 17'(ones(events)) : 17'(count) + 17'(ones(events));
+    total = clear ? 17'(events) : 17'(count) + 17'(events);
     return total[16] ? 16'hFFFF : total[15:0];
   endfunction
 
+  // The events of a cycle are summed in a register of their own before
+  // they are added, so the sum and the saturating add take a cycle each.
+  // Events in that register at a clear count after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       corr_q         <= '0;
       uncorr_q       <= '0;
       parity_q       <= '0;
+      ones_corr_q    <= '0;
+      ones_uncorr_q  <= '0;
+      ones_parity_q  <= '0;
       count_corr_q   <= '0;
       count_uncorr_q <= '0;
       count_parity_q <= '0;
@@ -309,9 +318,12 @@ module llc_csr
       corr_q         <= err_corr;
       uncorr_q       <= err_uncorr;
       parity_q       <= err_parity;
-      count_corr_q   <= count_next(count_corr_q, corr_q, counter_clear_corr);
-      count_uncorr_q <= count_next(count_uncorr_q, uncorr_q, counter_clear_uncorr);
-      count_parity_q <= count_next(count_parity_q, parity_q, counter_clear_parity);
+      ones_corr_q    <= ones(corr_q);
+      ones_uncorr_q  <= ones(uncorr_q);
+      ones_parity_q  <= ones(parity_q);
+      count_corr_q   <= count_next(count_corr_q, ones_corr_q, counter_clear_corr);
+      count_uncorr_q <= count_next(count_uncorr_q, ones_uncorr_q, counter_clear_uncorr);
+      count_parity_q <= count_next(count_parity_q, ones_parity_q, counter_clear_parity);
     end
   end
 
@@ -321,11 +333,29 @@ module llc_csr
 
   logic [BANKS-1:0]      inj_pend_q;
   logic [BANKS-1:0][1:0] inj_kind_q;
+  logic                  arm_q;
+  logic [2:0]            arm_bank_q;
+  logic [1:0]            arm_kind_q;
   logic [2:0]            inject_bank;
   logic [1:0]            inject_kind;
 
   assign inject_bank = write_data[2:0];
   assign inject_kind = write_data[5:4];
+
+  // The write is registered once before it arms its bank, so the strobe
+  // logic and the per-bank registers next to the banks each get a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arm_q <= 1'b0;
+    end else begin
+      arm_q <= inject_write && inject_kind != 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arm_bank_q <= inject_bank;
+    arm_kind_q <= inject_kind;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -333,9 +363,9 @@ module llc_csr
       inj_kind_q <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (inject_write && inject_bank == 3'(bank) && inject_kind != 2'd3) begin
+        if (arm_q && arm_bank_q == 3'(bank)) begin
           inj_pend_q[bank] <= 1'b1;
-          inj_kind_q[bank] <= inject_kind;
+          inj_kind_q[bank] <= arm_kind_q;
         end else if (inj_ack[bank]) begin
           inj_pend_q[bank] <= 1'b0;
         end
