@@ -145,15 +145,32 @@ if {$::env(UNIT_REGIONS)} {
 # Crossing bus stages
 # ----------------------------------------------------------------------------
 # Stage 1 is held in the west third of the spine and stage 2 in the east
-# third, so that each port path stays short and the stage-to-stage path
-# crosses the die in a whole cycle. With the unit regions, the stages end
-# at the inner columns and the outer column registers are cut out of their
-# boxes, because the legalizer finds no site for a cell where two regions
-# overlap.
+# third. Inside its third each stage stands where the budgets put it. A
+# port path has 517 ps after its 365 ps budget, the stage-to-stage path a
+# whole cycle (882 ps), and placed wires with their repeaters cost about
+# 200 ps per 100 um here. Each stage is therefore centred on the channel
+# between its outer and inner bank column, about 190 um from its edge
+# pins and 375 um from the other stage. The box keeps 2.16 um of the
+# spine free on both sides for the repeaters of other nets, because the
+# legalizer keeps cells of no region out of region boxes. With the unit
+# regions, the stages end at the inner columns and the outer column
+# registers are cut out of their boxes, because the legalizer finds no
+# site for a cell where two regions overlap.
+
+set stage_half_width 40.0
 
 if {[llength $spine_cut] == 0} {
-  set stage1_boxes [list [list 0 $spine_bottom $west_x $spine_top]]
-  set stage2_boxes [list [list $east_x $spine_bottom $die_w $spine_top]]
+  set stage1_x [expr {($bank_right(0) + $bank_left(1)) / 2.0}]
+  set stage2_x [expr {($bank_right(2) + $bank_left(3)) / 2.0}]
+  if {$stage1_x + $stage_half_width > $west_x || $stage2_x - $stage_half_width < $east_x} {
+    error "floorplan: a crossing bus stage leaves its third of the spine"
+  }
+  set stage_bottom [expr {$spine_bottom + 2.16}]
+  set stage_top    [expr {$spine_top - 2.16}]
+  set stage1_boxes [list [list [expr {$stage1_x - $stage_half_width}] $stage_bottom \
+                               [expr {$stage1_x + $stage_half_width}] $stage_top]]
+  set stage2_boxes [list [list [expr {$stage2_x - $stage_half_width}] $stage_bottom \
+                               [expr {$stage2_x + $stage_half_width}] $stage_top]]
 } else {
   lassign $spine_cut cut0_left cut0_right cut3_left cut3_right
   set stage1_boxes [list \
