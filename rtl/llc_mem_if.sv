@@ -351,9 +351,13 @@ module llc_mem_if
   logic [1:0]          beats_q;
   logic [1:0]          beats_next;
 
+  // The port register loads only while it is empty, so mem_wb_ready
+  // reaches only the valid and count registers and not the 300 data
+  // enables. A beat therefore leaves at most every second cycle, which is
+  // the rate at which a bank shows them.
   assign port_leave = port_valid_q && mem_wb_ready;
-  assign port_load  = (!port_valid_q || mem_wb_ready) && (skid_valid_q || cap_valid_q);
-  assign skid_load  = cap_valid_q && (skid_valid_q || (port_valid_q && !mem_wb_ready));
+  assign port_load  = !port_valid_q && (skid_valid_q || cap_valid_q);
+  assign skid_load  = cap_valid_q && (skid_valid_q || port_valid_q);
 
   // Beats taken and not yet accepted at the port. Ready is given only with
   // at most one of them left, so the mux register always finds room in
@@ -453,6 +457,24 @@ module llc_mem_if
   logic [BANKS-1:0]                 done_q;
   logic [BANKS-1:0][LB_W-1:0]       done_entry_q;
 
+  // The last beat's departure is registered once, away from mem_wb_ready
+  logic                             left_q;
+  logic [BANK_W-1:0]                left_bank_q;
+  logic [LB_W-1:0]                  left_entry_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      left_q <= 1'b0;
+    end else begin
+      left_q <= port_leave && port_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    left_bank_q  <= port_bank_q;
+    left_entry_q <= port_entry_q;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_pend_q  <= '0;
@@ -476,8 +498,7 @@ module llc_mem_if
           if (found && !wb_done_block[bank] && entry == LB_W'(slot)) begin
             pend[slot] = 1'b0;
           end
-          if (port_leave && port_last_q && port_bank_q == BANK_W'(bank)
-              && port_entry_q == LB_W'(slot)) begin
+          if (left_q && left_bank_q == BANK_W'(bank) && left_entry_q == LB_W'(slot)) begin
             pend[slot] = 1'b1;
           end
         end
@@ -502,7 +523,7 @@ module llc_mem_if
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(cap_valid_q && skid_valid_q && port_valid_q && !mem_wb_ready))
+      assert (!(cap_valid_q && skid_valid_q && port_valid_q))
         else $error("writeback beat with no room at the port");
     end
   end
