@@ -255,7 +255,12 @@ module llc_return
   // A credit covers the two beats of one line from the slot decision until
   // its last beat leaves the port, or until the slot's beat time passes
   // with nothing returned (miss, retry, held request, idle forward grant).
+  // A credit taken at a slot decision is registered before it reaches the
+  // count, so the arbiter's grant logic does not reach the count in the
+  // same cycle. Decisions come every second cycle, so the next decision
+  // sees the count with that credit in it.
   logic [CRED_W-1:0] used_q;
+  logic              take_q;
   logic              release_empty;
   logic              release_last;
 
@@ -264,9 +269,11 @@ module llc_return
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      take_q <= 1'b0;
       used_q <= '0;
     end else begin
-      used_q <= used_q + CRED_W'(credit_take) - CRED_W'(release_empty) - CRED_W'(release_last);
+      take_q <= credit_take;
+      used_q <= used_q + CRED_W'(take_q) - CRED_W'(release_empty) - CRED_W'(release_last);
     end
   end
 
