@@ -229,6 +229,7 @@ module llc_car_ctrl
   // wins.
   logic [BANKS-1:0][LB_ENTRIES-1:0] flush_pend_q;
   logic                             flush_pending;
+  logic                             flush_pending_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -246,7 +247,18 @@ module llc_car_ctrl
     end
   end
 
-  assign flush_pending = flush_pend_q != '0;
+  // The drain phases see the pending bits through a register. A bit set
+  // by the last outcome of a pass is set an edge before the pass ends, so
+  // the register already shows it when a drain phase begins.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_pending_q <= 1'b0;
+    end else begin
+      flush_pending_q <= flush_pend_q != '0;
+    end
+  end
+
+  assign flush_pending = flush_pending_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || pass_start) begin
