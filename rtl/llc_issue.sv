@@ -7,6 +7,7 @@ module llc_issue
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            rst_next_n,
 
   // Request port
   input  logic                            req_valid,
@@ -230,10 +231,14 @@ module llc_issue
   logic [ID_W-1:0]   new_id_q;
   logic [ADDR_W-1:0] new_addr_q;
   logic [BEAT_W-1:0] port_wdata_q;
+  logic              new_window_q;
   window_class_e     new_class_q;
   logic              grant_new;
 
-  assign req_ready = req_ready_q && rst_n;
+  // req_ready comes straight from its register. The register is cleared a
+  // cycle ahead from the next value of the reset, so it is low in every
+  // cycle that ends with a reset edge.
+  assign req_ready = req_ready_q;
   assign req_take  = req_valid && req_ready;
 
   always_ff @(posedge clk) begin
@@ -244,8 +249,8 @@ module llc_issue
     end else begin
       beat1_due_q <= req_take && !beat1_due_q && req_op && !req_last;
       new_valid_q <= req_take && !beat1_due_q;
-      req_ready_q <= (decide && grant_new)
-                     || (req_take && !beat1_due_q && req_op && !req_last);
+      req_ready_q <= rst_next_n && ((decide && grant_new)
+                                    || (req_take && !beat1_due_q && req_op && !req_last));
     end
   end
 
@@ -254,8 +259,9 @@ module llc_issue
       new_op_q    <= req_op;
       new_id_q    <= req_id;
       new_addr_q  <= req_addr;
-      new_class_q <= classify(req_addr[ADDR_W-1:12] == base_q, req_addr[11:9], car_enabling,
-                              lock_ways, closing_ways, released_ways);
+      new_window_q <= req_addr[ADDR_W-1:12] == base_q;
+      new_class_q  <= classify(1'b1, req_addr[11:9], car_enabling, lock_ways, closing_ways,
+                               released_ways);
     end
     if (req_valid && req_ready_q) begin
       port_wdata_q <= req_wdata;
@@ -312,6 +318,7 @@ module llc_issue
   logic [SET_W-1:0]        granted_car_set_q;
   logic [2:0]              granted_car_way_q;
   logic [BANKS-1:0]        granted_car_banks_q;
+  logic [24:0]             granted_car_base_q;
 
   logic             pending_new_q;
   logic             room;
@@ -398,6 +405,7 @@ module llc_issue
         granted_car_set_q   <= car_set;
         granted_car_way_q   <= car_way;
         granted_car_banks_q <= car_open_banks;
+        granted_car_base_q  <= base_q;
       end
     end
   end
@@ -425,7 +433,10 @@ module llc_issue
   logic          issue_retry;
   logic          new_waits;
 
-  assign new_class   = new_class_q;
+  // The port register holds the window match and the class that a window
+  // line would have, each a few gates from the pins, and they are joined
+  // here.
+  assign new_class   = new_window_q ? new_class_q : CLASS_ORDINARY;
   assign retry_class = retry_class_q;
   assign new_waits   = check_waiting || new_class == CLASS_HOLD;
 
@@ -504,7 +515,7 @@ module llc_issue
     end else if (granted_car_q) begin
       lk_op_next  = granted_car_op_q;
       lk_set_next = granted_car_set_q;
-      lk_tag_next = {base_q, 3'b000};
+      lk_tag_next = {granted_car_base_q, 3'b000};
       lk_way_next = granted_car_way_q;
       lk_id_load  = 1'b0;
     end else begin

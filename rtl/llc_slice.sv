@@ -654,8 +654,8 @@ module llc_slice
   logic [1:0]            snoop_res_index;
   logic [BANKS-1:0]      snoop_busy;
   logic [BANKS-1:0]      wb_done_waiting;
-  logic [SNOOP_DEPTH:0]             snoop_pend;
-  logic [SNOOP_DEPTH:0][ADDR_W-1:0] snoop_pend_addr;
+  logic [SNOOP_DEPTH+1:0]             snoop_pend;
+  logic [SNOOP_DEPTH+1:0][ADDR_W-1:0] snoop_pend_addr;
 
   // Request buffer and retry queue
   logic [ADDR_W-1:0]     check_addr;
@@ -713,6 +713,7 @@ module llc_slice
   llc_issue u_issue (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .rst_next_n      (reg_core_rst_n),
     .req_valid       (req_valid),
     .req_ready       (req_ready),
     .req_op          (req_op),
@@ -801,7 +802,7 @@ module llc_slice
   // ==========================================================================
 
   llc_miss_sb #(
-    .SNOOP_LINES (SNOOP_DEPTH + 1)
+    .SNOOP_LINES (SNOOP_DEPTH + 2)
   ) u_miss_sb (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -856,6 +857,7 @@ module llc_slice
   ) u_snoop (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .rst_next_n     (reg_core_rst_n),
     .init_done      (init_done),
     .snp_valid      (snp_valid),
     .snp_ready      (snp_ready),

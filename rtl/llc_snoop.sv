@@ -9,6 +9,7 @@ module llc_snoop
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       rst_next_n,
   input  logic                       init_done,
 
   // Snoop port
@@ -38,8 +39,8 @@ module llc_snoop
   output logic [BANKS-1:0]           bank_busy,
 
   // Lines of snoops not yet answered at the port
-  output logic [ENTRIES:0]             pend,
-  output logic [ENTRIES:0][ADDR_W-1:0] pend_addr
+  output logic [ENTRIES+1:0]             pend,
+  output logic [ENTRIES+1:0][ADDR_W-1:0] pend_addr
 );
 
   localparam int BACKOFF = 6;
@@ -69,17 +70,46 @@ module llc_snoop
 
   logic              snp_ready_q;
   logic              snp_take;
+  logic              in_valid_q;
+  logic              in_op_q;
+  logic [ADDR_W-1:0] in_addr_q;
   logic              rsp_valid_q;
   logic [1:0]        rsp_status_q;
   logic [ADDR_W-1:0] rsp_addr_q;
   logic              rsp_load;
   logic [2:0]        count_next;
 
-  assign snp_ready = snp_ready_q && rst_n;
+  // snp_ready comes straight from its register. The register is cleared
+  // a cycle ahead from the next value of the reset, so it is low in every
+  // cycle that ends with a reset edge.
+  assign snp_ready = snp_ready_q;
   assign snp_take  = snp_valid && snp_ready;
-  assign rsp_load  = valid_q[head_q] && state_q[head_q] == ST_DONE
-                     && (!rsp_valid_q || snp_rsp_ready);
-  assign count_next = count_q + 3'(snp_take) - 3'(rsp_load);
+  // The response register loads only while it is empty, so snp_rsp_ready
+  // reaches only its valid register. Responses then leave at most every
+  // second cycle, the rate at which lookup slots come.
+  assign rsp_load  = valid_q[head_q] && state_q[head_q] == ST_DONE && !rsp_valid_q;
+  assign count_next = count_q + 3'(in_valid_q) - 3'(rsp_load);
+
+  // --------------------------------------------------------------------------
+  // Port register
+  // --------------------------------------------------------------------------
+
+  // A snoop is taken into a port register next to its pins and enters the
+  // queue in the next cycle. It holds a queue place from its handshake.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= snp_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snp_take) begin
+      in_op_q   <= snp_op;
+      in_addr_q <= snp_addr;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Candidate for the next lookup slot
@@ -153,6 +183,35 @@ module llc_snoop
   assign addr  = addr_sel_q;
 
   // --------------------------------------------------------------------------
+  // Outcome register
+  // --------------------------------------------------------------------------
+
+  // The slot outcome comes from the result pins of the banks over the whole
+  // die, so it is registered before the entries use it. A snoop then stays
+  // in flight one cycle longer, which also holds back a writeback done of
+  // its bank for that cycle, and their order is kept.
+  logic              res_q;
+  logic [1:0]        res_index_q;
+  logic [2:0]        res_code_q;
+  logic [LB_W-1:0]   res_entry_q;
+  logic [BANK_W-1:0] res_bank_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_q <= 1'b0;
+    end else begin
+      res_q <= res;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    res_index_q <= res_index;
+    res_code_q  <= res_code;
+    res_entry_q <= res_entry;
+    res_bank_q  <= res_bank;
+  end
+
+  // --------------------------------------------------------------------------
   // Entry state
   // --------------------------------------------------------------------------
 
@@ -169,8 +228,8 @@ module llc_snoop
       end
     end else begin
       count_q     <= count_next;
-      snp_ready_q <= init_done && count_next < 3'(ENTRIES);
-      if (snp_take) begin
+      snp_ready_q <= rst_next_n && init_done && count_next + 3'(snp_take) < 3'(ENTRIES);
+      if (in_valid_q) begin
         tail_q <= tail_q + 2'd1;
       end
       if (rsp_load) begin
@@ -185,7 +244,7 @@ module llc_snoop
         if (rsp_load && head_q == 2'(entry)) begin
           valid_q[entry] <= 1'b0;
         end
-        if (snp_take && tail_q == 2'(entry)) begin
+        if (in_valid_q && tail_q == 2'(entry)) begin
           valid_q[entry]   <= 1'b1;
           state_q[entry]   <= ST_ISSUE;
           backoff_q[entry] <= '0;
@@ -195,8 +254,8 @@ module llc_snoop
           state_q[entry] <= ST_FLIGHT;
         end
 
-        if (res && res_index == 2'(entry)) begin
-          case (res_code)
+        if (res_q && res_index_q == 2'(entry)) begin
+          case (res_code_q)
             RES_HIT: begin
               state_q[entry]  <= ST_DONE;
               status_q[entry] <= SNP_CLEAN;
@@ -226,13 +285,13 @@ module llc_snoop
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (snp_take && tail_q == 2'(entry)) begin
-        op_q[entry]   <= snp_op;
-        addr_q[entry] <= snp_addr;
+      if (in_valid_q && tail_q == 2'(entry)) begin
+        op_q[entry]   <= in_op_q;
+        addr_q[entry] <= in_addr_q;
       end
-      if (res && res_index == 2'(entry)) begin
-        wb_bank_q[entry]  <= res_bank;
-        wb_entry_q[entry] <= res_entry;
+      if (res_q && res_index_q == 2'(entry)) begin
+        wb_bank_q[entry]  <= res_bank_q;
+        wb_entry_q[entry] <= res_entry_q;
       end
     end
   end
@@ -274,19 +333,19 @@ module llc_snoop
     end
   end
 
-  assign pend      = {rsp_valid_q, valid_q};
-  assign pend_addr = {rsp_addr_q, addr_q};
+  assign pend      = {in_valid_q, rsp_valid_q, valid_q};
+  assign pend_addr = {in_addr_q, rsp_addr_q, addr_q};
 
   assign snp_rsp_valid  = rsp_valid_q;
   assign snp_rsp_status = rsp_status_q;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n && res) begin
-      assert (valid_q[res_index] && state_q[res_index] == ST_FLIGHT)
+    if (rst_n && res_q) begin
+      assert (valid_q[res_index_q] && state_q[res_index_q] == ST_FLIGHT)
         else $error("snoop outcome for a snoop not in flight");
-      assert (res_code == RES_HIT || res_code == RES_WB || res_code == RES_RETRY
-              || res_code == RES_ABSENT)
+      assert (res_code_q == RES_HIT || res_code_q == RES_WB || res_code_q == RES_RETRY
+              || res_code_q == RES_ABSENT)
         else $error("unexpected snoop outcome");
     end
   end
