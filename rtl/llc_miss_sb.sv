@@ -102,7 +102,7 @@ module llc_miss_sb
   // The entries change only at decision edges, so every check below is
   // registered at the edge in between and is exact when it is used. Only
   // the CAR state can be a cycle old, and issue checks the window again.
-  logic               check_waiting_q;
+  logic [ENTRIES-1:0] check_match_q;
   logic [ENTRIES-1:0] held;
   logic [ENTRIES-1:0] behind_older;
   logic [ENTRIES-1:0] ready;
@@ -110,15 +110,29 @@ module llc_miss_sb
 
   // A new request joins behind a waiting entry of its line, also while
   // that entry is being re-issued. The line comes from the request port.
-  // Window match of each entry, loaded with the entry's line at allocation
+  // Window match of each entry, loaded with the entry's line at allocation.
+  // The base is a copy of the issue unit's copy, so it is two cycles behind
+  // the CAR register. The base changes only while no way is locked and no
+  // sequence runs, and the sequence that follows starts with a later
+  // register write, so the late copy never changes what the window match
+  // is used for.
+  logic [24:0]        base_q;
   logic [ENTRIES-1:0] window_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base_q <= '0;
+    end else begin
+      base_q <= car_base;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (alloc && alloc_index == 2'(entry)) begin
-        window_q[entry] <= alloc_addr[ADDR_W-1:12] == car_base;
+        window_q[entry] <= alloc_addr[ADDR_W-1:12] == base_q;
       end else begin
-        window_q[entry] <= addr_q[entry][ADDR_W-1:12] == car_base;
+        window_q[entry] <= addr_q[entry][ADDR_W-1:12] == base_q;
       end
     end
   end
@@ -136,17 +150,15 @@ module llc_miss_sb
     end
   end
 
+  // The line match with the request port is registered per entry, and the
+  // entry state joins it in the decision cycle, where it is the same.
   always_ff @(posedge clk) begin
-    check_waiting_q <= 1'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (valid_q[entry] && (wait_q[entry] || reissue_q[entry])
-          && addr_q[entry] == check_addr) begin
-        check_waiting_q <= 1'b1;
-      end
+      check_match_q[entry] <= addr_q[entry] == check_addr;
     end
   end
 
-  assign check_waiting = check_waiting_q;
+  assign check_waiting = (check_match_q & valid_q & (wait_q | reissue_q)) != '0;
   assign reissue_busy  = |reissue_q;
 
   always_comb begin
@@ -344,25 +356,43 @@ module llc_miss_sb
   logic [SB_TAG_W-1:0]   cand_tag_q;
   logic [ADDR_W-1:0]     cand_addr_q;
   logic [SB_TAG_W-1:0]   search_q;
-  logic                  cand_blocked;
+  logic                  cand_load;
+  logic                  cand_checked_q;
+  logic                  cand_blocked_q;
+  logic                  snoop_arrived;
   logic                  cand_leave;
   logic                  pick_found;
   logic [SB_TAG_W-1:0]   pick_tag;
   logic [ADDR_W-1:0]     pick_addr;
 
-  always_comb begin
-    cand_blocked = 1'b0;
-    for (int line = 0; line < SNOOP_LINES; line++) begin
-      if (snoop_pend[line] && snoop_pend_addr[line] == cand_addr_q) begin
-        cand_blocked = 1'b1;
+  // The candidate is compared with the snoop lines in a register, so the
+  // snoop queue's addresses reach only that register. The result belongs
+  // to the candidate of the cycle before, so a new candidate waits one
+  // cycle before its read. A snoop still in the snoop port register (the
+  // last pending line) is not in that result yet and holds every read for
+  // its cycle. Lines answered meanwhile only hold a read one cycle longer.
+  assign cand_load     = !cand_valid_q || cand_leave;
+  assign snoop_arrived = snoop_pend[SNOOP_LINES-1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cand_checked_q <= 1'b0;
+      cand_blocked_q <= 1'b0;
+    end else begin
+      cand_checked_q <= cand_valid_q && !cand_load;
+      cand_blocked_q <= 1'b0;
+      for (int line = 0; line < SNOOP_LINES; line++) begin
+        if (snoop_pend[line] && snoop_pend_addr[line] == cand_addr_q) begin
+          cand_blocked_q <= 1'b1;
+        end
       end
     end
   end
 
-  assign read_valid = cand_valid_q && !cand_blocked;
+  assign read_valid = cand_valid_q && cand_checked_q && !cand_blocked_q && !snoop_arrived;
   assign read_addr  = cand_addr_q;
   assign read_tag   = cand_tag_q;
-  assign cand_leave = cand_valid_q && (cand_blocked || read_take);
+  assign cand_leave = cand_valid_q && cand_checked_q && (cand_blocked_q || read_take);
 
   // Next unsent slot at or after the search point, other than the
   // candidate, else the first one from the start. Slots are numbered
@@ -408,7 +438,7 @@ module llc_miss_sb
     if (!rst_n) begin
       cand_valid_q <= 1'b0;
       search_q     <= '0;
-    end else if (!cand_valid_q || cand_leave) begin
+    end else if (cand_load) begin
       cand_valid_q <= pick_found;
       if (pick_found) begin
         search_q <= pick_tag + 1'b1;
@@ -417,7 +447,7 @@ module llc_miss_sb
   end
 
   always_ff @(posedge clk) begin
-    if ((!cand_valid_q || cand_leave) && pick_found) begin
+    if (cand_load && pick_found) begin
       cand_tag_q  <= pick_tag;
       cand_addr_q <= pick_addr;
     end
@@ -476,16 +506,27 @@ module llc_miss_sb
     end
   end
 
-  always_comb begin
-    window_miss = 1'b0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int entry = 0; entry < LB_ENTRIES; entry++) begin
-        if (sb_valid_q[bank][entry] && sb_addr_q[bank][entry][ADDR_W-1:12] == car_base) begin
-          window_miss = 1'b1;
+  // The window match of the misses is registered before it leaves for the
+  // CAR controller. The one cycle of delay is covered by the 32 quiet
+  // cycles that the controller waits for.
+  logic window_miss_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_miss_q <= 1'b0;
+    end else begin
+      window_miss_q <= 1'b0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int entry = 0; entry < LB_ENTRIES; entry++) begin
+          if (sb_valid_q[bank][entry] && sb_addr_q[bank][entry][ADDR_W-1:12] == base_q) begin
+            window_miss_q <= 1'b1;
+          end
         end
       end
     end
   end
+
+  assign window_miss = window_miss_q;
 
   // ==========================================================================
   // Checks
