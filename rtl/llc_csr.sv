@@ -333,28 +333,29 @@ module llc_csr
 
   logic [BANKS-1:0]      inj_pend_q;
   logic [BANKS-1:0][1:0] inj_kind_q;
-  logic                  arm_q;
-  logic [2:0]            arm_bank_q;
-  logic [1:0]            arm_kind_q;
+  logic [1:0]            arm_q;
+  logic [1:0][2:0]       arm_bank_q;
+  logic [1:0][1:0]       arm_kind_q;
   logic [2:0]            inject_bank;
   logic [1:0]            inject_kind;
 
   assign inject_bank = write_data[2:0];
   assign inject_kind = write_data[5:4];
 
-  // The write is registered once before it arms its bank, so the strobe
-  // logic and the per-bank registers next to the banks each get a cycle.
+  // The write passes two registers before it arms its bank, because the
+  // register logic sits at the south-east corner and the per-bank
+  // registers stand next to banks up to 700 um away.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arm_q <= 1'b0;
+      arm_q <= '0;
     end else begin
-      arm_q <= inject_write && inject_kind != 2'd3;
+      arm_q <= {arm_q[0], inject_write && inject_kind != 2'd3};
     end
   end
 
   always_ff @(posedge clk) begin
-    arm_bank_q <= inject_bank;
-    arm_kind_q <= inject_kind;
+    arm_bank_q <= {arm_bank_q[0], inject_bank};
+    arm_kind_q <= {arm_kind_q[0], inject_kind};
   end
 
   always_ff @(posedge clk) begin
@@ -363,9 +364,9 @@ module llc_csr
       inj_kind_q <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (arm_q && arm_bank_q == 3'(bank)) begin
+        if (arm_q[1] && arm_bank_q[1] == 3'(bank)) begin
           inj_pend_q[bank] <= 1'b1;
-          inj_kind_q[bank] <= arm_kind_q;
+          inj_kind_q[bank] <= arm_kind_q[1];
         end else if (inj_ack[bank]) begin
           inj_pend_q[bank] <= 1'b0;
         end
