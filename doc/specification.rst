@@ -132,8 +132,11 @@ edge that follows a ``reg_clk`` edge, one core cycle after the
 register-domain copy. Each bank registers ``rst_n`` like its other inputs
 and leaves reset one cycle after the top.
 
-Each ready output is gated with the reset of the logic behind it, so it is
-0 in any cycle that ends with a reset edge of that logic. The register
+Each ready output is 0 in any cycle that ends with a reset edge of the
+logic behind it. ``req_ready`` and ``snp_ready`` come straight from
+registers, which are cleared a cycle ahead from the register-domain copy
+of the core reset, the next value of the core reset. The other readies
+are gated with the reset of the logic behind them. The register
 port gates its readies with the register-domain copy of the core reset
 and with the register reset. The copy is launched at a ``reg_clk`` edge and
 has a full register cycle to reach the port, so the readies are 0 in every
@@ -359,8 +362,9 @@ register.
 Top pipeline
 ------------
 
-The top adds registers where its fan-out spans the die. None of them
-changes a port edge. They are listed in the following table.
+The top adds registers where its fan-out spans the die or where a path
+from the pins of all eight banks would otherwise cross it in one cycle.
+None of them changes a port edge. They are listed in the following table.
 
 ==========================================  ==================  ======================================================
 Register                                    Unit                Effect
@@ -370,26 +374,74 @@ response queue with head and tail pointers  ``llc_return``      a write enable p
                                                                 the head and the port register
 column mux register per column              ``llc_return``      banks ``c`` and ``c+4`` share column ``c`` through a
                                                                 plain select that holds zero when neither returns
+credit take register                        ``llc_return``      a credit taken at a decision reaches the count one
+                                                                cycle later, before the next decision
 lookup fields and write data per column     ``llc_issue``       one copy per bank column, loaded a cycle before the
                                                                 bank input register
+window base copy                            ``llc_issue``,      the window checks compare with a copy of the CAR base,
+                                            ``llc_miss_sb``     one cycle (issue) and two cycles (request buffer)
+                                                                behind the CAR register
+window match and class of a request         ``llc_issue``       the port register holds the match with the base and
+                                                                the class of a window line separately
+line match of the request port              ``llc_miss_sb``     registered per buffer entry and joined with the entry
+                                                                state in the decision cycle
+retry write data from the request port      ``llc_miss_sb``     the request buffer takes the write data from the
+                                                                port register, not from a column copy
 fill beats per column                       ``llc_mem_if``      one more register stage with one copy per column
 outcome register of read misses             ``llc_miss_sb``     a read miss enters the scoreboard one cycle after its
                                                                 outcome
+outcome register of snoops                  ``llc_snoop``       the snoop entries take their outcome one cycle later
 outcome register of CAR lookups             ``llc_car_ctrl``    the bank result pins reach only a small register
+reservation, pending and request registers  ``llc_car_ctrl``    the reservations of all banks are merged per way, the
+                                                                pending writebacks and the lookup request are
+                                                                registered before the drain and slot decisions use
+                                                                them
 ``RETRY`` outcome, kept direct              ``llc_miss_sb``     the request buffer takes it at B+3 (H+5)
 retry pick and window class of a re-issue   ``llc_miss_sb``,    the oldest ready entry is registered, and its window
                                             ``llc_issue``       class is taken in the cycle after the grant
 staged write data of a re-issued write      ``llc_issue``       beat 0 in the cycle after the grant, beat 1 in the
                                                                 cycle after that
+writeback valid per bank                    ``llc_mem_if``      each bank's beat is registered as waiting or taken;
+                                                                the line is picked from the waiting beats a cycle
+                                                                later and ready is raised at the pick
 writeback column, half and mux registers    ``llc_mem_if``      a register per column, then per half of the die,
                                                                 then the port and skid registers
-memory read candidate                       ``llc_miss_sb``     the next read is picked a cycle ahead
+writeback port register                     ``llc_mem_if``      loads only while empty, and the departure of a last
+                                                                beat is registered before its ``wb_done``
+memory read candidate                       ``llc_miss_sb``     the next read is picked a cycle ahead, and its match
+                                                                with the snoop lines is registered
+window match of the misses                  ``llc_miss_sb``     registered before the CAR controller's drain check
 snoop candidate                             ``llc_snoop``       registered at the edge before each slot decision
+snoop port and response registers           ``llc_snoop``       a snoop enters the queue one cycle after its
+                                                                handshake, and the response register loads only
+                                                                while empty
+error event sums and injection requests     ``llc_csr``         the events of a cycle are summed before they are
+                                                                added, and an injection passes two registers before
+                                                                it arms its bank
 ==========================================  ==================  ======================================================
 
 The CAR state used for a re-issued request can be one cycle old at issue.
 That is safe, because any change of it either holds window lines or
-starts a flush that comes after every lookup already issued.
+starts a flush that comes after every lookup already issued. The window
+base copies are late by one or two cycles. The base changes only while no
+way is locked and no sequence runs, when every access is an ordinary line
+whatever its window match, and a sequence starts only with a later
+register write.
+
+The drain checks of the CAR controller see the reservations, the pending
+flush writebacks and the window misses one cycle late. Lock-pending and
+locked ways are never chosen as victims, so their reservations only clear,
+and the enable waits 32 quiet cycles. A pending bit set by the last
+outcome of a pass is already in its register when the drain phase begins.
+
+Three port paths have a fixed rate. The memory writeback port register
+and the snoop response register load only while empty, so their ready
+inputs reach only their valid registers, and each passes a beat or a
+response at most every second cycle, the rate at which a bank shows
+writeback beats and lookup slots come. A memory read waits one cycle
+after its candidate is loaded, and a snoop in the snoop port register
+holds every memory read for its cycle, because the candidate's match with
+the snoop lines comes from a register.
 
 Slots
 -----
@@ -468,8 +520,9 @@ by their tag, merges the bank writebacks round robin by line, returns
 held back while a snoop of that bank is between issue and outcome, so that
 the snoop knows whether the done came before its compare.
 
-``llc_snoop`` (top) queues up to four snoops, issues their lookups at their
-own priority, retries them and answers in snoop order. A response for
+``llc_snoop`` (top) takes each snoop into a port register and holds up to
+four snoops there and in its queue, issues their lookups at their own
+priority, retries them and answers in snoop order. A response for
 dirty data waits for that entry's ``wb_done``. A younger snoop of a line
 looks up only once the older one is answered.
 
