@@ -70,7 +70,13 @@ export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# Routability-driven placement is off. Its first congestion step read the
+# spine and channels at 3.4 times their routing target, because the top's
+# buses run there, inflated the cells and raised the placer's wire length
+# fivefold in one step, which scattered the units to the die edges. The
+# top's long nets are planned on M6 and M7 over the banks, which that
+# estimate does not count.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/place_checks.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_COMMON)/place_repair.tcl
 export PLACE_REPAIR_PASSES    = 20
