@@ -124,7 +124,6 @@ module llc_mem_if
   logic                fill_ready_q;
   logic                fill_take;
   logic                fill_valid_q;
-  logic [BANKS-1:0]    fill_bank_q;
   logic [SB_TAG_W-1:0] fill_tag_q;
   logic [BEAT_W-1:0]   fill_data_q;
   logic                fill_last_q;
@@ -137,23 +136,20 @@ module llc_mem_if
     if (!rst_n) begin
       fill_ready_q <= 1'b0;
       fill_valid_q <= 1'b0;
-      fill_bank_q  <= '0;
     end else begin
       fill_ready_q <= sync_done_q || sync_finish;
       fill_valid_q <= fill_take;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        fill_bank_q[bank] <= fill_take && mem_fill_tag[SB_TAG_W-1:LB_W] == BANK_W'(bank);
-      end
     end
   end
 
+  // The beat registers load in every cycle and count only with
+  // fill_valid_q, so mem_fill_valid reaches none of their enables. The
+  // bank is decoded from the registered tag in the next stage.
   always_ff @(posedge clk) begin
-    if (fill_take) begin
-      fill_tag_q  <= mem_fill_tag;
-      fill_data_q <= mem_fill_data;
-      fill_last_q <= mem_fill_last;
-      fill_err_q  <= mem_fill_err;
-    end
+    fill_tag_q  <= mem_fill_tag;
+    fill_data_q <= mem_fill_data;
+    fill_last_q <= mem_fill_last;
+    fill_err_q  <= mem_fill_err;
   end
 
   // Fill beats take one more register on their way to the banks, with one
@@ -173,7 +169,9 @@ module llc_mem_if
       out_bank_q  <= '0;
     end else begin
       out_valid_q <= fill_valid_q;
-      out_bank_q  <= fill_bank_q;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        out_bank_q[bank] <= fill_valid_q && fill_tag_q[SB_TAG_W-1:LB_W] == BANK_W'(bank);
+      end
     end
   end
 
