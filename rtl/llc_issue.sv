@@ -254,18 +254,18 @@ module llc_issue
     end
   end
 
+  // The port registers load in every cycle, so req_valid reaches none of
+  // their enables. Their contents are used only in the cycle after a
+  // handshake (new_valid_q), and write beat 1 always follows beat 0 at the
+  // next edge.
   always_ff @(posedge clk) begin
-    if (req_take && !beat1_due_q) begin
-      new_op_q    <= req_op;
-      new_id_q    <= req_id;
-      new_addr_q  <= req_addr;
-      new_window_q <= req_addr[ADDR_W-1:12] == base_q;
-      new_class_q  <= classify(1'b1, req_addr[11:9], car_enabling, lock_ways, closing_ways,
-                               released_ways);
-    end
-    if (req_valid && req_ready_q) begin
-      port_wdata_q <= req_wdata;
-    end
+    new_op_q     <= req_op;
+    new_id_q     <= req_id;
+    new_addr_q   <= req_addr;
+    new_window_q <= req_addr[ADDR_W-1:12] == base_q;
+    new_class_q  <= classify(1'b1, req_addr[11:9], car_enabling, lock_ways, closing_ways,
+                             released_ways);
+    port_wdata_q <= req_wdata;
   end
 
   assign check_addr = req_addr;
@@ -344,8 +344,20 @@ module llc_issue
                         && init_all_q && hold_live == '0 && credit_ok && room;
 
   // A CAR sequence gives every second slot to a waiting request, so
-  // ordinary traffic keeps moving during enable and teardown.
-  assign car_yield   = granted_car_q && new_possible && req_valid;
+  // ordinary traffic keeps moving during enable and teardown. A request
+  // waits when it was presented and not taken at the edge before, so the
+  // decision sees no port input.
+  logic req_wait_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_wait_q <= 1'b0;
+    end else begin
+      req_wait_q <= req_valid && !req_take;
+    end
+  end
+
+  assign car_yield   = granted_car_q && new_possible && req_wait_q;
   assign grant_car   = !grant_snoop && !grant_retry && car_want && car_open_banks != '0
                        && !car_yield;
   assign grant_new   = new_possible && !grant_car;
