@@ -137,13 +137,44 @@ module llc_miss_sb
     end
   end
 
+  // Entries of the same line are marked in a matrix when an entry is
+  // allocated, because a line never changes while its entry is valid. The
+  // hold by the CAR state is registered, so the CAR controller's state
+  // reaches only that register. A late hold is caught again when the
+  // re-issue checks its window class.
+  logic [ENTRIES-1:0][ENTRIES-1:0] same_line_q;
+  logic [ENTRIES-1:0]              held_q;
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (alloc && alloc_index == 2'(entry)) begin
+        for (int other = 0; other < ENTRIES; other++) begin
+          if (other != entry) begin
+            same_line_q[entry][other] <= alloc_addr == addr_q[other];
+            same_line_q[other][entry] <= alloc_addr == addr_q[other];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_q <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        held_q[entry] <= window_q[entry] && (car_enabling || closing_ways[addr_q[entry][11:9]]);
+      end
+    end
+  end
+
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      held[entry] = window_q[entry] && (car_enabling || closing_ways[addr_q[entry][11:9]]);
+      held[entry] = held_q[entry];
       behind_older[entry] = 1'b0;
       for (int other = 0; other < ENTRIES; other++) begin
         if (other != entry && valid_q[other] && older_q[other][entry]
-            && addr_q[other] == addr_q[entry]) begin
+            && same_line_q[entry][other]) begin
           behind_older[entry] = 1'b1;
         end
       end

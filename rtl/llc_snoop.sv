@@ -119,8 +119,24 @@ module llc_snoop
   // invalidating snoop behind a clean snoop that left a dirty line in a
   // writeback entry would otherwise meet that entry, answer from it and
   // leave the clean copy valid.
-  logic [ENTRIES-1:0]      open;
-  logic [ENTRIES-1:0][1:0] age;
+  // Entries of the same line are marked in a matrix when a snoop enters
+  // the queue, so the candidate logic compares no addresses.
+  logic [ENTRIES-1:0]              open;
+  logic [ENTRIES-1:0][1:0]         age;
+  logic [ENTRIES-1:0][ENTRIES-1:0] same_line_q;
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (in_valid_q && tail_q == 2'(entry)) begin
+        for (int other = 0; other < ENTRIES; other++) begin
+          if (other != entry) begin
+            same_line_q[entry][other] <= in_addr_q == addr_q[other];
+            same_line_q[other][entry] <= in_addr_q == addr_q[other];
+          end
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -130,8 +146,8 @@ module llc_snoop
       logic blocked;
       blocked = 1'b0;
       for (int other = 0; other < ENTRIES; other++) begin
-        if (valid_q[other] && age[other] < age[entry] && addr_q[other] == addr_q[entry]
-            && state_q[other] != ST_DONE) begin
+        if (other != entry && valid_q[other] && age[other] < age[entry]
+            && same_line_q[entry][other] && state_q[other] != ST_DONE) begin
           blocked = 1'b1;
         end
       end
@@ -228,7 +244,8 @@ module llc_snoop
       end
     end else begin
       count_q     <= count_next;
-      snp_ready_q <= rst_next_n && init_done && count_next + 3'(snp_take) < 3'(ENTRIES);
+      snp_ready_q <= rst_next_n && init_done
+                     && (snp_take ? count_next < 3'(ENTRIES - 1) : count_next < 3'(ENTRIES));
       if (in_valid_q) begin
         tail_q <= tail_q + 2'd1;
       end
