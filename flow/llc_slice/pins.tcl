@@ -27,10 +27,11 @@ lappend placed {*}[place_groups_on_edge top [expr {$centre_x - 90}] [expr {$cent
 # ----------------------------------------------------------------------------
 # South edge
 # ----------------------------------------------------------------------------
-# Each bank's scan chains get pins under its own column, so that a chain
+# Each bank's scan chains get pins under its own scan pins, so that a chain
 # does not cross the die to its pin. Banks c and c+4 share column c. The
-# memory port is split around the windows of columns 1 and 2, and the top's
-# own chains sit between columns 2 and 3.
+# memory ports fill the stretches between the windows of columns 0, 1 and
+# 2, the top's own chains sit between columns 2 and 3, and the register
+# port takes the corner east of column 3's window.
 
 proc bank_scan_pins {column} {
   set pins {}
@@ -48,29 +49,25 @@ proc place_pins_at {edge from to name pins} {
   return $pins
 }
 
+# Window of each column, centred under the scan pins of its north bank
 set scan_window 16.0
 for {set column 0} {$column < 4} {incr column} {
-  set box [[[ord::get_db_block] findInst u_bank$column] getBBox]
-  set column_x($column) [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
-  set column_west($column) [um [$box xMin]]
-}
-
-set scan_from(0) [expr {$column_x(0) - $scan_window / 2}]
-set scan_from(1) [expr {$column_x(1) - $scan_window / 2}]
-set scan_from(2) [expr {$column_x(2) - $scan_window / 2}]
-set scan_from(3) [expr {$column_west(3) + 2}]
-for {set column 0} {$column < 4} {incr column} {
-  set scan_to($column) [expr {$scan_from($column) + $scan_window}]
+  set iterm [[[ord::get_db_block] findInst u_bank$column] findITerm "scan_in\[0\]"]
+  set pin_box [$iterm getBBox]
+  set scan_x [expr {([um [$pin_box xMin]] + [um [$pin_box xMax]]) / 2.0}]
+  set scan_from($column) [expr {$scan_x - $scan_window / 2}]
+  set scan_to($column)   [expr {$scan_x + $scan_window / 2}]
   lappend placed {*}[place_pins_at bottom $scan_from($column) $scan_to($column) \
       scan_column$column [bank_scan_pins $column]]
 }
 
-set register_x [expr {0.80 * $die_w}]
-if {$scan_to(3) > $register_x} {
-  error "pins: column 3 scan pins reach the register port"
+set register_from [expr {$scan_to(3) + 2}]
+set register_to   [expr {0.98 * $die_w}]
+if {$register_to - $register_from < 20.0} {
+  error "pins: no room for the register port east of column 3's scan pins"
 }
 
-lappend placed {*}[place_groups_on_edge bottom [expr {0.15 * $die_w}] $scan_from(1) {
+lappend placed {*}[place_groups_on_edge bottom $scan_to(0) $scan_from(1) {
   memory_read {mem_rd_* mem_fill_* mem_sync_*}
 }]
 lappend placed {*}[place_groups_on_edge bottom $scan_to(1) $scan_from(2) {
@@ -83,7 +80,7 @@ for {set bit 32} {$bit < 43} {incr bit} {
 }
 lappend placed {*}[place_pins_at bottom $scan_to(2) [expr {$scan_from(3) - 2}] scan_top $top_scan]
 
-lappend placed {*}[place_groups_on_edge bottom $register_x [expr {0.98 * $die_w}] {
+lappend placed {*}[place_groups_on_edge bottom $register_from $register_to {
   register {csr_* reg_*}
 }]
 
