@@ -254,6 +254,19 @@ module llc_issue
     end
   end
 
+  // The class that a window line of each way would have is registered, so
+  // the port register picks it with the way bits alone. The CAR state is
+  // then one cycle older at issue, which is safe for the reason given at
+  // the re-issue class below.
+  window_class_e [WAYS-1:0] way_class_q;
+
+  always_ff @(posedge clk) begin
+    for (int way = 0; way < WAYS; way++) begin
+      way_class_q[way] <= classify(1'b1, 3'(way), car_enabling, lock_ways, closing_ways,
+                                   released_ways);
+    end
+  end
+
   // The port registers load in every cycle, so req_valid reaches none of
   // their enables. Their contents are used only in the cycle after a
   // handshake (new_valid_q), and write beat 1 always follows beat 0 at the
@@ -263,8 +276,7 @@ module llc_issue
     new_id_q     <= req_id;
     new_addr_q   <= req_addr;
     new_window_q <= req_addr[ADDR_W-1:12] == base_q;
-    new_class_q  <= classify(1'b1, req_addr[11:9], car_enabling, lock_ways, closing_ways,
-                             released_ways);
+    new_class_q  <= way_class_q[req_addr[11:9]];
     port_wdata_q <= req_wdata;
   end
 
