@@ -7,6 +7,7 @@ module llc_mem_if
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              rst_next_n,
 
   // Memory port
   output logic                              mem_rd_valid,
@@ -44,10 +45,10 @@ module llc_mem_if
   output logic                              fill_seen_last,
 
   output logic [BANKS-1:0]                  bank_fill_valid,
-  output logic [LB_W-1:0]                   bank_fill_entry,
+  output logic [BANKS/2-1:0][LB_W-1:0]      bank_fill_entry,
   output logic [BANKS/2-1:0][BEAT_W-1:0]    bank_fill_data,
-  output logic                              bank_fill_last,
-  output logic                              bank_fill_err,
+  output logic [BANKS/2-1:0]                bank_fill_last,
+  output logic [BANKS/2-1:0]                bank_fill_err,
 
   // Writebacks from the banks
   input  logic [BANKS-1:0]                  bank_wb_valid,
@@ -129,7 +130,9 @@ module llc_mem_if
   logic                fill_last_q;
   logic                fill_err_q;
 
-  assign mem_fill_ready = fill_ready_q && rst_n;
+  // mem_fill_ready comes straight from its register, which is cleared a
+  // cycle ahead from the next value of the reset.
+  assign mem_fill_ready = fill_ready_q;
   assign fill_take      = mem_fill_valid && mem_fill_ready;
 
   always_ff @(posedge clk) begin
@@ -137,7 +140,7 @@ module llc_mem_if
       fill_ready_q <= 1'b0;
       fill_valid_q <= 1'b0;
     end else begin
-      fill_ready_q <= sync_done_q || sync_finish;
+      fill_ready_q <= rst_next_n && (sync_done_q || sync_finish);
       fill_valid_q <= fill_take;
     end
   end
@@ -153,15 +156,17 @@ module llc_mem_if
   end
 
   // Fill beats take one more register on their way to the banks, with one
-  // data copy under each bank column, to cut the broadcast. Fills have no
-  // latency target. The scoreboard sees each beat in the same cycle as the
-  // bank.
+  // copy of the data, entry, last and error under each bank column, to cut
+  // the broadcast. Fills have no latency target. The scoreboard sees each
+  // beat in the same cycle as the bank.
   logic                           out_valid_q;
   logic [BANKS-1:0]               out_bank_q;
   logic [SB_TAG_W-1:0]            out_tag_q;
   logic [BANKS/2-1:0][BEAT_W-1:0] out_data_q;
   logic                           out_last_q;
-  logic                           out_err_q;
+  logic [BANKS/2-1:0][LB_W-1:0]   out_entry_col_q;
+  logic [BANKS/2-1:0]             out_last_col_q;
+  logic [BANKS/2-1:0]             out_err_col_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -178,9 +183,11 @@ module llc_mem_if
   always_ff @(posedge clk) begin
     out_tag_q  <= fill_tag_q;
     out_last_q <= fill_last_q;
-    out_err_q  <= fill_err_q;
     for (int column = 0; column < BANKS / 2; column++) begin
-      out_data_q[column] <= fill_data_q;
+      out_data_q[column]      <= fill_data_q;
+      out_entry_col_q[column] <= fill_tag_q[LB_W-1:0];
+      out_last_col_q[column]  <= fill_last_q;
+      out_err_col_q[column]   <= fill_err_q;
     end
   end
 
@@ -189,10 +196,10 @@ module llc_mem_if
   assign fill_seen_last = out_last_q;
 
   assign bank_fill_valid = out_bank_q;
-  assign bank_fill_entry = out_tag_q[LB_W-1:0];
+  assign bank_fill_entry = out_entry_col_q;
   assign bank_fill_data  = out_data_q;
-  assign bank_fill_last  = out_last_q;
-  assign bank_fill_err   = out_err_q;
+  assign bank_fill_last  = out_last_col_q;
+  assign bank_fill_err   = out_err_col_q;
 
   // --------------------------------------------------------------------------
   // Writeback bank choice
