@@ -385,6 +385,7 @@ module llc_miss_sb
 
   logic                  cand_valid_q;
   logic [SB_TAG_W-1:0]   cand_tag_q;
+  logic [SB_SIZE-1:0]    cand_hot_q;
   logic [ADDR_W-1:0]     cand_addr_q;
   logic [SB_TAG_W-1:0]   search_q;
   logic                  cand_load;
@@ -444,7 +445,7 @@ module llc_miss_sb
     for (int slot = 0; slot < SB_SIZE; slot++) begin
       slot_open[slot] = sb_valid_q[slot / LB_ENTRIES][slot % LB_ENTRIES]
                         && !sb_sent_q[slot / LB_ENTRIES][slot % LB_ENTRIES]
-                        && !(cand_valid_q && cand_tag_q == slot_tag(slot));
+                        && !cand_hot_q[slot];
       slot_late[slot] = slot_open[slot] && slot_tag(slot) >= search_q;
     end
     for (int slot = 0; slot < SB_SIZE; slot++) begin
@@ -465,12 +466,16 @@ module llc_miss_sb
     end
   end
 
+  // The candidate's slot is also kept one-hot, so the search excludes it
+  // without comparing tags.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cand_valid_q <= 1'b0;
+      cand_hot_q   <= '0;
       search_q     <= '0;
     end else if (cand_load) begin
       cand_valid_q <= pick_found;
+      cand_hot_q   <= pick_found ? pick_hot : '0;
       if (pick_found) begin
         search_q <= pick_tag + 1'b1;
       end
@@ -537,23 +542,25 @@ module llc_miss_sb
     end
   end
 
-  // The window match of the misses is registered before it leaves for the
-  // CAR controller. The one cycle of delay is covered by the 32 quiet
-  // cycles that the controller waits for.
-  logic window_miss_q;
+  // The window match of each miss is registered next to its slot, and the
+  // merged match once more before it leaves for the CAR controller. The
+  // two cycles of delay are covered by the 32 quiet cycles that the
+  // controller waits for.
+  logic [BANKS-1:0][LB_ENTRIES-1:0] slot_window_q;
+  logic                             window_miss_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      slot_window_q <= '0;
       window_miss_q <= 1'b0;
     end else begin
-      window_miss_q <= 1'b0;
       for (int bank = 0; bank < BANKS; bank++) begin
         for (int entry = 0; entry < LB_ENTRIES; entry++) begin
-          if (sb_valid_q[bank][entry] && sb_addr_q[bank][entry][ADDR_W-1:12] == base_q) begin
-            window_miss_q <= 1'b1;
-          end
+          slot_window_q[bank][entry] <= sb_valid_q[bank][entry]
+                                        && sb_addr_q[bank][entry][ADDR_W-1:12] == base_q;
         end
       end
+      window_miss_q <= slot_window_q != '0;
     end
   end
 
