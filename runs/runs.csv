@@ -44,3 +44,18 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 010-llc_slice-L,placement,-1.491,-3912.328,,,,,113542
 010-llc_slice,placement,-1.048,-2109.331,,,,,114410
 011-llc_slice,placement,-0.820,-859.300,,,,,44364
+012-llc_slice-base,placement,-0.937,-901.315,,,,16610.2,44364
+012-llc_slice-1,placement,-0.664,-215.497,,,,14390.7,44401
+012-llc_slice-2,placement,-0.354,-201.782,,,,14417.3,
+012-llc_slice-2-ports,placement,-0.574,-185.321,,,,,
+012-llc_slice-3,placement,-0.379,-248.946,,,,14731.8,
+012-llc_slice-4,placement,-0.555,-238.116,,,,14837.5,
+012-llc_slice-4-ports,placement,-0.859,-626.129,,,,,
+012-llc_slice-5,placement,-0.228,-44.005,,,,12684.7,
+012-llc_slice-6,placement,-0.147,-5.401,,,,12673.4,44147
+012-llc_slice-6-fill,placement,-0.508,-21.305,,,,,
+012-llc_slice-6-pins,placement,-0.166,-9.345,,,,,
+012-llc_slice-8,placement,-0.106,-4.989,,,,12561.0,44019
+012-llc_slice-9,placement,-0.152,-2.291,,,,,
+012-llc_slice,placement,-0.070,-0.990,,,,12944.9,44620
+012-llc_slice-copies,placement,-0.112,-1.838,,,,,44464
