@@ -38,12 +38,11 @@ following table.
 Level      Module           Instances                   Plan             Synthesis             Placed
 =========  ===============  ==========================  ===============  ====================  ====================
 bank       ``llc_bank``     ``u_bank0`` to ``u_bank7``  about 23,000     22,597 (run 004)      38,497 (run 007)
-top        ``llc_slice``    1                           about 16,000     44,364 (run 011)      108,221 (run 007)
+top        ``llc_slice``    1                           about 16,000     44,620 (run 012)      97,865 (run 012)
 =========  ===============  ==========================  ===============  ====================  ====================
 
 Placed counts include taps and repair buffers. The top is counted without
-its banks, and its placed count is that of the netlist before the top's
-pipeline additions. The top exceeds its plan at synthesis because of its
+its banks. The top exceeds its plan at synthesis because of its
 response queue and request buffer, which hold beats and write data.
 
 The package fields are listed in the following table.
@@ -133,9 +132,9 @@ register-domain copy. Each bank registers ``rst_n`` like its other inputs
 and leaves reset one cycle after the top.
 
 Each ready output is 0 in any cycle that ends with a reset edge of the
-logic behind it. ``req_ready`` and ``snp_ready`` come straight from
-registers, which are cleared a cycle ahead from the register-domain copy
-of the core reset, the next value of the core reset. The other readies
+logic behind it. ``req_ready``, ``snp_ready`` and ``mem_fill_ready``
+come straight from registers, which are cleared a cycle ahead from the
+register-domain copy of the core reset, the next value of the core reset. The other readies
 are gated with the reset of the logic behind them. The register
 port gates its readies with the register-domain copy of the core reset
 and with the register reset. The copy is launched at a ``reg_clk`` edge and
@@ -382,12 +381,18 @@ window base copy                            ``llc_issue``,      the window check
                                             ``llc_miss_sb``     one cycle (issue) and two cycles (request buffer)
                                                                 behind the CAR register
 window match and class of a request         ``llc_issue``       the port register holds the match with the base and
-                                                                the class of a window line separately
+                                                                the class of a window line separately, picked by
+                                                                the way bits from a class registered per way
 line match of the request port              ``llc_miss_sb``     registered per buffer entry and joined with the entry
                                                                 state in the decision cycle
+request and fill port registers             ``llc_issue``,      load in every cycle and count only with their valid,
+                                            ``llc_mem_if``      so no port valid reaches a data enable
+same-line marks                             ``llc_miss_sb``,    pairs of entries of one line are marked when an entry
+                                            ``llc_snoop``       is written, so no pick compares addresses
 retry write data from the request port      ``llc_miss_sb``     the request buffer takes the write data from the
                                                                 port register, not from a column copy
-fill beats per column                       ``llc_mem_if``      one more register stage with one copy per column
+fill beats per column                       ``llc_mem_if``      one more register stage with one copy of the data,
+                                                                entry, last and error bits per column
 outcome register of read misses             ``llc_miss_sb``     a read miss enters the scoreboard one cycle after its
                                                                 outcome
 outcome register of snoops                  ``llc_snoop``       the snoop entries take their outcome one cycle later
@@ -410,7 +415,8 @@ writeback port register                     ``llc_mem_if``      loads only while
                                                                 beat is registered before its ``wb_done``
 memory read candidate                       ``llc_miss_sb``     the next read is picked a cycle ahead, and its match
                                                                 with the snoop lines is registered
-window match of the misses                  ``llc_miss_sb``     registered before the CAR controller's drain check
+window match of the misses                  ``llc_miss_sb``     registered per slot and once more after the merge,
+                                                                before the CAR controller's drain check
 snoop candidate                             ``llc_snoop``       registered at the edge before each slot decision
 snoop port and response registers           ``llc_snoop``       a snoop enters the queue one cycle after its
                                                                 handshake, and the response register loads only
@@ -420,16 +426,17 @@ error event sums and injection requests     ``llc_csr``         the events of a 
                                                                 it arms its bank
 ==========================================  ==================  ======================================================
 
-The CAR state used for a re-issued request can be one cycle old at issue.
-That is safe, because any change of it either holds window lines or
+The CAR state used for a new or a re-issued request can be one cycle old
+at issue. That is safe, because any change of it either holds window lines or
 starts a flush that comes after every lookup already issued. The window
 base copies are late by one or two cycles. The base changes only while no
 way is locked and no sequence runs, when every access is an ordinary line
 whatever its window match, and a sequence starts only with a later
 register write.
 
-The drain checks of the CAR controller see the reservations, the pending
-flush writebacks and the window misses one cycle late. Lock-pending and
+The drain checks of the CAR controller see the reservations and the
+pending flush writebacks one cycle late and the window misses two cycles
+late. Lock-pending and
 locked ways are never chosen as victims, so their reservations only clear,
 and the enable waits 32 quiet cycles. A pending bit set by the last
 outcome of a pass is already in its register when the drain phase begins.
@@ -497,7 +504,8 @@ register, decodes the bank, checks the CAR window and arbitrates each slot.
 The priority is snoop, forward grant (rule 8), re-issue, CAR sequencer and
 then new request, so a snoop does not wait behind a held core request.
 During a CAR sequence every second slot goes to a waiting request, so
-ordinary traffic keeps moving.
+ordinary traffic keeps moving. A request counts as waiting when it was
+presented and not taken at the edge before the decision.
 
 ``llc_miss_sb`` (top) holds the request buffer, which doubles as the retry
 queue, and the miss scoreboard. Each core lookup holds one of four buffer
@@ -1019,7 +1027,9 @@ additions the top missed by 1,048 ps at placement (run 007), its paths
 from the issue register's write data to the banks' ``lk_wdata`` pins by
 716 ps, through the fan-out of one register to all eight banks. With one
 copy of the lookup fields and write data per column the top misses by
-820 ps (run 011), and the write-data paths to the banks by 182 ps.
+820 ps (run 011), and the write-data paths to the banks by 182 ps. With
+the registers of run 012 and placement without routability inflation the
+top misses by 69.6 ps, and no path into a bank pin fails (run 012).
 
 Each bank port therefore takes 550 ps outside the bank, on inputs and on
 outputs, which leaves 359 ps inside (332 ps after the uncertainty). A bank
