@@ -133,6 +133,8 @@ side   6 with scan pins under the banks' scan pins               -165.6    -9.3 
 final  9 with fill controls per column                           -69.6     -0.99     97,865
 side   final with port-side copies of the buffer lines and the   -112.1    -1.84     --
        base
+side   final with the request port compares split in halves      -152.8    -3.54     --
+side   as above, with the read search's late slots registered    -113.0    -1.82     --
 =====  ========================================================  ========  ========  ========
 
 The synthesized top grew from 44,364 cells (15,232 flops) to 44,620
@@ -167,7 +169,8 @@ four request buffer lines and of the window base, whose registers the
 placer puts next to the slot arbiter at the south end of the centre
 channel, about 300 um from the north pins, leaving 410 ps after the port
 budget. Copies of the buffer lines and of the base next to the port did
-not move those registers (last side row). The memory read search still
+not move those registers, and compares split in halves, each a few gates
+shallower, left them at the south end too (last three side rows). The memory read search still
 spans the scoreboard in the south-west corner. The scan outputs are
 functional-mode paths from the banks' chain ends to pins 157 um away.
 
