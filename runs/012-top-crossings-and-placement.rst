@@ -105,7 +105,7 @@ banks' scan pins.
 
 The following table gives every placement at the slow corner in order.
 Cells are the placed standard cells with taps and repair buffers. Rows
-marked "side" were placed from the copy and not kept.
+marked "side" were not kept.
 
 =====  ========================================================  ========  ========  ========
 Run    Change against the row before (or the row named)          WNS ps    TNS ns    Cells
