@@ -115,16 +115,16 @@ base   netlist of run 011                                        -936.9    -901.
        crossing-bus boxes
 2      writeback port, credit take, pending flag, snoop port,    -354.5    -201.8    112,652
        readies from registers, window-miss register
-side   2 with request and response port registers held at the   -573.7    -185.3    --
+side   2 with request and response port registers held at the    -573.7    -185.3    --
        north end of the centre channel
 3      request class split, line match per entry, buffer base    -379.4    -248.9    112,882
        copy, snoop response register, two injection registers
 4      candidate's snoop match and snoop outcomes registered     -555.3    -238.1    111,651
-side   4 with request and snoop port registers held               -858.8    -626.1    --
+side   4 with request and snoop port registers held              -858.8    -626.1    --
 5      4 placed without routability-driven inflation             -227.7    -44.0     97,581
 6      same-line marks, CAR hold register, port registers        -146.8    -5.4      97,431
        without enables, fill bank decode
-side   6 with fill controls per column and window match per     -507.5    -21.3     --
+side   6 with fill controls per column and window match per      -507.5    -21.3     --
        slot
 side   6 with scan pins under the banks' scan pins               -165.6    -9.3      --
 8      6 with those scan pins and the class registered per way   -105.5    -5.0      96,319
