@@ -236,7 +236,7 @@ Port                   Dir    Width  Meaning
 A clean snoop writes a dirty line back to memory and keeps it as a clean
 copy. An invalidating snoop writes a dirty line back and then invalidates
 it. Each snoop gets one response, and responses leave in the order
-in which the snoops were transferred. The response status codes are listed
+in which the snoops were transferred, at most one every second cycle. The response status codes are listed
 in the following table.
 
 ======  ===============  ======================================================================
@@ -346,7 +346,8 @@ Writebacks
 ----------
 
 A writeback is two beats, beat 0 first, with no beat of another writeback
-between them. ``mem_wb_valid`` may drop between the two beats. Writebacks
+between them. ``mem_wb_valid`` may drop between the two beats, and a beat
+is presented at most every second cycle. Writebacks
 of one bank (``addr[2:0]``) leave in the order in which they were created.
 Writebacks of different banks may interleave by line in any order.
 
@@ -592,7 +593,10 @@ read. The flip is made after the check bits are computed, so the stored
 word differs from what was written. A line is written by a write hit, the
 install of a miss, a CAR write and the zero write of a CAR enable. An armed
 injection acts exactly once, on the first such write (or tag row write) in
-that bank after the register write, whatever the register clock phase.
+that bank after the register write, whatever the register clock phase. The
+injection reaches the bank three core cycles after the register write is
+answered, so a write that is already under way and lands within those
+cycles may or may not take it.
 INJECT must not be written for a bank whose earlier injection has not yet
 acted. The outcome is undefined then.
 
