@@ -184,6 +184,20 @@ unit_region xbus_stage1 $stage1_boxes {u_xbus.stage1_ u_xbus.u_stage1_gate}
 unit_region xbus_stage2 $stage2_boxes {u_xbus.stage2_ u_xbus.u_stage2_gate}
 
 # ----------------------------------------------------------------------------
+# Request port checks
+# ----------------------------------------------------------------------------
+# The registers of the request port's line and window checks are held in
+# the centre channel about 100 um under the north pins. Their inputs come
+# from the pins after the 410 ps budget, and free placement put them next
+# to the slot arbiter at the south end of the channel, 300 um away. The
+# box keeps 2.5 um of the channel free on both sides.
+
+unit_region request_checks \
+    [list [list [expr {$centre_left + 2.5}] [expr {$bank_top(0) - 100.0}] \
+                [expr {$centre_right - 2.5}] [expr {$bank_top(0) - 90.0}]]] \
+    {u_miss_sb.check_match_q u_issue.new_window_q u_issue.new_class_q}
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
