@@ -38,7 +38,7 @@ following table.
 Level      Module           Instances                   Plan             Synthesis             Placed
 =========  ===============  ==========================  ===============  ====================  ====================
 bank       ``llc_bank``     ``u_bank0`` to ``u_bank7``  about 23,000     22,597 (run 004)      38,497 (run 007)
-top        ``llc_slice``    1                           about 16,000     44,620 (run 012)      97,865 (run 012)
+top        ``llc_slice``    1                           about 16,000     44,620 (run 012)      98,262 (run 012)
 =========  ===============  ==========================  ===============  ====================  ====================
 
 Placed counts include taps and repair buffers. The top is counted without
@@ -1029,7 +1029,8 @@ from the issue register's write data to the banks' ``lk_wdata`` pins by
 copy of the lookup fields and write data per column the top misses by
 820 ps (run 011), and the write-data paths to the banks by 182 ps. With
 the registers of run 012 and placement without routability inflation the
-top misses by 69.6 ps, and no path into a bank pin fails (run 012).
+top misses by 65.9 ps, and no path from a top register into a bank pin
+fails (run 012).
 
 Each bank port therefore takes 550 ps outside the bank, on inputs and on
 outputs, which leaves 359 ps inside (332 ps after the uncertainty). A bank

@@ -96,7 +96,9 @@ waits one cycle after its candidate is loaded.
 
 In the layout, each crossing-bus stage is held in an 80 um box centred
 on the channel between its outer and inner bank column (about 190 um from
-its pins, 375 um between the stages), the top is placed without
+its pins, 375 um between the stages), the registers of the request port's
+line and window checks are held in a small box in the centre channel
+about 100 um under the north pins, the top is placed without
 routability-driven inflation, and each column's scan pins sit under its
 banks' scan pins.
 
@@ -130,17 +132,21 @@ side   6 with scan pins under the banks' scan pins               -165.6    -9.3 
 8      6 with those scan pins and the class registered per way   -105.5    -5.0      96,319
 9      8 with mem_fill_ready from a register, window match per   -152.4    -2.3      --
        slot and a one-hot read candidate
-final  9 with fill controls per column                           -69.6     -0.99     97,865
-side   final with port-side copies of the buffer lines and the   -112.1    -1.84     --
+10     9 with fill controls per column                           -69.6     -0.99     97,865
+side   10 with port-side copies of the buffer lines and the      -112.1    -1.84     --
        base
-side   final with the request port compares split in halves      -152.8    -3.54     --
+side   10 with the request port compares split in halves         -152.8    -3.54     --
 side   as above, with the read search's late slots registered    -113.0    -1.82     --
+final  10 with the request port's check registers held in the    -65.9     -0.66     98,262
+       centre channel under the north pins
+side   final with the port-side copies of row 10's side row      -130.2    -9.14     --
+       held with them
 =====  ========================================================  ========  ========  ========
 
 The synthesized top grew from 44,364 cells (15,232 flops) to 44,620
-cells (15,531 flops). Of the placed cells 52,798 are buffers and
-inverters (4,779 um2), against 77,574 (8,511 um2) in the base placement,
-and the placed standard-cell area fell from 16,610 to 12,945 um2.
+cells (15,531 flops). Of the placed cells 53,137 are buffers and
+inverters (4,756 um2), against 77,574 (8,511 um2) in the base placement,
+and the placed standard-cell area fell from 16,610 to 12,920 um2.
 
 Results move by up to 400 ps between placements of netlists that differ
 in a few registers, because each change moves the whole placement. The side
@@ -152,27 +158,38 @@ rank single changes.
 5. Failing paths
 ================
 
-The final placement misses the 45 ps target by 24.6 ps with 55 failing
+The final placement misses the 45 ps target by 20.9 ps with 26 failing
 endpoints. Its groups are::
 
-   u_miss_sb.check_match_q        4     -228.6    -69.6 from req_addr[13]
-   u_issue.new_window_q           1      -49.6    -49.6 from req_addr[13]
-   u_miss_sb.cand_addr_q         20     -364.3    -44.1 from u_miss_sb.search_q
-   scan_out                       3      -92.9    -38.8 from u_bank2/scan_out[1]
-   u_mem_if.line_select_q         1      -32.2    -32.2 from u_mem_if.line_select_q
-   u_issue.lk_id                  4      -42.0    -23.0 from u_issue.granted_car_q
-   u_snoop.in_addr_q              3      -34.2    -19.9 from snp_addr[27]
-   snp_rsp_valid                  1      -15.8    -15.8 from u_snoop.rsp_valid_q
+   u_miss_sb.check_match_q        4     -250.0    -65.9 from req_addr[30]
+   u_issue.new_window_q           1      -58.0    -58.0 from req_addr[30]
+   scan_out                       5     -102.7    -26.6 from u_bank2/scan_out[2]
+   u_mem_if.ready_q               8     -165.4    -25.8 from mem_wb_ready
+   u_issue.new_class_q            2      -39.1    -25.2 from req_addr[9]
+   u_return.port_beat_q           2      -13.7    -11.2 from u_return.empty_q
+   u_bank0/scan_in                2      -18.0     -9.5 from scan_in[1]
+   u_return.used_q                1       -7.6     -7.6 from rsp_ready
+   u_snoop.snp_ready_q            1       -3.4     -3.4 from snp_valid
 
-The two worst are request port compares, of the request line with the
-four request buffer lines and of the window base, whose registers the
-placer puts next to the slot arbiter at the south end of the centre
-channel, about 300 um from the north pins, leaving 410 ps after the port
-budget. Copies of the buffer lines and of the base next to the port did
-not move those registers, and compares split in halves, each a few gates
-shallower, left them at the south end too (last three side rows). The memory read search still
-spans the scoreboard in the south-west corner. The scan outputs are
-functional-mode paths from the banks' chain ends to pins 157 um away.
+The two worst are the request port compares of the request line with the
+four request buffer lines and of the window base. Their registers now
+stand about 100 um under the pins, but their compare logic stays next to
+the request buffer and the base copy at the south end of the centre
+channel, so each path runs from the north pins down the channel and back
+up, after the 410 ps port budget::
+
+   req_addr[26]                        416.6
+   input352/Y           (324,302)      446.2
+   rebuffer63813/Y      (378,49)       669.1
+   _074980_/Y           (379,41)       794.8
+   check_match_q[0]/D   (378,200)      908.8   slack -63.3
+
+Copies of the buffer lines and of the base next to the port did not move
+that logic, neither held with the registers nor free, and compares split
+in halves left the registers at the south end (side rows after row 10).
+The scan outputs are functional-mode paths from the banks' chain ends to
+pins 157 um away, and ``mem_wb_ready`` still reaches the bank readies
+through the beat count.
 
 6. What was not checked
 =======================

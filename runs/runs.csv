@@ -57,7 +57,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 012-llc_slice-6-pins,placement,-0.166,-9.345,,,,,
 012-llc_slice-8,placement,-0.106,-4.989,,,,12561.0,44019
 012-llc_slice-9,placement,-0.152,-2.291,,,,,
-012-llc_slice,placement,-0.070,-0.990,,,,12944.9,44620
+012-llc_slice-10,placement,-0.070,-0.990,,,,12944.9,44620
 012-llc_slice-copies,placement,-0.112,-1.838,,,,,44464
 012-llc_slice-split,placement,-0.153,-3.540,,,,,
 012-llc_slice-split-late,placement,-0.113,-1.821,,,,,
+012-llc_slice,placement,-0.066,-0.658,,,,12919.9,44620
+012-llc_slice-checks-copies,placement,-0.130,-9.137,,,,,
