@@ -7,6 +7,7 @@ module llc_issue
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            rst_next_n,
 
   // Request port
   input  logic                            req_valid,
@@ -33,6 +34,7 @@ module llc_issue
   output logic [BANKS/2-1:0][2:0]         lk_way,
   output logic [BANKS/2-1:0][ID_W-1:0]    lk_id,
   output logic [BANKS/2-1:0][BEAT_W-1:0]  lk_wdata,
+  output logic [BEAT_W-1:0]               port_wdata,
   output logic [BANKS-1:0]                fwd_grant,
 
   // Lookup outcomes
@@ -43,6 +45,7 @@ module llc_issue
 
   // CAR window state
   input  logic [24:0]                     car_base,
+  output logic [24:0]                     window_base,
   input  logic                            car_enabling,
   input  logic [WAYS-1:0]                 lock_ways,
   input  logic [WAYS-1:0]                 closing_ways,
@@ -196,6 +199,27 @@ module llc_issue
   assign init_done = init_all_q;
 
   // --------------------------------------------------------------------------
+  // Window base copy
+  // --------------------------------------------------------------------------
+
+  // The window checks compare with a copy of the CAR base next to the
+  // request port, one cycle behind the CAR register. The base changes only
+  // while no way is locked and no sequence runs, and then every access is
+  // an ordinary line whatever the window match, so the late copy never
+  // changes a class.
+  logic [24:0] base_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base_q <= '0;
+    end else begin
+      base_q <= car_base;
+    end
+  end
+
+  assign window_base = base_q;
+
+  // --------------------------------------------------------------------------
   // Request port register
   // --------------------------------------------------------------------------
 
@@ -207,10 +231,14 @@ module llc_issue
   logic [ID_W-1:0]   new_id_q;
   logic [ADDR_W-1:0] new_addr_q;
   logic [BEAT_W-1:0] port_wdata_q;
+  logic              new_window_q;
   window_class_e     new_class_q;
   logic              grant_new;
 
-  assign req_ready = req_ready_q && rst_n;
+  // req_ready comes straight from its register. The register is cleared a
+  // cycle ahead from the next value of the reset, so it is low in every
+  // cycle that ends with a reset edge.
+  assign req_ready = req_ready_q;
   assign req_take  = req_valid && req_ready;
 
   always_ff @(posedge clk) begin
@@ -221,22 +249,35 @@ module llc_issue
     end else begin
       beat1_due_q <= req_take && !beat1_due_q && req_op && !req_last;
       new_valid_q <= req_take && !beat1_due_q;
-      req_ready_q <= (decide && grant_new)
-                     || (req_take && !beat1_due_q && req_op && !req_last);
+      req_ready_q <= rst_next_n && ((decide && grant_new)
+                                    || (req_take && !beat1_due_q && req_op && !req_last));
     end
   end
 
+  // The class that a window line of each way would have is registered, so
+  // the port register picks it with the way bits alone. The CAR state is
+  // then one cycle older at issue, which is safe for the reason given at
+  // the re-issue class below.
+  window_class_e [WAYS-1:0] way_class_q;
+
   always_ff @(posedge clk) begin
-    if (req_take && !beat1_due_q) begin
-      new_op_q    <= req_op;
-      new_id_q    <= req_id;
-      new_addr_q  <= req_addr;
-      new_class_q <= classify(req_addr[ADDR_W-1:12] == car_base, req_addr[11:9], car_enabling,
-                              lock_ways, closing_ways, released_ways);
+    for (int way = 0; way < WAYS; way++) begin
+      way_class_q[way] <= classify(1'b1, 3'(way), car_enabling, lock_ways, closing_ways,
+                                   released_ways);
     end
-    if (req_valid && req_ready_q) begin
-      port_wdata_q <= req_wdata;
-    end
+  end
+
+  // The port registers load in every cycle, so req_valid reaches none of
+  // their enables. Their contents are used only in the cycle after a
+  // handshake (new_valid_q), and write beat 1 always follows beat 0 at the
+  // next edge.
+  always_ff @(posedge clk) begin
+    new_op_q     <= req_op;
+    new_id_q     <= req_id;
+    new_addr_q   <= req_addr;
+    new_window_q <= req_addr[ADDR_W-1:12] == base_q;
+    new_class_q  <= way_class_q[req_addr[11:9]];
+    port_wdata_q <= req_wdata;
   end
 
   assign check_addr = req_addr;
@@ -289,6 +330,7 @@ module llc_issue
   logic [SET_W-1:0]        granted_car_set_q;
   logic [2:0]              granted_car_way_q;
   logic [BANKS-1:0]        granted_car_banks_q;
+  logic [24:0]             granted_car_base_q;
 
   logic             pending_new_q;
   logic             room;
@@ -314,8 +356,20 @@ module llc_issue
                         && init_all_q && hold_live == '0 && credit_ok && room;
 
   // A CAR sequence gives every second slot to a waiting request, so
-  // ordinary traffic keeps moving during enable and teardown.
-  assign car_yield   = granted_car_q && new_possible && req_valid;
+  // ordinary traffic keeps moving during enable and teardown. A request
+  // waits when it was presented and not taken at the edge before, so the
+  // decision sees no port input.
+  logic req_wait_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_wait_q <= 1'b0;
+    end else begin
+      req_wait_q <= req_valid && !req_take;
+    end
+  end
+
+  assign car_yield   = granted_car_q && new_possible && req_wait_q;
   assign grant_car   = !grant_snoop && !grant_retry && car_want && car_open_banks != '0
                        && !car_yield;
   assign grant_new   = new_possible && !grant_car;
@@ -375,6 +429,7 @@ module llc_issue
         granted_car_set_q   <= car_set;
         granted_car_way_q   <= car_way;
         granted_car_banks_q <= car_open_banks;
+        granted_car_base_q  <= base_q;
       end
     end
   end
@@ -388,7 +443,7 @@ module llc_issue
   window_class_e retry_class_q;
 
   always_ff @(posedge clk) begin
-    retry_class_q <= classify(granted_addr_q[ADDR_W-1:12] == car_base, granted_addr_q[11:9],
+    retry_class_q <= classify(granted_addr_q[ADDR_W-1:12] == base_q, granted_addr_q[11:9],
                               car_enabling, lock_ways, closing_ways, released_ways);
   end
 
@@ -402,7 +457,10 @@ module llc_issue
   logic          issue_retry;
   logic          new_waits;
 
-  assign new_class   = new_class_q;
+  // The port register holds the window match and the class that a window
+  // line would have, each a few gates from the pins, and they are joined
+  // here.
+  assign new_class   = new_window_q ? new_class_q : CLASS_ORDINARY;
   assign retry_class = retry_class_q;
   assign new_waits   = check_waiting || new_class == CLASS_HOLD;
 
@@ -481,7 +539,7 @@ module llc_issue
     end else if (granted_car_q) begin
       lk_op_next  = granted_car_op_q;
       lk_set_next = granted_car_set_q;
-      lk_tag_next = {car_base, 3'b000};
+      lk_tag_next = {granted_car_base_q, 3'b000};
       lk_way_next = granted_car_way_q;
       lk_id_load  = 1'b0;
     end else begin
@@ -563,8 +621,9 @@ module llc_issue
     end
   end
 
-  assign lk_valid  = lk_valid_q;
-  assign fwd_grant = fwd_grant_q;
+  assign lk_valid   = lk_valid_q;
+  assign fwd_grant  = fwd_grant_q;
+  assign port_wdata = port_wdata_q;
 
   // --------------------------------------------------------------------------
   // Return slot record

@@ -7,6 +7,7 @@ module llc_mem_if
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              rst_next_n,
 
   // Memory port
   output logic                              mem_rd_valid,
@@ -44,10 +45,10 @@ module llc_mem_if
   output logic                              fill_seen_last,
 
   output logic [BANKS-1:0]                  bank_fill_valid,
-  output logic [LB_W-1:0]                   bank_fill_entry,
+  output logic [BANKS/2-1:0][LB_W-1:0]      bank_fill_entry,
   output logic [BANKS/2-1:0][BEAT_W-1:0]    bank_fill_data,
-  output logic                              bank_fill_last,
-  output logic                              bank_fill_err,
+  output logic [BANKS/2-1:0]                bank_fill_last,
+  output logic [BANKS/2-1:0]                bank_fill_err,
 
   // Writebacks from the banks
   input  logic [BANKS-1:0]                  bank_wb_valid,
@@ -124,48 +125,48 @@ module llc_mem_if
   logic                fill_ready_q;
   logic                fill_take;
   logic                fill_valid_q;
-  logic [BANKS-1:0]    fill_bank_q;
   logic [SB_TAG_W-1:0] fill_tag_q;
   logic [BEAT_W-1:0]   fill_data_q;
   logic                fill_last_q;
   logic                fill_err_q;
 
-  assign mem_fill_ready = fill_ready_q && rst_n;
+  // mem_fill_ready comes straight from its register, which is cleared a
+  // cycle ahead from the next value of the reset.
+  assign mem_fill_ready = fill_ready_q;
   assign fill_take      = mem_fill_valid && mem_fill_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_ready_q <= 1'b0;
       fill_valid_q <= 1'b0;
-      fill_bank_q  <= '0;
     end else begin
-      fill_ready_q <= sync_done_q || sync_finish;
+      fill_ready_q <= rst_next_n && (sync_done_q || sync_finish);
       fill_valid_q <= fill_take;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        fill_bank_q[bank] <= fill_take && mem_fill_tag[SB_TAG_W-1:LB_W] == BANK_W'(bank);
-      end
     end
   end
 
+  // The beat registers load in every cycle and count only with
+  // fill_valid_q, so mem_fill_valid reaches none of their enables. The
+  // bank is decoded from the registered tag in the next stage.
   always_ff @(posedge clk) begin
-    if (fill_take) begin
-      fill_tag_q  <= mem_fill_tag;
-      fill_data_q <= mem_fill_data;
-      fill_last_q <= mem_fill_last;
-      fill_err_q  <= mem_fill_err;
-    end
+    fill_tag_q  <= mem_fill_tag;
+    fill_data_q <= mem_fill_data;
+    fill_last_q <= mem_fill_last;
+    fill_err_q  <= mem_fill_err;
   end
 
   // Fill beats take one more register on their way to the banks, with one
-  // data copy under each bank column, to cut the broadcast. Fills have no
-  // latency target. The scoreboard sees each beat in the same cycle as the
-  // bank.
+  // copy of the data, entry, last and error under each bank column, to cut
+  // the broadcast. Fills have no latency target. The scoreboard sees each
+  // beat in the same cycle as the bank.
   logic                           out_valid_q;
   logic [BANKS-1:0]               out_bank_q;
   logic [SB_TAG_W-1:0]            out_tag_q;
   logic [BANKS/2-1:0][BEAT_W-1:0] out_data_q;
   logic                           out_last_q;
-  logic                           out_err_q;
+  logic [BANKS/2-1:0][LB_W-1:0]   out_entry_col_q;
+  logic [BANKS/2-1:0]             out_last_col_q;
+  logic [BANKS/2-1:0]             out_err_col_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,16 +174,20 @@ module llc_mem_if
       out_bank_q  <= '0;
     end else begin
       out_valid_q <= fill_valid_q;
-      out_bank_q  <= fill_bank_q;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        out_bank_q[bank] <= fill_valid_q && fill_tag_q[SB_TAG_W-1:LB_W] == BANK_W'(bank);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     out_tag_q  <= fill_tag_q;
     out_last_q <= fill_last_q;
-    out_err_q  <= fill_err_q;
     for (int column = 0; column < BANKS / 2; column++) begin
-      out_data_q[column] <= fill_data_q;
+      out_data_q[column]      <= fill_data_q;
+      out_entry_col_q[column] <= fill_tag_q[LB_W-1:0];
+      out_last_col_q[column]  <= fill_last_q;
+      out_err_col_q[column]   <= fill_err_q;
     end
   end
 
@@ -191,10 +196,10 @@ module llc_mem_if
   assign fill_seen_last = out_last_q;
 
   assign bank_fill_valid = out_bank_q;
-  assign bank_fill_entry = out_tag_q[LB_W-1:0];
+  assign bank_fill_entry = out_entry_col_q;
   assign bank_fill_data  = out_data_q;
-  assign bank_fill_last  = out_last_q;
-  assign bank_fill_err   = out_err_q;
+  assign bank_fill_last  = out_last_col_q;
+  assign bank_fill_err   = out_err_col_q;
 
   // --------------------------------------------------------------------------
   // Writeback bank choice
@@ -203,14 +208,34 @@ module llc_mem_if
   // A bank shows each beat for one cycle and looks at the ready it saw in
   // that cycle one cycle later, so beats come at most every second cycle.
   // The top holds ready for the chosen bank until its line has passed.
+  // Each bank's valid is registered first, split into a beat that waits
+  // and a beat taken, so the bank pins over the whole die reach only these
+  // registers. The line is picked from the waiting beats one cycle later,
+  // and ready is raised at the pick, in time for the bank's next showing.
   logic              line_open_q;
   logic [BANK_W-1:0] line_bank_q;
   logic [BANKS-1:0]  line_select_q;
   logic [BANK_W-1:0] rr_last_q;
+  logic [BANKS-1:0]  wait_q;
+  logic [BANKS-1:0]  take_q;
+  logic [BANKS-1:0]  take_last_q;
+  logic [BANKS-1:0]  ready_q;
   logic              line_pick;
   logic [BANK_W-1:0] pick_bank;
   logic              beat_take;
   logic              beat_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_q      <= '0;
+      take_q      <= '0;
+      take_last_q <= '0;
+    end else begin
+      wait_q      <= bank_wb_valid & ~ready_q;
+      take_q      <= bank_wb_valid & ready_q;
+      take_last_q <= bank_wb_valid & ready_q & bank_wb_last;
+    end
+  end
 
   always_comb begin
     line_pick = 1'b0;
@@ -218,15 +243,16 @@ module llc_mem_if
     for (int step = BANKS; step >= 1; step--) begin
       logic [BANK_W-1:0] bank;
       bank = rr_last_q + BANK_W'(step);
-      if (bank_wb_valid[bank]) begin
+      if (wait_q[bank]) begin
         line_pick = 1'b1;
         pick_bank = bank;
       end
     end
   end
 
-  assign beat_take = line_open_q && bank_wb_valid[line_bank_q] && bank_wb_ready[line_bank_q];
-  assign beat_last = bank_wb_last[line_bank_q];
+  // A beat taken at a bank in the cycle before
+  assign beat_take = |take_q;
+  assign beat_last = |take_last_q;
 
   // --------------------------------------------------------------------------
   // Writeback column and mux registers
@@ -237,7 +263,7 @@ module llc_mem_if
   // the line is in another column. Two half registers (columns 0 and 1,
   // columns 2 and 3) then merge them, and the mux register merges the
   // halves, so no beat crosses more than half the die in one cycle.
-  // column_valid_q, half_valid_q and cap_valid_q follow a taken beat.
+  // column_valid, half_valid_q and cap_valid_q follow a taken beat.
   localparam int COLUMNS = BANKS / 2;
   localparam int HALVES  = 2;
 
@@ -249,8 +275,10 @@ module llc_mem_if
   } wb_beat_t;
 
   wb_beat_t          column_beat_q [COLUMNS];
-  logic              column_valid_q;
+  logic              column_valid;
   logic [BANK_W-1:0] column_bank_q;
+
+  assign column_valid = beat_take;
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_wb_column
     wb_beat_t north_beat;
@@ -327,22 +355,26 @@ module llc_mem_if
   logic                skid_load;
   logic [1:0]          beats_q;
   logic [1:0]          beats_next;
-  logic [BANKS-1:0]    ready_q;
 
+  // The port register loads only while it is empty, so mem_wb_ready
+  // reaches only the valid and count registers and not the 300 data
+  // enables. A beat therefore leaves at most every second cycle, which is
+  // the rate at which a bank shows them.
   assign port_leave = port_valid_q && mem_wb_ready;
-  assign port_load  = (!port_valid_q || mem_wb_ready) && (skid_valid_q || cap_valid_q);
-  assign skid_load  = cap_valid_q && (skid_valid_q || (port_valid_q && !mem_wb_ready));
+  assign port_load  = !port_valid_q && (skid_valid_q || cap_valid_q);
+  assign skid_load  = cap_valid_q && (skid_valid_q || port_valid_q);
 
   // Beats taken and not yet accepted at the port. Ready is given only with
   // at most one of them left, so the mux register always finds room in
-  // the port or skid register.
+  // the port or skid register. A beat is counted one cycle after it was
+  // taken. That is in time, because its bank shows no beat in that cycle
+  // and every other bank's ready is low.
   assign beats_next = beats_q + 2'(beat_take) - 2'(port_leave);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid_q   <= 1'b0;
       skid_valid_q   <= 1'b0;
-      column_valid_q <= 1'b0;
       half_valid_q   <= 1'b0;
       cap_valid_q    <= 1'b0;
       beats_q        <= '0;
@@ -358,8 +390,7 @@ module llc_mem_if
         port_valid_q <= 1'b0;
       end
       skid_valid_q   <= skid_load || (skid_valid_q && !port_load);
-      column_valid_q <= beat_take;
-      half_valid_q   <= column_valid_q;
+      half_valid_q   <= column_valid;
       cap_valid_q    <= half_valid_q;
       beats_q        <= beats_next;
 
@@ -372,13 +403,17 @@ module llc_mem_if
             line_select_q[bank] <= pick_bank == BANK_W'(bank);
           end
         end
-      end else if (beat_take && beat_last) begin
+      end else if (beat_last) begin
         line_open_q <= 1'b0;
       end
 
       for (int bank = 0; bank < BANKS; bank++) begin
-        ready_q[bank] <= (beats_next <= 2'd1) && BANK_W'(bank) == line_bank_q && line_open_q
-                         && !(beat_take && beat_last);
+        if (!line_open_q) begin
+          ready_q[bank] <= (beats_next <= 2'd1) && line_pick && sync_done_q
+                           && BANK_W'(bank) == pick_bank;
+        end else begin
+          ready_q[bank] <= (beats_next <= 2'd1) && BANK_W'(bank) == line_bank_q && !beat_last;
+        end
       end
     end
   end
@@ -427,6 +462,24 @@ module llc_mem_if
   logic [BANKS-1:0]                 done_q;
   logic [BANKS-1:0][LB_W-1:0]       done_entry_q;
 
+  // The last beat's departure is registered once, away from mem_wb_ready
+  logic                             left_q;
+  logic [BANK_W-1:0]                left_bank_q;
+  logic [LB_W-1:0]                  left_entry_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      left_q <= 1'b0;
+    end else begin
+      left_q <= port_leave && port_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    left_bank_q  <= port_bank_q;
+    left_entry_q <= port_entry_q;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_pend_q  <= '0;
@@ -450,8 +503,7 @@ module llc_mem_if
           if (found && !wb_done_block[bank] && entry == LB_W'(slot)) begin
             pend[slot] = 1'b0;
           end
-          if (port_leave && port_last_q && port_bank_q == BANK_W'(bank)
-              && port_entry_q == LB_W'(slot)) begin
+          if (left_q && left_bank_q == BANK_W'(bank) && left_entry_q == LB_W'(slot)) begin
             pend[slot] = 1'b1;
           end
         end
@@ -476,7 +528,7 @@ module llc_mem_if
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(cap_valid_q && skid_valid_q && port_valid_q && !mem_wb_ready))
+      assert (!(cap_valid_q && skid_valid_q && port_valid_q))
         else $error("writeback beat with no room at the port");
     end
   end

@@ -26,7 +26,7 @@ module llc_miss_sb
   input  logic                    alloc_op,
   input  logic [ID_W-1:0]         alloc_id,
   input  logic [ADDR_W-1:0]       alloc_addr,
-  input  logic [BEAT_W-1:0]       lk_wdata,
+  input  logic [BEAT_W-1:0]       port_wdata,
 
   // Lines of snoops not yet answered
   input  logic [SNOOP_LINES-1:0]               snoop_pend,
@@ -102,7 +102,7 @@ module llc_miss_sb
   // The entries change only at decision edges, so every check below is
   // registered at the edge in between and is exact when it is used. Only
   // the CAR state can be a cycle old, and issue checks the window again.
-  logic               check_waiting_q;
+  logic [ENTRIES-1:0] check_match_q;
   logic [ENTRIES-1:0] held;
   logic [ENTRIES-1:0] behind_older;
   logic [ENTRIES-1:0] ready;
@@ -110,43 +110,86 @@ module llc_miss_sb
 
   // A new request joins behind a waiting entry of its line, also while
   // that entry is being re-issued. The line comes from the request port.
-  // Window match of each entry, loaded with the entry's line at allocation
+  // Window match of each entry, loaded with the entry's line at allocation.
+  // The base is a copy of the issue unit's copy, so it is two cycles behind
+  // the CAR register. The base changes only while no way is locked and no
+  // sequence runs, and the sequence that follows starts with a later
+  // register write, so the late copy never changes what the window match
+  // is used for.
+  logic [24:0]        base_q;
   logic [ENTRIES-1:0] window_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base_q <= '0;
+    end else begin
+      base_q <= car_base;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (alloc && alloc_index == 2'(entry)) begin
-        window_q[entry] <= alloc_addr[ADDR_W-1:12] == car_base;
+        window_q[entry] <= alloc_addr[ADDR_W-1:12] == base_q;
       end else begin
-        window_q[entry] <= addr_q[entry][ADDR_W-1:12] == car_base;
+        window_q[entry] <= addr_q[entry][ADDR_W-1:12] == base_q;
       end
     end
   end
 
-  always_comb begin
+  // Entries of the same line are marked in a matrix when an entry is
+  // allocated, because a line never changes while its entry is valid. The
+  // hold by the CAR state is registered, so the CAR controller's state
+  // reaches only that register. A late hold is caught again when the
+  // re-issue checks its window class.
+  logic [ENTRIES-1:0][ENTRIES-1:0] same_line_q;
+  logic [ENTRIES-1:0]              held_q;
+
+  always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      held[entry] = window_q[entry] && (car_enabling || closing_ways[addr_q[entry][11:9]]);
-      behind_older[entry] = 1'b0;
-      for (int other = 0; other < ENTRIES; other++) begin
-        if (other != entry && valid_q[other] && older_q[other][entry]
-            && addr_q[other] == addr_q[entry]) begin
-          behind_older[entry] = 1'b1;
+      if (alloc && alloc_index == 2'(entry)) begin
+        for (int other = 0; other < ENTRIES; other++) begin
+          if (other != entry) begin
+            same_line_q[entry][other] <= alloc_addr == addr_q[other];
+            same_line_q[other][entry] <= alloc_addr == addr_q[other];
+          end
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    check_waiting_q <= 1'b0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (valid_q[entry] && (wait_q[entry] || reissue_q[entry])
-          && addr_q[entry] == check_addr) begin
-        check_waiting_q <= 1'b1;
+    if (!rst_n) begin
+      held_q <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        held_q[entry] <= window_q[entry] && (car_enabling || closing_ways[addr_q[entry][11:9]]);
       end
     end
   end
 
-  assign check_waiting = check_waiting_q;
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      held[entry] = held_q[entry];
+      behind_older[entry] = 1'b0;
+      for (int other = 0; other < ENTRIES; other++) begin
+        if (other != entry && valid_q[other] && older_q[other][entry]
+            && same_line_q[entry][other]) begin
+          behind_older[entry] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // The line match with the request port is registered per entry, and the
+  // entry state joins it in the decision cycle, where it is the same.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      check_match_q[entry] <= addr_q[entry] == check_addr;
+    end
+  end
+
+  assign check_waiting = (check_match_q & valid_q & (wait_q | reissue_q)) != '0;
   assign reissue_busy  = |reissue_q;
 
   always_comb begin
@@ -275,28 +318,25 @@ module llc_miss_sb
   // Write data, clock-gated per half line
   // --------------------------------------------------------------------------
 
-  // Beat 0 sits in the lookup register one cycle after allocation and
-  // beat 1 the cycle after that.
-  logic       capture0_q;
+  // Beat 0 sits in the request port's write data register in the
+  // allocation cycle and beat 1 in the cycle after. The data is taken from
+  // there, next to the request port, and not from a bank column's lookup
+  // copy, which would pull that copy away from its banks.
   logic       capture1_q;
-  logic [1:0] capture_index0_q;
   logic [1:0] capture_index1_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      capture0_q <= 1'b0;
       capture1_q <= 1'b0;
     end else begin
-      capture0_q <= alloc && alloc_op;
-      capture1_q <= capture0_q;
+      capture1_q <= alloc && alloc_op;
     end
   end
 
   always_ff @(posedge clk) begin
     if (alloc) begin
-      capture_index0_q <= alloc_index;
+      capture_index1_q <= alloc_index;
     end
-    capture_index1_q <= capture_index0_q;
   end
 
   logic [ENTRIES-1:0][1:0][BEAT_W-1:0] data;
@@ -308,7 +348,7 @@ module llc_miss_sb
       logic [BEAT_W-1:0] stored_q;
 
       if (half == 0) begin : g_beat0
-        assign load = capture0_q && capture_index0_q == 2'(entry);
+        assign load = alloc && alloc_op && alloc_index == 2'(entry);
       end else begin : g_beat1
         assign load = capture1_q && capture_index1_q == 2'(entry);
       end
@@ -321,7 +361,7 @@ module llc_miss_sb
       );
 
       always_ff @(posedge gated_clk) begin
-        stored_q <= lk_wdata;
+        stored_q <= port_wdata;
       end
 
       assign data[entry][half] = stored_q;
@@ -345,73 +385,97 @@ module llc_miss_sb
 
   logic                  cand_valid_q;
   logic [SB_TAG_W-1:0]   cand_tag_q;
+  logic [SB_SIZE-1:0]    cand_hot_q;
   logic [ADDR_W-1:0]     cand_addr_q;
   logic [SB_TAG_W-1:0]   search_q;
-  logic                  cand_blocked;
+  logic                  cand_load;
+  logic                  cand_checked_q;
+  logic                  cand_blocked_q;
+  logic                  snoop_arrived;
   logic                  cand_leave;
   logic                  pick_found;
   logic [SB_TAG_W-1:0]   pick_tag;
   logic [ADDR_W-1:0]     pick_addr;
 
-  always_comb begin
-    cand_blocked = 1'b0;
-    for (int line = 0; line < SNOOP_LINES; line++) begin
-      if (snoop_pend[line] && snoop_pend_addr[line] == cand_addr_q) begin
-        cand_blocked = 1'b1;
-      end
-    end
-  end
-
-  assign read_valid = cand_valid_q && !cand_blocked;
-  assign read_addr  = cand_addr_q;
-  assign read_tag   = cand_tag_q;
-  assign cand_leave = cand_valid_q && (cand_blocked || read_take);
-
-  // Next unsent slot at or after the search point, other than the
-  // candidate, else the first one from the start
-  always_comb begin
-    logic                found_late;
-    logic [SB_TAG_W-1:0] late_tag;
-    logic [ADDR_W-1:0]   late_addr;
-    logic                found_early;
-    logic [SB_TAG_W-1:0] early_tag;
-    logic [ADDR_W-1:0]   early_addr;
-    found_late  = 1'b0;
-    late_tag    = '0;
-    late_addr   = '0;
-    found_early = 1'b0;
-    early_tag   = '0;
-    early_addr  = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int entry = 0; entry < LB_ENTRIES; entry++) begin
-        logic [SB_TAG_W-1:0] tag;
-        logic                open;
-        tag  = {BANK_W'(bank), LB_W'(entry)};
-        open = sb_valid_q[bank][entry] && !sb_sent_q[bank][entry]
-               && !(cand_valid_q && cand_tag_q == tag);
-        if (open && !found_late && tag >= search_q) begin
-          found_late = 1'b1;
-          late_tag   = tag;
-          late_addr  = sb_addr_q[bank][entry];
-        end
-        if (open && !found_early) begin
-          found_early = 1'b1;
-          early_tag   = tag;
-          early_addr  = sb_addr_q[bank][entry];
-        end
-      end
-    end
-    pick_found = found_late || found_early;
-    pick_tag   = found_late ? late_tag : early_tag;
-    pick_addr  = found_late ? late_addr : early_addr;
-  end
+  // The candidate is compared with the snoop lines in a register, so the
+  // snoop queue's addresses reach only that register. The result belongs
+  // to the candidate of the cycle before, so a new candidate waits one
+  // cycle before its read. A snoop still in the snoop port register (the
+  // last pending line) is not in that result yet and holds every read for
+  // its cycle. Lines answered meanwhile only hold a read one cycle longer.
+  assign cand_load     = !cand_valid_q || cand_leave;
+  assign snoop_arrived = snoop_pend[SNOOP_LINES-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      cand_checked_q <= 1'b0;
+      cand_blocked_q <= 1'b0;
+    end else begin
+      cand_checked_q <= cand_valid_q && !cand_load;
+      cand_blocked_q <= 1'b0;
+      for (int line = 0; line < SNOOP_LINES; line++) begin
+        if (snoop_pend[line] && snoop_pend_addr[line] == cand_addr_q) begin
+          cand_blocked_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign read_valid = cand_valid_q && cand_checked_q && !cand_blocked_q && !snoop_arrived;
+  assign read_addr  = cand_addr_q;
+  assign read_tag   = cand_tag_q;
+  assign cand_leave = cand_valid_q && cand_checked_q && (cand_blocked_q || read_take);
+
+  // Next unsent slot at or after the search point, other than the
+  // candidate, else the first one from the start. Slots are numbered
+  // bank-major like their tags. Each first slot is found with a wide OR
+  // per slot, and the address is taken by an AND-OR of one-hot selects,
+  // so the search stays a few gates deep.
+  logic [SB_SIZE-1:0] slot_open;
+  logic [SB_SIZE-1:0] slot_late;
+  logic [SB_SIZE-1:0] first_open;
+  logic [SB_SIZE-1:0] first_late;
+  logic [SB_SIZE-1:0] pick_hot;
+
+  function automatic logic [SB_TAG_W-1:0] slot_tag(input int slot);
+    return {BANK_W'(slot / LB_ENTRIES), LB_W'(slot % LB_ENTRIES)};
+  endfunction
+
+  always_comb begin
+    for (int slot = 0; slot < SB_SIZE; slot++) begin
+      slot_open[slot] = sb_valid_q[slot / LB_ENTRIES][slot % LB_ENTRIES]
+                        && !sb_sent_q[slot / LB_ENTRIES][slot % LB_ENTRIES]
+                        && !cand_hot_q[slot];
+      slot_late[slot] = slot_open[slot] && slot_tag(slot) >= search_q;
+    end
+    for (int slot = 0; slot < SB_SIZE; slot++) begin
+      logic [SB_SIZE-1:0] below;
+      below = (SB_SIZE'(1) << slot) - SB_SIZE'(1);
+      first_open[slot] = slot_open[slot] && (slot_open & below) == '0;
+      first_late[slot] = slot_late[slot] && (slot_late & below) == '0;
+    end
+    pick_found = slot_open != '0;
+    pick_hot   = (slot_late != '0) ? first_late : first_open;
+    pick_tag   = '0;
+    pick_addr  = '0;
+    for (int slot = 0; slot < SB_SIZE; slot++) begin
+      if (pick_hot[slot]) begin
+        pick_tag  = pick_tag | slot_tag(slot);
+        pick_addr = pick_addr | sb_addr_q[slot / LB_ENTRIES][slot % LB_ENTRIES];
+      end
+    end
+  end
+
+  // The candidate's slot is also kept one-hot, so the search excludes it
+  // without comparing tags.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       cand_valid_q <= 1'b0;
+      cand_hot_q   <= '0;
       search_q     <= '0;
-    end else if (!cand_valid_q || cand_leave) begin
+    end else if (cand_load) begin
       cand_valid_q <= pick_found;
+      cand_hot_q   <= pick_found ? pick_hot : '0;
       if (pick_found) begin
         search_q <= pick_tag + 1'b1;
       end
@@ -419,7 +483,7 @@ module llc_miss_sb
   end
 
   always_ff @(posedge clk) begin
-    if ((!cand_valid_q || cand_leave) && pick_found) begin
+    if (cand_load && pick_found) begin
       cand_tag_q  <= pick_tag;
       cand_addr_q <= pick_addr;
     end
@@ -478,16 +542,29 @@ module llc_miss_sb
     end
   end
 
-  always_comb begin
-    window_miss = 1'b0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int entry = 0; entry < LB_ENTRIES; entry++) begin
-        if (sb_valid_q[bank][entry] && sb_addr_q[bank][entry][ADDR_W-1:12] == car_base) begin
-          window_miss = 1'b1;
+  // The window match of each miss is registered next to its slot, and the
+  // merged match once more before it leaves for the CAR controller. The
+  // two cycles of delay are covered by the 32 quiet cycles that the
+  // controller waits for.
+  logic [BANKS-1:0][LB_ENTRIES-1:0] slot_window_q;
+  logic                             window_miss_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_window_q <= '0;
+      window_miss_q <= 1'b0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int entry = 0; entry < LB_ENTRIES; entry++) begin
+          slot_window_q[bank][entry] <= sb_valid_q[bank][entry]
+                                        && sb_addr_q[bank][entry][ADDR_W-1:12] == base_q;
         end
       end
+      window_miss_q <= slot_window_q != '0;
     end
   end
+
+  assign window_miss = window_miss_q;
 
   // ==========================================================================
   // Checks

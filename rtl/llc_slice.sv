@@ -140,10 +140,10 @@ module llc_slice
 
   // Fills, writebacks, injection
   logic [BANKS-1:0]                 fill_valid;
-  logic [LB_W-1:0]                  fill_entry;
+  logic [COLUMNS-1:0][LB_W-1:0]     fill_entry;
   logic [COLUMNS-1:0][BEAT_W-1:0]   fill_data;
-  logic                             fill_last;
-  logic                             fill_err;
+  logic [COLUMNS-1:0]               fill_last;
+  logic [COLUMNS-1:0]               fill_err;
   logic [BANKS-1:0]                 wb_ready;
   logic [BANKS-1:0]                 wb_done;
   logic [BANKS-1:0][LB_W-1:0]       wb_done_entry;
@@ -200,10 +200,10 @@ module llc_slice
     .lock_pend     (lock_pend),
     .car_mask      (car_mask),
     .fill_valid    (fill_valid[0]),
-    .fill_entry    (fill_entry),
+    .fill_entry    (fill_entry[0]),
     .fill_data     (fill_data[0]),
-    .fill_last     (fill_last),
-    .fill_err      (fill_err),
+    .fill_last     (fill_last[0]),
+    .fill_err      (fill_err[0]),
     .wb_ready      (wb_ready[0]),
     .wb_done       (wb_done[0]),
     .wb_done_entry (wb_done_entry[0]),
@@ -253,10 +253,10 @@ module llc_slice
     .lock_pend     (lock_pend),
     .car_mask      (car_mask),
     .fill_valid    (fill_valid[1]),
-    .fill_entry    (fill_entry),
+    .fill_entry    (fill_entry[1]),
     .fill_data     (fill_data[1]),
-    .fill_last     (fill_last),
-    .fill_err      (fill_err),
+    .fill_last     (fill_last[1]),
+    .fill_err      (fill_err[1]),
     .wb_ready      (wb_ready[1]),
     .wb_done       (wb_done[1]),
     .wb_done_entry (wb_done_entry[1]),
@@ -306,10 +306,10 @@ module llc_slice
     .lock_pend     (lock_pend),
     .car_mask      (car_mask),
     .fill_valid    (fill_valid[2]),
-    .fill_entry    (fill_entry),
+    .fill_entry    (fill_entry[2]),
     .fill_data     (fill_data[2]),
-    .fill_last     (fill_last),
-    .fill_err      (fill_err),
+    .fill_last     (fill_last[2]),
+    .fill_err      (fill_err[2]),
     .wb_ready      (wb_ready[2]),
     .wb_done       (wb_done[2]),
     .wb_done_entry (wb_done_entry[2]),
@@ -359,10 +359,10 @@ module llc_slice
     .lock_pend     (lock_pend),
     .car_mask      (car_mask),
     .fill_valid    (fill_valid[3]),
-    .fill_entry    (fill_entry),
+    .fill_entry    (fill_entry[3]),
     .fill_data     (fill_data[3]),
-    .fill_last     (fill_last),
-    .fill_err      (fill_err),
+    .fill_last     (fill_last[3]),
+    .fill_err      (fill_err[3]),
     .wb_ready      (wb_ready[3]),
     .wb_done       (wb_done[3]),
     .wb_done_entry (wb_done_entry[3]),
@@ -412,10 +412,10 @@ module llc_slice
     .lock_pend     (lock_pend),
     .car_mask      (car_mask),
     .fill_valid    (fill_valid[4]),
-    .fill_entry    (fill_entry),
+    .fill_entry    (fill_entry[0]),
     .fill_data     (fill_data[0]),
-    .fill_last     (fill_last),
-    .fill_err      (fill_err),
+    .fill_last     (fill_last[0]),
+    .fill_err      (fill_err[0]),
     .wb_ready      (wb_ready[4]),
     .wb_done       (wb_done[4]),
     .wb_done_entry (wb_done_entry[4]),
@@ -465,10 +465,10 @@ module llc_slice
     .lock_pend     (lock_pend),
     .car_mask      (car_mask),
     .fill_valid    (fill_valid[5]),
-    .fill_entry    (fill_entry),
+    .fill_entry    (fill_entry[1]),
     .fill_data     (fill_data[1]),
-    .fill_last     (fill_last),
-    .fill_err      (fill_err),
+    .fill_last     (fill_last[1]),
+    .fill_err      (fill_err[1]),
     .wb_ready      (wb_ready[5]),
     .wb_done       (wb_done[5]),
     .wb_done_entry (wb_done_entry[5]),
@@ -518,10 +518,10 @@ module llc_slice
     .lock_pend     (lock_pend),
     .car_mask      (car_mask),
     .fill_valid    (fill_valid[6]),
-    .fill_entry    (fill_entry),
+    .fill_entry    (fill_entry[2]),
     .fill_data     (fill_data[2]),
-    .fill_last     (fill_last),
-    .fill_err      (fill_err),
+    .fill_last     (fill_last[2]),
+    .fill_err      (fill_err[2]),
     .wb_ready      (wb_ready[6]),
     .wb_done       (wb_done[6]),
     .wb_done_entry (wb_done_entry[6]),
@@ -571,10 +571,10 @@ module llc_slice
     .lock_pend     (lock_pend),
     .car_mask      (car_mask),
     .fill_valid    (fill_valid[7]),
-    .fill_entry    (fill_entry),
+    .fill_entry    (fill_entry[3]),
     .fill_data     (fill_data[3]),
-    .fill_last     (fill_last),
-    .fill_err      (fill_err),
+    .fill_last     (fill_last[3]),
+    .fill_err      (fill_err[3]),
     .wb_ready      (wb_ready[7]),
     .wb_done       (wb_done[7]),
     .wb_done_entry (wb_done_entry[7]),
@@ -617,6 +617,7 @@ module llc_slice
 
   // CAR state
   logic [24:0]           car_base;
+  logic [24:0]           window_base;
   logic [WAYS-1:0]       car_ways;
   logic                  car_busy;
   logic                  car_enabling;
@@ -653,8 +654,8 @@ module llc_slice
   logic [1:0]            snoop_res_index;
   logic [BANKS-1:0]      snoop_busy;
   logic [BANKS-1:0]      wb_done_waiting;
-  logic [SNOOP_DEPTH:0]             snoop_pend;
-  logic [SNOOP_DEPTH:0][ADDR_W-1:0] snoop_pend_addr;
+  logic [SNOOP_DEPTH+1:0]             snoop_pend;
+  logic [SNOOP_DEPTH+1:0][ADDR_W-1:0] snoop_pend_addr;
 
   // Request buffer and retry queue
   logic [ADDR_W-1:0]     check_addr;
@@ -672,6 +673,7 @@ module llc_slice
   logic [ID_W-1:0]       retry_id;
   logic [ADDR_W-1:0]     retry_addr;
   logic [LINE_W-1:0]     retry_wdata;
+  logic [BEAT_W-1:0]     port_wdata;
   logic                  retry_grant;
   logic [1:0]            retry_sel;
   logic                  reissue_abort;
@@ -711,6 +713,7 @@ module llc_slice
   llc_issue u_issue (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .rst_next_n      (reg_core_rst_n),
     .req_valid       (req_valid),
     .req_ready       (req_ready),
     .req_op          (req_op),
@@ -731,12 +734,14 @@ module llc_slice
     .lk_way          (lk_way),
     .lk_id           (lk_id),
     .lk_wdata        (lk_wdata),
+    .port_wdata      (port_wdata),
     .fwd_grant       (fwd_grant),
     .res_valid       (res_valid),
     .res_code        (res_code),
     .res_entry       (res_entry),
     .res_rd          (res_rd),
     .car_base        (car_base),
+    .window_base     (window_base),
     .car_enabling    (car_enabling),
     .lock_ways       (lock_ways),
     .closing_ways    (closing_ways),
@@ -797,12 +802,12 @@ module llc_slice
   // ==========================================================================
 
   llc_miss_sb #(
-    .SNOOP_LINES (SNOOP_DEPTH + 1)
+    .SNOOP_LINES (SNOOP_DEPTH + 2)
   ) u_miss_sb (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
-    .car_base       (car_base),
+    .car_base       (window_base),
     .car_enabling   (car_enabling),
     .closing_ways   (closing_ways),
     .check_addr     (check_addr),
@@ -814,7 +819,7 @@ module llc_slice
     .alloc_op       (alloc_op),
     .alloc_id       (alloc_id),
     .alloc_addr     (alloc_addr),
-    .lk_wdata       (lk_wdata[0]),
+    .port_wdata     (port_wdata),
     .snoop_pend      (snoop_pend),
     .snoop_pend_addr (snoop_pend_addr),
     .retry_want     (retry_want),
@@ -852,6 +857,7 @@ module llc_slice
   ) u_snoop (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .rst_next_n     (reg_core_rst_n),
     .init_done      (init_done),
     .snp_valid      (snp_valid),
     .snp_ready      (snp_ready),
@@ -952,6 +958,7 @@ module llc_slice
   llc_mem_if u_mem_if (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .rst_next_n         (reg_core_rst_n),
     .mem_rd_valid       (mem_rd_valid),
     .mem_rd_ready       (mem_rd_ready),
     .mem_rd_addr        (mem_rd_addr),

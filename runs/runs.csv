@@ -58,3 +58,22 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 012-llc_bank-grt,global route,-0.019,-0.057,,3140,,,
 012-llc_bank-cts,clock tree,-0.014,-0.397,0.0000,,,4948.2,32101
 012-llc_bank-cts-grt,global route,-0.051,-1.229,,3513,,,
+013-llc_slice-base,placement,-0.937,-901.315,,,,16610.2,44364
+013-llc_slice-1,placement,-0.664,-215.497,,,,14390.7,44401
+013-llc_slice-2,placement,-0.354,-201.782,,,,14417.3,
+013-llc_slice-2-ports,placement,-0.574,-185.321,,,,,
+013-llc_slice-3,placement,-0.379,-248.946,,,,14731.8,
+013-llc_slice-4,placement,-0.555,-238.116,,,,14837.5,
+013-llc_slice-4-ports,placement,-0.859,-626.129,,,,,
+013-llc_slice-5,placement,-0.228,-44.005,,,,12684.7,
+013-llc_slice-6,placement,-0.147,-5.401,,,,12673.4,44147
+013-llc_slice-6-fill,placement,-0.508,-21.305,,,,,
+013-llc_slice-6-pins,placement,-0.166,-9.345,,,,,
+013-llc_slice-8,placement,-0.106,-4.989,,,,12561.0,44019
+013-llc_slice-9,placement,-0.152,-2.291,,,,,
+013-llc_slice-10,placement,-0.070,-0.990,,,,12944.9,44620
+013-llc_slice-copies,placement,-0.112,-1.838,,,,,44464
+013-llc_slice-split,placement,-0.153,-3.540,,,,,
+013-llc_slice-split-late,placement,-0.113,-1.821,,,,,
+013-llc_slice,placement,-0.066,-0.658,,,,12919.9,44620
+013-llc_slice-checks-copies,placement,-0.130,-9.137,,,,,
