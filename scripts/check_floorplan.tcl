@@ -434,13 +434,13 @@ if {[info exists ::env(CHECK_PENDING)]} {
 }
 set pending [dict create]
 if {[file exists $pending_file]} {
-  set rows [open $pending_file]
-  while {[gets $rows line] >= 0} {
+  set pending_rows [open $pending_file]
+  while {[gets $pending_rows line] >= 0} {
     if {[regexp "^${level}:floorplan:(\\S+)\\s+(.*)$" $line -> item reason]} {
       dict set pending $item $reason
     }
   }
-  close $rows
+  close $pending_rows
 }
 
 foreach item $passes {
