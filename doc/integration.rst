@@ -7,11 +7,11 @@ Skimmia-LLC Slice Integration Notes
 
 The slice (``llc_slice``) is a hard block in ASAP7, routed on M1 to M7, with
 eight hardened banks (``llc_bank``) inside. It is placed 128 times in the
-last-level cache. Its present outline is 759.84 x 303.936 um, which
-follows from the bank outline and will change when the bank is recut for
-routing. These notes give what the chip must provide around it. Port
-behaviour is specified in the interface specification, and the design in
-the slice specification.
+last-level cache. Its present outline is 759.6 x 303.936 um, which
+follows from the bank outline and can still change at the RTL freeze.
+These notes give what the chip must provide around it. Port behaviour is
+specified in the interface specification, and the design in the slice
+specification.
 
 
 Clocks

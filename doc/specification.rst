@@ -775,10 +775,12 @@ channel width ``c``, the spine ``s`` and the north and south edge gaps
 
    W = 4w + 5c, \qquad H = W / 2.5 = 2h + s + 2e
 
-With ``w`` = 174.96 um, ``h`` = 141.75 um and ``c`` = 12 um, the die is
-759.84 x 303.936 um (230,943 um²). This leaves 20.436 um for ``s + 2e``,
-taken as a 10.8 um spine and edge gaps of 4.818 um. The channels add up to
-32,538 um², of which the spine has 8,206 um². The top's cells, taps and
+With ``w`` = 174.96 um, ``h`` = 141.75 um and ``c`` = 11.952 um, the die
+is 759.6 x 303.936 um (230,870 um², 2.499:1). The channel is 166 steps of
+the 0.072 um grid on which banks are placed, because a 12 um channel
+landed at 12.096 um on that grid. The height leaves 20.436 um for
+``s + 2e``, taken as a 10.8 um spine and edge gaps of 4.818 um. The
+channels add up to 32,465 um², of which the spine has 8,204 um². The top's cells, taps and
 repair buffers took 15,070 um² at placement (run 007), so they spread over
 every channel, and the spine holds mainly the issue, scoreboard and
 crossing-bus logic and the repeaters of the long nets.
