@@ -2463,6 +2463,7 @@ module llc_tb;
   task automatic test_car();
     addr_t lines [$];
     addr_t held;
+    addr_t way2_pending;
     addr_t snooped [$];
     addr_t set_lines [$];
     addr_t old_locked;
@@ -2490,6 +2491,18 @@ module llc_tb;
     foreach (set_lines[i]) send_read(set_lines[i]);
     wait_idle();
     step(20);
+
+    // A second miss reserves way 2 of an empty set, the lowest invalid way
+    // after two fills, so that way 2 is the only reservation left once the
+    // first fill is in. Set 0 is flushed first.
+    send_read(line_addr(ordinary_tag(80), 0, 5));
+    send_read(line_addr(ordinary_tag(81), 0, 5));
+    wait_idle();
+    way2_pending = fresh_line(0, 5);
+    fill_hold_line[way2_pending] = 1;
+    send_read(way2_pending);
+    wait_memory_read(way2_pending);
+
     pending = fresh_line(12, 4);
     fill_hold_line[pending] = 1;
     send_read(pending);
@@ -2526,6 +2539,12 @@ module llc_tb;
     release_fill(window_pending);
     release_fill(pending);
     wait_fill_delivered(pending);
+
+    // The enable still waits for way 2, and its flush later removes the line
+    step(60);
+    csr_expect(CSR_CAR_STATE, 32'hFF_FFFF, 32'h00_FC00, "lock-pending while way 2 is reserved");
+    release_fill(way2_pending);
+    wait_fill_delivered(way2_pending);
     flush_only = 1;
     hold_flush_writebacks(2500);
     poll(CSR_STATUS, 32'h6, 32'h4, "cache-as-RAM enable");
@@ -2549,6 +2568,7 @@ module llc_tb;
       end
     end
     foreach (firmware[i]) send_read(firmware[i]);
+    send_read(window_addr(2, 0, 5));
     send_read(old_locked);
     send_write(old_locked, model.rand_line());
     firmware.push_back(old_locked);
@@ -2829,6 +2849,17 @@ module llc_tb;
     wait_port_up();
     foreach (lines[i]) if (i % 4 == 0) send_read(lines[i]);
     wait_idle();
+
+    // Resets released at each register clock phase clear the counters
+    for (int phase = 0; phase < 2; phase++) begin
+      while (reg_clk != phase) step();
+      core_reset(3);
+      wait_port_up();
+      step(2 * phase + 20);
+      csr_expect(CSR_ERR_CORR, 32'hFFFF_FFFF, 0, "corrected errors after a core reset");
+      csr_expect(CSR_ERR_UNCORR, 32'hFFFF_FFFF, 0, "uncorrectable errors after a core reset");
+      csr_expect(CSR_ERR_PARITY, 32'hFFFF_FFFF, 0, "parity errors after a core reset");
+    end
     final_check();
   endtask
 
