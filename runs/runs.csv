@@ -77,3 +77,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 013-llc_slice-split-late,placement,-0.113,-1.821,,,,,
 013-llc_slice,placement,-0.066,-0.658,,,,12919.9,44620
 013-llc_slice-checks-copies,placement,-0.130,-9.137,,,,,
+014-llc_slice,placement,-0.442,-79.198,,,,12617.0,44620
+014-llc_slice-A,placement,-0.359,-31.046,,,,,
+014-llc_bank-B,placement,0.034,0.000,,,,,
+014-llc_bank-B-grt,global route,,,,6725,,,
+014-llc_slice-B,placement,-0.158,-7.073,,,,,
