@@ -16,7 +16,9 @@ run 009 left it, with the ports grouped by bus. This run places the merged
 RTL of run 013 on the abstract of the bank of run 012 (``make
 place-llc_bank``, then ``make place-llc_slice``, 4 threads). The top's
 channels were also put on the macro placer's grid, 11.952 um wide, on a
-die of 759.6 x 303.936 um. Two more placements isolate the causes:
+die of 759.6 x 303.936 um. Synthesis gave 22,493 cells (6,581 flops) for
+the bank and 44,620 (15,531 flops) for the top. Two more placements
+isolate the causes:
 A keeps the 12 um channels of run 013, and B places the bank with run
 009's grouped pin order instead of the slices.
 
