@@ -82,3 +82,20 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 014-llc_bank-B,placement,0.034,0.000,,,,,
 014-llc_bank-B-grt,global route,,,,6725,,,
 014-llc_slice-B,placement,-0.158,-7.073,,,,,
+015-llc_bank-A,placement,0.025,0.000,,,,,
+015-llc_bank-A-grt,global route,-0.007,-0.013,,1241,,,
+015-llc_bank-B,placement,0.024,0.000,,,,,
+015-llc_bank-B-grt,global route,0.012,0.000,,1353,,,
+015-llc_bank-C,placement,0.022,0.000,,,,,
+015-llc_bank-C-grt,global route,0.012,0.000,,3273,,,
+015-llc_bank-D,placement,0.008,0.000,,,,,
+015-llc_bank-D-grt,global route,-0.098,-2.601,,21882,,,
+015-llc_bank-E,placement,0.040,0.000,,,,,
+015-llc_bank-E-grt,global route,-0.141,-0.561,,2987,,,
+015-llc_bank-F-grt,global route,0.012,0.000,,1353,,,
+015-llc_bank-G,placement,0.017,0.000,,,,,
+015-llc_bank-G-grt,global route,-0.012,-0.021,,150,,,
+015-llc_bank-H,placement,0.014,0.000,,,,,
+015-llc_bank-H-grt,global route,0.011,0.000,,7,,,
+015-llc_bank,placement,0.020,0.000,,,,4609.4,
+015-llc_bank-grt,global route,0.004,0.000,,8,,,

@@ -27,21 +27,23 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core 172.80 x 137.43 um, which with 12 um gaps gives the top exactly
-# 2.5:1. The check-bit column takes 19.22 um of the data band's width, which
-# leaves data channels of 4.96 um. The macros and their channels now set
-# the outline, and the cells fill 47.6% of the rest at placement (run 012),
-# under the 54% target. Each channel row ends in a tap cell, so narrow
-# channels stay tapped.
+# Core 194.98 x 155.25 um. Every read net of a data channel leaves through
+# its mouth, 256 a channel, and the check-bit channel passes 160 nets. On
+# M3 and M5 alone that took data channels of 10 um and a check-bit channel
+# of 4.5 um to route (run 015), where 4.96 and 2.5 um overflowed by 3,140
+# tracks. The macros and channels set the width, and the height gives the
+# top its 2.5:1 with 12 um gaps. The cells then fill about 28% of the free
+# core, under the 54% target. Each channel row ends in a tap cell, so
+# narrow channels stay tapped.
 
-export DIE_AREA  = 0 0 174.96 141.75
-export CORE_AREA = 1.08 2.16 173.88 139.59
+export DIE_AREA  = 0 0 197.136 159.57
+export CORE_AREA = 1.08 2.16 196.056 157.41
 
 export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X    = 0.54
 export MACRO_ROWS_HALO_Y    = 0.54
-export MIN_CHANNEL_WIDTH    = 4.5
-export CHECK_CHANNEL_WIDTH  = 2.5
+export MIN_CHANNEL_WIDTH    = 9.9
+export CHECK_CHANNEL_WIDTH  = 4.5
 export NORTH_CORRIDOR       = 6.0
 export HOLD_BUFFER_CELL     = BUFx2_ASAP7_75t_L
 export HOLD_BUFFERS_PER_PIN = 5

@@ -26,14 +26,14 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/llc_bank_fast.lib
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Die 759.6 x 303.936 um, 2.499:1: four banks of 174.96 um and five gaps of
-# 11.952 um across, two banks of 141.75 um, a spine of 10.8 um and two edge
-# gaps of 4.818 um down. The macro placer puts a bank on a 0.072 um grid from
-# the core origin, so a 12 um gap landed at 11.952 or 12.096 um. A gap of
-# 166 grid steps keeps every channel on the grid and under 12 um.
+# Die 848.304 x 339.576 um, 2.498:1: four banks of 197.136 um and five gaps
+# of 11.952 um across, two banks of 159.57 um, a spine of 10.8 um and two
+# edge gaps of 4.818 um down. The macro placer puts a bank on a 0.072 um
+# grid from the core origin, so a 12 um gap landed at 11.952 or 12.096 um. A
+# gap of 166 grid steps keeps every channel on the grid and under 12 um.
 
-export DIE_AREA  = 0 0 759.6 303.936
-export CORE_AREA = 1.08 1.08 758.52 302.856
+export DIE_AREA  = 0 0 848.304 339.576
+export CORE_AREA = 1.08 1.08 847.224 338.496
 
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X   = 0.54
