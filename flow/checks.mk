@@ -1,0 +1,73 @@
+# ============================================================================
+# checks.mk : the project's own timing checks of both levels
+# ============================================================================
+
+CHECKS      := $(BUILD)/checks
+TOP_RESULTS := $(abspath $(BUILD))/llc_slice/pnr/results/asap7/llc_slice/base
+
+# ----------------------------------------------------------------------------
+# Liberty of each corner
+# ----------------------------------------------------------------------------
+# The flavours and files that the layout flow reads for ASAP7, by corner
+# code (SS or FF).
+
+NLDM       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_VTS  := LVT RVT
+SRAM_LIBS  := $(foreach m,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(NLDM)/$(m).lib)
+cell_libs   = $(foreach vt,$(CHECK_VTS),$(NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+BANK_LIBS_slow := $(call cell_libs,SS) $(SRAM_LIBS)
+BANK_LIBS_fast := $(call cell_libs,FF) $(SRAM_LIBS)
+
+# ----------------------------------------------------------------------------
+# Bank insertion delay
+# ----------------------------------------------------------------------------
+# Clock latency at the bank's port registers, mean, least and greatest, one
+# line a corner in INSERTION_TABLE for the top's clock tree. PARASITICS is
+# placement, global_route (a database with global routes) or a SPEF file.
+#
+# The plan puts the insertion delay at about 300 ps at the slow corner
+# (specification, Clock tree). The window allows half of that below and a
+# third above. Routing moves the latency by far less, so a mean outside the
+# window means a tree built otherwise than planned, and the top's offset
+# must be planned again. Above 400 ps the derates on the tree would also
+# take about 60 ps from the bank's input paths, where the plan absorbs 45.
+# The fast window is the slow one scaled by 0.56, the ratio of fast to slow
+# latency (171.7 to 307.7 ps) on the bank's earlier tree with placement
+# parasitics.
+
+INSERTION_ODB         ?= $(BANK_RESULTS)/4_cts.odb
+INSERTION_SDC         ?= $(basename $(INSERTION_ODB)).sdc
+INSERTION_PARASITICS  ?= placement
+INSERTION_WINDOW_slow ?= 150 400
+INSERTION_WINDOW_fast ?= 85 225
+INSERTION_TABLE       := $(CHECKS)/llc_bank_insertion.txt
+
+# $(1) corner, $(2) window
+define insertion_run
+	CHECK_CORNER=$(1) CHECK_LIBS="$(BANK_LIBS_$(1))" CHECK_ODB=$(INSERTION_ODB) \
+	CHECK_SDC=$(INSERTION_SDC) CHECK_PARASITICS=$(INSERTION_PARASITICS) CHECK_WINDOW="$(2)" \
+	CHECK_WORK=$(CHECKS)/insertion CHECK_TABLE=$(CHECKS)/insertion/$(1).txt \
+	$(PNR_RUN) scripts/check_insertion.tcl
+endef
+
+.PHONY: check-insertion check-insertion-slow check-insertion-fast check-insertion-test
+
+check-insertion-slow check-insertion-fast: check-insertion-%: $(INSERTION_ODB)
+	$(call insertion_run,$*,$(INSERTION_WINDOW_$*))
+
+check-insertion: check-insertion-slow check-insertion-fast
+	cat $(CHECKS)/insertion/slow.txt $(CHECKS)/insertion/fast.txt > $(INSERTION_TABLE)
+	cat $(INSERTION_TABLE)
+
+# The slow corner once more with a window of 0 to 10 ps, which no tree meets
+check-insertion-test: $(INSERTION_ODB)
+	mkdir -p $(CHECKS)/insertion
+	! $(call insertion_run,slow,0 10) > $(CHECKS)/insertion/wrong_window.log 2>&1
+	grep -q "FAIL: slow insertion delay .* window 0 to 10 ps" $(CHECKS)/insertion/wrong_window.log
+	grep -q "insertion check of slow: FAILED" $(CHECKS)/insertion/wrong_window.log
+	@echo "insertion check refused the window of 0 to 10 ps"
