@@ -71,3 +71,45 @@ check-insertion-test: $(INSERTION_ODB)
 	grep -q "FAIL: slow insertion delay .* window 0 to 10 ps" $(CHECKS)/insertion/wrong_window.log
 	grep -q "insertion check of slow: FAILED" $(CHECKS)/insertion/wrong_window.log
 	@echo "insertion check refused the window of 0 to 10 ps"
+
+# ----------------------------------------------------------------------------
+# Long top nets
+# ----------------------------------------------------------------------------
+# Transition at the slow corner of every top signal net whose farthest load
+# lies more than LONG_NET_LENGTH from its driver, against the 110 ps of
+# revision B0. The length is the specification's repeater spacing (Long
+# wires). The top is timed with the bank view it was placed against.
+
+LONG_NET_ODB        ?= $(TOP_RESULTS)/3_place.odb
+LONG_NET_SDC        ?= $(basename $(LONG_NET_ODB)).sdc
+LONG_NET_BANK_LIB   ?= $(BUILD)/llc_bank/abstract/llc_bank_slow.lib
+LONG_NET_PARASITICS ?= placement
+LONG_NET_LENGTH     ?= 150
+LONG_NET_SLEW       := 110
+
+# $(1) report
+define long_net_run
+	CHECK_LIBS="$(call cell_libs,SS) $(LONG_NET_BANK_LIB)" CHECK_ODB=$(LONG_NET_ODB) \
+	CHECK_SDC=$(LONG_NET_SDC) CHECK_PARASITICS=$(LONG_NET_PARASITICS) \
+	CHECK_LENGTH=$(LONG_NET_LENGTH) CHECK_SLEW=$(LONG_NET_SLEW) \
+	CHECK_WORK=$(CHECKS)/long_nets CHECK_REPORT=$(CHECKS)/long_nets/$(1) \
+	$(PNR_RUN) scripts/check_long_nets.tcl
+endef
+
+.PHONY: check-long-nets check-long-nets-test
+
+check-long-nets: $(LONG_NET_ODB)
+	mkdir -p $(CHECKS)/long_nets
+	$(call long_net_run,transitions.rpt)
+
+# The buffers that drive the ten longest nets are cut to the smallest
+# buffer, and each of those nets must be refused.
+check-long-nets-test: $(LONG_NET_ODB)
+	mkdir -p $(CHECKS)/long_nets
+	! CHECK_BREAK=drivers $(call long_net_run,spoiled.rpt) > $(CHECKS)/long_nets/spoiled.log 2>&1
+	grep -q "long-net check of llc_slice: FAILED" $(CHECKS)/long_nets/spoiled.log
+	test $$(grep -c '^spoiled: ' $(CHECKS)/long_nets/spoiled.log) -eq 10
+	for net in $$(awk '/^spoiled: / {print $$2}' $(CHECKS)/long_nets/spoiled.log); do \
+	  grep -q "^FAIL: net $$net " $(CHECKS)/long_nets/spoiled.log || exit 1; \
+	done
+	@echo "long-net check refused the ten nets with downsized drivers"
