@@ -113,3 +113,63 @@ check-long-nets-test: $(LONG_NET_ODB)
 	  grep -q "^FAIL: net $$net " $(CHECKS)/long_nets/spoiled.log || exit 1; \
 	done
 	@echo "long-net check refused the ten nets with downsized drivers"
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# The top netlist with every bank instance linked to one bank netlist, each
+# level with its own SPEF. Until both levels are routed, the netlists and
+# SPEFs are written from the latest databases with placement estimates, and
+# the clocks stay ideal because the top has no tree. Once routed, the bank
+# is given by FLAT_BANK_NETLIST=$(BANK_FINAL)/llc_bank.v and its extracted
+# SPEF, the top alike, with FLAT_CLOCKS=propagated.
+
+FLAT_BANK_ODB     ?= $(BANK_RESULTS)/4_cts.odb
+FLAT_TOP_ODB      ?= $(TOP_RESULTS)/3_place.odb
+ESTIMATES         := $(CHECKS)/estimates
+FLAT_BANK_NETLIST ?= $(ESTIMATES)/llc_bank.v
+FLAT_BANK_SPEF    ?= $(ESTIMATES)/llc_bank.spef
+FLAT_TOP_NETLIST  ?= $(ESTIMATES)/llc_slice.v
+FLAT_TOP_SPEF     ?= $(ESTIMATES)/llc_slice.spef
+FLAT_TOP_SDC      ?= $(basename $(FLAT_TOP_ODB)).sdc
+FLAT_CLOCKS       ?= ideal
+FLAT_BANKS        := u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7
+
+$(ESTIMATES)/llc_bank.v $(ESTIMATES)/llc_bank.spef &: $(FLAT_BANK_ODB) scripts/write_estimates.tcl
+	mkdir -p $(ESTIMATES)
+	CHECK_LIBS="$(BANK_LIBS_slow)" CHECK_ODB=$< CHECK_PARASITICS=placement \
+	CHECK_NETLIST=$(ESTIMATES)/llc_bank.v CHECK_SPEF=$(ESTIMATES)/llc_bank.spef \
+	$(PNR_RUN) scripts/write_estimates.tcl
+
+$(ESTIMATES)/llc_slice.v $(ESTIMATES)/llc_slice.spef &: $(FLAT_TOP_ODB) scripts/write_estimates.tcl
+	mkdir -p $(ESTIMATES)
+	CHECK_LIBS="$(call cell_libs,SS) $(LONG_NET_BANK_LIB)" CHECK_ODB=$< CHECK_PARASITICS=placement \
+	CHECK_NETLIST=$(ESTIMATES)/llc_slice.v CHECK_SPEF=$(ESTIMATES)/llc_slice.spef \
+	$(PNR_RUN) scripts/write_estimates.tcl
+
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF)
+
+# $(1) corner
+define flat_run
+	CHECK_CORNER=$(1) CHECK_LIBS="$(BANK_LIBS_$(1))" FLAT_BANKS="$(FLAT_BANKS)" \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TOP_SDC=$(FLAT_TOP_SDC) \
+	FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	CHECK_WORK=$(CHECKS)/flat FLAT_REPORT=$(CHECKS)/flat/crossings_$(1).rpt \
+	$(PNR_RUN) scripts/flat_timing.tcl
+endef
+
+.PHONY: flat-timing flat-timing-slow flat-timing-fast flat-timing-test
+
+flat-timing: flat-timing-slow flat-timing-fast
+
+flat-timing-slow flat-timing-fast: flat-timing-%: $(FLAT_INPUTS)
+	mkdir -p $(CHECKS)/flat
+	$(call flat_run,$*)
+
+# Bank 3 gets no SPEF, and its nets must be reported without parasitics
+flat-timing-test: $(FLAT_INPUTS)
+	mkdir -p $(CHECKS)/flat
+	! FLAT_NO_SPEF=u_bank3 $(call flat_run,slow) > $(CHECKS)/flat/no_spef.log 2>&1
+	grep -q "FAIL: .* driven nets without parasitics, first u_bank3/" $(CHECKS)/flat/no_spef.log
+	grep -q "flat timing at slow: FAILED" $(CHECKS)/flat/no_spef.log
+	@echo "flat timing refused bank 3 without parasitics"
