@@ -47,18 +47,18 @@ INSERTION_WINDOW_slow ?= 150 400
 INSERTION_WINDOW_fast ?= 85 225
 INSERTION_TABLE       := $(CHECKS)/llc_bank_insertion.txt
 
-# $(1) corner, $(2) window
+# $(1) corner, $(2) window, $(3) table line
 define insertion_run
 	CHECK_CORNER=$(1) CHECK_LIBS="$(BANK_LIBS_$(1))" CHECK_ODB=$(INSERTION_ODB) \
 	CHECK_SDC=$(INSERTION_SDC) CHECK_PARASITICS=$(INSERTION_PARASITICS) CHECK_WINDOW="$(2)" \
-	CHECK_WORK=$(CHECKS)/insertion CHECK_TABLE=$(CHECKS)/insertion/$(1).txt \
+	CHECK_WORK=$(CHECKS)/insertion CHECK_TABLE=$(CHECKS)/insertion/$(3) \
 	$(PNR_RUN) scripts/check_insertion.tcl
 endef
 
 .PHONY: check-insertion check-insertion-slow check-insertion-fast check-insertion-test
 
 check-insertion-slow check-insertion-fast: check-insertion-%: $(INSERTION_ODB)
-	$(call insertion_run,$*,$(INSERTION_WINDOW_$*))
+	$(call insertion_run,$*,$(INSERTION_WINDOW_$*),$*.txt)
 
 check-insertion: check-insertion-slow check-insertion-fast
 	cat $(CHECKS)/insertion/slow.txt $(CHECKS)/insertion/fast.txt > $(INSERTION_TABLE)
@@ -67,7 +67,7 @@ check-insertion: check-insertion-slow check-insertion-fast
 # The slow corner once more with a window of 0 to 10 ps, which no tree meets
 check-insertion-test: $(INSERTION_ODB)
 	mkdir -p $(CHECKS)/insertion
-	! $(call insertion_run,slow,0 10) > $(CHECKS)/insertion/wrong_window.log 2>&1
+	! $(call insertion_run,slow,0 10,wrong_window.txt) > $(CHECKS)/insertion/wrong_window.log 2>&1
 	grep -q "FAIL: slow insertion delay .* window 0 to 10 ps" $(CHECKS)/insertion/wrong_window.log
 	grep -q "insertion check of slow: FAILED" $(CHECKS)/insertion/wrong_window.log
 	@echo "insertion check refused the window of 0 to 10 ps"
@@ -149,12 +149,12 @@ $(ESTIMATES)/llc_slice.v $(ESTIMATES)/llc_slice.spef &: $(FLAT_TOP_ODB) scripts/
 
 FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF)
 
-# $(1) corner
+# $(1) corner, $(2) report
 define flat_run
 	CHECK_CORNER=$(1) CHECK_LIBS="$(BANK_LIBS_$(1))" FLAT_BANKS="$(FLAT_BANKS)" \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TOP_SDC=$(FLAT_TOP_SDC) \
 	FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_CLOCKS=$(FLAT_CLOCKS) \
-	CHECK_WORK=$(CHECKS)/flat FLAT_REPORT=$(CHECKS)/flat/crossings_$(1).rpt \
+	CHECK_WORK=$(CHECKS)/flat FLAT_REPORT=$(CHECKS)/flat/$(2) \
 	$(PNR_RUN) scripts/flat_timing.tcl
 endef
 
@@ -164,12 +164,12 @@ flat-timing: flat-timing-slow flat-timing-fast
 
 flat-timing-slow flat-timing-fast: flat-timing-%: $(FLAT_INPUTS)
 	mkdir -p $(CHECKS)/flat
-	$(call flat_run,$*)
+	$(call flat_run,$*,crossings_$*.rpt)
 
 # Bank 3 gets no SPEF, and its nets must be reported without parasitics
 flat-timing-test: $(FLAT_INPUTS)
 	mkdir -p $(CHECKS)/flat
-	! FLAT_NO_SPEF=u_bank3 $(call flat_run,slow) > $(CHECKS)/flat/no_spef.log 2>&1
+	! FLAT_NO_SPEF=u_bank3 $(call flat_run,slow,no_spef.rpt) > $(CHECKS)/flat/no_spef.log 2>&1
 	grep -q "FAIL: .* driven nets without parasitics, first u_bank3/" $(CHECKS)/flat/no_spef.log
 	grep -q "flat timing at slow: FAILED" $(CHECKS)/flat/no_spef.log
 	@echo "flat timing refused bank 3 without parasitics"
