@@ -119,13 +119,16 @@ check-long-nets-test: $(LONG_NET_ODB)
 # ----------------------------------------------------------------------------
 # The top netlist with every bank instance linked to one bank netlist, each
 # level with its own SPEF. Until both levels are routed, the netlists and
-# SPEFs are written from the latest databases with placement estimates, and
-# the clocks stay ideal because the top has no tree. Once routed, the bank
-# is given by FLAT_BANK_NETLIST=$(BANK_FINAL)/llc_bank.v and its extracted
-# SPEF, the top alike, with FLAT_CLOCKS=propagated.
+# SPEFs are written from the latest databases with placement estimates, or
+# with global-route estimates where FLAT_BANK_EST or FLAT_TOP_EST is
+# global_route. The clocks stay ideal, because the top has no tree yet. Once
+# both are routed, the bank is given by FLAT_BANK_NETLIST=$(BANK_FINAL)/llc_bank.v
+# and its extracted SPEF, the top alike, with FLAT_CLOCKS=propagated.
 
 FLAT_BANK_ODB     ?= $(BANK_RESULTS)/4_cts.odb
+FLAT_BANK_EST     ?= placement
 FLAT_TOP_ODB      ?= $(TOP_RESULTS)/3_place.odb
+FLAT_TOP_EST      ?= placement
 ESTIMATES         := $(CHECKS)/estimates
 FLAT_BANK_NETLIST ?= $(ESTIMATES)/llc_bank.v
 FLAT_BANK_SPEF    ?= $(ESTIMATES)/llc_bank.spef
@@ -137,13 +140,13 @@ FLAT_BANKS        := u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_b
 
 $(ESTIMATES)/llc_bank.v $(ESTIMATES)/llc_bank.spef &: $(FLAT_BANK_ODB) scripts/write_estimates.tcl
 	mkdir -p $(ESTIMATES)
-	CHECK_LIBS="$(BANK_LIBS_slow)" CHECK_ODB=$< CHECK_PARASITICS=placement \
+	CHECK_LIBS="$(BANK_LIBS_slow)" CHECK_ODB=$< CHECK_PARASITICS=$(FLAT_BANK_EST) \
 	CHECK_NETLIST=$(ESTIMATES)/llc_bank.v CHECK_SPEF=$(ESTIMATES)/llc_bank.spef \
 	$(PNR_RUN) scripts/write_estimates.tcl
 
 $(ESTIMATES)/llc_slice.v $(ESTIMATES)/llc_slice.spef &: $(FLAT_TOP_ODB) scripts/write_estimates.tcl
 	mkdir -p $(ESTIMATES)
-	CHECK_LIBS="$(call cell_libs,SS) $(LONG_NET_BANK_LIB)" CHECK_ODB=$< CHECK_PARASITICS=placement \
+	CHECK_LIBS="$(call cell_libs,SS) $(LONG_NET_BANK_LIB)" CHECK_ODB=$< CHECK_PARASITICS=$(FLAT_TOP_EST) \
 	CHECK_NETLIST=$(ESTIMATES)/llc_slice.v CHECK_SPEF=$(ESTIMATES)/llc_slice.spef \
 	$(PNR_RUN) scripts/write_estimates.tcl
 
