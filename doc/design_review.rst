@@ -307,13 +307,14 @@ status table of the README.
        under that column and the low half of column 0, so that no data
        channel ends on a macro. The data macros east of the tag stand 6 um
        below the core top, and each channel is faced by the same half of
-       two columns, so its two macros share their write nets. The data
-       channels narrow to 4.96 um and still overflow by 3,140 tracks,
-       because each must pass about 396 nets. The outline is open until
-       the macros are turned or the bank grows.
+       two columns, so its two macros share their write nets. At 4.96 um
+       the data channels still overflowed by 3,140 tracks, because all
+       256 read bits of a channel leave at its bottom end. Data channels
+       of 10 um and a check-bit channel of 4.5 um route with 8 tracks of
+       overflow (run 015), and the bank grows to 197.136 x 159.57 um.
      - Global route of the placed bank (``make grt-llc_bank-placed``,
-       run 012) and the floorplan check, which passes on orientations and
-       keep-outs and fails on utilization (47.6%).
+       runs 012 and 015) and the floorplan check, which passes on
+       orientations and keep-outs and fails on utilization (28.7%).
 
 
 Cases found sound

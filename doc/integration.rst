@@ -7,7 +7,7 @@ Skimmia-LLC Slice Integration Notes
 
 The slice (``llc_slice``) is a hard block in ASAP7, routed on M1 to M7, with
 eight hardened banks (``llc_bank``) inside. It is placed 128 times in the
-last-level cache. Its present outline is 759.6 x 303.936 um, which
+last-level cache. Its present outline is 848.304 x 339.576 um, which
 follows from the bank outline and can still change at the RTL freeze.
 These notes give what the chip must provide around it. Port behaviour is
 specified in the interface specification, and the design in the slice

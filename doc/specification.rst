@@ -727,35 +727,32 @@ The core area of the bank follows as
 
    W \cdot H = A_{macro} + A_{cell} / 0.54
 
-The placed netlist of run 004 holds 5,014 um² of cells, so 54% needs a core
-of 14,196 + 5,014 / 0.54 = 23,481 um². The core is 172.80 x 137.43 um
-(23,748 um²) and the die 174.96 x 141.75 um. The width holds the eight data
-macros (133.76 um), the check-bit column (2 x 8.36 um and a 2.5 um pin
-channel) and four data channels of 4.96 um. At the west end the height
-holds the tag (46.8 um), a strip of 6.4 um through which the check-bit
-nets leave their channel, and the check-bit column (84 um). Every data
-macro east of the tag stands 6 um below the core top, and the corridor
-above them lets write data enter a channel from the top while read data
-leave at the bottom. The port band under them is 47.2 um high.
+The placed netlist of run 004 held 5,014 um² of cells, so 54% would need
+a core of 14,196 + 5,014 / 0.54 = 23,481 um². That outline does not route.
+Every data channel is faced by two macros whose 128 read pins each lie in
+the lowest 37 um of the 84 um edge, so all 256 read bits of a channel
+leave through its bottom end, on M3 and M5 only, because M2 and M4 are
+closed over the macros. The check-bit channel passes the read bits of four
+macros, their 32 write bits and the address. Channels of 4.96 and 2.5 um
+overflowed by 3,140 tracks in global routing (run 012), and 8 um channels
+still by about 1,300. Data channels of 10 um and a check-bit channel of
+4.5 um route with 8 tracks of overflow at placement (run 015).
 
-The outline reached 53.2% at placement in run 007, and the floorplan check
-holds 54% within 3 points. On the present floorplan the shorter wires need
-fewer repair buffers, and the placed cells come to 4,544 um², 47.6% (run
-012), so the check fails on utilization. A core sized for 54% would lose
-the strip under the check-bit column. The clock tree and its repair raised
-the cell area by 16% in run 008.
+The core is therefore 194.98 x 155.25 um (30,264 um²) and the die
+197.136 x 159.57 um. The width holds the eight data macros (133.76 um),
+the check-bit column (2 x 8.36 um and a 4.5 um pin channel) and four data
+channels of 10 um. The height follows from the top's 2.5:1 with 12 um
+gaps (see Top). At the west end the height holds the tag (46.8 um) and
+the check-bit column (84 um) with a strip between them through which the
+check-bit nets leave their channel. Every data macro east of the tag
+stands 6 um below the core top, and the corridor above them lets write
+data enter a channel from the top while read data leave at the bottom.
 
-The router has not accepted this outline either. Global routing of the
-placed bank overflows by 3,140 tracks, nearly all of it at the bottom of
-the data channels (run 012). Each channel must pass about 396 nets (256
-read bits, 128 shared write bits, the address and the controls) on the M3
-and M5 tracks inside it, because M2 and M4 are closed over the macros, and
-its bottom end carries the 256 read bits. A channel of 4.96 um offers about
-200 tracks at each end. Channels of 9.76 um would suffice, but without the
-check-bit column the tag covers a channel or cuts the port band. A bank
-that routes needs the tag and check-bit macros turned with power grids of
-their own, a taller outline, or M6 in the bank, and this must be settled
-together with the top's outline.
+The placed cells come to 4,609 um², 28.7% of the free core (run 015), so
+the floorplan check fails on utilization, and the macros fill 45% of the
+bank, not over half. A bank at 54% would need the macros' read pins to
+leave at both ends of a channel, or M6 in the bank. The clock tree and its
+repair raised the cell area by 16% in run 008.
 
 Top
 ---
@@ -775,12 +772,12 @@ channel width ``c``, the spine ``s`` and the north and south edge gaps
 
    W = 4w + 5c, \qquad H = W / 2.5 = 2h + s + 2e
 
-With ``w`` = 174.96 um, ``h`` = 141.75 um and ``c`` = 11.952 um, the die
-is 759.6 x 303.936 um (230,870 um², 2.499:1). The channel is 166 steps of
+With ``w`` = 197.136 um, ``h`` = 159.57 um and ``c`` = 11.952 um, the die
+is 848.304 x 339.576 um (288,064 um², 2.498:1). The channel is 166 steps of
 the 0.072 um grid on which banks are placed, because a 12 um channel
 landed at 12.096 um on that grid. The height leaves 20.436 um for
 ``s + 2e``, taken as a 10.8 um spine and edge gaps of 4.818 um. The
-channels add up to 32,465 um², of which the spine has 8,204 um². The top's cells, taps and
+channels add up to 36,407 um², of which the spine has 9,162 um². The top's cells, taps and
 repair buffers took 15,070 um² at placement (run 007), so they spread over
 every channel, and the spine holds mainly the issue, scoreboard and
 crossing-bus logic and the repeaters of the long nets.
@@ -857,7 +854,7 @@ return data of column 0                   about 268
 all                                       about 2,020
 ========================================  ======
 
-The cut offers 303.936 / 0.064 = 4,749 M6 tracks, about 3,800 after the
+The cut offers 339.576 / 0.064 = 5,305 M6 tracks, about 4,250 after the
 power straps, so the demand is about half of the supply.
 
 No top net runs more than 150 um without a repeater. The spine and the
