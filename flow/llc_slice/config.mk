@@ -82,3 +82,4 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/place_checks.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_COMMON)/place_repair.tcl
 export PLACE_REPAIR_PASSES    = 20
+include $(LEVEL_DIR)/backend.mk
