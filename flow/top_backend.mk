@@ -5,11 +5,60 @@
 TOP_FINAL   := $(BUILD)/llc_slice/final
 TOP_SCAN    := $(BUILD)/llc_slice/scan
 
+# Timing views of the bank from its clock tree stage on. The placed
+# abstract does not serve, because its clock pin carries the bank's whole
+# unbuffered clock net.
+TOP_BANK_VIEWS ?= $(BANK_VIEWS)
+BANK_CTS_VIEWS := $(BUILD)/llc_bank/cts_views
+
+TOP_ORFS = $(llc_slice_ORFS) BANK_VIEWS=$(abspath $(TOP_BANK_VIEWS))
+
+# Report of one saved stage: $(1) stage, $(2) database, $(3) SDC, $(4) parasitics
+define top_stage_report
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/stage_report.tcl \
+	    RUN_LOG_NAME_STEM=$(1)_backend STAGE_NAME=$(1) STAGE_ODB=$(2) STAGE_SDC=$(3) \
+	    STAGE_PARASITICS=$(4)
+endef
+
+# ----------------------------------------------------------------------------
+# Bank views before routing
+# ----------------------------------------------------------------------------
+# The bank after its tree, with placement wires, lets the top's tree be
+# built before the bank is routed (TOP_BANK_VIEWS=$(BANK_CTS_VIEWS)).
+
+$(BANK_CTS_VIEWS)/llc_bank_slow.lib: $(BANK_RESULTS)/4_cts.odb constraints/llc_bank.func.sdc \
+                                     flow/common/views_cts.tcl
+	mkdir -p $(BANK_CTS_VIEWS)
+	grep -v '^set_driving_cell' constraints/llc_bank.func.sdc > $(BANK_CTS_VIEWS)/llc_bank.sdc
+	for corner in slow fast; do \
+	  $(llc_bank_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/common/views_cts.tcl \
+	    RUN_LOG_NAME_STEM=cts_views_$$corner VIEW_ODB=$(BANK_RESULTS)/4_cts.odb \
+	    VIEW_SDC=$(abspath $(BANK_CTS_VIEWS))/llc_bank.sdc VIEW_DIR=$(abspath $(BANK_CTS_VIEWS)) || exit 1; \
+	  test -s $(BANK_CTS_VIEWS)/llc_bank_$$corner.lib || exit 1; \
+	done
+
+.PHONY: views-llc_bank-cts
+views-llc_bank-cts: $(BANK_CTS_VIEWS)/llc_bank_slow.lib
+
 # ----------------------------------------------------------------------------
 # Scan stitching
 # ----------------------------------------------------------------------------
 
 $(llc_slice_RESULTS)/3_3_place_gp.odb: flow/llc_slice/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+$(llc_slice_RESULTS)/4_cts.odb: $(llc_slice_RESULTS)/3_place.odb flow/llc_slice/backend.mk \
+                                flow/common/cts_bank_sinks.tcl flow/common/cts_top_repair.tcl \
+                                flow/common/dont_use.tcl
+	@test -s $(TOP_BANK_VIEWS)/llc_bank_slow.lib || { echo "no bank views in $(TOP_BANK_VIEWS)"; exit 1; }
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+	$(call top_stage_report,4_cts,4_cts.odb,4_cts.sdc,placement)
+
+.PHONY: cts-llc_slice
+cts-llc_slice: $(llc_slice_RESULTS)/4_cts.odb
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation

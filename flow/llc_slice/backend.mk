@@ -17,3 +17,34 @@ export SCAN_REGISTER_CLOCK           = reg_clk
 export SCAN_REGISTER_PORT            = 42
 export SCAN_BAND_ROWS                = 2
 export SCAN_OUT_BUFFER               = BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Same buffers, skew bound and wire layer as the bank's tree, so that the
+# bank's insertion delay holds at the fast corner too. Each bank clock pin
+# is a sink whose insertion delay comes from the bank's timing view.
+# reg_clk is brought to core_clk's mean arrival at the registers that cross
+# between the domains, within CLOCK_BALANCE_LIMIT.
+
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW           = 25
+export CTS_ARGS               = -buf_list $(CTS_BUF_LIST) -max_skew $(CTS_MAX_SKEW)
+export CTS_CLOCK_LAYER        = M5
+export BANK_INSERTION_LIMIT   = 25
+export CLOCK_BALANCE_LIMIT    = 25
+export CLOCK_DELAY_BUFFER     = BUFx2_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_COMMON)/cts_bank_sinks.tcl
+export POST_CTS_TCL           = $(FLOW_COMMON)/cts_top_repair.tcl
+export CLOCK_SDC_FILE        := $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Hold and slew are repaired to revision B0's uncertainty and transition
+# from the tree on, as in the bank.
+
+export REPAIR_HOLD_UNCERTAINTY = 10
+export REPAIR_MAX_TRANSITION   = 110
+export SKIP_REPORT_METRICS     = 1

@@ -1,0 +1,224 @@
+# ============================================================================
+# cts_top_repair.tcl : top tree checks, clock balance and repair
+# ============================================================================
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock arrival
+# ----------------------------------------------------------------------------
+
+# Late arrival of a clock's rising edge at a pin
+proc arrival {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return {}
+  }
+  return $late
+}
+
+# Least, mean and largest arrival over register clock pins
+proc arrival_spread {pins clock corner} {
+  set values {}
+  foreach pin $pins {
+    set value [arrival $pin $clock $corner]
+    if {$value ne ""} {
+      lappend values $value
+    }
+  }
+  if {[llength $values] == 0} {
+    error "cts: no arrival of $clock at the given pins"
+  }
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  set values [lsort -real $values]
+  return [list [lindex $values 0] [expr {$total / [llength $values]}] [lindex $values end]]
+}
+
+# Clock pins of the edge-triggered registers of one clock, gates and banks left out
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+set core_pins     [register_clock_pins core_clk]
+set register_pins [register_clock_pins reg_clk]
+set bank_pins     [get_pins u_bank*/clk]
+
+# ----------------------------------------------------------------------------
+# Crossing registers
+# ----------------------------------------------------------------------------
+# Registers of either domain with a path to or from the other one
+
+foreach pin $core_pins {
+  set core_pin([get_full_name [get_cells -of_objects $pin]]) $pin
+}
+
+set crossing_core {}
+set ::crossing_register_pins {}
+foreach pin $register_pins {
+  set cell [get_cells -of_objects $pin]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set inputs  [get_pins -of_objects $cell -filter "direction == input && name != CLK"]
+  set ends [concat [get_fanout -from $outputs -endpoints_only -only_cells] \
+      [get_fanin -to $inputs -startpoints_only -only_cells]]
+  set crossed 0
+  foreach end $ends {
+    set name [get_full_name $end]
+    if {[info exists core_pin($name)]} {
+      set crossed 1
+      dict set crossing_core $name $core_pin($name)
+    }
+  }
+  if {$crossed} {
+    lappend ::crossing_register_pins $pin
+  }
+}
+set ::crossing_core_pins [dict values $crossing_core]
+puts [format "cts: %d core and %d register-domain registers cross between the domains" \
+    [llength $::crossing_core_pins] [llength $::crossing_register_pins]]
+
+# ----------------------------------------------------------------------------
+# reg_clk balance
+# ----------------------------------------------------------------------------
+# The earlier clock gets delay buffers between its port and its tree, added
+# in rounds from the measured delay of one buffer.
+
+proc delay_root {port master count} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  lassign [$bterm getFirstPinLocation] ok x y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$bterm getNet]
+    set number [incr ::delay_buffers($port)]
+    set buffer [odb::dbInst_create $block $master "${port}_delay_$number"]
+    set out [odb::dbNet_create $block "${port}_delay_net_$number"]
+    $out setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::delay_cells [list [$buffer getName] [$out getName]]
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+proc balance_gap {{corner slow}} {
+  set core [lindex [arrival_spread $::crossing_core_pins core_clk $corner] 1]
+  set register [lindex [arrival_spread $::crossing_register_pins reg_clk $corner] 1]
+  return [expr {$core - $register}]
+}
+
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+set ::delay_cells {}
+set gap [balance_gap]
+puts [format "cts: crossing registers, reg_clk %.1f ps before core_clk as built" $gap]
+for {set round 0} {$round < 4 && abs($gap) > $::env(CLOCK_BALANCE_LIMIT)} {incr round} {
+  set port [expr {$gap > 0 ? "reg_clk" : "clk"}]
+  delay_root $port $delay_master 1
+  set step [expr {abs($gap) - abs([balance_gap])}]
+  if {$step <= 0} {
+    error "cts: a delay buffer on $port brought the clocks no closer"
+  }
+  set count [expr {int(abs([balance_gap]) / $step + 0.5)}]
+  if {$count > 0} {
+    delay_root $port $delay_master $count
+  }
+  set gap [balance_gap]
+  puts [format "cts: %d delay buffers on %s, reg_clk %.1f ps before core_clk" \
+      $::delay_buffers($port) $port $gap]
+}
+if {abs($gap) > $::env(CLOCK_BALANCE_LIMIT)} {
+  error [format "cts: reg_clk stays %.1f ps off core_clk at the crossing registers" $gap]
+}
+
+# Repair must neither size nor remove them
+foreach cell $::delay_cells {
+  lassign $cell inst_name net_name
+  set_dont_touch [get_cells $inst_name]
+  set_dont_touch [get_nets $net_name]
+}
+
+# ----------------------------------------------------------------------------
+# Tree figures
+# ----------------------------------------------------------------------------
+# The offset of each bank pin to the mean core register arrival must match
+# the bank's insertion delay from its view. The tree is balanced at the slow
+# corner, so only there is a miss an error. At the fast corner the top's
+# longer wires make the offset shorter than the bank's own.
+
+foreach corner {slow fast} {
+  lassign [arrival_spread $core_pins core_clk $corner] least mean most
+  puts [format "cts %s: core_clk registers %.1f to %.1f ps, mean %.1f, spread %.1f" $corner \
+      $least $most $mean [expr {$most - $least}]]
+  lassign [arrival_spread $register_pins reg_clk $corner] reg_least reg_mean reg_most
+  puts [format "cts %s: reg_clk registers %.1f to %.1f ps, mean %.1f, spread %.1f" $corner \
+      $reg_least $reg_most $reg_mean [expr {$reg_most - $reg_least}]]
+  puts [format "cts %s: crossing registers, reg_clk %.1f ps before core_clk" $corner \
+      [balance_gap $corner]]
+
+  set insertion [dict get $::bank_insertion $corner]
+  set worst 0.0
+  foreach pin $bank_pins {
+    set value [arrival $pin core_clk $corner]
+    set offset [expr {$mean - $value}]
+    set error [expr {$offset - $insertion}]
+    if {abs($error) > abs($worst)} {
+      set worst $error
+    }
+    puts [format "cts %s: %s at %.1f ps, %.1f ps before the registers (view %.1f)" $corner \
+        [get_full_name $pin] $value $offset $insertion]
+  }
+  if {$corner eq "slow" && abs($worst) > $::env(BANK_INSERTION_LIMIT)} {
+    error [format "cts: a bank clock is %.1f ps off its insertion delay at the %s corner" \
+        $worst $corner]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints against the tree
+# ----------------------------------------------------------------------------
+# The scan enable is left free so that shift paths get hold repair too.
+
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC_FILE)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_clock_uncertainty -hold $::env(REPAIR_HOLD_UNCERTAINTY) [all_clocks]
+set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_COMMON)/dont_use.tcl
+estimate_parasitics -placement
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+estimate_parasitics -placement
+
+foreach corner {slow fast} {
+  puts [format "cts repaired %s corner: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner]]
+}
