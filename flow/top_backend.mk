@@ -9,9 +9,11 @@ TOP_SCAN    := $(BUILD)/llc_slice/scan
 # abstract does not serve, because its clock pin carries the bank's whole
 # unbuffered clock net.
 TOP_BANK_VIEWS ?= $(BANK_VIEWS)
+TOP_BANK_GDS   ?= $(BUILD)/llc_bank/final/llc_bank.gds
 BANK_CTS_VIEWS := $(BUILD)/llc_bank/cts_views
 
-TOP_ORFS = $(llc_slice_ORFS) BANK_VIEWS=$(abspath $(TOP_BANK_VIEWS))
+TOP_ORFS = $(llc_slice_ORFS) BANK_VIEWS=$(abspath $(TOP_BANK_VIEWS)) \
+           BANK_GDS=$(abspath $(TOP_BANK_GDS))
 
 # Report of one saved stage: $(1) stage, $(2) database, $(3) SDC, $(4) parasitics
 define top_stage_report
@@ -57,8 +59,46 @@ $(llc_slice_RESULTS)/4_cts.odb: $(llc_slice_RESULTS)/3_place.odb flow/llc_slice/
 	$(TOP_ORFS) do-4_1_cts do-4_cts
 	$(call top_stage_report,4_cts,4_cts.odb,4_cts.sdc,placement)
 
-.PHONY: cts-llc_slice
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Global routing is judged on its own first: overflow and timing there decide
+# whether the detailed router is worth its run time.
+
+$(llc_slice_RESULTS)/5_1_grt.odb: $(llc_slice_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-5_1_grt
+	$(call top_stage_report,5_1_grt,5_1_grt.odb,5_1_grt.sdc,global_routing)
+
+$(llc_slice_RESULTS)/5_route.odb: $(llc_slice_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ----------------------------------------------------------------------------
+# Final database and views
+# ----------------------------------------------------------------------------
+# Metal fill, the final database, DEF and netlist, then the GDS merged with
+# the bank's routed GDS, which must exist by then.
+
+$(llc_slice_RESULTS)/6_final.odb: $(llc_slice_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call top_stage_report,6_final,6_final.odb,6_final.sdc,extracted)
+
+$(TOP_FINAL)/llc_slice.def: $(llc_slice_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(llc_slice_RESULTS)/6_final.def $(TOP_FINAL)/llc_slice.def
+	cp $(llc_slice_RESULTS)/6_final.v $(TOP_FINAL)/llc_slice.v
+
+$(TOP_FINAL)/llc_slice.v: $(TOP_FINAL)/llc_slice.def
+
+$(TOP_FINAL)/llc_slice.gds: $(TOP_FINAL)/llc_slice.def
+	@test -s $(TOP_BANK_GDS) || { echo "no routed bank GDS at $(TOP_BANK_GDS)"; exit 1; }
+	$(TOP_ORFS) do-gds
+	cp $(llc_slice_RESULTS)/6_final.gds $@
+
+.PHONY: cts-llc_slice grt-llc_slice route-llc_slice final-llc_slice
 cts-llc_slice: $(llc_slice_RESULTS)/4_cts.odb
+grt-llc_slice: $(llc_slice_RESULTS)/5_1_grt.odb
+route-llc_slice: $(llc_slice_RESULTS)/5_route.odb
+final-llc_slice: $(TOP_FINAL)/llc_slice.gds
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation

@@ -48,3 +48,16 @@ export CLOCK_SDC_FILE        := $(SDC_FILE)
 export REPAIR_HOLD_UNCERTAINTY = 10
 export REPAIR_MAX_TRANSITION   = 110
 export SKIP_REPORT_METRICS     = 1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# BANK_GDS is the routed bank's GDS, merged into the top's.
+
+export ADDITIONAL_GDS = $(BANK_GDS)
