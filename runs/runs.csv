@@ -99,3 +99,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 015-llc_bank-H-grt,global route,0.011,0.000,,7,,,
 015-llc_bank,placement,0.020,0.000,,,,4609.4,
 015-llc_bank-grt,global route,0.004,0.000,,8,,,
+017-llc_slice,placement,-0.329,-85.554,,,,,
+017-llc_slice-cts,clock tree,-0.417,-168.392,0.0059,,,15884.9,106550
+017-llc_slice-grt,global route,,,,1333113,,,
+017-llc_slice-grt-congested,global route,-1.062,-1623.822,-0.2494,1348813,,,
