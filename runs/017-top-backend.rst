@@ -108,6 +108,13 @@ The setup repair took 188 s and gave up at the worst end, which is left
 to the top's placement. The hold repair added 10,577 buffers (10,691 in
 all, 5.6% of the cell area, 106,550 cells), and no SLVT cell was used.
 
+After the repair 703 pins still see more than 110 ps of transition, and
+every one lies on a net whose pins span more than 150 um. The slew repair
+cannot put repeaters over the banks, so these nets need their repeaters
+planned in the spine and channels at placement. A second slew repair after
+the setup repair cleared only 76 of them and cost 44.3 ps of setup, so it
+was not kept.
+
 5. Global route
 ===============
 

@@ -222,3 +222,5 @@ foreach corner {slow fast} {
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
       [worst_slack -min -corner $corner]]
 }
+puts [format "cts repaired: %d slew violations over %d ps" \
+    [sta::max_slew_violation_count] $::env(REPAIR_MAX_TRANSITION)]
