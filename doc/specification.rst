@@ -124,11 +124,14 @@ stages have no reset.
 
 ``reg_rst_n`` passes through a two-flop synchronizer (``llc_rst_sync``) on
 ``reg_clk``. ``rst_n`` passes through a second two-flop synchronizer on
-``reg_clk`` and is then registered once more by a flop on ``clk``. That
-flop's output is the core reset of all core logic, and each bank receives
-it on its ``rst_n`` port. The core reset therefore changes only at the core
-edge that follows a ``reg_clk`` edge, one core cycle after the
-register-domain copy. Each bank registers ``rst_n`` like its other inputs
+``reg_clk`` and is then registered once more on ``clk``. That last flop is
+copied once for each top unit, once for each bank column (whose two banks
+receive it on their ``rst_n`` ports) and, inside ``llc_issue``, once more
+for each column's lookup registers. Every copy loads the same
+register-domain value, so all of them form one core reset, and none drives
+more than its own unit across the die. The core reset therefore changes
+only at the core edge that follows a ``reg_clk`` edge, one core cycle after
+the register-domain copy. Each bank registers ``rst_n`` like its other inputs
 and leaves reset one cycle after the top.
 
 Each ready output is 0 in any cycle that ends with a reset edge of the
@@ -368,9 +371,14 @@ None of them changes a port edge. They are listed in the following table.
 ==========================================  ==================  ======================================================
 Register                                    Unit                Effect
 ==========================================  ==================  ======================================================
+core reset copies                           ``llc_slice``,      one copy of the core reset flop per unit and per bank
+                                            ``llc_issue``       column, each loaded from the register-domain copy
 response queue with head and tail pointers  ``llc_return``      a write enable per entry and the head select are
                                                                 decoded a cycle ahead, and ``rsp_ready`` only moves
                                                                 the head and the port register
+response port register                      ``llc_return``      clock-gated while full and not taken, so
+                                                                ``rsp_ready`` reaches one gate enable and the valid
+                                                                instead of the load enables of 267 flops
 column mux register per column              ``llc_return``      banks ``c`` and ``c+4`` share column ``c`` through a
                                                                 plain select that holds zero when neither returns
 credit take register                        ``llc_return``      a credit taken at a decision reaches the count one
@@ -379,20 +387,23 @@ lookup fields and write data per column     ``llc_issue``       one copy per ban
                                                                 bank input register
 window base copy                            ``llc_issue``,      the window checks compare with a copy of the CAR base,
                                             ``llc_miss_sb``     one cycle (issue) and two cycles (request buffer)
-                                                                behind the CAR register
+                                                                behind the CAR register, and the request port's
+                                                                match has a copy of its own
 window match and class of a request         ``llc_issue``       the port register holds the match with the base and
                                                                 the class of a window line separately, picked by
                                                                 the way bits from a class registered per way
 line match of the request port              ``llc_miss_sb``     registered per buffer entry and joined with the entry
-                                                                state in the decision cycle
+                                                                state in the decision cycle, against a copy of each
+                                                                entry's line loaded from the port register
 request and fill port registers             ``llc_issue``,      load in every cycle and count only with their valid,
                                             ``llc_mem_if``      so no port valid reaches a data enable
 same-line marks                             ``llc_miss_sb``,    pairs of entries of one line are marked when an entry
                                             ``llc_snoop``       is written, so no pick compares addresses
 retry write data from the request port      ``llc_miss_sb``     the request buffer takes the write data from the
                                                                 port register, not from a column copy
-fill beats per column                       ``llc_mem_if``      one more register stage with one copy of the data,
-                                                                entry, last and error bits per column
+fill beats per column                       ``llc_mem_if``      the port register holds the data, entry, last and
+                                                                error bits once for each half of the die, and one
+                                                                more register stage holds them per column
 outcome register of read misses             ``llc_miss_sb``     a read miss enters the scoreboard one cycle after its
                                                                 outcome
 outcome register of snoops                  ``llc_snoop``       the snoop entries take their outcome one cycle later

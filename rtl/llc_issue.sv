@@ -207,13 +207,18 @@ module llc_issue
   // while no way is locked and no sequence runs, and then every access is
   // an ordinary line whatever the window match, so the late copy never
   // changes a class.
+  // The request port's own match takes a second copy, which feeds nothing
+  // else and can stand at the port.
   logic [24:0] base_q;
+  logic [24:0] port_base_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      base_q <= '0;
+      base_q      <= '0;
+      port_base_q <= '0;
     end else begin
-      base_q <= car_base;
+      base_q      <= car_base;
+      port_base_q <= car_base;
     end
   end
 
@@ -275,7 +280,7 @@ module llc_issue
     new_op_q     <= req_op;
     new_id_q     <= req_id;
     new_addr_q   <= req_addr;
-    new_window_q <= req_addr[ADDR_W-1:12] == base_q;
+    new_window_q <= req_addr[ADDR_W-1:12] == port_base_q;
     new_class_q  <= way_class_q[req_addr[11:9]];
     port_wdata_q <= req_wdata;
   end
@@ -510,19 +515,6 @@ module llc_issue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lk_valid_q  <= '0;
-      fwd_grant_q <= '0;
-    end else if (decide) begin
-      lk_valid_q  <= issue_banks;
-      fwd_grant_q <= granted_fwd_q;
-    end else begin
-      lk_valid_q  <= '0;
-      fwd_grant_q <= '0;
-    end
-  end
-
   always_comb begin
     lk_way_load = 1'b1;
     lk_id_load  = 1'b1;
@@ -551,17 +543,43 @@ module llc_issue
     end
   end
 
+  // Each bank column has its own copy of the core reset, loaded from the
+  // next value like the unit's copy, for the registers placed under it.
+  logic [COLUMNS-1:0] column_rst_n;
+
+  always_ff @(posedge clk) begin
+    column_rst_n <= {COLUMNS{rst_next_n}};
+  end
+
   // The lookup fields are sent from one copy per bank column, placed under
   // the column, because lk_set goes straight to the tag macro inside the
-  // bank. Each copy keeps its own slot toggle as the load enable.
+  // bank. Each copy keeps its own slot toggle as the load enable, and the
+  // valids and forward grants of the column's two banks stand with it.
   for (genvar column = 0; column < COLUMNS; column++) begin : g_lookup
+    localparam int NORTH = column;
+    localparam int SOUTH = column + COLUMNS;
+
     logic column_slot_q;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!column_rst_n[column]) begin
         column_slot_q <= 1'b0;
       end else begin
         column_slot_q <= !column_slot_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!column_rst_n[column] || column_slot_q) begin
+        lk_valid_q[NORTH]  <= 1'b0;
+        lk_valid_q[SOUTH]  <= 1'b0;
+        fwd_grant_q[NORTH] <= 1'b0;
+        fwd_grant_q[SOUTH] <= 1'b0;
+      end else begin
+        lk_valid_q[NORTH]  <= issue_banks[NORTH];
+        lk_valid_q[SOUTH]  <= issue_banks[SOUTH];
+        fwd_grant_q[NORTH] <= granted_fwd_q[NORTH];
+        fwd_grant_q[SOUTH] <= granted_fwd_q[SOUTH];
       end
     end
 
@@ -609,7 +627,7 @@ module llc_issue
     logic retry_lane_q;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!column_rst_n[column]) begin
         retry_lane_q <= 1'b0;
       end else begin
         retry_lane_q <= granted_retry_q;

@@ -126,9 +126,13 @@ module llc_mem_if
   logic                fill_take;
   logic                fill_valid_q;
   logic [SB_TAG_W-1:0] fill_tag_q;
-  logic [BEAT_W-1:0]   fill_data_q;
   logic                fill_last_q;
-  logic                fill_err_q;
+
+  // Beat copies per half of the die, columns 0 and 1 west, 2 and 3 east
+  logic [1:0][BEAT_W-1:0] fill_data_q;
+  logic [1:0][LB_W-1:0]   fill_entry_q;
+  logic [1:0]             fill_last_half_q;
+  logic [1:0]             fill_err_half_q;
 
   // mem_fill_ready comes straight from its register, which is cleared a
   // cycle ahead from the next value of the reset.
@@ -147,12 +151,17 @@ module llc_mem_if
 
   // The beat registers load in every cycle and count only with
   // fill_valid_q, so mem_fill_valid reaches none of their enables. The
-  // bank is decoded from the registered tag in the next stage.
+  // bank is decoded from the registered tag in the next stage. The data,
+  // entry, last and error bits have one copy for each half of the die,
+  // because a single copy at the pins left the east columns more than
+  // 700 um away.
   always_ff @(posedge clk) begin
-    fill_tag_q  <= mem_fill_tag;
-    fill_data_q <= mem_fill_data;
-    fill_last_q <= mem_fill_last;
-    fill_err_q  <= mem_fill_err;
+    fill_tag_q       <= mem_fill_tag;
+    fill_last_q      <= mem_fill_last;
+    fill_data_q      <= {2{mem_fill_data}};
+    fill_entry_q     <= {2{mem_fill_tag[LB_W-1:0]}};
+    fill_last_half_q <= {2{mem_fill_last}};
+    fill_err_half_q  <= {2{mem_fill_err}};
   end
 
   // Fill beats take one more register on their way to the banks, with one
@@ -184,10 +193,10 @@ module llc_mem_if
     out_tag_q  <= fill_tag_q;
     out_last_q <= fill_last_q;
     for (int column = 0; column < BANKS / 2; column++) begin
-      out_data_q[column]      <= fill_data_q;
-      out_entry_col_q[column] <= fill_tag_q[LB_W-1:0];
-      out_last_col_q[column]  <= fill_last_q;
-      out_err_col_q[column]   <= fill_err_q;
+      out_data_q[column]      <= fill_data_q[column / 2];
+      out_entry_col_q[column] <= fill_entry_q[column / 2];
+      out_last_col_q[column]  <= fill_last_half_q[column / 2];
+      out_err_col_q[column]   <= fill_err_half_q[column / 2];
     end
   end
 

@@ -182,10 +182,23 @@ module llc_miss_sb
   end
 
   // The line match with the request port is registered per entry, and the
-  // entry state joins it in the decision cycle, where it is the same.
+  // entry state joins it in the decision cycle, where it is the same. It
+  // compares with a copy of each entry's line that is loaded from the port
+  // register with the entry, so the compare and its inputs stay at the
+  // port and do not follow the buffer across the die.
+  logic [ENTRIES-1:0][ADDR_W-1:0] check_line_q;
+
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      check_match_q[entry] <= addr_q[entry] == check_addr;
+      if (alloc && alloc_index == 2'(entry)) begin
+        check_line_q[entry] <= alloc_addr;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      check_match_q[entry] <= check_line_q[entry] == check_addr;
     end
   end
 

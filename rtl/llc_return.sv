@@ -9,6 +9,7 @@ module llc_return
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // Return beats from the banks
   input  logic [BANKS-1:0]             rd_valid,
@@ -234,12 +235,21 @@ module llc_return
     end
   end
 
-  // The port register loads whenever it is free. Its contents only count
-  // with port_valid_q.
-  always_ff @(posedge clk) begin
-    if (port_free) begin
-      port_beat_q <= empty_q ? arrive_beat : head_beat;
-    end
+  // The port register loads whenever it is free, and its contents only
+  // count with port_valid_q. It is clock-gated by port_free, so rsp_ready
+  // reaches the gate's enable and the valid, not a load enable of each of
+  // its 267 flops spread over the die.
+  logic port_clk;
+
+  llc_clock_gate u_port_gate (
+    .clk     (clk),
+    .en      (port_free),
+    .scan_en (scan_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_beat_q <= empty_q ? arrive_beat : head_beat;
   end
 
   assign rsp_valid  = port_valid_q;

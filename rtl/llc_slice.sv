@@ -92,9 +92,19 @@ module llc_slice
   // Resets
   // ==========================================================================
 
-  logic reg_core_rst_n;
-  logic core_rst_n;
-  logic reg_rst_sync_n;
+  // Banks c and c+4 share column c
+  localparam int COLUMNS = BANKS / 2;
+
+  logic               reg_core_rst_n;
+  logic               reg_rst_sync_n;
+  logic               issue_rst_n;
+  logic               miss_rst_n;
+  logic               snoop_rst_n;
+  logic               car_rst_n;
+  logic               return_rst_n;
+  logic               mem_rst_n;
+  logic               csr_rst_n;
+  logic [COLUMNS-1:0] bank_rst_n;
 
   // The core reset is synchronized on reg_clk and re-registered on clk, so
   // it changes only at the core edge after a register edge. The register
@@ -105,8 +115,18 @@ module llc_slice
     .rst_out_n (reg_core_rst_n)
   );
 
+  // Each unit and each bank column has its own copy of the clk flop, all
+  // loaded from the reg_clk copy, so they change at the same core edge and
+  // no single flop drives the reset of the whole die.
   always_ff @(posedge clk) begin
-    core_rst_n <= reg_core_rst_n;
+    issue_rst_n  <= reg_core_rst_n;
+    miss_rst_n   <= reg_core_rst_n;
+    snoop_rst_n  <= reg_core_rst_n;
+    car_rst_n    <= reg_core_rst_n;
+    return_rst_n <= reg_core_rst_n;
+    mem_rst_n    <= reg_core_rst_n;
+    csr_rst_n    <= reg_core_rst_n;
+    bank_rst_n   <= {COLUMNS{reg_core_rst_n}};
   end
 
   llc_rst_sync u_reg_rst_sync (
@@ -118,9 +138,6 @@ module llc_slice
   // ==========================================================================
   // Bank signals
   // ==========================================================================
-
-  // Banks c and c+4 share column c
-  localparam int COLUMNS = BANKS / 2;
 
   // Lookup fan-out
   logic [COLUMNS-1:0]               bank_slot;
@@ -183,7 +200,7 @@ module llc_slice
 
   llc_bank u_bank0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n[0]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3:0]),
     .scan_out      (scan_out[3:0]),
@@ -236,7 +253,7 @@ module llc_slice
 
   llc_bank u_bank1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n[1]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[7:4]),
     .scan_out      (scan_out[7:4]),
@@ -289,7 +306,7 @@ module llc_slice
 
   llc_bank u_bank2 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n[2]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[11:8]),
     .scan_out      (scan_out[11:8]),
@@ -342,7 +359,7 @@ module llc_slice
 
   llc_bank u_bank3 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n[3]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[15:12]),
     .scan_out      (scan_out[15:12]),
@@ -395,7 +412,7 @@ module llc_slice
 
   llc_bank u_bank4 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n[0]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[19:16]),
     .scan_out      (scan_out[19:16]),
@@ -448,7 +465,7 @@ module llc_slice
 
   llc_bank u_bank5 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n[1]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[23:20]),
     .scan_out      (scan_out[23:20]),
@@ -501,7 +518,7 @@ module llc_slice
 
   llc_bank u_bank6 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n[2]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[27:24]),
     .scan_out      (scan_out[27:24]),
@@ -554,7 +571,7 @@ module llc_slice
 
   llc_bank u_bank7 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n[3]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[31:28]),
     .scan_out      (scan_out[31:28]),
@@ -712,7 +729,7 @@ module llc_slice
 
   llc_issue u_issue (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (issue_rst_n),
     .rst_next_n      (reg_core_rst_n),
     .req_valid       (req_valid),
     .req_ready       (req_ready),
@@ -805,7 +822,7 @@ module llc_slice
     .SNOOP_LINES (SNOOP_DEPTH + 2)
   ) u_miss_sb (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (miss_rst_n),
     .scan_en        (scan_en),
     .car_base       (window_base),
     .car_enabling   (car_enabling),
@@ -856,7 +873,7 @@ module llc_slice
     .ENTRIES (SNOOP_DEPTH)
   ) u_snoop (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (snoop_rst_n),
     .rst_next_n     (reg_core_rst_n),
     .init_done      (init_done),
     .snp_valid      (snp_valid),
@@ -889,7 +906,7 @@ module llc_slice
 
   llc_car_ctrl u_car_ctrl (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (car_rst_n),
     .init_done     (init_done),
     .base_write    (base_write),
     .ways_write    (ways_write),
@@ -930,7 +947,8 @@ module llc_slice
 
   llc_return u_return (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (return_rst_n),
+    .scan_en         (scan_en),
     .rd_valid        (rd_valid),
     .rd_data         (rd_data),
     .rd_last         (rd_last),
@@ -957,7 +975,7 @@ module llc_slice
 
   llc_mem_if u_mem_if (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (mem_rst_n),
     .rst_next_n         (reg_core_rst_n),
     .mem_rd_valid       (mem_rd_valid),
     .mem_rd_ready       (mem_rd_ready),
@@ -1026,7 +1044,7 @@ module llc_slice
     .csr_rdata      (csr_rdata),
     .csr_rresp      (csr_rresp),
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (csr_rst_n),
     .reg_core_rst_n (reg_core_rst_n),
     .init_done      (init_done),
     .sync_done      (sync_done),
