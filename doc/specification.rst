@@ -426,6 +426,8 @@ writeback port register                     ``llc_mem_if``      loads only while
                                                                 beat is registered before its ``wb_done``
 memory read candidate                       ``llc_miss_sb``     the next read is picked a cycle ahead, and its match
                                                                 with the snoop lines is registered
+memory read port register                   ``llc_mem_if``      loads only while empty, so ``mem_rd_ready`` does not
+                                                                reach the candidate search
 window match of the misses                  ``llc_miss_sb``     registered per slot and once more after the merge,
                                                                 before the CAR controller's drain check
 snoop candidate                             ``llc_snoop``       registered at the edge before each slot decision
@@ -452,12 +454,13 @@ locked ways are never chosen as victims, so their reservations only clear,
 and the enable waits 32 quiet cycles. A pending bit set by the last
 outcome of a pass is already in its register when the drain phase begins.
 
-Three port paths have a fixed rate. The memory writeback port register
-and the snoop response register load only while empty, so their ready
-inputs reach only their valid registers, and each passes a beat or a
-response at most every second cycle, the rate at which a bank shows
-writeback beats and lookup slots come. A memory read waits one cycle
-after its candidate is loaded, and a snoop in the snoop port register
+Three port registers load only while empty: the memory writeback and
+memory read port registers and the snoop response register. Their ready
+inputs therefore reach only their valid registers, and each passes a
+beat, a read or a response at most every second cycle, the rate at which
+a bank shows writeback beats, a read candidate is checked and lookup
+slots come. A memory read also waits one cycle after its candidate is
+loaded, and a snoop in the snoop port register
 holds every memory read for its cycle, because the candidate's match with
 the snoop lines comes from a register.
 
@@ -798,9 +801,13 @@ crossing-bus logic and the repeaters of the long nets.
 
 Stage 1 of the crossing bus is held in the west third of the spine and
 stage 2 in the east third, because left free the first stage landed far
-from its pins (run 006). The request and response port registers sit at
-the north end of the centre channel, and each bank column's mux register
-sits in the spine under that column.
+from its pins (run 006). The response port register is held in the north
+edge gap under its pins. The registers of the request port's checks, with
+the copies they compare against, are held in the centre channel about
+100 um under the north pins, and the two copies of the fill beat register
+in the south end of the channel between columns 0 and 1, next to the
+memory read pins (run 016). Each bank column's mux register sits in the
+spine under that column.
 
 Pins
 ----

@@ -95,7 +95,10 @@ module llc_mem_if
   logic [ADDR_W-1:0]   rd_addr_q;
   logic [SB_TAG_W-1:0] rd_tag_q;
 
-  assign read_take = read_valid && sync_done_q && (!rd_valid_q || mem_rd_ready);
+  // The read port register loads only while empty, so mem_rd_ready reaches
+  // its valid and not the candidate search. Reads leave at most every
+  // second cycle anyway, because a new candidate waits one cycle.
+  assign read_take = read_valid && sync_done_q && !rd_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

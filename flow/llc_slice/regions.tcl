@@ -187,15 +187,51 @@ unit_region xbus_stage2 $stage2_boxes {u_xbus.stage2_ u_xbus.u_stage2_gate}
 # Request port checks
 # ----------------------------------------------------------------------------
 # The registers of the request port's line and window checks are held in
-# the centre channel about 100 um under the north pins. Their inputs come
-# from the pins after the 410 ps budget, and free placement put them next
-# to the slot arbiter at the south end of the channel, 300 um away. The
-# box keeps 2.5 um of the channel free on both sides.
+# the centre channel about 100 um under the north pins, together with the
+# copies of the buffer lines, the window base and the way classes that
+# they compare against. Their inputs come from the pins after the 410 ps
+# budget. Left free, the registers went next to the slot arbiter at the
+# south end of the channel, 300 um away, and the copies went to their
+# sources there and took the compares with them. The cells next to the
+# registers join the box, and it keeps 2.5 um of the channel free on
+# both sides.
 
 unit_region request_checks \
-    [list [list [expr {$centre_left + 2.5}] [expr {$bank_top(0) - 100.0}] \
-                [expr {$centre_right - 2.5}] [expr {$bank_top(0) - 90.0}]]] \
-    {u_miss_sb.check_match_q u_issue.new_window_q u_issue.new_class_q}
+    [list [list [expr {$centre_left + 2.5}] [expr {$bank_top(0) - 110.0}] \
+                [expr {$centre_right - 2.5}] [expr {$bank_top(0) - 80.0}]]] \
+    {u_miss_sb.check_match_q u_issue.new_window_q u_issue.new_class_q
+     u_miss_sb.check_line_q u_issue.port_base_q u_issue.way_class_q}
+grow_regions {request_checks} 8
+
+# ----------------------------------------------------------------------------
+# Response port
+# ----------------------------------------------------------------------------
+# The response port register is held in the north edge gap under the
+# response pins, which take about 78 um east of the die centre. Its output
+# path has 472 ps after the 410 ps budget. Left free, some of its bits
+# stayed next to the far entries of the response queue in the spine, more
+# than 350 um from their pins, and the whole placement came out 170 ps and
+# 90 ns worse.
+
+set north_rows [expr {$bank_top(1) + 0.54}]
+unit_region response_port \
+    [list [list [expr {$die_w / 2.0}] $north_rows [expr {$die_w / 2.0 + 78.0}] $core_top]] \
+    {u_return.port_beat_q u_return.port_valid_q u_return.u_port_gate}
+
+# ----------------------------------------------------------------------------
+# Fill port
+# ----------------------------------------------------------------------------
+# The two copies of the fill beat register are held in the south 60 um of
+# the channel between columns 0 and 1, next to the memory read pins. The
+# input path has about 400 ps after the 455 ps budget, and left free the
+# east copy went 270 um east of the pins, towards the column registers of
+# columns 2 and 3, which have a whole cycle from it.
+
+unit_region fill_port \
+    [list [list [expr {$bank_right(0) + 2.5}] $core_bottom \
+                [expr {$bank_left(1) - 2.5}] [expr {$core_bottom + 60.0}]]] \
+    {u_mem_if.fill_data_q u_mem_if.fill_entry_q u_mem_if.fill_last_half_q
+     u_mem_if.fill_err_half_q}
 
 # ----------------------------------------------------------------------------
 # Report
