@@ -99,3 +99,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 015-llc_bank-H-grt,global route,0.011,0.000,,7,,,
 015-llc_bank,placement,0.020,0.000,,,,4609.4,
 015-llc_bank-grt,global route,0.004,0.000,,8,,,
+016-llc_slice-1,placement,-0.337,-13.974,,,,12909.6,44836
+016-llc_slice-2,placement,-0.198,-22.512,,,,13449.9,44889
+016-llc_slice-free,placement,-0.370,-113.860,,,,,
+016-llc_slice,placement,-0.350,-143.669,,,,14194.2,44889
