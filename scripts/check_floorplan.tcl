@@ -45,13 +45,22 @@ set target(llc_slice,channel)              12.0
 # Settings of the level
 # ----------------------------------------------------------------------------
 
-set config [open $::env(CHECK_CONFIG)]
-while {[gets $config line] >= 0} {
-  if {[regexp {^\s*export\s+([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-    set setting($name) $value
+# A file that the configuration includes from its own folder is read in
+# place, so that its settings win over those before it
+proc read_settings {file} {
+  upvar setting setting
+  set config [open $file]
+  while {[gets $config line] >= 0} {
+    if {[regexp {^\s*export\s+([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+      set setting($name) $value
+    } elseif {[regexp {^\s*include\s+\$\(LEVEL_DIR\)/(\S+)\s*$} $line -> included]} {
+      read_settings [file join [file dirname $file] $included]
+    }
   }
+  close $config
 }
-close $config
+
+read_settings $::env(CHECK_CONFIG)
 if {[info exists ::env(CHECK_OVERRIDE)]} {
   foreach pair $::env(CHECK_OVERRIDE) {
     lassign [split $pair =] name value
