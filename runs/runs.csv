@@ -103,7 +103,10 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 016-llc_slice-2,placement,-0.198,-22.512,,,,13449.9,44889
 016-llc_slice-free,placement,-0.370,-113.860,,,,,
 016-llc_slice,placement,-0.350,-143.669,,,,14194.2,44889
-017-llc_slice,placement,-0.329,-85.554,,,,,
-017-llc_slice-cts,clock tree,-0.417,-168.392,0.0059,,,15884.9,106550
-017-llc_slice-grt,global route,,,,1333113,,,
-017-llc_slice-grt-congested,global route,-1.062,-1623.822,-0.2494,1348813,,,
+017-llc_slice-A,placement,-0.329,-85.554,,,,,
+017-llc_slice-A-cts,clock tree,-0.417,-168.392,0.0059,,,15884.9,106550
+017-llc_slice-A-grt,global route,,,,1333113,,,
+017-llc_slice-A-grt-congested,global route,-1.062,-1623.822,-0.2494,1348813,,,
+017-llc_slice-B,placement,-0.487,-217.188,,,,,
+017-llc_slice-B-cts,clock tree,-0.725,-624.222,0.0039,,,16140.9,121305
+017-llc_slice-B-grt,global route,,,,1364348,,,
