@@ -954,7 +954,33 @@ data macros of column 3, ahead          19.7 and 20.1 ps
 The bank's insertion delay is therefore about 300 ps at the slow corner,
 half again the 200 ps first assumed, and the top's offset must use the
 routed figure. Where an SRAM clock is less than 50 ps ahead, the hold
-repair after the tree covers the rest. The top's tree has not been built.
+repair after the tree covers the rest.
+
+Top tree as built
+-----------------
+
+The top's tree was built in run 017 from the same BUFx12 cells, skew bound
+and wire layer as the bank's. Each bank clock pin is a sink whose
+insertion delay is the clock tree path of the bank's timing view, which
+the tree builder honours. The placed bank's view cannot serve, because
+its clock pin carries the bank's whole unbuffered clock net, so the run
+used views of the bank after its tree (294.0 ps slow, 196.2 ps fast).
+``reg_clk`` gets delay buffers at its root until the mean arrival at its
+crossing registers is within 25 ps of ``core_clk``'s. The figures reached
+on the top of run 016, with placement parasitics, are listed in ps in the
+following table.
+
+=============================================  ==============  ==============
+Figure                                         Slow            Fast
+=============================================  ==============  ==============
+core_clk register latency                      668.9 to 713.6  405.4 to 449.4
+bank clock pins ahead of the register mean     276.3 to 299.9  167.4 to 186.9
+reg_clk before core_clk, crossing registers    11.5            2.0
+=============================================  ==============  ==============
+
+At the fast corner the bank pins are up to 29 ps short of the view's
+offset, because the top's wires scale less than the bank's buffers, and
+the hold repair covers the difference at the bank's inputs.
 
 
 Power grid
@@ -1111,8 +1137,10 @@ In the bank each chain takes one data column, climbs the west half of it
 and comes down the east half, so both ends lie at the south edge. The
 chains hold 1,645, 1,645, 1,645 and 1,646 of the bank's 6,581 flops
 (run 008), and ``scan_en`` reaches its 6,595 loads through a buffer tree.
-The top's chains are planned at under about 1,100 flops each and have not
-been stitched.
+The top's chains were planned at under about 1,100 flops each. Stitched
+in run 017, the ten core-domain chains hold 1,588 or 1,589 of the top's
+15,888 core flops and the register-domain chain 93, because the top has
+ten core-domain ports. Fifteen would keep each chain under 1,100.
 
 
 Revision B0
