@@ -67,6 +67,10 @@ The following rules hold at all ports:
   not yet been cleared in the cycle that ends there.
 * The one exception is ``mem_sync_valid``, which is 1 during a core reset
   (see `Reset handshake`_).
+* After power-up, the outputs behind a domain are not defined until its
+  first reset edge, because the registers start at unknown values and the
+  reset acts only at clock edges. The environment must hold off transfers
+  and must not check those outputs until then.
 
 
 Handshake rules

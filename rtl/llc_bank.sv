@@ -1000,12 +1000,22 @@ module llc_bank
   end
 
 `ifndef SYNTHESIS
+  // Registers start at random values in two-state simulation, so the
+  // checks wait for the first reset edge
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (reset_n_q !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Slot phase alternates
-  a_slot_alternates: assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+  a_slot_alternates: assert property (@(posedge clk) disable iff (!reset_seen || reset_n_q !== 1'b1)
     slot_q |=> !slot_q);
 
   // Return beats never collide
-  a_one_return: assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+  a_one_return: assert property (@(posedge clk) disable iff (!reset_seen || reset_n_q !== 1'b1)
     forward_now |-> !(rsp_read || rsp_write));
 `endif
 

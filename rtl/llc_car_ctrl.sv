@@ -438,8 +438,18 @@ module llc_car_ctrl
   assign car_mask      = mask_q;
 
 `ifndef SYNTHESIS
+  // Registers start at random values in two-state simulation, so the
+  // checks wait for the first reset edge
+  logic reset_seen;
+  initial reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert ((lock_q & pend_q) == '0) else $error("way both locked and lock pending");
       if (res) begin
         assert (lane_flight_q[res_lane]) else $error("CAR outcome for a lane not in flight");

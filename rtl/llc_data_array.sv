@@ -135,8 +135,18 @@ module llc_data_array
   end
 
 `ifndef SYNTHESIS
+  // Registers start at random values in two-state simulation, so the
+  // checks wait for the first reset edge
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // One column per edge
-  a_one_column: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_column: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (select & (select - 1'b1)) == '0);
 `endif
 

@@ -741,8 +741,18 @@ module llc_issue
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // Registers start at random values in two-state simulation, so the
+  // checks wait for the first reset edge
+  logic reset_seen;
+  initial reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       if (done_source == SRC_CORE || done_source == SRC_SNOOP) begin
         assert ((res_valid & done_banks) == done_banks)
           else $error("lookup without outcome");

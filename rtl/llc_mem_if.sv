@@ -538,8 +538,18 @@ module llc_mem_if
   assign bank_wb_done_entry = done_entry_q;
 
 `ifndef SYNTHESIS
+  // Registers start at random values in two-state simulation, so the
+  // checks wait for the first reset edge
+  logic reset_seen;
+  initial reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(cap_valid_q && skid_valid_q && port_valid_q))
         else $error("writeback beat with no room at the port");
     end

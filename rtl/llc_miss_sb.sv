@@ -584,8 +584,18 @@ module llc_miss_sb
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  // Registers start at random values in two-state simulation, so the
+  // checks wait for the first reset edge
+  logic reset_seen;
+  initial reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         for (int entry = 0; entry < LB_ENTRIES; entry++) begin
           if (miss_read_q && miss_bank_q == BANK_W'(bank) && miss_entry_q == LB_W'(entry)) begin

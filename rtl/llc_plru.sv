@@ -223,13 +223,23 @@ module llc_plru
   assign victim_mask    = victim_invalid ? (free_ways & ~(free_ways - 1'b1)) : tree_mask;
 
 `ifndef SYNTHESIS
+  // Registers start at random values in two-state simulation, so the
+  // checks wait for the first reset edge
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A locked way is never a victim
-  a_locked_never_victim: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_locked_never_victim: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     victim_found |-> !locked[victim_way]);
 
   // The tree is written only at compare edges, never at an edge that loads
   // the group rows of a lookup
-  a_group_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_group_stable: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     write_q |-> compare);
 `endif
 

@@ -294,8 +294,18 @@ module llc_return
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // Registers start at random values in two-state simulation, so the
+  // checks wait for the first reset edge
+  logic reset_seen;
+  initial reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert ($onehot0({column_valid_q, error_beat0, error_beat1}))
         else $error("two beats on the return path in one cycle");
       assert (!(arrive_valid && count_q == CNT_W'(DEPTH)))

@@ -357,8 +357,18 @@ module llc_snoop
   assign snp_rsp_status = rsp_status_q;
 
 `ifndef SYNTHESIS
+  // Registers start at random values in two-state simulation, so the
+  // checks wait for the first reset edge
+  logic reset_seen;
+  initial reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n && res_q) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && res_q) begin
       assert (valid_q[res_index_q] && state_q[res_index_q] == ST_FLIGHT)
         else $error("snoop outcome for a snoop not in flight");
       assert (res_code_q == RES_HIT || res_code_q == RES_WB || res_code_q == RES_RETRY

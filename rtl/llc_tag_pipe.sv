@@ -606,24 +606,34 @@ module llc_tag_pipe
   end
 
 `ifndef SYNTHESIS
+  // Registers start at random values in two-state simulation, so the
+  // checks wait for the first reset edge
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // No tag macro read and write in one cycle
-  a_tag_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_tag_phase: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(read && write_phase));
 
   // A locked way is never allocated
-  a_victim_unlocked: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_victim_unlocked: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     fill_alloc |-> (victim_mask & cmp_locked) == '0);
 
   // Every change of the row is written back
-  a_row_written: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_row_written: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     ((|set_entry) || (|clear_entry) || fill_alloc) |-> row_write);
 
   // The short parity check agrees with the full one on a matching way
-  a_match_parity: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_match_parity: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     reads_row |-> (way_match & way_bad) == '0);
 
   // At most one way hits
-  a_one_hit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_hit: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     reads_row |-> (way_match & (way_match - 1'b1)) == '0);
 `endif
 
