@@ -408,6 +408,9 @@ outcome register of read misses             ``llc_miss_sb``     a read miss ente
                                                                 outcome
 outcome register of snoops                  ``llc_snoop``       the snoop entries take their outcome one cycle later
 outcome register of CAR lookups             ``llc_car_ctrl``    the bank result pins reach only a small register
+lock, pending and mask vectors per column   ``llc_car_ctrl``    one copy per bank column, loaded with the same next
+                                                                state as the CAR register, so it is equal to it at
+                                                                every edge
 reservation, pending and request registers  ``llc_car_ctrl``    the reservations of all banks are merged per way, the
                                                                 pending writebacks and the lookup request are
                                                                 registered before the drain and slot decisions use

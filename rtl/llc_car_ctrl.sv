@@ -28,7 +28,11 @@ module llc_car_ctrl
   output logic [WAYS-1:0]             lock_pend,
   output logic [WAYS-1:0]             closing_ways,
   output logic [WAYS-1:0]             released_ways,
-  output logic [WAYS-1:0]             car_mask,
+
+  // Copies for the banks, one per bank column
+  output logic [BANKS/2-1:0][WAYS-1:0] column_lock_ways,
+  output logic [BANKS/2-1:0][WAYS-1:0] column_lock_pend,
+  output logic [BANKS/2-1:0][WAYS-1:0] column_car_mask,
 
   // Drain conditions
   input  logic [BANKS-1:0][WAYS-1:0]  resv_ways,
@@ -53,6 +57,7 @@ module llc_car_ctrl
   input  logic [BANKS-1:0][LB_W-1:0]  wb_done_entry
 );
 
+  localparam int COLUMNS  = BANKS / 2;
   localparam int LANES    = 4;
   localparam int QUIET    = 32;
   localparam int QUIET_W  = $clog2(QUIET + 1);
@@ -340,6 +345,103 @@ module llc_car_ctrl
                       || (phase_q == PH_EN_FLUSH && pass_end)
                       || teardown_start;
 
+  // Next state of the sequence, shared by the registers and their column
+  // copies below.
+  phase_e             phase_next;
+  logic [24:0]        base_next;
+  logic [WAYS-1:0]    ways_next;
+  logic [WAYS-1:0]    lock_next;
+  logic [WAYS-1:0]    pend_next;
+  logic [WAYS-1:0]    closing_next;
+  logic [WAYS-1:0]    released_next;
+  logic [WAYS-1:0]    mask_next;
+  logic [QUIET_W-1:0] quiet_next;
+
+  always_comb begin
+    phase_next    = phase_q;
+    base_next     = base_q;
+    ways_next     = ways_q;
+    lock_next     = lock_q;
+    pend_next     = pend_q;
+    closing_next  = closing_q;
+    released_next = released_q;
+    mask_next     = mask_q;
+    quiet_next    = quiet_q;
+
+    if (base_write && !base_reject) begin
+      base_next = write_data[24:0];
+    end
+
+    case (phase_q)
+      PH_IDLE: begin
+        if (enable_start) begin
+          phase_next    = PH_EN_WAIT;
+          ways_next     = new_ways;
+          pend_next     = new_ways;
+          mask_next     = new_ways;
+          released_next = '0;
+          quiet_next    = '0;
+        end else if (teardown_start) begin
+          phase_next   = PH_TD_FLUSH;
+          ways_next    = new_ways;
+          closing_next = ways_q & ~new_ways;
+          mask_next    = ways_q & ~new_ways;
+        end
+      end
+
+      PH_EN_WAIT: begin
+        if (!init_done || !drained) begin
+          quiet_next = '0;
+        end else if (quiet_q != QUIET_W'(QUIET)) begin
+          quiet_next = quiet_q + 1'b1;
+        end else begin
+          phase_next = PH_EN_FLUSH;
+        end
+      end
+
+      PH_EN_FLUSH: begin
+        if (pass_end) begin
+          phase_next = PH_EN_INIT;
+        end
+      end
+
+      PH_EN_INIT: begin
+        if (pass_end) begin
+          phase_next = PH_EN_DRAIN;
+        end
+      end
+
+      PH_EN_DRAIN: begin
+        if (!flush_pending) begin
+          phase_next = PH_IDLE;
+          lock_next  = pend_q;
+          pend_next  = '0;
+          mask_next  = '0;
+        end
+      end
+
+      PH_TD_FLUSH: begin
+        if (pass_end) begin
+          phase_next = PH_TD_DRAIN;
+        end
+      end
+
+      PH_TD_DRAIN: begin
+        if (closing_free && !flush_pending) begin
+          phase_next    = PH_IDLE;
+          lock_next     = lock_q & ~closing_q;
+          released_next = ((lock_q & ~closing_q) == '0) ? '0 : released_q | closing_q;
+          closing_next  = '0;
+          mask_next     = '0;
+        end
+      end
+
+      default: begin
+        phase_next = PH_IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase_q    <= PH_IDLE;
@@ -352,80 +454,45 @@ module llc_car_ctrl
       mask_q     <= '0;
       quiet_q    <= '0;
     end else begin
-      if (base_write && !base_reject) begin
-        base_q <= write_data[24:0];
-      end
-
-      case (phase_q)
-        PH_IDLE: begin
-          if (enable_start) begin
-            phase_q    <= PH_EN_WAIT;
-            ways_q     <= new_ways;
-            pend_q     <= new_ways;
-            mask_q     <= new_ways;
-            released_q <= '0;
-            quiet_q    <= '0;
-          end else if (teardown_start) begin
-            phase_q   <= PH_TD_FLUSH;
-            ways_q    <= new_ways;
-            closing_q <= ways_q & ~new_ways;
-            mask_q    <= ways_q & ~new_ways;
-          end
-        end
-
-        PH_EN_WAIT: begin
-          if (!init_done || !drained) begin
-            quiet_q <= '0;
-          end else if (quiet_q != QUIET_W'(QUIET)) begin
-            quiet_q <= quiet_q + 1'b1;
-          end else begin
-            phase_q <= PH_EN_FLUSH;
-          end
-        end
-
-        PH_EN_FLUSH: begin
-          if (pass_end) begin
-            phase_q <= PH_EN_INIT;
-          end
-        end
-
-        PH_EN_INIT: begin
-          if (pass_end) begin
-            phase_q <= PH_EN_DRAIN;
-          end
-        end
-
-        PH_EN_DRAIN: begin
-          if (!flush_pending) begin
-            phase_q <= PH_IDLE;
-            lock_q  <= pend_q;
-            pend_q  <= '0;
-            mask_q  <= '0;
-          end
-        end
-
-        PH_TD_FLUSH: begin
-          if (pass_end) begin
-            phase_q <= PH_TD_DRAIN;
-          end
-        end
-
-        PH_TD_DRAIN: begin
-          if (closing_free && !flush_pending) begin
-            phase_q    <= PH_IDLE;
-            lock_q     <= lock_q & ~closing_q;
-            released_q <= ((lock_q & ~closing_q) == '0) ? '0 : released_q | closing_q;
-            closing_q  <= '0;
-            mask_q     <= '0;
-          end
-        end
-
-        default: begin
-          phase_q <= PH_IDLE;
-        end
-      endcase
+      phase_q    <= phase_next;
+      base_q     <= base_next;
+      ways_q     <= ways_next;
+      lock_q     <= lock_next;
+      pend_q     <= pend_next;
+      closing_q  <= closing_next;
+      released_q <= released_next;
+      mask_q     <= mask_next;
+      quiet_q    <= quiet_next;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Bank column copies
+  // --------------------------------------------------------------------------
+
+  // The lock, pending and mask vectors reach both banks of a column from a
+  // copy of their own, loaded with the same next state, so every copy
+  // equals its register at every edge. One register for the whole die
+  // crossed 850 um to the outer columns.
+  logic [COLUMNS-1:0][WAYS-1:0] column_lock_q;
+  logic [COLUMNS-1:0][WAYS-1:0] column_pend_q;
+  logic [COLUMNS-1:0][WAYS-1:0] column_mask_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_lock_q <= '0;
+      column_pend_q <= '0;
+      column_mask_q <= '0;
+    end else begin
+      column_lock_q <= {COLUMNS{lock_next}};
+      column_pend_q <= {COLUMNS{pend_next}};
+      column_mask_q <= {COLUMNS{mask_next}};
+    end
+  end
+
+  assign column_lock_ways = column_lock_q;
+  assign column_lock_pend = column_pend_q;
+  assign column_car_mask  = column_mask_q;
 
   assign car_base      = base_q;
   assign car_ways      = ways_q;
@@ -435,7 +502,6 @@ module llc_car_ctrl
   assign lock_pend     = pend_q;
   assign closing_ways  = closing_q;
   assign released_ways = released_q;
-  assign car_mask      = mask_q;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
