@@ -372,7 +372,8 @@ None of them changes a port edge. They are listed in the following table.
 Register                                    Unit                Effect
 ==========================================  ==================  ======================================================
 core reset copies                           ``llc_slice``,      one copy of the core reset flop per unit and per bank
-                                            ``llc_issue``       column, each loaded from the register-domain copy
+                                            ``llc_issue``,      column, each loaded from the register-domain copy
+                                            ``llc_csr``
 response queue with head and tail pointers  ``llc_return``      a write enable per entry and the head select are
                                                                 decoded a cycle ahead, and ``rsp_ready`` only moves
                                                                 the head and the port register

@@ -358,18 +358,25 @@ module llc_csr
     arm_kind_q <= {arm_kind_q[0], inject_kind};
   end
 
+  // The per-bank registers take the core reset from a copy for each bank
+  // column, loaded from the same source as rst_n, so the two are equal at
+  // every edge.
+  logic [BANKS/2-1:0] inject_rst_n;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      inj_pend_q <= '0;
-      inj_kind_q <= '0;
-    end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (arm_q[1] && arm_bank_q[1] == 3'(bank)) begin
-          inj_pend_q[bank] <= 1'b1;
-          inj_kind_q[bank] <= arm_kind_q[1];
-        end else if (inj_ack[bank]) begin
-          inj_pend_q[bank] <= 1'b0;
-        end
+    inject_rst_n <= {(BANKS / 2){reg_core_rst_n}};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (!inject_rst_n[bank % (BANKS / 2)]) begin
+        inj_pend_q[bank] <= 1'b0;
+        inj_kind_q[bank] <= '0;
+      end else if (arm_q[1] && arm_bank_q[1] == 3'(bank)) begin
+        inj_pend_q[bank] <= 1'b1;
+        inj_kind_q[bank] <= arm_kind_q[1];
+      end else if (inj_ack[bank]) begin
+        inj_pend_q[bank] <= 1'b0;
       end
     end
   end
