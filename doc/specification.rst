@@ -807,8 +807,12 @@ edge gap under its pins. The registers of the request port's checks, with
 the copies they compare against, are held in the centre channel about
 100 um under the north pins, and the two copies of the fill beat register
 in the south end of the channel between columns 0 and 1, next to the
-memory read pins (run 016). Each bank column's mux register sits in the
-spine under that column.
+memory read pins (run 016). The centre channel also holds, from south to
+north, the register unit without its per-bank injection registers, the
+CAR controller's sequencer without its column copies, and the snoop unit
+above the request checks, because each of them left free spread far from
+its partners and pins (run 018). Each bank column's mux register sits in
+the spine under that column.
 
 Pins
 ----

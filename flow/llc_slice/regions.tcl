@@ -184,6 +184,41 @@ unit_region xbus_stage1 $stage1_boxes {u_xbus.stage1_ u_xbus.u_stage1_gate}
 unit_region xbus_stage2 $stage2_boxes {u_xbus.stage2_ u_xbus.u_stage2_gate}
 
 # ----------------------------------------------------------------------------
+# CAR controller
+# ----------------------------------------------------------------------------
+# The sequencer's registers are held in the south of the centre channel,
+# about 420 um from the outer columns at most. Left free, they spread over
+# 300 um of spine and channel, and the lanes' own paths crossed it twice.
+# The column copies of the lock vectors are left to stand by their banks.
+
+unit_region car_controller \
+    [list [list [expr {$centre_left + 2.5}] [expr {$spine_bottom - 70.0}] \
+                [expr {$centre_right - 2.5}] [expr {$spine_bottom - 2.16}]]] \
+    {u_car_ctrl.phase_q u_car_ctrl.base_q u_car_ctrl.ways_q u_car_ctrl.lock_q
+     u_car_ctrl.pend_q u_car_ctrl.closing_q u_car_ctrl.released_q u_car_ctrl.mask_q
+     u_car_ctrl.quiet_q u_car_ctrl.lane_ u_car_ctrl.want_q u_car_ctrl.done_
+     u_car_ctrl.flush_pend u_car_ctrl.resv_union_q}
+grow_regions {car_controller} 8
+
+# ----------------------------------------------------------------------------
+# Register port
+# ----------------------------------------------------------------------------
+# The register unit is held in the centre channel under the CAR controller.
+# A write strobe reaches the CAR registers and their column copies in the
+# same cycle, and from the south-east corner, where the unit stood next to
+# its pins, that path ran 800 um to column 0. The register port has about
+# 900 ps after its 910 ps budgets, enough for the 400 um to its pins. The
+# per-bank injection registers are left to stand by their banks.
+
+unit_region register_port \
+    [list [list [expr {$centre_left + 2.5}] [expr {$spine_bottom - 145.0}] \
+                [expr {$centre_right - 2.5}] [expr {$spine_bottom - 73.0}]]] \
+    {u_csr.ar u_csr.aw u_csr.w u_csr.b u_csr.r u_csr.count_ u_csr.ones_
+     u_csr.corr_q u_csr.uncorr_q u_csr.parity_q u_csr.phase_ u_csr.reg_phase_q
+     u_csr.arm_}
+grow_regions {register_port} 8
+
+# ----------------------------------------------------------------------------
 # Request port checks
 # ----------------------------------------------------------------------------
 # The registers of the request port's line and window checks are held in
@@ -202,6 +237,20 @@ unit_region request_checks \
     {u_miss_sb.check_match_q u_issue.new_window_q u_issue.new_class_q
      u_miss_sb.check_line_q u_issue.port_base_q u_issue.way_class_q}
 grow_regions {request_checks} 8
+
+# ----------------------------------------------------------------------------
+# Snoop queue
+# ----------------------------------------------------------------------------
+# The snoop unit is held in the centre channel above the request checks,
+# about 80 um from its pins. Left free, its queue went to the west end of
+# the spine, 440 um from the pins, and snp_valid crossed to it and back to
+# the snp_ready register (-306.8 ps).
+
+unit_region snoop_queue \
+    [list [list [expr {$centre_left + 2.5}] [expr {$bank_top(0) - 77.0}] \
+                [expr {$centre_right - 2.5}] [expr {$bank_top(0) - 2.16}]]] \
+    {u_snoop.}
+grow_regions {snoop_queue} 8
 
 # ----------------------------------------------------------------------------
 # Response port
