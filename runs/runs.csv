@@ -103,3 +103,14 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 016-llc_slice-2,placement,-0.198,-22.512,,,,13449.9,44889
 016-llc_slice-free,placement,-0.370,-113.860,,,,,
 016-llc_slice,placement,-0.350,-143.669,,,,14194.2,44889
+018-llc_slice-1,placement,-0.986,-962.703,,,,17434.3,45065
+018-llc_slice-2,placement,-0.296,-52.244,,,,14129.5,45065
+018-llc_slice-3,placement,-0.468,-126.979,,,,14938.0,45033
+018-llc_slice-4,placement,-0.986,-670.281,,,,16194.8,45033
+018-llc_slice-5,placement,-0.332,-116.709,,,,14845.2,45033
+018-llc_slice-6,placement,-0.687,-250.232,,,,14508.9,45033
+018-llc_slice-7,placement,-0.578,-105.778,,,,14970.9,45033
+018-llc_slice-8,placement,-0.511,-66.178,,,,13341.3,45033
+018-llc_slice-9,placement,-0.538,-98.232,,,,14235.9,45033
+018-llc_slice-10,placement,-0.970,-70.988,,,,14012.5,45033
+018-llc_slice,placement,-0.332,-116.709,,,,14845.2,45033
