@@ -372,7 +372,8 @@ None of them changes a port edge. They are listed in the following table.
 Register                                    Unit                Effect
 ==========================================  ==================  ======================================================
 core reset copies                           ``llc_slice``,      one copy of the core reset flop per unit and per bank
-                                            ``llc_issue``       column, each loaded from the register-domain copy
+                                            ``llc_issue``,      column, each loaded from the register-domain copy
+                                            ``llc_csr``
 response queue with head and tail pointers  ``llc_return``      a write enable per entry and the head select are
                                                                 decoded a cycle ahead, and ``rsp_ready`` only moves
                                                                 the head and the port register
@@ -408,6 +409,9 @@ outcome register of read misses             ``llc_miss_sb``     a read miss ente
                                                                 outcome
 outcome register of snoops                  ``llc_snoop``       the snoop entries take their outcome one cycle later
 outcome register of CAR lookups             ``llc_car_ctrl``    the bank result pins reach only a small register
+lock, pending and mask vectors per column   ``llc_car_ctrl``    one copy per bank column, loaded with the same next
+                                                                state as the CAR register, so it is equal to it at
+                                                                every edge
 reservation, pending and request registers  ``llc_car_ctrl``    the reservations of all banks are merged per way, the
                                                                 pending writebacks and the lookup request are
                                                                 registered before the drain and slot decisions use
@@ -803,8 +807,12 @@ edge gap under its pins. The registers of the request port's checks, with
 the copies they compare against, are held in the centre channel about
 100 um under the north pins, and the two copies of the fill beat register
 in the south end of the channel between columns 0 and 1, next to the
-memory read pins (run 016). Each bank column's mux register sits in the
-spine under that column.
+memory read pins (run 016). The centre channel also holds, from south to
+north, the register unit without its per-bank injection registers, the
+CAR controller's sequencer without its column copies, and the snoop unit
+above the request checks, because each of them left free spread far from
+its partners and pins (run 018). Each bank column's mux register sits in
+the spine under that column.
 
 Pins
 ----
