@@ -86,9 +86,12 @@ puts "cts: [llength $tree] ungated tree nets"
 # ----------------------------------------------------------------------------
 
 # Each SRAM clock pin gets a buffer of its own, placed at the pin, because
-# one buffer for a column's macros left a slow, resistive net. It is fed from
-# the nearby tree net that brings its clock nearest the target, and kept from
-# repair.
+# one buffer for a column's macros left a slow, resistive net. A data
+# macro's clock pin lies at the top of its channel, up to 150 um from the
+# registers' tree. Hung on a tree net straight, that buffer took a 339 ps
+# slew and a late clock (run 017), so a second buffer beside the tree net's
+# driver feeds it over the distance. The pair is hung on the tree net that
+# brings the clock nearest the macro's target. Both are kept from repair.
 
 set groups {}
 set index 0
@@ -100,20 +103,28 @@ foreach entry $::sram_clock_pins {
   incr index
 }
 
+proc driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      lassign [$iterm getAvgXY] ok x y
+      return [list $x $y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return {}
+}
+
 proc tree_nets_near {tree x y radius} {
   set near {}
   foreach entry $tree {
-    lassign $entry net value
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
+    set xy [driver_xy [lindex $entry 0]]
+    if {$xy eq ""} {
       continue
     }
-    lassign [$driver getAvgXY] ok dx dy
+    lassign $xy dx dy
     if {abs($dx - $x) + abs($dy - $y) <= $radius} {
       lappend near $entry
     }
@@ -121,12 +132,14 @@ proc tree_nets_near {tree x y radius} {
   return $near
 }
 
-proc hang_branch {buffer net} {
-  set input [$buffer findITerm A]
+proc hang_branch {feed net} {
+  set input [$feed findITerm A]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
   $input connect $net
+  lassign [driver_xy $net] x y
+  place_buffer $feed $x $y
   estimate_parasitics -placement
 }
 
@@ -138,22 +151,41 @@ proc mean_arrival {iterms} {
   return [expr {$total / [llength $iterms]}]
 }
 
+proc place_buffer {inst x y} {
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
 set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set radius [dbu $::env(SRAM_TAP_RADIUS)]
 dict for {branch pins} $groups {
   set pins [lsort -integer -index 0 $pins]
   lassign [lindex $pins [expr {[llength $pins] / 2}]] y x
   set iterms [lmap pin $pins {lindex $pin 2}]
+  set macro_name [[[lindex $iterms 0] getInst] getName]
+  set lead $::env(SRAM_CLOCK_LEAD)
+  foreach {pattern value} $::env(SRAM_CLOCK_LEAD_BY_MACRO) {
+    if {[string match $pattern $macro_name]} {
+      set lead $value
+    }
+  }
+  set macro_target [expr {$register_arrival - $lead}]
 
   set net [odb::dbNet_create $block "sram_clock_$branch"]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$branch"]
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
+  place_buffer $buffer $x $y
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {
     $iterm connect $net
   }
+
+  set feed_net [odb::dbNet_create $block "sram_feed_$branch"]
+  $feed_net setSigType CLOCK
+  set feed [odb::dbInst_create $block $buffer_master "sram_feed_buffer_$branch"]
+  place_buffer $feed $x $y
+  [$feed findITerm Y] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
 
   # Every tree net with its driver in reach is tried
   set taps [tree_nets_near $tree $x $y $radius]
@@ -162,21 +194,25 @@ dict for {branch pins} $groups {
   }
   set best {}
   foreach entry $taps {
-    hang_branch $buffer [lindex $entry 0]
-    set error [expr {abs([mean_arrival $iterms] - $target)}]
+    hang_branch $feed [lindex $entry 0]
+    set error [expr {abs([mean_arrival $iterms] - $macro_target)}]
     if {$best eq "" || $error < [lindex $best 0]} {
       set best [list $error {*}$entry]
     }
   }
   lassign $best error tap tap_arrival
-  hang_branch $buffer $tap
+  hang_branch $feed $tap
 
   set sram_arrival [mean_arrival $iterms]
-  puts [format "cts: %s on %s (%.1f ps), clock %.1f ps, %.1f ps ahead" \
-      [[[lindex $iterms 0] getInst] getName] [$tap getName] $tap_arrival $sram_arrival \
-      [expr {$register_arrival - $sram_arrival}]]
-  set_dont_touch [get_cells [$buffer getName]]
-  set_dont_touch [get_nets [$net getName]]
+  puts [format "cts: %s on %s (%.1f ps), clock %.1f ps, %.1f ps ahead, %.0f ps wanted" \
+      $macro_name [$tap getName] $tap_arrival $sram_arrival \
+      [expr {$register_arrival - $sram_arrival}] $lead]
+  foreach name [list [$buffer getName] [$feed getName]] {
+    set_dont_touch [get_cells $name]
+  }
+  foreach name [list [$net getName] [$feed_net getName]] {
+    set_dont_touch [get_nets $name]
+  }
 }
 global_connect
 detailed_placement
@@ -201,7 +237,17 @@ source $::env(FLOW_COMMON)/dont_use.tcl
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper -setup
+
+# The platform bars the HB delay cells with the other weak cells. Hold is
+# repaired with them, because most hold buffers sit on scan shift paths and
+# a delay cell gives more delay for its area than a chain of buffers.
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  foreach pattern $::env(HOLD_DELAY_CELLS) {
+    unset_dont_use [get_lib_cells */$pattern]
+  }
+}
 repair_timing_helper -hold
+source $::env(FLOW_COMMON)/dont_use.tcl
 detailed_placement
 estimate_parasitics -placement
 

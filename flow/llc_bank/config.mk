@@ -44,6 +44,7 @@ export MACRO_ROWS_HALO_X    = 0.54
 export MACRO_ROWS_HALO_Y    = 0.54
 export MIN_CHANNEL_WIDTH    = 9.9
 export CHECK_CHANNEL_WIDTH  = 4.5
+export CHECK_STACK_GAP      = 0.54
 export NORTH_CORRIDOR       = 6.0
 export HOLD_BUFFER_CELL     = BUFx2_ASAP7_75t_L
 export HOLD_BUFFERS_PER_PIN = 5
@@ -96,21 +97,24 @@ export SCAN_OUT_BUFFER               = BUFx2_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 # The SRAM clock pins leave the tree while it is built and are hung on it
 # afterwards at points that clock them about 50 ps ahead of the registers.
+# The tag macro is clocked with the registers instead, because its address
+# comes from the lookup port, whose budget an early clock would cut.
 # The skew bound keeps the builder from spending skew on data paths, which
 # would move the port registers away from the mean arrival. The SDC is read
 # again after the tree, because the port budgets count from that arrival.
 
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-export CTS_MAX_SKEW           = 25
-export CTS_ARGS               = -buf_list $(CTS_BUF_LIST) -max_skew $(CTS_MAX_SKEW)
-export CTS_CLOCK_LAYER        = M5
-export SRAM_CLOCK_LEAD        = 50
-export SRAM_CLOCK_BUFFER      = BUFx12_ASAP7_75t_L
-export SRAM_TAP_RADIUS        = 80
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_COMMON)/cts_sram_detach.tcl
-export POST_CTS_TCL           = $(FLOW_COMMON)/cts_repair.tcl
-export CLOCK_SDC_FILE        := $(SDC_FILE)
+export CTS_BUF_LIST             = BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW             = 25
+export CTS_ARGS                 = -buf_list $(CTS_BUF_LIST) -max_skew $(CTS_MAX_SKEW)
+export CTS_CLOCK_LAYER          = M5
+export SRAM_CLOCK_LEAD          = 50
+export SRAM_CLOCK_LEAD_BY_MACRO = *sram_tag* 0
+export SRAM_CLOCK_BUFFER        = BUFx12_ASAP7_75t_L
+export SRAM_TAP_RADIUS          = 300
+export SKIP_CTS_REPAIR_TIMING   = 1
+export PRE_CTS_TCL              = $(FLOW_COMMON)/cts_sram_detach.tcl
+export POST_CTS_TCL             = $(FLOW_COMMON)/cts_repair.tcl
+export CLOCK_SDC_FILE          := $(SDC_FILE)
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -120,6 +124,8 @@ export CLOCK_SDC_FILE        := $(SDC_FILE)
 
 export REPAIR_HOLD_UNCERTAINTY = 10
 export REPAIR_MAX_TRANSITION   = 110
+export HOLD_DELAY_CELLS        = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* \
+                                 HB4xp67_ASAP7_75t_*
 export SKIP_REPORT_METRICS     = 1
 
 # ----------------------------------------------------------------------------

@@ -52,9 +52,13 @@ set check_gap  $::env(CHECK_CHANNEL_WIDTH)
 set check_x(0) $x0
 set check_x(1) [expr {$x0 + $check_w + $check_gap}]
 
-place_fixed $check_macro(0) $check_x(0) $top_y                     MY
+# The lower macro of a stack stands CHECK_STACK_GAP below the upper one,
+# because a wire to its top pin broke the M4 spacing to the upper macro
+# when the two abutted (run 017).
+set check_low_y [expr {$top_y - $::env(CHECK_STACK_GAP)}]
+place_fixed $check_macro(0) $check_x(0) $check_low_y                 MY
 place_fixed $check_macro(1) $check_x(0) [expr {$top_y + $check_h}] MY
-place_fixed $check_macro(2) $check_x(1) $top_y                     R0
+place_fixed $check_macro(2) $check_x(1) $check_low_y                 R0
 place_fixed $check_macro(3) $check_x(1) [expr {$top_y + $check_h}] R0
 
 # ----------------------------------------------------------------------------
