@@ -65,7 +65,11 @@ $(BUILD)/llc_slice/synth_flat/llc_slice.v: $(STAMPS)/synth-llc_slice
 
 comma   := ,
 space   := $(subst ,, )
-EQ_LIBS := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SYNTH_LIBS),'$(lib)')))
+# The layout's repairs may also place SLVT cells, so equivalence reads them
+EQ_VTS      := LVT RVT SLVT
+EQ_LIB_LIST := $(foreach vt,$(EQ_VTS),$(sort $(wildcard $(SYNTH_NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+               $(filter %fakeram7_64x256.lib %fakeram_256x128.lib %fakeram7_256x32.lib,$(SYNTH_LIBS))
+EQ_LIBS     := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_LIB_LIST),'$(lib)')))
 
 # $(1) level; runs in the level's real build folder with the inputs in synth/
 define run_eqcheck
