@@ -46,8 +46,12 @@ $(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb
 	$(llc_bank_ORFS) do-5_1_grt
 	$(call bank_stage_report,5_1_grt,5_1_grt.odb,5_1_grt.sdc,global_routing)
 
-$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb
+# The routed database gets a timing ECO against extracted parasitics before
+# fill, and keeps its first state as 5_route_pre_eco.odb.
+$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb flow/common/eco_route.tcl
 	$(llc_bank_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(BANK_RESULTS)/5_route.odb $(BANK_RESULTS)/5_route_pre_eco.odb
+	$(llc_bank_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Metal fill, the final database and netlist, then the flow's GDS merge
 $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/5_route.odb

@@ -12,7 +12,7 @@ TOP_RESULTS := $(abspath $(BUILD))/llc_slice/pnr/results/asap7/llc_slice/base
 # code (SS or FF).
 
 NLDM       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-CHECK_VTS  := LVT RVT
+CHECK_VTS  := LVT RVT SLVT
 SRAM_LIBS  := $(foreach m,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(NLDM)/$(m).lib)
 cell_libs   = $(foreach vt,$(CHECK_VTS),$(NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
                 $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \

@@ -34,7 +34,7 @@ $(1)_ORFS     = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$($(1)_WORK) \
                 SDC_FILE=$$(abspath $$($(1)_SDC)) NUM_CORES=$$(THREADS) $$(PNR_VARS) $$($(1)_EXTRA)
 
-$$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_INPUTS)
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_INPUTS) $$(STAMPS)/scripts-$(1)
 	mkdir -p $$($(1)_RESULTS)
 	cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v
 	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc

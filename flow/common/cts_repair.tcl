@@ -203,6 +203,39 @@ dict for {branch pins} $groups {
   lassign $best error tap tap_arrival
   hang_branch $feed $tap
 
+  # Repeaters along the way from the feed to the pin's buffer, first across
+  # at the feed's height and then along the pin's channel, so that no span
+  # is longer than SRAM_CLOCK_SPAN
+  lassign [$feed getLocation] feed_x feed_y
+  lassign [$buffer getLocation] pin_x pin_y
+  set across [expr {abs($pin_x - $feed_x)}]
+  set along  [expr {abs($pin_y - $feed_y)}]
+  set spans  [expr {int(ceil(($across + $along) / double([dbu $::env(SRAM_CLOCK_SPAN)])))}]
+  set driver $feed
+  for {set step 1} {$step < $spans} {incr step} {
+    set way [expr {($across + $along) * $step / double($spans)}]
+    if {$way <= $across} {
+      set x [expr {$feed_x + ($pin_x > $feed_x ? $way : -$way)}]
+      set y $feed_y
+    } else {
+      set x $pin_x
+      set y [expr {$feed_y + ($pin_y > $feed_y ? 1 : -1) * ($way - $across)}]
+    }
+    set repeater [odb::dbInst_create $block $buffer_master "sram_repeater_${branch}_$step"]
+    place_buffer $repeater $x $y
+    set next_net [odb::dbNet_create $block "sram_span_${branch}_$step"]
+    $next_net setSigType CLOCK
+    set out [$driver findITerm Y]
+    set span_net [$out getNet]
+    [$buffer findITerm A] disconnect
+    [$repeater findITerm A] connect $span_net
+    [$repeater findITerm Y] connect $next_net
+    [$buffer findITerm A] connect $next_net
+    set_dont_touch [get_cells [$repeater getName]]
+    set driver $repeater
+  }
+  estimate_parasitics -placement
+
   set sram_arrival [mean_arrival $iterms]
   puts [format "cts: %s on %s (%.1f ps), clock %.1f ps, %.1f ps ahead, %.0f ps wanted" \
       $macro_name [$tap getName] $tap_arrival $sram_arrival \
@@ -212,6 +245,9 @@ dict for {branch pins} $groups {
   }
   foreach name [list [$net getName] [$feed_net getName]] {
     set_dont_touch [get_nets $name]
+  }
+  for {set step 1} {$step < $spans} {incr step} {
+    set_dont_touch [get_nets sram_span_${branch}_$step]
   }
 }
 global_connect

@@ -13,7 +13,10 @@ export FLOW_COMMON     = $(abspath $(LEVEL_DIR)/../common)
 # Libraries
 # ----------------------------------------------------------------------------
 
-export ASAP7_USE_VT = LVT RVT
+# Synthesis maps to LVT and RVT only. The layout's repairs may also take
+# SLVT, and the routed database's ECO swaps the cells of paths still short
+# to it. The cell check holds SLVT to 28% of the cells.
+export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
 
@@ -111,6 +114,7 @@ export SRAM_CLOCK_LEAD          = 50
 export SRAM_CLOCK_LEAD_BY_MACRO = *sram_tag* 0
 export SRAM_CLOCK_BUFFER        = BUFx12_ASAP7_75t_L
 export SRAM_TAP_RADIUS          = 300
+export SRAM_CLOCK_SPAN          = 60
 export SKIP_CTS_REPAIR_TIMING   = 1
 export PRE_CTS_TCL              = $(FLOW_COMMON)/cts_sram_detach.tcl
 export POST_CTS_TCL             = $(FLOW_COMMON)/cts_repair.tcl
@@ -121,9 +125,16 @@ export CLOCK_SDC_FILE          := $(SDC_FILE)
 # ----------------------------------------------------------------------------
 # Hold and slew are repaired to the tighter uncertainty and transition of
 # revision B0 from the tree on, so that the ECO has little left to change.
+# Setup is repaired with 20 ps in hand before routing. The routed database
+# gets one more repair against extracted parasitics (ECO_*), with its
+# margins on top of the B0 hold uncertainty.
 
 export REPAIR_HOLD_UNCERTAINTY = 10
 export REPAIR_MAX_TRANSITION   = 110
+export SETUP_SLACK_MARGIN      = 20
+export ECO_SETUP_MARGIN        = 5
+export ECO_HOLD_MARGIN         = 2
+export ECO_SWAP_ROUNDS         = 10
 export HOLD_DELAY_CELLS        = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* \
                                  HB4xp67_ASAP7_75t_*
 export SKIP_REPORT_METRICS     = 1
