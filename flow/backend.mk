@@ -100,7 +100,7 @@ views-llc_bank: $(BANK_VIEWS)/llc_bank.lef
 # Scan shift simulation
 # ----------------------------------------------------------------------------
 # The kit ships cell models of one flavour only. Run-time copies give the
-# other flavour's names, and the flops' outputs a 10 ps delay, so that a
+# other flavours' names, and the flops' outputs a 10 ps delay, so that a
 # zero-delay clock tree cannot race the data along a chain.
 
 SCAN_NETLIST ?= $(BANK_FINAL)/llc_bank.v
@@ -114,10 +114,12 @@ $(BANK_SCAN)/cells.f: $(SCAN_CELLS)
 	  name=$$(basename $$model .v); \
 	  sed 's/buf (QN, int_fwire_IQN)/buf #0.01 (QN, int_fwire_IQN)/' $$model \
 	    > $(BANK_SCAN)/cells/$$name.v; \
-	  sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' \
-	    $(BANK_SCAN)/cells/$$name.v > $(BANK_SCAN)/cells/$${name}_L.v; \
 	  echo $(abspath $(BANK_SCAN))/cells/$$name.v >> $@; \
-	  echo $(abspath $(BANK_SCAN))/cells/$${name}_L.v >> $@; \
+	  for flavour in L SL; do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" \
+	      $(BANK_SCAN)/cells/$$name.v > $(BANK_SCAN)/cells/$${name}_$$flavour.v; \
+	    echo $(abspath $(BANK_SCAN))/cells/$${name}_$$flavour.v >> $@; \
+	  done; \
 	done
 
 # $(1) netlist, $(2) log

@@ -103,7 +103,8 @@ IMAGE_SIZE  ?= 900
 ASAP7_LEF   := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS   := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
                $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-               $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
+               $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+               $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 
 llc_bank_IMAGE_LEFS  := $(CELL_LEFS) \
                         $(foreach m,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(ASAP7_LEF)/$(m).lef)
