@@ -110,3 +110,18 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 017-llc_slice-B,placement,-0.487,-217.188,,,,,
 017-llc_slice-B-cts,clock tree,-0.725,-624.222,0.0039,,,16140.9,121305
 017-llc_slice-B-grt,global route,,,,1364348,,,
+019-llc_bank-A-cts,clock tree,-0.014,-0.370,0.0011,,,5210.0,34671
+019-llc_bank-A-grt,global route,-0.026,-0.856,-0.0051,10,,5363.5,36328
+019-llc_bank-A,route,-0.011,-0.026,0.0001,,2,5363.5,36328
+019-llc_bank-B-cts,clock tree,-0.112,-4.075,0.0022,,,5044.5,34338
+019-llc_bank-C-cts,clock tree,-0.046,-1.981,0.0055,,,4860.9,32999
+019-llc_bank-C-grt,global route,-0.045,-2.649,0.0059,,,4973.4,34450
+019-llc_bank-D-cts,clock tree,-0.016,-0.610,0.0055,,,4830.5,32777
+019-llc_bank-D-grt,global route,-0.020,-1.138,0.0021,,,4936.7,34154
+019-llc_bank-D,route,-0.003,-0.005,-0.0025,,0,4936.7,34154
+019-llc_bank-E-cts,clock tree,-0.013,-0.417,0.0001,,,4888.5,33351
+019-llc_bank-E-grt,global route,-0.025,-1.100,0.0009,,,4981.7,34576
+019-llc_bank-E,route,-0.000,-0.000,-0.0073,,0,4981.7,34576
+019-llc_bank-F-cts,clock tree,0.015,0.000,0.0019,,,4810.6,32448
+019-llc_bank-F-grt,global route,0.010,0.000,0.0005,,,4984.1,34665
+019-llc_bank,route,0.007,0.000,-0.0037,,0,5007.4,35116
