@@ -46,8 +46,12 @@ $(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb
 	$(llc_bank_ORFS) do-5_1_grt
 	$(call bank_stage_report,5_1_grt,5_1_grt.odb,5_1_grt.sdc,global_routing)
 
-$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb
+# The routed database gets a timing ECO against extracted parasitics before
+# fill, and keeps its first state as 5_route_pre_eco.odb.
+$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb flow/common/eco_route.tcl
 	$(llc_bank_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(BANK_RESULTS)/5_route.odb $(BANK_RESULTS)/5_route_pre_eco.odb
+	$(llc_bank_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Metal fill, the final database and netlist, then the flow's GDS merge
 $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/5_route.odb
@@ -96,7 +100,7 @@ views-llc_bank: $(BANK_VIEWS)/llc_bank.lef
 # Scan shift simulation
 # ----------------------------------------------------------------------------
 # The kit ships cell models of one flavour only. Run-time copies give the
-# other flavour's names, and the flops' outputs a 10 ps delay, so that a
+# other flavours' names, and the flops' outputs a 10 ps delay, so that a
 # zero-delay clock tree cannot race the data along a chain.
 
 SCAN_NETLIST ?= $(BANK_FINAL)/llc_bank.v
@@ -110,10 +114,12 @@ $(BANK_SCAN)/cells.f: $(SCAN_CELLS)
 	  name=$$(basename $$model .v); \
 	  sed 's/buf (QN, int_fwire_IQN)/buf #0.01 (QN, int_fwire_IQN)/' $$model \
 	    > $(BANK_SCAN)/cells/$$name.v; \
-	  sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' \
-	    $(BANK_SCAN)/cells/$$name.v > $(BANK_SCAN)/cells/$${name}_L.v; \
 	  echo $(abspath $(BANK_SCAN))/cells/$$name.v >> $@; \
-	  echo $(abspath $(BANK_SCAN))/cells/$${name}_L.v >> $@; \
+	  for flavour in L SL; do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" \
+	      $(BANK_SCAN)/cells/$$name.v > $(BANK_SCAN)/cells/$${name}_$$flavour.v; \
+	    echo $(abspath $(BANK_SCAN))/cells/$${name}_$$flavour.v >> $@; \
+	  done; \
 	done
 
 # $(1) netlist, $(2) log

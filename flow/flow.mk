@@ -34,7 +34,7 @@ $(1)_ORFS     = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$($(1)_WORK) \
                 SDC_FILE=$$(abspath $$($(1)_SDC)) NUM_CORES=$$(THREADS) $$(PNR_VARS) $$($(1)_EXTRA)
 
-$$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_INPUTS)
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_INPUTS) $$(STAMPS)/scripts-$(1)
 	mkdir -p $$($(1)_RESULTS)
 	cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v
 	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
@@ -103,7 +103,8 @@ IMAGE_SIZE  ?= 900
 ASAP7_LEF   := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS   := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
                $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-               $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
+               $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+               $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 
 llc_bank_IMAGE_LEFS  := $(CELL_LEFS) \
                         $(foreach m,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(ASAP7_LEF)/$(m).lef)
