@@ -105,3 +105,29 @@ ci-early: def-llc_bank synth-llc_slice | ci-function-llc_slice
 	  --out $(SIGNOFF_OUT)/ci-llc_bank-early
 	$(SIGNOFF) run signoff/llc_slice.toml -j $(SIGNOFF_THREADS) --early $(BUILD)/llc_slice/synth/llc_slice.v \
 	  --out $(SIGNOFF_OUT)/ci-llc_slice-early
+
+# ============================================================================
+# Whole sign-off
+# ============================================================================
+# Every level from a clean checkout to GDS, the sign-off command on each,
+# and the project's own checks of what the command does not measure. The
+# bank's checks read its final database and extracted parasitics. The top
+# comes last, on the bank's routed views.
+
+BANK_FINAL_ODB  := $(BANK_RESULTS)/6_final.odb
+BANK_FINAL_SPEF := $(BANK_RESULTS)/6_final_backend.spef
+
+.PHONY: signoff signoff-own-llc_bank signoff-llc_slice
+
+signoff: signoff-llc_bank signoff-own-llc_bank signoff-llc_slice
+
+signoff-own-llc_bank: final-llc_bank
+	$(MAKE) check-floorplan-llc_bank check-floorplan-test
+	$(MAKE) check-cells-llc_bank check-cells-test CELLS_STAGE=6_final
+	$(MAKE) scan-sim-llc_bank scan-sim-llc_bank-broken
+	$(MAKE) check-insertion check-insertion-test INSERTION_ODB=$(BANK_FINAL_ODB) \
+	  INSERTION_PARASITICS=$(abspath $(BANK_FINAL_SPEF))
+	$(MAKE) reset-x reset-x-test
+
+signoff-llc_slice: final-llc_slice
+	$(SIGNOFF) run signoff/llc_slice.toml --out $(SIGNOFF_OUT)/llc_slice -j $(THREADS)

@@ -74,4 +74,38 @@ first reset edge. The sign-off figures of F are in section 4.
 4. Sign-off of F
 ================
 
+The whole sign-off run of F (``signoff run signoff/llc_bank.toml
+--record``, 8 threads, 39 minutes) passed 26 checks and failed one::
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  gatesim      0 of 24 items passed
+           fail synth/test=workload: fails from seed1, seed2, seed3, ones:
+           BENCH FAIL cycle 1: mem_fill_ready high before the memory reset handshake
+   SIGNOFF FAIL llc_bank (not signed off): 26 passed; failed: gatesim
+
+Its figures: setup slack +8.6 ps, hold slack +5.1 ps, static IR drop
+0.41% (2.89 mV) against 1.0%, power 84.8 mW, 326,940 um of wire. They are
+in ``runs/signoff.csv``, which the command writes. Paths that touch the
+SRAMs and the IR drop rest on the SRAMs' typical-only views and their
+stated power, so they are estimates.
+
+The gate-level simulation starts every register at random values or all
+ones, and the testbench checked the memory port before the first reset
+edge, which the interface did not define. The interface now states that
+outputs are undefined until each domain's first reset edge, and the RTL's
+own checks wait for it. The testbench change and the repeat run of this
+check are in section 5.
+
+The shift simulation through the four chains of the routed netlist
+(``make scan-sim-llc_bank``) passed: chains of 1,645, 1,645, 1,645 and
+1,646 flops, 6,581 in all, 400 bits checked on each. The copy with its
+thousandth scan input tied low was refused.
+
+5. Gate-level simulation after the testbench change
+===================================================
+
 PENDING

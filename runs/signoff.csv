@@ -1,0 +1,14 @@
+name,figure,value
+llc_bank,bench_cycles_per_line,2
+llc_bank,cell_area_um2,5007.79
+llc_bank,core_area_um2,30264.4
+llc_bank,die_area_um2,31457
+llc_bank,excepted_endpoints,0
+llc_bank,exceptions,2
+llc_bank,hold_slack_ns,0.005148
+llc_bank,period_ns,0.909
+llc_bank,power_mw,84.8413
+llc_bank,setup_slack_ns,0.008599
+llc_bank,synth_cells,22480
+llc_bank,timed_endpoints,30590
+llc_bank,wire_length_um,326940
