@@ -278,15 +278,16 @@ module llc_tb;
   // Reset tracking
   // ==========================================================================
 
-  bit [1:0] core_sync         = 0;
-  bit       core_flop         = 0;
-  bit [7:0] reg_rst_seen      = 0;
+  bit [2:0] core_samples      = '1;
+  bit [2:0] reg_samples       = '1;
   bit       core_in_reset     = 0;
   bit       reg_in_reset      = 0;
   bit       core_first_edge   = 0;
   bit       reg_first_edge    = 0;
   bit       core_quiet        = 0;
   bit       reg_quiet         = 0;
+  bit       core_up           = 0;
+  bit       reg_up            = 0;
   longint   sweep_until       = 1 << 30;
   bit       port_up           = 0;
   bit       sync_pending      = 1;
@@ -294,20 +295,21 @@ module llc_tb;
   longint   sync_deadline     = 0;
   int       ready_parity      = -1;
 
-  // The core reset passes two flops on reg_clk and one on clk, so core
-  // edge k is a reset edge when that clk flop held 0 before it. The register
-  // reset passes two flops on reg_clk. Outputs may still complete a transfer
-  // at the first reset edge, so the bench drops its state at the end of it.
+  // Reset edges follow the table under Clocks and resets in the slice
+  // interface. Each reset input is sampled at reg_clk edges, newest in bit 0.
+  // The clk edge at reg_clk edge n and the one after it are core reset edges
+  // when rst_n was low at reg_clk edge n-2, and the register domain takes the
+  // same rule at reg_clk edges alone. An input counts as high before its
+  // first sample, so after power-up the first reset edge is reg_clk edge e+2.
   function automatic void track_core_reset();
     bit was_in_reset;
     was_in_reset    = core_in_reset;
-    core_in_reset   = !core_flop;
-    core_flop       = core_sync[1];
-    if (!reg_clk) core_sync = {core_sync[0], rst_n};
+    if (!reg_clk) core_samples = {core_samples[1:0], rst_n};
+    core_in_reset   = !core_samples[2];
     core_first_edge = core_in_reset && !was_in_reset;
     core_quiet      = core_in_reset && !core_first_edge;
     if (core_in_reset) port_up = 0;
-    if (core_in_reset && core_flop) begin
+    if (core_in_reset && reg_clk && core_samples[1]) begin
       if (trace) $display("%0d last core reset edge", cyc);
       sweep_until   = cyc + 120;
       sync_deadline = cyc + 300;
@@ -340,9 +342,9 @@ module llc_tb;
 
   function automatic void track_reg_reset();
     bit was_in_reset;
-    reg_rst_seen = {reg_rst_seen[6:0], reg_rst_n};
-    was_in_reset = reg_in_reset;
-    reg_in_reset   = !reg_rst_seen[2];
+    reg_samples    = {reg_samples[1:0], reg_rst_n};
+    was_in_reset   = reg_in_reset;
+    reg_in_reset   = !reg_samples[2];
     reg_first_edge = reg_in_reset && !was_in_reset;
     reg_quiet      = reg_in_reset && !reg_first_edge;
   endfunction
@@ -1241,20 +1243,28 @@ module llc_tb;
     scan_in        = 0;
   endfunction
 
+  // Outputs are not defined before the first reset edge of the logic behind
+  // them, which loads the first defined values, so a domain's checks start
+  // with the cycle after that edge. The register port's readies are behind
+  // both domains.
   function automatic void sample_edge();
     cyc++;
     track_core_reset();
     if (!reg_clk) track_reg_reset();
-    if (cyc > 3) check_reset_outputs();
-    sample_request();
-    sample_response();
-    sample_snoop();
-    sample_memory();
-    if (!reg_clk && cyc > 8) sample_csr();
+    if (core_up) begin
+      check_reset_outputs();
+      sample_request();
+      sample_response();
+      sample_snoop();
+      sample_memory();
+    end
+    if (!reg_clk && reg_up && core_up) sample_csr();
     sample_xbus();
     watchdog();
     if (core_first_edge) core_reset_begins();
     if (!reg_clk && reg_first_edge) csr_reset_begins();
+    if (core_first_edge) core_up = 1;
+    if (!reg_clk && reg_first_edge) reg_up = 1;
   endfunction
 
   function automatic void drive_inputs();
@@ -1266,6 +1276,30 @@ module llc_tb;
     drive_memory();
     drive_csr();
     drive_xbus();
+    hold_off_transfers();
+  endfunction
+
+  // No transfer on a port before the first reset edge of its domain
+  function automatic void hold_off_transfers();
+    if (!core_up) begin
+      req_valid      = 0;
+      rsp_ready      = 0;
+      snp_valid      = 0;
+      snp_rsp_ready  = 0;
+      mem_rd_ready   = 0;
+      mem_fill_valid = 0;
+      mem_wb_ready   = 0;
+      mem_sync_ready = 0;
+    end
+    if (!(core_up && reg_up)) begin
+      csr_awvalid = 0;
+      csr_wvalid  = 0;
+      csr_arvalid = 0;
+    end
+    if (!reg_up) begin
+      csr_bready = 0;
+      csr_rready = 0;
+    end
   endfunction
 
   function automatic void watchdog();
