@@ -136,3 +136,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 019-llc_bank-F-cts,clock tree,0.015,0.000,0.0019,,,4810.6,32448
 019-llc_bank-F-grt,global route,0.010,0.000,0.0005,,,4984.1,34665
 019-llc_bank,route,0.007,0.000,-0.0037,,0,5007.4,35116
+020-llc_slice-1,placement,-0.872,-275.204,,,,15675.1,43333
+020-llc_slice-2,placement,-0.771,-763.390,,,,15061.2,43333
+020-llc_slice-3,placement,-0.352,-196.342,,,,14900.0,44799
+020-llc_slice-4,placement,-0.537,-373.658,,,,14880.5,44971
+020-llc_slice,placement,-0.352,-196.342,,,,14900.0,44799
