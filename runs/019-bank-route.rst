@@ -108,4 +108,32 @@ thousandth scan input tied low was refused.
 5. Gate-level simulation after the testbench change
 ===================================================
 
-PENDING
+With the testbench holding its checks and transfers until each domain's
+first reset edge, the gate-level simulation passes 24 of 24 items (12 runs
+on the synthesized and the routed netlist, each from three random starts
+and all ones). A second whole run on the same layout, on commit 3f48de4,
+then signed the bank off::
+
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS llc_bank: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+Its figures equal those of section 4. The project's own checks on the
+final database (``make signoff-own-llc_bank``) gave:
+
+=====================================  =========================================
+Check                                  Result
+=====================================  =========================================
+floorplan (placed bank)                passes, utilization 28.6% open
+cells (final database)                 SLVT 7.81%, hold buffers 7.34% of area
+scan shift (routed netlist)            passes, broken chain refused
+insertion delay at port registers      slow 248.1 ps (243.5 to 252.4),
+                                       fast 141.1 ps (135.2 to 144.3)
+four-state reset bench                 passes, run without reset refused
+=====================================  =========================================
+
+Each check's negative test failed as it must. Flat timing across the
+levels was not run on routed parasitics, because the top is not routed.
