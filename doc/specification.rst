@@ -964,6 +964,27 @@ half again the 200 ps first assumed, and the top's offset must use the
 routed figure. Where an SRAM clock is less than 50 ps ahead, the hold
 repair after the tree covers the rest.
 
+On the routed bank of run 019 the data macros' clock pins lie at the top
+of their 84 um channels, up to 150 um from the register tree. Each SRAM
+buffer is then fed by a second buffer beside the chosen tree net's driver,
+with repeaters every 60 um, and the 50 ps lead is not reached from the
+south-edge clock port: the SRAMs are clocked within about 15 ps of the
+registers, one check-bit macro 41 ps after them. The tag macro is clocked
+with the registers on purpose, because its address comes from the lookup
+port, whose budget an early clock would cut. Hold repair, which may use
+the HB delay cells, covers the macros' 50 ps hold time. The figures of
+the routed bank are listed in the following table.
+
+=======================================  ====================
+Figure                                   Run 019
+=======================================  ====================
+port-register clock latency, slow        243.5 to 252.4 ps
+port-register clock latency, fast        135.2 to 144.3 ps
+hold buffers                             5,454, 7.35% of area
+SLVT cells                               7.81%
+setup and hold slack at sign-off         +8.6 and +5.1 ps
+=======================================  ====================
+
 Top tree as built
 -----------------
 
