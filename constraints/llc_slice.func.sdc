@@ -69,11 +69,11 @@ foreach {prefix clock budget} $budgets {
 # Scan ports
 # ----------------------------------------------------------------------------
 # Idle in functional mode and timed at half the core period, each against
-# its chain's clock. Chains 0 to 41 shift on core_clk, chain 42 on reg_clk.
+# its chain's clock. Chains 0 to 46 shift on core_clk, chain 47 on reg_clk.
 
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 0} {$chain < 42} {incr chain} {
+for {set chain 0} {$chain < 47} {incr chain} {
     lappend core_scan_in  {*}[get_ports scan_in\[$chain\]]
     lappend core_scan_out {*}[get_ports scan_out\[$chain\]]
 }
@@ -83,10 +83,10 @@ set_input_delay  {*}$arrival(core_clk) -min 0   $core_scan_in
 set_output_delay {*}$arrival(core_clk) -max 455 $core_scan_out
 set_output_delay {*}$arrival(core_clk) -min 0   $core_scan_out
 
-set_input_delay  {*}$arrival(reg_clk)  -max 455 [get_ports {scan_in[42]}]
-set_input_delay  {*}$arrival(reg_clk)  -min 0   [get_ports {scan_in[42]}]
-set_output_delay {*}$arrival(reg_clk)  -max 455 [get_ports {scan_out[42]}]
-set_output_delay {*}$arrival(reg_clk)  -min 0   [get_ports {scan_out[42]}]
+set_input_delay  {*}$arrival(reg_clk)  -max 455 [get_ports {scan_in[47]}]
+set_input_delay  {*}$arrival(reg_clk)  -min 0   [get_ports {scan_in[47]}]
+set_output_delay {*}$arrival(reg_clk)  -max 455 [get_ports {scan_out[47]}]
+set_output_delay {*}$arrival(reg_clk)  -min 0   [get_ports {scan_out[47]}]
 
 # ----------------------------------------------------------------------------
 # Chip resets

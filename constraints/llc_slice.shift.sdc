@@ -44,11 +44,11 @@ set arrival(reg_clk)  [at_mean_arrival reg_clk]
 # Ports
 # ----------------------------------------------------------------------------
 # Every port takes 40% of the shift period outside. The register port and
-# chain 42 belong to reg_clk, all other ports to core_clk.
+# chain 47 belong to reg_clk, all other ports to core_clk.
 
-set reg_ports  [get_ports {csr_* scan_in[42] scan_out[42]}]
+set reg_ports  [get_ports {csr_* scan_in[47] scan_out[47]}]
 set core_ports [get_ports {req_* rsp_* snp_* mem_* xbus_* scan_in[*] scan_out[*]}]
-set core_ports [delete_from_list $core_ports [get_ports {scan_in[42] scan_out[42]}]]
+set core_ports [delete_from_list $core_ports [get_ports {scan_in[47] scan_out[47]}]]
 
 set_input_delay  {*}$arrival(core_clk) -max 4000 [get_ports $core_ports -filter "direction == input"]
 set_input_delay  {*}$arrival(core_clk) -min 0    [get_ports $core_ports -filter "direction == input"]

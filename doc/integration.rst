@@ -187,7 +187,7 @@ SDC              ``func`` and ``shift`` modes          ``func`` and ``shift`` mo
 
 The slice's supply pins are its M7 straps, and its static drop share of
 2.0% assumes feed points where the chip's M8 straps cross them. The scan
-chains (43 in all) are stitched in the placed netlist. Chain 42 is clocked
+chains (48 in all) are stitched in the placed netlist. Chain 47 is clocked
 by ``reg_clk``, and the other chains by ``clk``.
 
 

@@ -415,12 +415,12 @@ The scan ports are listed in the following table.
 Port            Dir    Width  Meaning
 ==============  =====  =====  ================================================
 ``scan_en``     in     1      shift enable, 0 in functional mode
-``scan_in``     in     43     chain inputs
-``scan_out``    out    43     chain outputs
+``scan_in``     in     48     chain inputs
+``scan_out``    out    48     chain outputs
 ==============  =====  =====  ================================================
 
 Chains 0 to 31 are the bank chains (bank ``b`` uses chains ``4b`` to
-``4b+3``), chains 32 to 41 are the top's core-domain chains and chain 42 is
+``4b+3``), chains 32 to 46 are the top's core-domain chains and chain 47 is
 the register-domain chain. Shift runs at 100 MHz on both clocks. In the RTL
 ``scan_out`` is tied to 0, and the chains exist only in the placed netlist.
 ``scan_en`` must be 0 in functional mode.

@@ -1150,10 +1150,10 @@ period), with a minimum of 0 ps.
 Scan
 ====
 
-Each bank has four chains and the top has ten core-domain chains and one
+Each bank has four chains and the top has fifteen core-domain chains and one
 register-domain chain. The scan ports of the top map them as chains 0 to
-31 for the banks (bank ``b`` on ``4b`` to ``4b+3``), 32 to 41 for the top's
-core domain and 42 for the register domain.
+31 for the banks (bank ``b`` on ``4b`` to ``4b+3``), 32 to 46 for the top's
+core domain and 47 for the register domain.
 
 Flops are swapped for scan flops after the floorplan. None of them has an
 asynchronous reset, which the synchronous resets of the design allow.
@@ -1166,10 +1166,10 @@ In the bank each chain takes one data column, climbs the west half of it
 and comes down the east half, so both ends lie at the south edge. The
 chains hold 1,645, 1,645, 1,645 and 1,646 of the bank's 6,581 flops
 (run 008), and ``scan_en`` reaches its 6,595 loads through a buffer tree.
-The top's chains were planned at under about 1,100 flops each. Stitched
-in run 017, the ten core-domain chains hold 1,588 or 1,589 of the top's
-15,888 core flops and the register-domain chain 93, because the top has
-ten core-domain ports. Fifteen would keep each chain under 1,100.
+The top's chains are planned at under about 1,100 flops each. With ten
+core-domain ports, run 017 stitched 1,588 or 1,589 of the top's 15,888
+core flops into each chain, so the top now has fifteen core-domain ports,
+which give chains of about 1,060 flops at that count.
 
 
 Revision B0

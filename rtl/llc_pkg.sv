@@ -26,7 +26,7 @@ package llc_pkg;
 
   // Scan ports
   localparam int SCAN_BANK     = 4;
-  localparam int SCAN_TOP_CORE = 10;
+  localparam int SCAN_TOP_CORE = 15;
   localparam int SCAN_PORTS    = BANKS * SCAN_BANK + SCAN_TOP_CORE + 1;
 
   // Register port

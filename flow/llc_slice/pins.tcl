@@ -75,7 +75,7 @@ lappend placed {*}[place_groups_on_edge bottom $scan_to(1) $scan_from(2) {
 }]
 
 set top_scan {scan_en}
-for {set bit 32} {$bit < 43} {incr bit} {
+for {set bit 32} {$bit < 48} {incr bit} {
   lappend top_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
 lappend placed {*}[place_pins_at bottom $scan_to(2) [expr {$scan_from(3) - 2}] scan_top $top_scan]

@@ -11,7 +11,7 @@
 module scan_shift_tb;
 
   localparam int FIRST      = 32;
-  localparam int CHAINS     = 11;
+  localparam int CHAINS     = 16;
   localparam int PORTS      = FIRST + CHAINS;
   localparam int MAX_LENGTH = 2500;
   localparam int CHECKED    = 400;
