@@ -99,8 +99,8 @@ module llc_tb;
   logic [511:0] xbus_out_data;
 
   logic         scan_en;
-  logic [42:0]  scan_in;
-  logic [42:0]  scan_out;
+  logic [47:0]  scan_in;
+  logic [47:0]  scan_out;
 
   llc_slice dut (
     .clk            (clk),
