@@ -55,6 +55,17 @@ export SKIP_REPORT_METRICS     = 1
 
 export MIN_CLK_ROUTING_LAYER = M4
 
+# TOP_ROUTE_PASS=first takes a layout whose global route overflows on to
+# the end of the flow, for a first sign-off run: the congested guides are
+# kept, and the detailed router stops after its first pass with whatever
+# faults are left. The result is only for finding the misses of the other
+# checks, never for a release.
+ifeq ($(TOP_ROUTE_PASS),first)
+export GENERATE_ARTIFACTS_ON_FAILURE = 1
+export DETAILED_ROUTE_END_ITERATION  = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
+endif
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
