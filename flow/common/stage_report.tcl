@@ -21,10 +21,16 @@ switch $::env(STAGE_PARASITICS) {
     estimate_parasitics -placement
   }
   global_routing {
-    if {![grt::have_routes]} {
+    if {[grt::have_routes]} {
+      estimate_parasitics -global_routing
+    } elseif {[env_var_equals GENERATE_ARTIFACTS_ON_FAILURE 1]} {
+      # A first pass saved an overflowing route without its wires
+      set ::env(STAGE_PARASITICS) "placement, the global route overflowed"
+      estimate_parasitics -placement
+    } else {
       global_route
+      estimate_parasitics -global_routing
     }
-    estimate_parasitics -global_routing
   }
   extracted {
     define_process_corner -ext_model_index 0 X

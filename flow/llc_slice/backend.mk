@@ -64,6 +64,7 @@ ifeq ($(TOP_ROUTE_PASS),first)
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
 export DETAILED_ROUTE_END_ITERATION  = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
+export PRE_DETAIL_ROUTE_TCL          = $(FLOW_COMMON)/first_pass_route.tcl
 endif
 
 # ----------------------------------------------------------------------------
