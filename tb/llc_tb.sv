@@ -2494,6 +2494,15 @@ module llc_tb;
   // car: cache-as-RAM enable, accesses and partial teardown
   // ==========================================================================
 
+  // Set and bank bits of a set that no line of the run maps to
+  function automatic addr_t untouched_set();
+    bit used [512];
+    foreach (model.touched[addr]) used[addr[8:0]] = 1;
+    for (int index = 511; index >= 0; index--) if (!used[index]) return addr_t'(index);
+    fail("bench: every set of every bank was used");
+    return 0;
+  endfunction
+
   task automatic test_car();
     addr_t lines [$];
     addr_t held;
@@ -2506,6 +2515,7 @@ module llc_tb;
     addr_t window_pending;
     addr_t firmware [$];
     addr_t addr;
+    addr_t quiet_set;
     bit [31:0] value;
 
     cycle_limit = 50000;
@@ -2686,6 +2696,46 @@ module llc_tb;
       csr_expect(CSR_CAR_STATE, 32'hFF_FFFF, 32'h80, "locked way");
       car_teardown(8'h00);
     end
+
+    // An enable of way 2 alone while a miss of an ordinary line holds way 2.
+    // The fill is held for longer than a whole enable takes, and the
+    // sequence must wait for it throughout. The set is one the run has not
+    // used, so two fills take ways 0 and 1.
+    quiet_set = untouched_set();
+    send_read(fresh_line(quiet_set[8:3], quiet_set[2:0]));
+    send_read(fresh_line(quiet_set[8:3], quiet_set[2:0]));
+    wait_idle();
+    way2_pending = fresh_line(quiet_set[8:3], quiet_set[2:0]);
+    fill_hold_line[way2_pending] = 1;
+    send_read(way2_pending);
+    wait_memory_read(way2_pending);
+    step(20);
+    car_transition = 1;
+    model.car_enable_start(8'h04);
+    csr_write(CSR_CAR_WAYS, 32'h04);
+    for (int poll_index = 0; poll_index < 50; poll_index++) begin
+      step(40);
+      csr_read(CSR_STATUS, value);
+      if (value[2:1] != 2'b01) begin
+        fail($sformatf("enable of way 2 left its wait with the fill of %s held (STATUS %08h)",
+                       hex_addr(way2_pending), value));
+        break;
+      end
+    end
+    csr_expect(CSR_CAR_STATE, 32'hFF_FFFF, 32'h00_0400, "way 2 lock-pending while a miss holds it");
+    release_fill(way2_pending);
+    wait_fill_delivered(way2_pending);
+    flush_only = 1;
+    poll(CSR_STATUS, 32'h6, 32'h4, "enable of way 2 after its fill");
+    check_flush_finished("enable of way 2");
+    model.car_enable_done();
+    flush_only     = 0;
+    car_transition = 0;
+    csr_expect(CSR_CAR_STATE, 32'hFF_FFFF, 32'h04, "way 2 locked");
+    send_read(window_addr(2, quiet_set[8:3], quiet_set[2:0]));
+    send_read(way2_pending);
+    wait_idle();
+    car_teardown(8'h00);
     final_check();
   endtask
 
