@@ -16,7 +16,7 @@ $(TB_BUILD)/llc_tb: $(TB_SOURCES) tb/tb.mk
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	  --Mdir $(TB_BUILD)/obj -o ../llc_tb $(TB_SOURCES) $(TB_CELLS)
 
-.PHONY: bench-build bench-local bench-all
+.PHONY: bench-build bench-local bench-all bench-ecc
 bench-build: $(TB_BUILD)/llc_tb
 
 bench-local: $(TB_BUILD)/llc_tb
@@ -32,3 +32,21 @@ bench-all: $(TB_BUILD)/llc_tb
 	  printf '%-14s %-4s %s\n' $$test $$seed "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1)"; \
 	done; \
 	echo "wall time $$(echo "$$(date +%s.%N) - $$start" | bc) s"
+
+# ----------------------------------------------------------------------------
+# SEC-DED code at every bit position
+# ----------------------------------------------------------------------------
+# The slice's ports reach only the injected bits of word 0, so the encoder
+# and decoder are checked on their own for every single and many double
+# errors.
+
+ECC_TB_SOURCES := rtl/llc_ecc_enc.sv rtl/llc_ecc_dec.sv tb/llc_ecc_tb.sv
+
+$(TB_BUILD)/llc_ecc_tb: $(ECC_TB_SOURCES) tb/tb.mk
+	mkdir -p $(TB_BUILD)
+	verilator --binary --timing -j $(THREADS) --top-module llc_ecc_tb -Wno-fatal -Wno-lint -Wno-style \
+	  --Mdir $(TB_BUILD)/ecc_obj -o ../llc_ecc_tb $(ECC_TB_SOURCES)
+
+bench-ecc: $(TB_BUILD)/llc_ecc_tb
+	set -o pipefail; $(TB_BUILD)/llc_ecc_tb | tee $(TB_BUILD)/ecc.log
+	grep -q '^BENCH PASS$$' $(TB_BUILD)/ecc.log
