@@ -3205,9 +3205,83 @@ module llc_tb;
     csr_write(CSR_ERR_PARITY, 0);
   endtask
 
+  // Both counters past 1024, then the uncorrectable count to saturation.
+  // Each bank holds one line with a single error and one with a double
+  // error in word 0, and each read of them counts once. The error events of
+  // a beat 0 and the register reads each come at one core clock phase only,
+  // so a fault in the counter's upper bits can stay hidden until the count
+  // saturates.
+  task automatic count_to_saturation();
+    addr_t single_lines [$];
+    addr_t double_lines [$];
+
+    for (int bank = 0; bank < 8; bank++) begin
+      addr_t lines [$];
+      foreach (loaded[i])
+        if (loaded[i][2:0] == bank && !model.ever_injected.exists(loaded[i])) lines.push_back(loaded[i]);
+      single_lines.push_back(lines[0]);
+      double_lines.push_back(lines[1]);
+    end
+
+    // One armed injection per bank at a time
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int bank = 0; bank < 8; bank++) csr_write(CSR_INJECT, {26'h0, 2'(kind), 1'b0, 3'(bank)});
+      step(12);
+      for (int bank = 0; bank < 8; bank++) begin
+        addr_t addr;
+        addr = kind == 0 ? single_lines[bank] : double_lines[bank];
+        model.injection_kind[addr] = kind == 0 ? ERROR_SINGLE : ERROR_DOUBLE;
+        send_write(addr, model.rand_line());
+      end
+      wait_idle();
+      step(16);
+    end
+
+    csr_write(CSR_ERR_CORR, 0);
+    csr_write(CSR_ERR_UNCORR, 0);
+    corr_expected   = 0;
+    uncorr_expected = 0;
+
+    // 960 of each, then 1040
+    for (int round = 0; round < 130; round++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        send_read(single_lines[bank]);
+        send_read(double_lines[bank]);
+      end
+      if (request_queue.size() > 24) wait_sent_below(8);
+      if (round == 119 || round == 129) begin
+        wait_idle();
+        step(20);
+        csr_expect(CSR_ERR_CORR, 32'hFFFF_FFFF, corr_expected, "corrected errors of a long read stream");
+        csr_expect(CSR_ERR_UNCORR, 32'hFFFF_FFFF, uncorr_expected, "uncorrectable errors of a long read stream");
+      end
+    end
+    if (corr_expected != 1040 || uncorr_expected != 1040)
+      fail($sformatf("bench: long read stream counted %0d and %0d errors, not 1040", corr_expected, uncorr_expected));
+
+    // 65,600 uncorrectable errors in all
+    for (int round = 0; round < 8070; round++) begin
+      foreach (double_lines[bank]) send_read(double_lines[bank]);
+      if (request_queue.size() > 24) wait_sent_below(8);
+    end
+    wait_idle();
+    step(20);
+    if (uncorr_expected != 65600)
+      fail($sformatf("bench: saturating read stream counted %0d errors, not 65600", uncorr_expected));
+    csr_expect(CSR_ERR_UNCORR, 32'hFFFF_FFFF, 32'hFFFF, "uncorrectable errors saturated");
+    csr_expect(CSR_ERR_CORR, 32'hFFFF_FFFF, corr_expected, "corrected errors beside a saturated counter");
+
+    // Clean copies again
+    foreach (single_lines[i]) send_write(single_lines[i], model.rand_line());
+    foreach (double_lines[i]) send_write(double_lines[i], model.rand_line());
+    wait_idle();
+    csr_write(CSR_ERR_CORR, 0);
+    csr_write(CSR_ERR_UNCORR, 0);
+  endtask
+
   task automatic test_errors();
     addr_t lines [$];
-    cycle_limit = 25000;
+    cycle_limit = 200000;
     start_run();
     load_lines(8, 1, 4, 6, 0);
     error_round();
@@ -3220,6 +3294,7 @@ module llc_tb;
     load_lines(8, 1, 4, 8, 10);
     error_round();
     inject_every_bank();
+    count_to_saturation();
     final_check(0, 0, -1);
   endtask
 
