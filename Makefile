@@ -68,15 +68,15 @@ FORCE:
 # Continuous integration
 # ============================================================================
 # Function at both levels, the bank's layout through placement with its
-# checks and equivalence, the early constraint run of every level, and the
-# four-state reset bench.
+# checks and equivalence, the early constraint run of every level, the
+# four-state reset bench and the SEC-DED code's own bench.
 
 SIGNOFF     ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-function-llc_bank ci-function-llc_slice ci-layout ci-early ci-reset
 
-ci: ci-function ci-layout ci-early ci-reset
+ci: ci-function ci-layout ci-early ci-reset bench-ecc
 
 # Only one sign-off run goes at a time, since runs side by side share its
 # scratch files; the layout steps go beside them.
