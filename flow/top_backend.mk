@@ -78,9 +78,22 @@ $(llc_slice_RESULTS)/5_route.odb: $(llc_slice_RESULTS)/5_1_grt.odb
 # Metal fill, the final database, DEF and netlist, then the GDS merged with
 # the bank's routed GDS, which must exist by then.
 
+# In a first pass (TOP_ROUTE_PASS=first) the extractor refuses the shorted
+# layout. The final database, DEF and netlist are written before the
+# extraction, so the pass goes on from them, and its stage report reads
+# placement parasitics.
+ifeq ($(TOP_ROUTE_PASS),first)
+TOP_FINAL_REPORT     = $(TOP_ORFS) do-6_report || test -s $(llc_slice_RESULTS)/6_final.def
+TOP_FINAL_PARASITICS = placement
+else
+TOP_FINAL_REPORT     = $(TOP_ORFS) do-6_report
+TOP_FINAL_PARASITICS = extracted
+endif
+
 $(llc_slice_RESULTS)/6_final.odb: $(llc_slice_RESULTS)/5_route.odb
-	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(call top_stage_report,6_final,6_final.odb,6_final.sdc,extracted)
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(TOP_FINAL_REPORT)
+	$(call top_stage_report,6_final,6_final.odb,6_final.sdc,$(TOP_FINAL_PARASITICS))
 
 $(TOP_FINAL)/llc_slice.def: $(llc_slice_RESULTS)/6_final.odb
 	mkdir -p $(@D)
