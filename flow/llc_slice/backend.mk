@@ -58,9 +58,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 # TOP_ROUTE_PASS=first takes a layout whose global route overflows on to
 # the end of the flow, for a first sign-off run: the congested guides are
 # kept, and the detailed router stops after its first pass with whatever
-# faults are left. The result is only for finding the misses of the other
-# checks, never for a release.
+# faults are left. The tree's bank pins may stand 35 ps off the views, as
+# they did on the routed bank's views. The result is only for finding the
+# misses of the other checks, never for a release.
 ifeq ($(TOP_ROUTE_PASS),first)
+export BANK_INSERTION_LIMIT          = 35
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
 export DETAILED_ROUTE_END_ITERATION  = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
