@@ -48,6 +48,19 @@ from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "chip resets, taken through two-flop reset synchronizers with synchronous assertion and release"
 
+# Register port bits that the interface leaves unused
+[[allow]]
+what   = "unread_input"
+names  = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]", "csr_wstrb",
+          "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]",
+          "csr_wdata[30]", "csr_wdata[31]"]
+reason = "the register port ignores address bits 1:0 and the byte strobes, and no register holds write data above bit 24 (Skimmia-LLC Slice Interface, section Register port)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["csr_rresp"]
+reason = "every read is answered OKAY (Skimmia-LLC Slice Interface, section Register port)"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
