@@ -1011,6 +1011,15 @@ At the fast corner the bank pins are up to 29 ps short of the view's
 offset, because the top's wires scale less than the bank's buffers, and
 the hold repair covers the difference at the bank's inputs.
 
+The routed bank's views (run 019) give about half that insertion delay,
+149.7 ps slow and 86.5 ps fast, because its registers are reached over
+the routed tree with extracted wires. On them, the tree of run 021 put
+the register latency at 827.7 to 897.9 ps slow (spread 70.2 ps) and the
+bank pins 151.9 to 181.0 ps ahead of the register mean, up to 31.3 ps
+more than the view's offset. The tree's check allows 25 ps, so run 021
+was a first pass with that bound at 35 ps. A tree that holds the bank
+pins to the view within 25 ps with the routed views is still open.
+
 
 Power grid
 ==========
@@ -1168,8 +1177,9 @@ chains hold 1,645, 1,645, 1,645 and 1,646 of the bank's 6,581 flops
 (run 008), and ``scan_en`` reaches its 6,595 loads through a buffer tree.
 The top's chains are planned at under about 1,100 flops each. With ten
 core-domain ports, run 017 stitched 1,588 or 1,589 of the top's 15,888
-core flops into each chain, so the top now has fifteen core-domain ports,
-which give chains of about 1,060 flops at that count.
+core flops into each chain, so the top now has fifteen core-domain ports.
+On them run 021 stitched 1,065 or 1,066 of 15,988 core flops into each
+chain, and 93 into the register-domain chain.
 
 
 Revision B0

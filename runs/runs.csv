@@ -141,3 +141,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 020-llc_slice-3,placement,-0.352,-196.342,,,,14900.0,44799
 020-llc_slice-4,placement,-0.537,-373.658,,,,14880.5,44971
 020-llc_slice,placement,-0.352,-196.342,,,,14900.0,44799
+021-llc_slice-A,placement,-0.501,-246.101,,,,14891.3,45033
+021-llc_slice-B,placement,-0.532,-271.716,,,,15579.6,45033
+021-llc_slice-C,placement,-0.532,-271.716,,,,15579.6,45033
+021-llc_slice-A-grt,global route,,,,1433597,,,
+021-llc_slice-F-cts,clock tree,-0.785,-778.793,-0.0004,,,18790.0,45013
+021-llc_slice-F,route (first pass),,,,,1649757,,
