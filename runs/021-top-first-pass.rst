@@ -88,12 +88,10 @@ M7     4,626,028   57.4%    398,763
 all    12,935,816  64.1%    1,433,597
 =====  ==========  =======  =========
 
-The router's own summary::
-
-   [WARNING GRT-1285] 4739 nets must cross the edge of the area from
-   (269.6, 163.6) to (368.8, 175.6) um, but at these settings the router
-   counts 2648 tracks across it, so the route can't finish. Macros
-   there: u_bank1, u_bank5.
+The router reported that 4,739 nets must cross the edge of the area
+from (269.6, 163.6) to (368.8, 175.6) um, in the spine under banks 1 and
+5, where it counts 2,648 tracks across (the log lines are in
+``tools/logs``).
 
 The nets that cross the edge of the spine's stretch under banks 1 and 5
 (x from 221.0 to 418.2 um) were traced back through their buffers to the
@@ -166,16 +164,10 @@ about half of the tree-stage views' (294.0 ps) that run 017 used, so the
 tree now delays the bank pins as well. At the fast corner the pins come
 up to 21 ps early, which the hold repair covers at the bank inputs.
 
-The global route was made again with the overflow allowed, and the
-detailed router's first pass left the figures below::
-
-   Total number of vias = 2952581.
-   [WARNING DRT-9910] 1649757 violations are left after 0 rounds; this
-   call does not close the route.
-
-The final report's extraction then refused the layout::
-
-   [ERROR RCX-0577] 92124 faults of the layout; no parasitics are kept.
+The global route was made again with the overflow allowed. The detailed
+router's first pass left 1,649,757 violations and 2,952,581 vias, and the
+final report's extraction then refused the layout for its 92,124 faults
+and kept no parasitics (the log lines are in ``tools/logs``).
 
 The final database, DEF and netlist had been written before it, and the
 GDS merge with the routed bank's GDS ran (416 MB). The first pass took
