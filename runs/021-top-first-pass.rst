@@ -213,11 +213,22 @@ clocks       fail      11 of 16: port skew 108.7 ps against 45.5 ps, clock
                        scoreboard's clock gates
 constrained  pass      19 of 19
 sdc          pass      23 of 23
+exceptions   pass      3 of 3
+routing      fail      3 of 46: 295,257 rule violations in 42 kinds, among
+                       them 24,208 M6 shorts and 32,079 V6 cut spacings
+drc          stopped   146 of 578 windows done after about an hour
+mutants      stopped   not finished
+levels,      not run   the run was stopped before them
+goals
 ===========  ========  =====================================================
 
-The structure check's items are answered in the top's configuration
-with their reasons from the interface document. Every other miss
-stands in ``signoff/pending`` with its figure. The drop is measured from
+The run was stopped after 2 hours 15 minutes, because the DRC of the
+first pass's GDS, in 578 windows at about two minutes each on two
+workers, would have taken most of another six hours. The mutant check
+of the same RTL and testbench caught 26 of 30 in a run of its own. The structure check's items are
+answered in the top's configuration with their reasons from the
+interface document, and a run of that check alone then passed 7 of 7.
+Every other miss stands in ``signoff/pending`` with its figure. The drop is measured from
 the top's 79 M7 pin shapes of each rail, and is highest over the banks,
 so the top's grid needs more feed than its M6 and M7 straps give at
 their present pitch.
