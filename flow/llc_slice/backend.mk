@@ -7,9 +7,9 @@
 # ----------------------------------------------------------------------------
 # Ports 32 to 46 carry the core-domain chains and port 47 the register
 # domain's. The lower ports belong to the banks. Chains are stitched by
-# location once the cells have a first place.
+# location after the global placement (global_place_post.tcl).
 
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export SCAN_STITCH_TCL               = $(LEVEL_DIR)/scan_stitch.tcl
 export SCAN_STITCHED                 = 1
 export SCAN_CORE_CLOCK               = clk
 export SCAN_CORE_PORTS               = 32 33 34 35 36 37 38 39 40 41 42 43 44 45 46

@@ -79,7 +79,11 @@ export GPL_TIMING_DRIVEN      = 1
 # top's long nets are planned on M6 and M7 over the banks, which that
 # estimate does not count.
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/place_checks.tcl
+# Registers that feed or are fed by one bank column's pins are held in the
+# spine under those pins through both global placements, then released.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/column_anchors.tcl
+export COLUMN_ANCHOR_SPREAD         = 2.0
+export POST_GLOBAL_PLACE_TCL        = $(LEVEL_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_COMMON)/place_repair.tcl
 export PLACE_REPAIR_PASSES    = 20
 include $(LEVEL_DIR)/backend.mk
