@@ -1179,7 +1179,9 @@ The top's chains are planned at under about 1,100 flops each. With ten
 core-domain ports, run 017 stitched 1,588 or 1,589 of the top's 15,888
 core flops into each chain, so the top now has fifteen core-domain ports.
 On them run 021 stitched 1,065 or 1,066 of 15,988 core flops into each
-chain, and 93 into the register-domain chain.
+chain, and 93 into the register-domain chain. The select copies of
+run 022 raised the core flops to 16,225, which run 022 stitched into
+chains of 1,081 or 1,082 flops once the global placement had set them.
 
 
 Revision B0

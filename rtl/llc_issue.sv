@@ -91,6 +91,7 @@ module llc_issue
   input  logic [LINE_W-1:0]               retry_wdata,
   output logic                            retry_grant,
   output logic [1:0]                      retry_sel,
+  output logic [BEAT_W/32-1:0][1:0]       retry_data_sel,
   output logic                            reissue_abort,
   output logic                            reissue_error,
 
@@ -328,6 +329,7 @@ module llc_issue
   logic                    granted_credit_q;
   logic [BANKS-1:0]        granted_fwd_q;
   logic [1:0]              granted_index_q;
+  logic [1:0]              grant_index;
   logic                    granted_op_q;
   logic [ID_W-1:0]         granted_id_q;
   logic [ADDR_W-1:0]       granted_addr_q;
@@ -417,19 +419,28 @@ module llc_issue
     end
   end
 
+  always_comb begin
+    grant_index = granted_index_q;
+    if (grant_snoop) begin
+      grant_index = snoop_index;
+    end else if (grant_retry) begin
+      grant_index = retry_index;
+    end else if (grant_car) begin
+      grant_index = car_lane;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (decide) begin
+      granted_index_q <= grant_index;
       if (grant_snoop) begin
-        granted_index_q <= snoop_index;
         granted_op_q    <= snoop_op;
         granted_addr_q  <= snoop_addr;
       end else if (grant_retry) begin
-        granted_index_q <= retry_index;
         granted_op_q    <= retry_op;
         granted_id_q    <= retry_id;
         granted_addr_q  <= retry_addr;
       end else if (grant_car) begin
-        granted_index_q     <= car_lane;
         granted_car_op_q    <= car_op;
         granted_car_set_q   <= car_set;
         granted_car_way_q   <= car_way;
@@ -440,6 +451,24 @@ module llc_issue
   end
 
   assign retry_sel = granted_index_q;
+
+  localparam int WDATA_LANE  = 32;
+  localparam int WDATA_LANES = BEAT_W / WDATA_LANE;
+
+  // The request buffer's data select is kept once for each 32 bits of a
+  // beat, so that it does not fan out over the whole buffer. It takes the
+  // retry candidate at every decision, granted or not, because the data
+  // are only used after a retry grant, and so the grant logic stays out
+  // of its path.
+  logic [WDATA_LANES-1:0][1:0] retry_data_sel_q;
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      retry_data_sel_q <= {WDATA_LANES{retry_index}};
+    end
+  end
+
+  assign retry_data_sel = retry_data_sel_q;
 
   // Window class of a re-issued request, taken in the cycle after its grant.
   // The CAR state can be one cycle old at issue. That is safe, because a
@@ -604,38 +633,49 @@ module llc_issue
   // re-issued write is staged a cycle ahead from the request buffer, beat 0
   // in the cycle after the grant and beat 1 in the cycle after that. Both
   // selects come straight from registers, because each drives 256 bits.
-  logic              retry_high_q;
-  logic [BEAT_W-1:0] retry_beat_q;
+  logic [WDATA_LANES-1:0] retry_high_q;
+  logic [BEAT_W-1:0]      retry_beat_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retry_high_q <= 1'b0;
+      retry_high_q <= '0;
     end else begin
-      retry_high_q <= slot_q && granted_retry_q;
+      retry_high_q <= {WDATA_LANES{slot_q && granted_retry_q}};
     end
   end
 
-  always_ff @(posedge clk) begin
-    retry_beat_q <= retry_high_q ? retry_wdata[LINE_W-1:BEAT_W] : retry_wdata[BEAT_W-1:0];
+  for (genvar lane = 0; lane < WDATA_LANES; lane++) begin : g_retry_beat
+    always_ff @(posedge clk) begin
+      retry_beat_q[WDATA_LANE*lane +: WDATA_LANE] <= retry_high_q[lane]
+          ? retry_wdata[BEAT_W + WDATA_LANE*lane +: WDATA_LANE]
+          : retry_wdata[WDATA_LANE*lane +: WDATA_LANE];
+    end
   end
 
   // One copy of the write data per bank column, each placed under its
   // column. The long haul from the port and retry registers is made in
   // the cycle before, so the copy reaches both banks of its column in the
   // bank input cycle.
+  // Each copy's select is kept once for every 32 bits, so that no select
+  // register fans out over a whole column.
+
   for (genvar column = 0; column < COLUMNS; column++) begin : g_wdata
-    logic retry_lane_q;
+    logic [WDATA_LANES-1:0] retry_lane_q;
 
     always_ff @(posedge clk) begin
       if (!column_rst_n[column]) begin
-        retry_lane_q <= 1'b0;
+        retry_lane_q <= '0;
       end else begin
-        retry_lane_q <= granted_retry_q;
+        retry_lane_q <= {WDATA_LANES{granted_retry_q}};
       end
     end
 
-    always_ff @(posedge clk) begin
-      lk_wdata[column] <= retry_lane_q ? retry_beat_q : port_wdata_q;
+    for (genvar lane = 0; lane < WDATA_LANES; lane++) begin : g_lane
+      always_ff @(posedge clk) begin
+        lk_wdata[column][WDATA_LANE*lane +: WDATA_LANE] <= retry_lane_q[lane]
+            ? retry_beat_q[WDATA_LANE*lane +: WDATA_LANE]
+            : port_wdata_q[WDATA_LANE*lane +: WDATA_LANE];
+      end
     end
   end
 

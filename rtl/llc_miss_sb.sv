@@ -41,6 +41,7 @@ module llc_miss_sb
   output logic [LINE_W-1:0]       retry_wdata,
   input  logic                    retry_grant,
   input  logic [1:0]              retry_sel,
+  input  logic [BEAT_W/32-1:0][1:0] retry_data_sel,
   input  logic                    reissue_abort,
   input  logic                    reissue_error,
 
@@ -381,7 +382,12 @@ module llc_miss_sb
     end
   end
 
-  assign retry_wdata = {data[retry_sel][1], data[retry_sel][0]};
+  // Each 32 bits of a beat have their own copy of the select
+  for (genvar lane = 0; lane < BEAT_W / 32; lane++) begin : g_retry_lane
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      assign retry_wdata[BEAT_W*half + 32*lane +: 32] = data[retry_data_sel[lane]][half][32*lane +: 32];
+    end
+  end
 
   // ==========================================================================
   // Miss scoreboard

@@ -40,7 +40,6 @@ module llc_return
 
   localparam int COLUMNS = BANKS / 2;
   localparam int DEPTH   = 2 * CREDITS - 1;
-  localparam int PTR_W   = $clog2(DEPTH);
   localparam int CNT_W   = $clog2(DEPTH + 1);
   localparam int CRED_W  = $clog2(CREDITS + 1);
 
@@ -153,33 +152,32 @@ module llc_return
   // Response queue and port register
   // --------------------------------------------------------------------------
 
-  beat_t            queue_q [DEPTH];
-  logic [PTR_W-1:0] head_q;
-  logic [PTR_W-1:0] tail_q;
-  logic [CNT_W-1:0] count_q;
-  logic [DEPTH-1:0] write_q;
-  logic [DEPTH-1:0] head_hot_q;
-  logic             empty_q;
+  // The queue's write and head selects and the port's bypass select each
+  // drive every bit of a beat. They are kept in one copy for each lane of
+  // LANE_BITS bits, so that no select register fans out over the whole
+  // queue.
+  localparam int BEAT_BITS = $bits(beat_t);
+  localparam int LANE_BITS = 32;
+  localparam int LANES     = (BEAT_BITS + LANE_BITS - 1) / LANE_BITS;
 
-  logic             port_valid_q;
-  beat_t            port_beat_q;
-  logic             port_free;
-  logic             port_load;
-  beat_t            head_beat;
-  logic [PTR_W-1:0] head_next;
-  logic [PTR_W-1:0] tail_next;
-  logic [CNT_W-1:0] count_next;
+  logic [BEAT_BITS-1:0]        queue_q [DEPTH];
+  logic [CNT_W-1:0]            count_q;
+  logic [LANES-1:0][DEPTH-1:0] tail_hot_q;
+  logic [LANES-1:0]            full_lane_q;
+  logic [LANES-1:0][DEPTH-1:0] head_hot_q;
+  logic                        empty_q;
+  logic [LANES-1:0]            empty_lane_q;
 
-  function automatic logic [PTR_W-1:0] advance(input logic [PTR_W-1:0] pointer);
-    return (pointer == PTR_W'(DEPTH - 1)) ? '0 : pointer + 1'b1;
-  endfunction
+  logic                 port_valid_q;
+  beat_t                port_beat_q;
+  logic                 port_free;
+  logic                 port_load;
+  logic [BEAT_BITS-1:0] head_beat;
+  logic [CNT_W-1:0]     count_next;
 
-  function automatic logic [DEPTH-1:0] decode(input logic [PTR_W-1:0] pointer);
-    logic [DEPTH-1:0] hot;
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      hot[slot] = pointer == PTR_W'(slot);
-    end
-    return hot;
+  // Next entry of a one-hot pointer
+  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] hot);
+    return {hot[DEPTH-2:0], hot[DEPTH-1]};
   endfunction
 
   // Every arriving beat is written at the tail, so the queue's write enables
@@ -187,50 +185,59 @@ module llc_return
   // moves the head past its own copy in the same cycle.
   assign port_free  = !port_valid_q || rsp_ready;
   assign port_load  = port_free && (!empty_q || arrive_valid);
-  assign head_next  = port_load ? advance(head_q) : head_q;
-  assign tail_next  = arrive_valid ? advance(tail_q) : tail_q;
   assign count_next = count_q + CNT_W'(arrive_valid) - CNT_W'(port_load);
 
-  // Write and head selects are decoded a cycle ahead. The tail entry is
+  // Write and head selects are one-hot pointers. The tail entry is
   // written in every cycle and only kept when a beat arrives, so the
   // 2,937 queue bits never wait for column_valid_q. A full queue keeps its
   // tail entry, which is then the head. Line credits leave no room for an
   // arrival there.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_q       <= '0;
-      tail_q       <= '0;
       count_q      <= '0;
-      write_q      <= DEPTH'(1);
-      head_hot_q   <= DEPTH'(1);
+      tail_hot_q   <= {LANES{DEPTH'(1)}};
+      full_lane_q  <= '0;
+      head_hot_q   <= {LANES{DEPTH'(1)}};
       empty_q      <= 1'b1;
+      empty_lane_q <= '1;
       port_valid_q <= 1'b0;
     end else begin
-      head_q     <= head_next;
-      tail_q     <= tail_next;
-      count_q    <= count_next;
-      write_q    <= (count_next == CNT_W'(DEPTH)) ? '0 : decode(tail_next);
-      head_hot_q <= decode(head_next);
-      empty_q    <= count_next == '0;
+      count_q      <= count_next;
+      full_lane_q  <= {LANES{count_next == CNT_W'(DEPTH)}};
+      empty_q      <= count_next == '0;
+      empty_lane_q <= {LANES{count_next == '0}};
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (arrive_valid) begin
+          tail_hot_q[lane] <= rotate(tail_hot_q[lane]);
+        end
+        if (port_load) begin
+          head_hot_q[lane] <= rotate(head_hot_q[lane]);
+        end
+      end
       if (port_free) begin
         port_valid_q <= port_load;
       end
     end
   end
 
-  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_queue
-    always_ff @(posedge clk) begin
-      if (write_q[slot]) begin
-        queue_q[slot] <= arrive_beat;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int LOW   = lane * LANE_BITS;
+    localparam int WIDTH = (LOW + LANE_BITS > BEAT_BITS) ? BEAT_BITS - LOW : LANE_BITS;
+
+    for (genvar slot = 0; slot < DEPTH; slot++) begin : g_queue
+      always_ff @(posedge clk) begin
+        if (tail_hot_q[lane][slot] && !full_lane_q[lane]) begin
+          queue_q[slot][LOW +: WIDTH] <= arrive_beat[LOW +: WIDTH];
+        end
       end
     end
-  end
 
-  always_comb begin
-    head_beat = '0;
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      if (head_hot_q[slot]) begin
-        head_beat = head_beat | queue_q[slot];
+    always_comb begin
+      head_beat[LOW +: WIDTH] = '0;
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (head_hot_q[lane][slot]) begin
+          head_beat[LOW +: WIDTH] = head_beat[LOW +: WIDTH] | queue_q[slot][LOW +: WIDTH];
+        end
       end
     end
   end
@@ -248,8 +255,14 @@ module llc_return
     .gclk    (port_clk)
   );
 
-  always_ff @(posedge port_clk) begin
-    port_beat_q <= empty_q ? arrive_beat : head_beat;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_port_lane
+    localparam int LOW   = lane * LANE_BITS;
+    localparam int WIDTH = (LOW + LANE_BITS > BEAT_BITS) ? BEAT_BITS - LOW : LANE_BITS;
+
+    always_ff @(posedge port_clk) begin
+      port_beat_q[LOW +: WIDTH] <= empty_lane_q[lane] ? arrive_beat[LOW +: WIDTH]
+                                                      : head_beat[LOW +: WIDTH];
+    end
   end
 
   assign rsp_valid  = port_valid_q;

@@ -695,6 +695,7 @@ module llc_slice
   logic [BEAT_W-1:0]     port_wdata;
   logic                  retry_grant;
   logic [1:0]            retry_sel;
+  logic [BEAT_W/32-1:0][1:0] retry_data_sel;
   logic                  reissue_abort;
   logic                  reissue_error;
   logic                  core_res;
@@ -799,6 +800,7 @@ module llc_slice
     .retry_wdata     (retry_wdata),
     .retry_grant     (retry_grant),
     .retry_sel       (retry_sel),
+    .retry_data_sel  (retry_data_sel),
     .reissue_abort   (reissue_abort),
     .reissue_error   (reissue_error),
     .core_res        (core_res),
@@ -849,6 +851,7 @@ module llc_slice
     .retry_wdata    (retry_wdata),
     .retry_grant    (retry_grant),
     .retry_sel      (retry_sel),
+    .retry_data_sel (retry_data_sel),
     .reissue_abort  (reissue_abort),
     .reissue_error  (reissue_error),
     .core_res       (core_res),
