@@ -133,12 +133,12 @@ Read hit latency
 
 A read that hits at its first lookup is answered with a fixed latency. If
 it is transferred at edge ``H``, its first response beat is transferred at
-edge ``H+10`` and its second beat at ``H+11``. A write that hits at its first
-lookup has its single response beat transferred at ``H+10``, counted from
+edge ``H+9`` and its second beat at ``H+10``. A write that hits at its first
+lookup has its single response beat transferred at ``H+9``, counted from
 the transfer of beat 0. These latencies hold when ``rsp_ready`` has been 1
 at every edge since the last cycle before ``H`` in which ``rsp_valid`` was
 0. Otherwise, earlier beats are still queued and the response follows them
-in order, never before ``H+10``.
+in order, never before ``H+9``.
 
 A request hits at its first lookup when its line is resident and no
 request, fill or writeback of the same line is pending in its bank, and no

@@ -18,7 +18,7 @@ firmware uses an aligned window of up to six ways as directly addressed
 memory before DRAM is trained. The I/O fabric's 512-bit bus crosses the
 slice from west to east with a fixed latency of two cycles.
 
-A read hit returns a 64-byte line in two 256-bit beats, ten cycles after
+A read hit returns a 64-byte line in two 256-bit beats, nine cycles after
 the request, and the slice sustains one line every two cycles. Everything
 seen at the ports and registers is specified in the interface
 specification. This document gives the design behind it and its physical
@@ -321,15 +321,11 @@ B+3      raw read-data register of the column, beat 0 (beat 1 at B+4)        ban
 B+4      bank output register, beat 0 after column mux and SEC-DED           bank port band
          correction (beat 1 at B+5)
 H+7      column mux register                                                 top, spine under the bank column
-H+8      merge register                                                      top, spine between the columns
-H+9      response port register (``rsp_valid`` seen at H+10)                 top, north end of centre channel
+H+8      response port register (``rsp_valid`` seen at H+9)                  top, north end of centre channel
 =======  ==================================================================  ==================================
 
-The first beat leaves ten cycles after the handshake, the most allowed.
-The merge register was added in run 022, because the path from a far
-column mux register to the response port, about 670 um with the queue's
-bypass select, missed by 286 ps in one cycle at placement.
-``req_ready`` comes from a register, because the port
+The first beat leaves nine cycles after the handshake, one under the ten
+cycles allowed. ``req_ready`` comes from a register, because the port
 budgets leave only 62 ps for a path from ``req_valid`` to ``req_ready``.
 It is 1 only when a request taken in that cycle can issue at the next
 lookup slot, so the hit latency is fixed.
@@ -378,14 +374,9 @@ Register                                    Unit                Effect
 core reset copies                           ``llc_slice``,      one copy of the core reset flop per unit and per bank
                                             ``llc_issue``,      column, each loaded from the register-domain copy
                                             ``llc_csr``
-response queue with head and tail pointers  ``llc_return``      one-hot tail and head pointers with one copy for each
-                                                                32 bits of a beat, and ``rsp_ready`` only moves the
-                                                                head and the port register
-merge register                              ``llc_return``      the four column beats are merged into a register in
-                                                                the spine, which makes the hit latency ten cycles
-select copies                               ``llc_issue``,      each select of 256 or more flops (write data copies,
-                                            ``llc_miss_sb``,    request buffer data and beat half, queue pointers,
-                                            ``llc_return``      port bypass) has one copy for each 32 bits
+response queue with head and tail pointers  ``llc_return``      a write enable per entry and the head select are
+                                                                decoded a cycle ahead, and ``rsp_ready`` only moves
+                                                                the head and the port register
 response port register                      ``llc_return``      clock-gated while full and not taken, so
                                                                 ``rsp_ready`` reaches one gate enable and the valid
                                                                 instead of the load enables of 267 flops
@@ -496,14 +487,11 @@ zero write. When a bank needs a slot for an internal operation (an
 install or a victim read-out), it raises ``hold`` and the top leaves the
 bank's next slot empty. There is no other arbitration for the data array.
 
-Each read reserves its two return slots and one of seven line credits of
+Each read reserves its two return slots and one of six line credits of
 the response queue at issue. Fill forwards and write-miss responses wait
 in their bank and are sent in return slots that no port lookup has
 reserved, on ``fwd_grant``. The response queue therefore holds only the
-lines of the hit pipeline, 13 beats. A credit is held from the decision
-until the line's last beat leaves the port, about 14 cycles with the
-merge register, so seven credits keep one line every two cycles (six
-gave 2.323 cycles per line in the workload run).
+lines of the hit pipeline, 11 beats.
 
 
 Units
@@ -905,8 +893,7 @@ listed in the following table.
 Net                                                          Length (um)  Segments
 ===========================================================  ===========  ========
 crossing bus, stage 1 to stage 2                             about 505    4
-column mux register (column 0) to merge register             about 290    2
-merge register to response port register                     about 210    2
+column mux register (column 0) to response port register     about 430    3
 issue register to the input pins of banks 0, 3, 4 and 7      about 370    3
 request port register to issue register                      about 150    1
 west pin to crossing-bus stage 1                             up to 255    2

@@ -5,7 +5,7 @@
 module llc_return
   import llc_pkg::*;
 #(
-  parameter int CREDITS = 7
+  parameter int CREDITS = 6
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -149,29 +149,6 @@ module llc_return
   assign arrive_valid = (|column_valid_q) || error_beat0 || error_beat1;
 
   // --------------------------------------------------------------------------
-  // Merge register
-  // --------------------------------------------------------------------------
-
-  // The merged beat is registered in the spine between the column registers
-  // and the queue, so that neither the haul from a far column nor the one
-  // to the port at the north edge takes a whole cycle with logic on it.
-  // This stage makes the hit latency ten cycles.
-  logic  merge_valid_q;
-  beat_t merge_beat_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      merge_valid_q <= 1'b0;
-    end else begin
-      merge_valid_q <= arrive_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    merge_beat_q <= arrive_beat;
-  end
-
-  // --------------------------------------------------------------------------
   // Response queue and port register
   // --------------------------------------------------------------------------
 
@@ -207,12 +184,12 @@ module llc_return
   // never see rsp_ready. A beat that goes straight to the port register
   // moves the head past its own copy in the same cycle.
   assign port_free  = !port_valid_q || rsp_ready;
-  assign port_load  = port_free && (!empty_q || merge_valid_q);
-  assign count_next = count_q + CNT_W'(merge_valid_q) - CNT_W'(port_load);
+  assign port_load  = port_free && (!empty_q || arrive_valid);
+  assign count_next = count_q + CNT_W'(arrive_valid) - CNT_W'(port_load);
 
   // Write and head selects are one-hot pointers. The tail entry is
   // written in every cycle and only kept when a beat arrives, so the
-  // 3,471 queue bits never wait for merge_valid_q. A full queue keeps its
+  // 2,937 queue bits never wait for column_valid_q. A full queue keeps its
   // tail entry, which is then the head. Line credits leave no room for an
   // arrival there.
   always_ff @(posedge clk) begin
@@ -230,7 +207,7 @@ module llc_return
       empty_q      <= count_next == '0;
       empty_lane_q <= {LANES{count_next == '0}};
       for (int lane = 0; lane < LANES; lane++) begin
-        if (merge_valid_q) begin
+        if (arrive_valid) begin
           tail_hot_q[lane] <= rotate(tail_hot_q[lane]);
         end
         if (port_load) begin
@@ -250,7 +227,7 @@ module llc_return
     for (genvar slot = 0; slot < DEPTH; slot++) begin : g_queue
       always_ff @(posedge clk) begin
         if (tail_hot_q[lane][slot] && !full_lane_q[lane]) begin
-          queue_q[slot][LOW +: WIDTH] <= merge_beat_q[LOW +: WIDTH];
+          queue_q[slot][LOW +: WIDTH] <= arrive_beat[LOW +: WIDTH];
         end
       end
     end
@@ -283,7 +260,7 @@ module llc_return
     localparam int WIDTH = (LOW + LANE_BITS > BEAT_BITS) ? BEAT_BITS - LOW : LANE_BITS;
 
     always_ff @(posedge port_clk) begin
-      port_beat_q[LOW +: WIDTH] <= empty_lane_q[lane] ? merge_beat_q[LOW +: WIDTH]
+      port_beat_q[LOW +: WIDTH] <= empty_lane_q[lane] ? arrive_beat[LOW +: WIDTH]
                                                       : head_beat[LOW +: WIDTH];
     end
   end
@@ -344,7 +321,7 @@ module llc_return
     if (reset_seen && rst_n) begin
       assert ($onehot0({column_valid_q, error_beat0, error_beat1}))
         else $error("two beats on the return path in one cycle");
-      assert (!(merge_valid_q && count_q == CNT_W'(DEPTH)))
+      assert (!(arrive_valid && count_q == CNT_W'(DEPTH)))
         else $error("response queue overflow");
       for (int column = 0; column < COLUMNS; column++) begin
         assert (!(rd_valid[column] && rd_valid[column + COLUMNS]))

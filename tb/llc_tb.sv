@@ -25,9 +25,6 @@ module llc_tb;
   localparam bit [1:0] OKAY   = 2'b00;
   localparam bit [1:0] SLVERR = 2'b10;
 
-  // Read or write hit to its first response beat, in edges
-  localparam int HIT_LATENCY = 10;
-
   // ==========================================================================
   // Ports of the slice
   // ==========================================================================
@@ -462,7 +459,7 @@ module llc_tb;
     mark_snoops_disturbed(request_now.addr);
     foreach (snoop_open[i])
       if (snoop_open[i].addr == request_now.addr && snoop_open[i].op) model.open_requests[request_now.id].snooped = 1;
-    if (r.known_hit && clean) due_id[cyc + HIT_LATENCY] = request_now.id;
+    if (r.known_hit && clean) due_id[cyc + 9] = request_now.id;
     if (request_now.write) begin
       request_beat1      = 1;
       write_beat_pending = 1;
@@ -532,8 +529,8 @@ module llc_tb;
         r = model.open_requests[id];
         exact = r.known_hit && r.port_clean && port_ready_low < r.handshake && !r.first_beat_done;
         if (exact && !(rsp_valid && rsp_id == id && !response_in_line))
-          fail($sformatf("hit id %0h addr %s taken at %0d not answered %0d cycles later",
-                         id, hex_addr(r.addr), r.handshake, HIT_LATENCY));
+          fail($sformatf("hit id %0h addr %s taken at %0d not answered 9 cycles later",
+                         id, hex_addr(r.addr), r.handshake));
         if (exact) hits_checked++;
       end
     end
@@ -576,10 +573,10 @@ module llc_tb;
 
     // Latency
     exact = r.known_hit && r.port_clean && port_ready_low < r.handshake;
-    if (exact && cyc != r.handshake + HIT_LATENCY)
+    if (exact && cyc != r.handshake + 9)
       fail($sformatf("hit id %0h addr %s answered after %0d cycles", rsp_id, hex_addr(r.addr),
                      cyc - r.handshake));
-    if (r.access != ACCESS_ERROR && cyc < r.handshake + HIT_LATENCY)
+    if (r.access != ACCESS_ERROR && cyc < r.handshake + 9)
       fail($sformatf("id %0h answered after %0d cycles", rsp_id, cyc - r.handshake));
     if (r.known_miss && !r.write && !r.fill_done && r.access == ACCESS_ORDINARY)
       fail($sformatf("read miss id %0h addr %s answered with no fill", rsp_id, hex_addr(r.addr)));
