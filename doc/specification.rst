@@ -374,9 +374,12 @@ Register                                    Unit                Effect
 core reset copies                           ``llc_slice``,      one copy of the core reset flop per unit and per bank
                                             ``llc_issue``,      column, each loaded from the register-domain copy
                                             ``llc_csr``
-response queue with head and tail pointers  ``llc_return``      a write enable per entry and the head select are
-                                                                decoded a cycle ahead, and ``rsp_ready`` only moves
-                                                                the head and the port register
+response queue with head and tail pointers  ``llc_return``      one-hot tail and head pointers with one copy for each
+                                                                32 bits of a beat, and ``rsp_ready`` only moves the
+                                                                head and the port register
+select copies                               ``llc_issue``,      each select of 256 or more flops (write data copies,
+                                            ``llc_miss_sb``,    request buffer data and beat half, queue pointers,
+                                            ``llc_return``      port bypass) has one copy for each 32 bits
 response port register                      ``llc_return``      clock-gated while full and not taken, so
                                                                 ``rsp_ready`` reaches one gate enable and the valid
                                                                 instead of the load enables of 267 flops

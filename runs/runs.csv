@@ -147,3 +147,23 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 021-llc_slice-A-grt,global route,,,,1433597,,,
 021-llc_slice-F-cts,clock tree,-0.785,-778.793,-0.0004,,,18790.0,45013
 021-llc_slice-F,route (first pass),,,,,1649757,,
+022-llc_slice-A,placement,-0.796,-254.773,,,,,
+022-llc_slice-B,placement,-0.615,-293.904,,,,,
+022-llc_slice-D,placement,-1.577,-1958.172,,,,,
+022-llc_slice-E,placement,-3.617,-5315.194,,,,,
+022-llc_slice-F,placement,-0.626,-217.530,,,,,
+022-llc_slice-G,placement,-0.533,-112.696,,,,,
+022-llc_slice-H,placement,-0.409,-59.002,,,,,
+022-llc_slice-I,placement,-0.546,-104.309,,,,,
+022-llc_slice-J,placement,-0.611,-74.122,,,,,
+022-llc_slice-K,placement,-0.392,-65.967,,,,,
+022-llc_slice-L,placement,-0.440,-143.113,,,,,
+022-llc_slice-N,placement,-0.278,-56.447,,,,,
+022-llc_slice-O,placement,-0.328,-43.550,,,,,
+022-llc_slice-P,placement,-0.619,-65.464,,,,,
+022-llc_slice-Q,placement,-0.430,-51.379,,,,,
+022-llc_slice-R,placement,-0.371,-76.028,,,,,
+022-llc_slice-S,placement,-0.544,-86.618,,,,,
+022-llc_slice-T,placement,-0.717,-72.880,,,,,
+022-llc_slice-U,placement,-0.441,-78.578,,,,,
+022-llc_slice,placement,-0.286,-51.517,,,,13442.6,43355
