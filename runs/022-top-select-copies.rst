@@ -153,5 +153,29 @@ in one cycle (hit pipeline cycles 8 to 9). Its 21 buffers take about
 three times the delay of well-spaced repeaters on that length, because
 the repeaters can stand only in the spine and the channels. The queue
 still spreads over the die, so the head select and ``rsp_ready`` reach
-it through long trees. Not checked in this run: the clock tree, the
-global route and any later stage.
+it through long trees.
+
+6. Clock tree and global route
+==============================
+
+Row M was taken through the clock tree and the global route of the
+first-pass mode (``TOP_ROUTE_PASS=first``), because the tree's guard on
+the bank pins stopped the normal run: one bank clock pin stood 30.7 ps
+off its view's insertion delay, against the guard of 25 ps. The
+following table compares the figures with run 021 (slow corner unless
+named, placement parasitics, because the route overflowed).
+
+=========================================  ===========  ===========
+Figure                                     Run 021      Run 022
+=========================================  ===========  ===========
+setup WNS after the tree, ps               -785.3       -459.9
+setup TNS after the tree, ns               -778.8       -187.0
+setup WNS after the tree, fast, ps         -311.1       -46.2
+hold buffers, share of cell area           8.43%        4.64%
+global route overflow, tracks              1,433,597    1,140,416
+global route usage                         64.1%        53.2%
+=========================================  ===========  ===========
+
+The overflow still lies mostly on M6 and M7 (308,939 and 311,266
+tracks) and on M2 and M4 in the spine, so the top does not route on this
+placement either. No detailed route was run.
