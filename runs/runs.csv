@@ -169,3 +169,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 022-llc_slice,placement,-0.286,-51.517,,,,13442.6,43355
 022-llc_slice-cts,clock tree,-0.460,-187.050,0.0032,,,15488.9,43355
 022-llc_slice-grt,global route,,,,1140416,,,
+023-llc_slice-A,global route,-0.286,-51.517,,1327826,,,
+023-llc_slice-B,global route,-0.578,-111.464,,724082,,,
