@@ -886,6 +886,15 @@ all                                       about 2,020
 The cut offers 339.576 / 0.064 = 5,305 M6 tracks, about 4,250 after the
 power straps, so the demand is about half of the supply.
 
+The layout keeps every signal net of the top whose pins span 50 um or
+more after the global placement to M6 and M7; clock nets are left to the
+clock tree. The repair after placement spaces these nets' repeaters for
+those layers, the nets behind its repeaters keep them, and the timing
+estimates before the global route price them by those layers. About
+20,000 nets qualify, and in the global route of run 024 71% of their wire
+lies on M6 and M7; the rest is in the climbs to the pins. The other nets
+are priced by the platform's mixed values of the lower layers.
+
 No top net runs more than 150 um without a repeater. The spine and the
 channels are repeater corridors along their whole length, so a net that
 crosses a bank drops into the spine or a channel for its repeater. The

@@ -171,3 +171,13 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 022-llc_slice-grt,global route,,,,1140416,,,
 023-llc_slice-A,global route,-0.286,-51.517,,1327826,,,
 023-llc_slice-B,global route,-0.578,-111.464,,724082,,,
+024-llc_slice-A,global route,-0.286,-51.517,,1327826,,,
+024-llc_slice-B,placement,-0.003,-0.004,,855425,,,
+024-llc_slice-C,placement,-0.376,-75.040,,,,,
+024-llc_slice-D,placement,-0.371,-90.650,,,,,
+024-llc_slice,placement,-0.089,-5.470,,,,,
+024-llc_slice-grt,global route,-0.822,-1497.992,,1344952,,,
+024-llc_slice-F,placement,-0.207,-26.415,,,,,
+024-llc_slice-G,placement,-0.111,-11.173,,,,,
+024-llc_slice-H,placement,-0.176,-18.518,,,,,
+024-llc_slice-I,placement,-0.092,-8.523,,,,,

@@ -84,6 +84,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/column_anchors.tcl
 export COLUMN_ANCHOR_SPREAD         = 2.0
 export POST_GLOBAL_PLACE_TCL        = $(LEVEL_DIR)/global_place_post.tcl
+# Nets that span this many um or more after the global placement keep to
+# the upper layers, as the plan routes the top's signals over the banks.
+export LONG_NET_TCL                 = $(LEVEL_DIR)/long_nets.tcl
+export LONG_NET_LENGTH              = 50
+export LONG_NET_LAYERS              = M6-M7
 export POST_DETAIL_PLACE_TCL  = $(FLOW_COMMON)/place_repair.tcl
 export PLACE_REPAIR_PASSES    = 20
 include $(LEVEL_DIR)/backend.mk

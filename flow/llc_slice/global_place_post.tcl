@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place_post.tcl : column release, scan stitch and checks
+# global_place_post.tcl : column release, scan stitch, long nets, checks
 # ============================================================================
 
 # Column registers free for legalization and repair
@@ -16,4 +16,5 @@ puts "floorplan: $released column registers released"
 # the flops. Stitched before it, from the first placement without pins,
 # their 16,000 nets pulled each flop towards its chain neighbours there.
 source $::env(SCAN_STITCH_TCL)
+source $::env(LONG_NET_TCL)
 source $::env(FLOW_COMMON)/place_checks.tcl
