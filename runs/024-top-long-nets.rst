@@ -83,7 +83,18 @@ top with 2.000 cycles per line; it was taken out with the rest of row H.
 Row C's merge register placed its OR gates by the pull of the queue
 lanes, at the east edge for bits of column 0, so the path from bank 5
 ran 819 um of cell hops for about 330 um. The changes of rows C, F, H and
-I are kept outside the repository.
+I are kept outside the repository. Row H's RTL change alone on row E
+placed at -114.4, -276.4 and -248.3 ps on the three draws, with the
+response queue again spread over the channel between columns 2 and 3
+(median x = 632 um, y from 1 to 338 um) and the writeback ready path
+still seven levels deep after synthesis.
+
+The unit regions of the return path (``UNIT_REGIONS = 1``, off since run
+016) were tried again on row E and no longer build: the response port's
+region finds no instance, because the return region takes every
+``u_return.`` register first, and with that mended the column registers
+find no free spine site, because the return region covers the spine
+centre. The option is left as it was, with this weakness listed here.
 
 4. Global route
 ===============
@@ -101,8 +112,8 @@ overflowing nets detour: buffers that drive 20 fF at placement drive 40
 to 55 fF on the global routes. Neither figure is a route-based
 closure; the placement figure counts as the level's placed timing, and
 the top's route stays open. The global routes were run by a script kept
-outside the repository on the saved placements; the clock tree and the
-later stages were not run on row E.
+outside the repository on the saved placements. Section 8 gives the
+flow's own clock tree and global route of row E.
 
 5. Failing paths
 ================
@@ -125,3 +136,45 @@ the south edge to the north edge, and the bank's forward requests are
 held under their column, away from the arbiter at the spine centre. Rows
 F and H mended the ``fwd_q``, ``ready_q`` and ``rd_addr_q`` groups
 individually, but their draws did not gain on the mean.
+
+7. Scan shift
+=============
+
+The netlist of row E's placed database, with its chains stitched after
+the global placement, was shifted by ``make scan-sim-llc_slice
+TOP_SCAN_NETLIST=...``: SCAN PASS, 16,318 flops on 16 chains (the
+longest core chain 1,082 flops), 400 bits checked on each. The same run
+on a copy with the thousandth scan input tied low failed with 201 errors,
+as it must. This is the first shift of the RTL of run 022.
+
+8. Clock tree, global route and gate-level check
+================================================
+
+The bank was taken again through its flow to its routed views on this
+machine (``make views-llc_bank``), and row E through the top's clock tree
+(``make cts-llc_slice``) and the flow's global route (``make
+grt-llc_slice``). The following table compares them with run 022 (slow
+corner unless named, placement parasitics after the tree).
+
+=============================================  ===========  ===========
+Figure                                         Run 022      Run 024
+=============================================  ===========  ===========
+setup WNS after the tree, ps                   -459.9       -159.3
+setup TNS after the tree, ns                   -187.0       -35.1
+setup WNS after the tree, fast, ps             -46.2        +83.3
+hold WNS after the tree, slow and fast, ps                  +13.3, +0.4
+hold buffers, share of cell area               4.64%        5.35%
+bank clock pin against its view, worst, ps     30.7         10.4
+global route overflow after the tree, tracks   1,140,416    1,201,689
+=============================================  ===========  ===========
+
+Every bank clock pin now arrives within 10.4 ps of its view's insertion
+delay before the mean core register (149.7 ps at the slow corner), inside
+the tree's 25 ps guard, so the tree stage ran without the first-pass
+mode. The global route stopped on its overflow (M6 388,106, M7 334,551),
+as the flow requires, and no detailed route was run.
+
+The sign-off command's gate-level check of the present RTL, run alone
+(``--only gatesim``), passed all twelve testbench items on the
+synthesized netlist and could not run its final-netlist item, because
+the top has no routed netlist (12 of 13 items).

@@ -181,3 +181,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 024-llc_slice-G,placement,-0.111,-11.173,,,,,
 024-llc_slice-H,placement,-0.176,-18.518,,,,,
 024-llc_slice-I,placement,-0.092,-8.523,,,,,
+024-llc_slice-cts,clock tree,-0.159,-35.099,0.0133,,,14985.0,43355
+024-llc_slice-cts-grt,global route,,,,1201689,,,
