@@ -48,9 +48,9 @@ length of the nets of 50 um or more lies on M6 and M7.
 3. Result
 =========
 
-The following table gives each row. Rows C, F, G, H and I were judged by
+The following table gives each row. Rows C and F to K were judged by
 their own path groups and by the mean of their draws, and none gained
-over row E.
+over row E (mean of its draws -94.0 ps).
 
 =====  ===================================================  ========  =======  ========  ========
 Row    Change                                               WNS       TNS      Route     Route
@@ -75,6 +75,12 @@ H      F, writeback ready worked out for both values of     -176.0    -18.5
 I      H, 294 registers that feed only port registers       -91.6     -8.5
        held next to them; draws 2 and 3                     -309.0    -33.1
                                                             -184.9    -16.2
+J      E, nets of 30 um or more; draws 2 and 3              -195.2    -25.1
+                                                            -102.3    -3.9
+                                                            -88.2     -7.3
+K      E, placement density 0.75 instead of 0.60; draws     -250.8    -37.1
+       2 and 3                                              -84.2     -5.5
+                                                            -71.8     -3.4
 =====  ===================================================  ========  =======  ========  ========
 
 Row E is committed and was made again from the committed state with the
@@ -129,6 +135,20 @@ below::
   -52.0      4     6      1  bank 4 scan_out[]          scan_out[]
   -47.5      2    14      7  head_hot_q[]               port_beat_q[]
   -41.8     12     9      1  mem_if rd_addr_q[]         mem_rd_addr[]
+
+The router's own report of the failing registers splits each worst path
+of row E into logic, buffers and wire, and gives what the best-spaced
+repeaters on the straight distance would take. Buffers take most of
+each path and the routes detour 2 to 3 times the straight distance::
+
+   path                                 logic  buffers  wire  best wire  distance  length
+   rsp_ready -> head_hot_q               95.6    313.5  95.9      116.9       338     736
+   mem_wb_ready -> ready_q              150.8    252.0  80.0      188.2       521     521
+   column_beat_q -> port_beat_q          80.7    682.7 112.3      168.8       468     920
+   fwd_q -> granted_fwd_q               321.4    469.2  73.5      115.9       314     732
+
+(ps and um). The paths run at 560 to 1,020 ps per mm against about 350
+ps per mm for well-spaced repeaters on the straight line.
 
 The late port inputs (``rsp_ready``, ``mem_wb_ready``) reach registers
 spread over the channels, the response queue's lanes still stand from

@@ -183,3 +183,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 024-llc_slice-I,placement,-0.092,-8.523,,,,,
 024-llc_slice-cts,clock tree,-0.159,-35.099,0.0133,,,14985.0,43355
 024-llc_slice-cts-grt,global route,,,,1201689,,,
+024-llc_slice-J,placement,-0.195,-25.135,,,,,
+024-llc_slice-K,placement,-0.251,-37.099,,,,,
