@@ -652,30 +652,32 @@ module llc_issue
     end
   end
 
-  // One copy of the write data per bank column, each placed under its
-  // column. The long haul from the port and retry registers is made in
-  // the cycle before, so the copy reaches both banks of its column in the
-  // bank input cycle.
-  // Each copy's select is kept once for every 32 bits, so that no select
-  // register fans out over a whole column.
+  // The retry or port beat is chosen once, next to the port and retry
+  // registers, so that a single 256-bit beat runs along the spine to the
+  // copies. One copy of the write data per bank column, each placed under
+  // its column, reaches both banks of its column in the bank input cycle.
+  // The select is kept once for every 32 bits, so that no select register
+  // fans out over the whole beat.
+  logic [WDATA_LANES-1:0] retry_lane_q;
+  logic [BEAT_W-1:0]      wdata_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_lane_q <= '0;
+    end else begin
+      retry_lane_q <= {WDATA_LANES{granted_retry_q}};
+    end
+  end
+
+  for (genvar lane = 0; lane < WDATA_LANES; lane++) begin : g_wdata_lane
+    assign wdata_next[WDATA_LANE*lane +: WDATA_LANE] = retry_lane_q[lane]
+        ? retry_beat_q[WDATA_LANE*lane +: WDATA_LANE]
+        : port_wdata_q[WDATA_LANE*lane +: WDATA_LANE];
+  end
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_wdata
-    logic [WDATA_LANES-1:0] retry_lane_q;
-
     always_ff @(posedge clk) begin
-      if (!column_rst_n[column]) begin
-        retry_lane_q <= '0;
-      end else begin
-        retry_lane_q <= {WDATA_LANES{granted_retry_q}};
-      end
-    end
-
-    for (genvar lane = 0; lane < WDATA_LANES; lane++) begin : g_lane
-      always_ff @(posedge clk) begin
-        lk_wdata[column][WDATA_LANE*lane +: WDATA_LANE] <= retry_lane_q[lane]
-            ? retry_beat_q[WDATA_LANE*lane +: WDATA_LANE]
-            : port_wdata_q[WDATA_LANE*lane +: WDATA_LANE];
-      end
+      lk_wdata[column] <= wdata_next;
     end
   end
 
