@@ -803,9 +803,20 @@ repair buffers took 15,070 um² at placement (run 007), so they spread over
 every channel, and the spine holds mainly the issue, scoreboard and
 crossing-bus logic and the repeaters of the long nets.
 
-Stage 1 of the crossing bus is held in the west third of the spine and
-stage 2 in the east third, because left free the first stage landed far
-from its pins (run 006). The response port register is held in the north
+The crossing bus and the response queue stand in lanes over the banks
+(run 025), because in the spine their wires, with the other wide buses,
+asked for about three times the spine's horizontal tracks under the inner
+columns. Each of the crossing bus's 513 bits has a height over one of the
+bank rows, shared by its input pin on the west edge, its stage 1 register
+and a buffer in the channel at the west edge, a repeater in each of the
+three inner channels, its stage 2 register in the channel at the east
+edge and its output pin on the east edge, so that its wires cross the
+banks straight on M6. The response queue's registers are held in the
+channel between columns 2 and 3, each bit of an entry at its own height:
+bits 0 to 133 over the north row, bits 134 to 266 over the south row.
+Earlier, stage 1 of the crossing bus was held in the west third of the
+spine and stage 2 in the east third, because left free the first stage
+landed far from its pins (run 006). The response port register is held in the north
 edge gap under its pins. The registers of the request port's checks, with
 the copies they compare against, are held in the centre channel about
 100 um under the north pins, and the two copies of the fill beat register
@@ -862,8 +873,9 @@ east           ``xbus_out_``                                         513     66 
 =============  ====================================================  ======  ====================
 
 The north pins are centred on the centre channel and run down over banks 1
-and 2 on M7 to the request port register. The west and east pins are
-centred on the spine.
+and 2 on M7 to the request port register. The west and east pins stand
+at the heights of the crossing bus's lanes, spread over the two bank rows
+about 0.6 um apart and clear of the M6 straps (run 025).
 
 Long wires
 ----------
@@ -895,20 +907,25 @@ estimates before the global route price them by those layers. About
 lies on M6 and M7; the rest is in the climbs to the pins. The other nets
 are priced by the platform's mixed values of the lower layers.
 
-No top net runs more than 150 um without a repeater. The spine and the
-channels are repeater corridors along their whole length, so a net that
-crosses a bank drops into the spine or a channel for its repeater. The
+A top net should run no more than 150 um without a repeater. The spine
+and the channels are repeater corridors along their whole length, so a
+net that crosses a bank drops into the spine or a channel for its
+repeater. The crossing bus's lanes break that rule: a channel lies every
+209 um, so each of the four wires between its repeaters crosses a whole
+bank, about 210 um, and its transition is estimated below at 123 to
+143 ps, over the B0 limit of 110 ps. Those 2,052 wires need a wider
+wire or a stronger driver before B0; this is open. The
 longest top nets on the present outline and their repeated segments are
 listed in the following table.
 
 ===========================================================  ===========  ========
 Net                                                          Length (um)  Segments
 ===========================================================  ===========  ========
-crossing bus, stage 1 to stage 2                             about 505    4
+crossing bus, stage 1 to stage 2 (lanes, run 025)            about 835    4
 column mux register (column 0) to response port register     about 430    3
 issue register to the input pins of banks 0, 3, 4 and 7      about 370    3
 request port register to issue register                      about 150    1
-west pin to crossing-bus stage 1                             up to 255    2
+west pin to crossing-bus stage 1 (lanes, run 025)            about 6      1
 ===========================================================  ===========  ========
 
 The transition at the end of an unrepeated M6 net of length ``L`` is
@@ -1213,7 +1230,8 @@ A0 is laid out so that B0 stays within that limit:
 
 * Placement density is kept low near macro inputs and at the channel ends,
   where B0's hold buffers will go.
-* Long top nets meet 110 ps already in A0 (see `Long wires`_).
+* Long top nets are to meet 110 ps already in A0 (see `Long wires`_);
+  the crossing bus's lanes do not yet.
 * The A0 bank and all top nets are repaired against the B0 values (10 ps
   hold uncertainty and 110 ps transition) and are checked at those values
   on the routed design before A0 is frozen.

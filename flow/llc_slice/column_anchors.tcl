@@ -11,6 +11,15 @@
 
 source $::env(FLOW_COMMON)/macros.tcl
 
+# Buses held in lanes over the banks come first, so that the column
+# anchors below find their sites taken
+if {[info exists ::env(XBUS_LANES_TCL)] && $::env(XBUS_LANES_TCL) ne ""} {
+  source $::env(XBUS_LANES_TCL)
+}
+if {[info exists ::env(UNIT_LANES)] && [string trim $::env(UNIT_LANES)] ne ""} {
+  source $::env(UNIT_LANES_TCL)
+}
+
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

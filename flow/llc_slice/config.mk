@@ -82,6 +82,16 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Registers that feed or are fed by one bank column's pins are held in the
 # spine under those pins through both global placements, then released.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/column_anchors.tcl
+# Crossing bus in lanes over the banks (xbus_lanes.tcl), with its repeaters
+export XBUS_LANES_TCL               = $(LEVEL_DIR)/xbus_lanes.tcl
+export XBUS_LANE_BUFFER             = BUFx12f_ASAP7_75t_R
+export XBUS_LANE_INVERTER           = INVx8_ASAP7_75t_R
+# Response queue in lanes in the channel between columns 2 and 3
+# (unit_lanes.tcl): bits 0 to 133 of every entry over the north row, bits
+# 134 to 266 over the south row
+export UNIT_LANES_TCL               = $(LEVEL_DIR)/unit_lanes.tcl
+QUEUE_SLOTS                         = 0 1 2 3 4 5 6 7 8 9 10
+export UNIT_LANES                   = $(foreach slot,$(QUEUE_SLOTS),u_return.queue_q[$(slot)] 3 north 0-133 ; u_return.queue_q[$(slot)] 3 south 134-266 ;)
 export COLUMN_ANCHOR_SPREAD         = 2.0
 export POST_GLOBAL_PLACE_TCL        = $(LEVEL_DIR)/global_place_post.tcl
 # Nets that span this many um or more after the global placement keep to

@@ -88,12 +88,18 @@ lappend placed {*}[place_groups_on_edge bottom $register_from $register_to {
 # West and east edges
 # ----------------------------------------------------------------------------
 
-# Crossing bus along the spine, in at the west and out at the east
-lappend placed {*}[place_groups_on_edge left [expr {$centre_y - 60}] [expr {$centre_y + 60}] {
-  xbus_in {xbus_in_*}
-}]
-lappend placed {*}[place_groups_on_edge right [expr {$centre_y - 60}] [expr {$centre_y + 60}] {
-  xbus_out {xbus_out_*}
-}]
+# Crossing bus: in lanes over the banks when XBUS_LANES_TCL has placed its
+# pins before the global placement, else along the spine
+if {[info exists ::env(XBUS_LANES_TCL)] && $::env(XBUS_LANES_TCL) ne ""} {
+  lappend placed {*}[ports_matching {xbus_*}]
+} else {
+  # Crossing bus along the spine, in at the west and out at the east
+  lappend placed {*}[place_groups_on_edge left [expr {$centre_y - 60}] [expr {$centre_y + 60}] {
+    xbus_in {xbus_in_*}
+  }]
+  lappend placed {*}[place_groups_on_edge right [expr {$centre_y - 60}] [expr {$centre_y + 60}] {
+    xbus_out {xbus_out_*}
+  }]
+}
 
 expect_every_port_once $placed

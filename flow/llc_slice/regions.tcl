@@ -180,8 +180,11 @@ if {[llength $spine_cut] == 0} {
       [list $east_x $spine_bottom $cut3_left $spine_top] \
       [list $cut3_right $spine_bottom $die_w $spine_top]]
 }
-unit_region xbus_stage1 $stage1_boxes {u_xbus.stage1_ u_xbus.u_stage1_gate}
-unit_region xbus_stage2 $stage2_boxes {u_xbus.stage2_ u_xbus.u_stage2_gate}
+# In lanes over the banks (xbus_lanes.tcl) the stages need no region.
+if {![info exists ::env(XBUS_LANES_TCL)] || $::env(XBUS_LANES_TCL) eq ""} {
+  unit_region xbus_stage1 $stage1_boxes {u_xbus.stage1_ u_xbus.u_stage1_gate}
+  unit_region xbus_stage2 $stage2_boxes {u_xbus.stage2_ u_xbus.u_stage2_gate}
+}
 
 # ----------------------------------------------------------------------------
 # CAR controller
