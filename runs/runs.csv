@@ -185,3 +185,15 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 024-llc_slice-cts-grt,global route,,,,1201689,,,
 024-llc_slice-J,placement,-0.195,-25.135,,,,,
 024-llc_slice-K,placement,-0.251,-37.099,,,,,
+025-llc_slice-B,placement,-0.277,-51.604,,1111891,,,
+025-llc_slice-C,placement,-0.502,-268.935,,1264808,,,
+025-llc_slice-D,placement,-0.280,-135.931,,476310,,,
+025-llc_slice-D2,placement,-0.223,-81.396,,413453,,,
+025-llc_slice-E,placement,-0.210,-105.544,,915826,,,
+025-llc_slice,placement,-0.314,-46.041,,567538,,,
+025-llc_slice-F2,placement,-0.066,-4.324,,579496,,,
+025-llc_slice-F3,placement,-0.103,-5.602,,351701,,,
+025-llc_slice-G,placement,-0.141,-22.490,,844572,,,
+025-llc_slice-G2,placement,-0.163,-25.846,,844408,,,
+025-llc_slice-cts,clock tree,-0.425,-104.908,0.0079,,,14688.4,43166
+025-llc_slice-cts-grt,global route,,,,723087,,,

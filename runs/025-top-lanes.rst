@@ -1,0 +1,208 @@
+.. ===========================================================================
+.. 025-top-lanes.rst : what the spine carries, and buses in lanes over the banks
+.. ===========================================================================
+
+========================================================================
+Run 025: what the spine carries, and the top's buses in lanes over banks
+========================================================================
+
+1. Setup
+========
+
+This run starts from main at commit 1723ce3 (row A, run 024 row E):
+the long nets kept to M6 and M7, placed at -89.0 ps. Every row was made
+by ``make place-llc_slice`` on 7 or 8 threads from a clean top build on
+the routed bank's abstract; row F's default draw came out the same to
+the picosecond on 7 threads (a side tree) and on 8 threads (main at
+commit 4e86f03). Rows marked with draws were also placed with the
+placer's random seed at 2 and 3 (the default draw first), as in run 024.
+WNS is in ps and TNS in ns at the slow corner. Each placed database was
+taken through a global route alone (the platform's layer adjustment of
+0.25, 30 congestion iterations) by a script kept outside the
+repository, as in runs 023 and 024. "Overflow" is the router's final
+total, "over 115%" the tracks that the router counts above 115% of what
+detailed routing can fill, and "route WNS" the slow-corner slack with
+the wires estimated from the global route.
+
+2. What the spine carries
+=========================
+
+The horizontal guides of row A's global route on M2, M4 and M6 inside
+the spine, between x = 200 and 650 um (under columns 1 and 2, where it
+overflows), add up to 507,963 um: about 1,130 wires side by side on
+average, where the spine's 10.8 um hold about 320. Each net's share was
+traced to the register or port that drives it, through buffers and the
+inverters behind the scan flops' QN outputs, and a net driven by logic
+was named by the registers at its inputs and at its loads:
+
+=================================================  =======
+Source of the spine's horizontal wire              Share
+=================================================  =======
+return column registers, to the response queue     about 21%
+and port (with the merge gates)
+memory interface: writeback column and half        about 21%
+registers, fill copies
+lookup write data: port and retry beats to the     about 19%
+four column copies
+crossing bus, both stages and their inverters      about 17%
+everything else                                    about 22%
+=================================================  =======
+
+The crossing bus has no logic and needs nothing in the spine but passes
+through it, and the write data crossed the spine twice, as the port beat
+and the retry beat, because each column copy made the select itself.
+
+3. Rows
+=======
+
+=====  ===================================================  ========  =======  =========  =========  ========
+Row    Change                                               WNS       TNS      Overflow   Over 115%  Route
+                                                                                                      WNS
+=====  ===================================================  ========  =======  =========  =========  ========
+A      commit 1723ce3 (run 024 row E)                       -89.0     -5.5     1,344,952  1,132,866  -822.5
+B      A, write beat chosen once beside the port and        -276.9    -51.6    1,111,891  889,386    -1073.3
+       retry registers (RTL)
+C      A, crossing bus stages held in the channels next     -502.0    -268.9   1,264,808  --         -1331.1
+       to columns 0 and 2, pins spread over the west and
+       east edges
+D      B, crossing bus in lanes (see below); draw 2         -280.0    -135.9   476,310    251,724    -890.3
+                                                            -223.3    -81.4    413,453    222,765    -755.3
+E      D with lanes of an earlier form, and the             -209.6    -105.5   915,826    567,939    -832.9
+       writeback halves and merge, and both fill copies,
+       in lanes in channels 1 to 3 over the south row
+F      D, response queue in lanes in the channel between    -314.0    -46.0    567,538    409,441    -898.5
+       columns 2 and 3, half of each entry over each row;   -66.1     -4.3     579,496    421,876    -750.0
+       draws 2 and 3                                        -102.6    -5.6     351,701    195,124    -635.4
+G      D, response queue in lanes over the north row only;  -141.2    -22.5    844,572    664,324    -773.0
+       draw 2                                               -162.5    -25.8    844,408    659,590    -936.4
+=====  ===================================================  ========  =======  =========  =========  ========
+
+Row F is committed (7c3b960 for B's RTL change, 4e86f03 for the lanes)
+and was made again from the committed state with the same figures.
+
+Row B's RTL change makes the select of the lookup write data once, with
+its eight 32-bit copies of the select register, next to the port and
+retry registers, so a single 256-bit beat runs along the spine to the
+four column copies. The top's bench passed all sixteen items on it with
+2.000 cycles per line. Its placement moved by the draw, as any change
+of one unit did in runs 020 to 024, and it is kept for its route.
+
+Row C is run 023's row B on row A: the stage registers were held in the
+channels, but the legalizer pulled them back into the stage regions of
+the spine that the floorplan still gave them, and the repair strung the
+stage-to-stage path over 1,605 um.
+
+The lanes of row D give each of the crossing bus's 513 bits a height
+over one of the bank rows, shared by its pins on the west and east
+edges, its stage 1 register and a BUFx12f in the channel at the west
+edge, a BUFx12f in the channels east of columns 0 and 2, the inverter
+between the stages (made an INVx8) in the centre channel, and its stage
+2 register in the channel at the east edge. The stages leave their
+spine regions. The cells are locked on legal sites before the first
+global placement, and the four 210 um wires between the repeaters are
+marked do-not-touch. Without that mark the placement's and the repair's
+buffering set buffers on those wires, which could stand only in the
+channels or the edge strips, and the stage-to-stage path ran 1,798 um
+with 36 buffers (-300.6 ps). With it, the path has no repair buffer and
+left the worst groups. At placement, the loads at the far ends of the
+wires that the lanes' BUFx12f drive see 132.8 ps of transition on
+average and 145.3 ps at worst (1,540 loads, row F's default draw), under
+A0's limit of 160 ps and over B0's 110 ps.
+
+Row E put the writeback path and the fill copies in lanes as well. Their
+port and skid registers then stood along the south edge strip, 4.8 um
+tall, and that strip overflowed (53,986 of the router's horizontal
+congestion count, where row A had none); the change was not carried on.
+
+Row G held the whole response queue over the north row. The placement
+gained on the return and ``rsp_ready`` groups, but every return wire
+then climbed into the channel at the spine, and half of the router's
+vertical congestion count lay in that channel. Row F splits each entry between the
+rows, which spreads those climbs over both sides of the spine.
+
+4. Row F
+========
+
+Row F's global route overflows by 567,538 tracks on the default draw
+(M2 66,047, M4 67,863, M6 166,715, M7 183,410; row A: M2 174,470, M4
+168,711, M6 438,588, M7 353,792), 58% less than row A, and by 579,496
+and 351,701 tracks on draws 2 and 3. The tracks over 115% fell from
+1,132,866 to 409,441, 421,876 and 195,124. The tightest spot is the
+spine under column 2, about 60 um west of the channel that holds the
+queue (484% of what detailed routing can fill at x = 553 um), where the
+return column registers of columns 0 to 2 meet their merge gates on the
+way to the queue's lanes.
+
+The placement misses by 314.0 ps on the default draw, the one that
+``make`` repeats, and by 66.1 and 102.6 ps on draws 2 and 3 (row A:
+-89.0, -83.6 and -109.2 ps). The default draw's worst group is the miss
+scoreboard's search (13 logic levels from ``search_q`` at x = 219 um to
+``cand_addr_q`` at x = 419 um, across bank 1, -314.0 ps at 37
+endpoints), which missed by 60.8 ps on draw 3 and was not among draw
+2's worst twelve groups.
+The other groups of the three draws are the known ones::
+
+   draw  slack   ends  start                       end
+   1    -314.0    37  miss_sb search_q            cand_addr_q[]
+   1    -238.8   242  return column_beat_q        port_beat_q[]
+   1    -205.5     4  mem_wb_ready                mem_if ready_q[]
+   2     -66.1     8  mem_wb_ready                mem_if ready_q[]
+   2     -38.0     1  bank 0 rd_valid             return column_valid_q[]
+   2     -32.7   143  return column_beat_q        port_beat_q[]
+   3    -102.6     6  mem_wb_ready                mem_if ready_q[]
+   3     -75.3   136  return column_beat_q        port_beat_q[]
+   3     -60.8     2  miss_sb search_q            cand_addr_q[]
+
+The three draws' mean is -160.9 ps against -94.0 ps for row A, and
+their middle value -102.6 ps against -89.0 ps. Row F is kept for the
+route, whose overflow it cuts by more than half on every draw, and
+because its placed figures lie in the spread of row A's on two of three
+draws. The specification's 150 um rule for unrepeated top nets is
+broken by the lanes' 210 um wires, whose transition the specification
+estimates at 123 to 143 ps against the B0 limit of 110 ps.
+
+5. Clock tree and global route of the default draw
+==================================================
+
+The flow's clock tree on row F's default draw (main at 4e86f03, on the
+bank's views): slow setup -424.5 ps and -104.9 ns after the tree (run
+024 row E: -159.3 ps), fast setup +0.5 ps, hold +7.9 ps at the slow
+corner and -0.0 ps at the fast one, hold buffers 11,310 (6.36% of cell
+area; run 024: 5.35%). The core registers' clock arrives 656.8 to 714.5
+ps after the source at the slow corner (spread 57.7 ps), and every bank
+clock pin stands 150.4 to 168.0 ps ahead of the mean against its view's
+149.7 ps, the worst 18.3 ps off, inside the 25 ps guard. The flow's
+global route after the tree overflows by 723,087 tracks (run 024:
+1,201,689), 548,187 over 115%, and stops as the flow requires: 3,423
+nets must cross the spine under column 2 between x = 578 and 626 um,
+where the router counts 1,689 tracks.
+
+6. Scan and floorplan
+=====================
+
+The netlist of row F's placed database was written out and shifted by
+``make scan-sim-llc_slice TOP_SCAN_NETLIST=...``: SCAN PASS, 16,294
+flops on 16 chains, the longest core chain 1,081 flops, 400 bits checked
+on each. The same run on a copy with the thousandth scan input tied low
+failed with 185 errors. The write-beat change took 24 flops off the
+top (16,318 to 16,294). The floorplan check passes on row F (layers up
+to M7, pin sides, macro orientations, aspect 2.498, widest channel
+11.95 um, every one of the 16,294 scan flops on a chain).
+
+7. Open
+=======
+
+* The default draw misses by 314.0 ps in the miss scoreboard's search;
+  the top's placed target of -45 ps is met by no draw.
+* The spine under columns 1 and 2 still overflows. What is left in it
+  after the crossing bus left is mostly the return column registers'
+  wires to the queue and port (a quarter of the horizontal wire in a
+  global route with the crossing bus in lanes), the writeback and fill
+  paths, and the write data to the column copies.
+* The lanes' 2,052 wires of about 210 um are over the 150 um rule and,
+  by the specification's estimate, over the B0 transition limit of 110
+  ps; wider wires or another place for the repeaters are needed before
+  B0.
+* The global routes here were run on placed databases only, by a script
+  outside the repository; the flow's own global route after the tree
+  (section 5) is the repository's figure.
