@@ -185,7 +185,12 @@ The netlist of row F's placed database was written out and shifted by
 flops on 16 chains, the longest core chain 1,081 flops, 400 bits checked
 on each. The same run on a copy with the thousandth scan input tied low
 failed with 185 errors. The write-beat change took 24 flops off the
-top (16,318 to 16,294). The floorplan check passes on row F (layers up
+top (16,318 to 16,294). The top's synthesized netlist of the present
+RTL was proved equal to it (``make equiv-llc_slice``, equivalent), and
+the sign-off gate-level check alone (``--only gatesim``) passed 12 of
+its 13 items on it; the item of the routed netlist errors, because the
+top has no routed netlist. The
+floorplan check passes on row F (layers up
 to M7, pin sides, macro orientations, aspect 2.498, widest channel
 11.95 um, every one of the 16,294 scan flops on a chain).
 
