@@ -75,6 +75,11 @@ F      D, response queue in lanes in the channel between    -314.0    -46.0    5
        draws 2 and 3                                        -102.6    -5.6     351,701    195,124    -635.4
 G      D, response queue in lanes over the north row only;  -141.2    -22.5    844,572    664,324    -773.0
        draw 2                                               -162.5    -25.8    844,408    659,590    -936.4
+H      F, writeback halves, merge, port and skid registers  -316.5    -151.8   843,472    523,929    -947.2
+       and both fill copies in lanes over the south row,
+       clear of the unit regions there
+I      F, each bit's return merge gate held at its queue    -330.8    -238.5   836,223    509,900    -1058.5
+       lane; draw 2                                         -394.3    -296.8
 =====  ===================================================  ========  =======  =========  =========  ========
 
 Row F is committed (7c3b960 for B's RTL change, 4e86f03 for the lanes)
@@ -113,6 +118,17 @@ Row E put the writeback path and the fill copies in lanes as well. Their
 port and skid registers then stood along the south edge strip, 4.8 um
 tall, and that strip overflowed (53,986 of the router's horizontal
 congestion count, where row A had none); the change was not carried on.
+
+Row H is row E's idea on row F, with the port and skid registers in
+lanes too, kept out of the unit regions of the south channels, which
+left them only the channel between columns 0 and 1 above 63 um. The
+fill input path then ran 1,086 um of cell hops (-316.5 ps at 284
+endpoints), and the route gained nothing. Row I held the gate that
+merges the four column registers of each bit (265 of the 267 bits) at
+that bit's queue lane, so that the return wires could leave the spine
+at their columns; the return path to the port grew by the detour
+(-325.6 ps at 255 endpoints) and the overflow did not fall. Neither was
+kept.
 
 Row G held the whole response queue over the north row. The placement
 gained on the return and ``rsp_ready`` groups, but every return wire

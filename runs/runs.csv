@@ -197,3 +197,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 025-llc_slice-G2,placement,-0.163,-25.846,,844408,,,
 025-llc_slice-cts,clock tree,-0.425,-104.908,0.0079,,,14688.4,43166
 025-llc_slice-cts-grt,global route,,,,723087,,,
+025-llc_slice-H,placement,-0.317,-151.806,,843472,,,
+025-llc_slice-I,placement,-0.331,-238.482,,836223,,,
+025-llc_slice-I2,placement,-0.394,-296.774,,,,,
