@@ -406,7 +406,7 @@ module llc_miss_sb
   logic [SB_TAG_W-1:0]   cand_tag_q;
   logic [SB_SIZE-1:0]    cand_hot_q;
   logic [ADDR_W-1:0]     cand_addr_q;
-  logic [SB_TAG_W-1:0]   search_q;
+  logic [SB_SIZE-1:0]    late_mask_q;
   logic                  cand_load;
   logic                  cand_checked_q;
   logic                  cand_blocked_q;
@@ -445,10 +445,11 @@ module llc_miss_sb
   assign read_tag   = cand_tag_q;
   assign cand_leave = cand_valid_q && cand_checked_q && (cand_blocked_q || read_take);
 
-  // Next unsent slot at or after the search point, other than the
-  // candidate, else the first one from the start. Slots are numbered
-  // bank-major like their tags. Each first slot is found with a wide OR
-  // per slot, and the address is taken by an AND-OR of one-hot selects,
+  // Next unsent slot after the last one picked, other than the candidate,
+  // else the first one from the start. Slots are numbered bank-major like
+  // their tags. The slots after the last pick are kept as a mask register
+  // rather than as a tag to compare, each first slot is found with a wide
+  // OR per slot, and the address is taken by an AND-OR of one-hot selects,
   // so the search stays a few gates deep.
   logic [SB_SIZE-1:0] slot_open;
   logic [SB_SIZE-1:0] slot_late;
@@ -465,7 +466,7 @@ module llc_miss_sb
       slot_open[slot] = sb_valid_q[slot / LB_ENTRIES][slot % LB_ENTRIES]
                         && !sb_sent_q[slot / LB_ENTRIES][slot % LB_ENTRIES]
                         && !cand_hot_q[slot];
-      slot_late[slot] = slot_open[slot] && slot_tag(slot) >= search_q;
+      slot_late[slot] = slot_open[slot] && late_mask_q[slot];
     end
     for (int slot = 0; slot < SB_SIZE; slot++) begin
       logic [SB_SIZE-1:0] below;
@@ -491,12 +492,12 @@ module llc_miss_sb
     if (!rst_n) begin
       cand_valid_q <= 1'b0;
       cand_hot_q   <= '0;
-      search_q     <= '0;
+      late_mask_q  <= '1;
     end else if (cand_load) begin
       cand_valid_q <= pick_found;
       cand_hot_q   <= pick_found ? pick_hot : '0;
       if (pick_found) begin
-        search_q <= pick_tag + 1'b1;
+        late_mask_q <= ~((pick_hot << 1) - SB_SIZE'(1));
       end
     end
   end
