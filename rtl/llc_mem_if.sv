@@ -367,10 +367,6 @@ module llc_mem_if
   logic                skid_load;
   logic [1:0]          beats_q;
   logic [1:0]          beats_next;
-  logic [1:0]          beats_stay;
-  logic [1:0]          beats_leave;
-  logic [BANKS-1:0]    ready_stay;
-  logic [BANKS-1:0]    ready_leave;
 
   // The port register loads only while it is empty, so mem_wb_ready
   // reaches only the valid and count registers and not the 300 data
@@ -385,27 +381,7 @@ module llc_mem_if
   // the port or skid register. A beat is counted one cycle after it was
   // taken. That is in time, because its bank shows no beat in that cycle
   // and every other bank's ready is low.
-  assign beats_stay  = beats_q + 2'(beat_take);
-  assign beats_leave = beats_q + 2'(beat_take) - 2'd1;
-  assign beats_next  = port_leave ? beats_leave : beats_stay;
-
-  // Each bank's ready is worked out for both values of port_leave, from
-  // registers alone, and mem_wb_ready only selects between the two, so the
-  // late port input reaches the eight ready registers through a mux and
-  // not through the count.
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (!line_open_q) begin
-        ready_stay[bank]  = (beats_stay <= 2'd1) && line_pick && sync_done_q
-                            && BANK_W'(bank) == pick_bank;
-        ready_leave[bank] = (beats_leave <= 2'd1) && line_pick && sync_done_q
-                            && BANK_W'(bank) == pick_bank;
-      end else begin
-        ready_stay[bank]  = (beats_stay <= 2'd1) && BANK_W'(bank) == line_bank_q && !beat_last;
-        ready_leave[bank] = (beats_leave <= 2'd1) && BANK_W'(bank) == line_bank_q && !beat_last;
-      end
-    end
-  end
+  assign beats_next = beats_q + 2'(beat_take) - 2'(port_leave);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -443,7 +419,14 @@ module llc_mem_if
         line_open_q <= 1'b0;
       end
 
-      ready_q        <= port_leave ? ready_leave : ready_stay;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (!line_open_q) begin
+          ready_q[bank] <= (beats_next <= 2'd1) && line_pick && sync_done_q
+                           && BANK_W'(bank) == pick_bank;
+        end else begin
+          ready_q[bank] <= (beats_next <= 2'd1) && BANK_W'(bank) == line_bank_q && !beat_last;
+        end
+      end
     end
   end
 
