@@ -80,10 +80,21 @@ H      F, writeback halves, merge, port and skid registers  -316.5    -151.8   8
        clear of the unit regions there
 I      F, each bit's return merge gate held at its queue    -330.8    -238.5   836,223    509,900    -1058.5
        lane; draw 2                                         -394.3    -296.8
+J      F, the scoreboard's search point kept as a mask of   -52.2     -1.5     558,296    399,828    -843.3
+       the slots after the last pick (RTL); draws 2 and 3   -58.0     -4.5     631,400    468,950    -799.5
+                                                            -38.2     -1.5     562,327    403,967    -715.4
+K      J, each bank's writeback ready worked out for both   -40.2     -0.4     532,383    376,065    -728.9
+       values of the port's leave (RTL); draws 2 and 3      -119.7    -15.8    505,071    347,292    -799.1
+                                                            -91.2     -7.3     557,272    394,195    -767.3
+L      J, the eight writeback ready registers left free of  -130.5    -10.9
+       the column anchors; draws 2 and 3                    -33.9     -1.5
+                                                            -4.4      -0.01
 =====  ===================================================  ========  =======  =========  =========  ========
 
-Row F is committed (7c3b960 for B's RTL change, 4e86f03 for the lanes)
-and was made again from the committed state with the same figures.
+Row J is committed (7c3b960 for B's RTL change, 4e86f03 for the lanes,
+8077963 for J's RTL change) and was made again from the committed state
+with the same figures. Row F was the committed state before row J
+(section 4).
 
 Row B's RTL change makes the select of the lookup write data once, with
 its eight 32-bit copies of the select register, next to the port and
@@ -177,44 +188,100 @@ draws. The specification's 150 um rule for unrepeated top nets is
 broken by the lanes' 210 um wires, whose transition the specification
 estimates at 123 to 143 ps against the B0 limit of 110 ps.
 
-5. Clock tree and global route of the default draw
+5. Row J
+========
+
+Row F's default draw missed in the miss scoreboard's search, 13 to 15
+logic levels on every draw. The search compared each slot's tag with a
+binary search point before its priority pick. Row J keeps the slots
+after the last pick as a mask register instead, so the compare is gone;
+as slot tags rise with the slot number, the pick is the same in every
+state. The top's bench passed all sixteen items on it with 2.000 cycles
+per line. The search left the worst groups of every draw, and the
+placement of the three draws came out at -52.2, -58.0 and -38.2 ps
+(mean -49.5 ps; row F -160.9, row A -94.0), 7.2 ps short of the -45 ps
+target on the default draw. Their worst groups::
+
+   draw  slack   ends  start                       end
+   1     -52.2     6  mem_wb_ready                mem_if ready_q[]
+   1     -35.9     1  scoreboard stored_q         scan_out[] (func mode)
+   1     -33.8    88  return column_beat_q        port_beat_q[]
+   2     -58.0     6  mem_wb_ready                mem_if ready_q[]
+   2     -49.8   131  return column_beat_q        port_beat_q[]
+   2     -43.3     5  issue port_wdata_q          lk_wdata[]
+   3     -38.2     6  mem_wb_ready                mem_if ready_q[]
+   3     -33.4    84  return column_beat_q        port_beat_q[]
+   3     -24.7    11  issue port_wdata_q          lk_wdata[]
+
+Row J's global route overflows by 558,296 tracks on the default draw
+(399,828 over 115%), 631,400 and 562,327 on the other two, against
+1,344,952 for row A.
+
+The late input ``mem_wb_ready`` then led every draw. Row K worked out
+each bank's writeback ready for both values of the port's leave from
+registers, so that the input only selects between them. It passed the
+bench (16 of 16), and its default draw placed at -40.2 ps, but its own
+group came out at -32.5, -119.7 and -91.2 ps on the three draws: the
+repair rebuilt the eight selects into one cone in the spine at x = 510
+um, away from the ready registers under the banks' pins (x = 88 um for
+bank 0), and the mean of the draws fell to -83.7 ps. It was committed
+(aa891ba) and taken back (80a9744). Row L left the eight ready registers
+free of the column anchors; the placer still set bank 0's beside its pin
+on the default draw (-130.5 ps, mean -56.3 ps), and it was not kept.
+
+6. Clock tree and global route of the default draw
 ==================================================
 
-The flow's clock tree on row F's default draw (main at 4e86f03, on the
-bank's views): slow setup -424.5 ps and -104.9 ns after the tree (run
-024 row E: -159.3 ps), fast setup +0.5 ps, hold +7.9 ps at the slow
-corner and -0.0 ps at the fast one, hold buffers 11,310 (6.36% of cell
-area; run 024: 5.35%). The core registers' clock arrives 656.8 to 714.5
-ps after the source at the slow corner (spread 57.7 ps), and every bank
-clock pin stands 150.4 to 168.0 ps ahead of the mean against its view's
-149.7 ps, the worst 18.3 ps off, inside the 25 ps guard. The flow's
-global route after the tree overflows by 723,087 tracks (run 024:
-1,201,689), 548,187 over 115%, and stops as the flow requires: 3,423
-nets must cross the spine under column 2 between x = 578 and 626 um,
-where the router counts 1,689 tracks.
+Row F (main at 4e86f03, on the bank's views): the flow's clock tree gave
+slow setup -424.5 ps and -104.9 ns after the tree (run 024 row E:
+-159.3 ps), fast setup +0.5 ps, hold +7.9 ps at the slow corner and
+-0.0 ps at the fast one, hold buffers 11,310 (6.36% of cell area; run
+024: 5.35%). Every bank clock pin stood 150.4 to 168.0 ps ahead of the
+registers' mean against its view's 149.7 ps, the worst 18.3 ps off,
+inside the 25 ps guard. The flow's global route after the tree
+overflowed by 723,087 tracks (run 024: 1,201,689), 548,187 over 115%,
+and stopped as the flow requires: 3,423 nets must cross the spine under
+column 2 between x = 578 and 626 um, where the router counts 1,689
+tracks.
 
-6. Scan and floorplan
-=====================
+Row J (main at 80a9744): the flow's clock tree stops at its guard. The
+core registers' clock arrives 507.6 to 570.9 ps after the source at the
+slow corner (mean 525.7, spread 63.3 ps), and the bank clock pins stand
+157.0 to 183.3 ps ahead of the mean against the view's 149.7 ps, bank 4
+33.6 ps off, over the 25 ps guard. Taken on with the first pass's guard
+of 35 ps (``TOP_ROUTE_PASS=first``, as in run 021), the tree gives slow
+setup -124.5 ps and -23.6 ns, fast setup +111.0 ps, hold +18.6 ps slow
+and +0.7 ps fast, hold buffers 12,532 (7.51% of cell area), and the
+flow's global route after it overflows by 519,715 tracks (346,108 over
+115%), 3,007 nets across the spine under column 2 where the router
+counts 1,682 tracks.
 
-The netlist of row F's placed database was written out and shifted by
-``make scan-sim-llc_slice TOP_SCAN_NETLIST=...``: SCAN PASS, 16,294
-flops on 16 chains, the longest core chain 1,081 flops, 400 bits checked
-on each. The same run on a copy with the thousandth scan input tied low
-failed with 185 errors. The write-beat change took 24 flops off the
-top (16,318 to 16,294). The top's synthesized netlist of the present
-RTL was proved equal to it (``make equiv-llc_slice``, equivalent), and
-the sign-off gate-level check alone (``--only gatesim``) passed 12 of
-its 13 items on it; the item of the routed netlist errors, because the
-top has no routed netlist. The
-floorplan check passes on row F (layers up
+7. Scan, equivalence and floorplan
+==================================
+
+The netlists of rows F and J's placed databases were written out and
+shifted by ``make scan-sim-llc_slice TOP_SCAN_NETLIST=...``: SCAN PASS,
+16,294 flops (row F) and 16,305 flops (row J) on 16 chains, the longest
+core chain 1,081 flops, 400 bits checked on each. The same runs on
+copies with the thousandth scan input tied low failed with 185 and 215
+errors. The write-beat change took 24 flops off the top (16,318 to
+16,294) and the search mask added 11. The top's synthesized netlist of
+the present RTL (row J's) was proved equal to it (``make
+equiv-llc_slice``, equivalent), as was row F's, and the sign-off
+gate-level check alone (``--only gatesim``) passed 12 of its 13 items
+on rows F and J's RTL; the item of the routed netlist errors, because the top
+has no routed netlist. The floorplan check passes on row F (layers up
 to M7, pin sides, macro orientations, aspect 2.498, widest channel
-11.95 um, every one of the 16,294 scan flops on a chain).
+11.95 um, every scan flop on a chain), and on row J.
 
-7. Open
+8. Open
 =======
 
-* The default draw misses by 314.0 ps in the miss scoreboard's search;
-  the top's placed target of -45 ps is met by no draw.
+* Row J's default draw misses by 52.2 ps, 7.2 ps short of the -45 ps
+  target, and draw 3 alone meets it (-38.2 ps); every draw's worst group
+  is ``mem_wb_ready`` to the writeback ready registers.
+* Row J's clock tree stops at its 25 ps guard: bank 4's clock pin is
+  33.6 ps off its view's insertion delay.
 * The spine under columns 1 and 2 still overflows. What is left in it
   after the crossing bus left is mostly the return column registers'
   wires to the queue and port (a quarter of the horizontal wire in a
@@ -226,4 +293,4 @@ to M7, pin sides, macro orientations, aspect 2.498, widest channel
   B0.
 * The global routes here were run on placed databases only, by a script
   outside the repository; the flow's own global route after the tree
-  (section 5) is the repository's figure.
+  (section 6) is the repository's figure.

@@ -190,13 +190,24 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 025-llc_slice-D,placement,-0.280,-135.931,,476310,,,
 025-llc_slice-D2,placement,-0.223,-81.396,,413453,,,
 025-llc_slice-E,placement,-0.210,-105.544,,915826,,,
-025-llc_slice,placement,-0.314,-46.041,,567538,,,
+025-llc_slice-F,placement,-0.314,-46.041,,567538,,,
 025-llc_slice-F2,placement,-0.066,-4.324,,579496,,,
 025-llc_slice-F3,placement,-0.103,-5.602,,351701,,,
 025-llc_slice-G,placement,-0.141,-22.490,,844572,,,
 025-llc_slice-G2,placement,-0.163,-25.846,,844408,,,
-025-llc_slice-cts,clock tree,-0.425,-104.908,0.0079,,,14688.4,43166
-025-llc_slice-cts-grt,global route,,,,723087,,,
+025-llc_slice-rowF-cts,clock tree,-0.425,-104.908,0.0079,,,14688.4,43166
+025-llc_slice-rowF-cts-grt,global route,,,,723087,,,
 025-llc_slice-H,placement,-0.317,-151.806,,843472,,,
 025-llc_slice-I,placement,-0.331,-238.482,,836223,,,
 025-llc_slice-I2,placement,-0.394,-296.774,,,,,
+025-llc_slice,placement,-0.052,-1.517,,558296,,,
+025-llc_slice-J2,placement,-0.058,-4.472,,631400,,,
+025-llc_slice-J3,placement,-0.038,-1.468,,562327,,,
+025-llc_slice-K,placement,-0.040,-0.351,,532383,,,
+025-llc_slice-K2,placement,-0.120,-15.808,,505071,,,
+025-llc_slice-K3,placement,-0.091,-7.278,,557272,,,
+025-llc_slice-L,placement,-0.131,-10.875,,,,,
+025-llc_slice-L2,placement,-0.034,-1.497,,,,,
+025-llc_slice-L3,placement,-0.004,-0.013,,,,,
+025-llc_slice-cts,clock tree,-0.125,-23.610,0.0186,,,13743.1,42321
+025-llc_slice-cts-grt,global route,,,,519715,,,
