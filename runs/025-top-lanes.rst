@@ -181,10 +181,10 @@ The other groups of the three draws are the known ones::
    3     -60.8     2  miss_sb search_q            cand_addr_q[]
 
 The three draws' mean is -160.9 ps against -94.0 ps for row A, and
-their middle value -102.6 ps against -89.0 ps. Row F is kept for the
-route, whose overflow it cuts by more than half on every draw, and
+their middle value -102.6 ps against -89.0 ps. Row F was committed for
+the route, whose overflow it cuts by more than half on every draw, and
 because its placed figures lie in the spread of row A's on two of three
-draws. The specification's 150 um rule for unrepeated top nets is
+draws; row J then mended its default draw's worst group (section 5). The specification's 150 um rule for unrepeated top nets is
 broken by the lanes' 210 um wires, whose transition the specification
 estimates at 123 to 143 ps against the B0 limit of 110 ps.
 
