@@ -62,8 +62,8 @@ Row    Change                                               WNS       TNS      O
 A      commit 1723ce3 (run 024 row E)                       -89.0     -5.5     1,344,952  1,132,866  -822.5
 B      A, write beat chosen once beside the port and        -276.9    -51.6    1,111,891  889,386    -1073.3
        retry registers (RTL)
-C      A, crossing bus stages held in the channels next     -502.0    -268.9   1,264,808  --         -1331.1
-       to columns 0 and 2, pins spread over the west and
+C      A, crossing bus stages held in the channels east     -502.0    -268.9   1,264,808  --         -1331.1
+       of columns 0 and 2, pins spread over the west and
        east edges
 D      B, crossing bus in lanes (see below); draw 2         -280.0    -135.9   476,310    251,724    -890.3
                                                             -223.3    -81.4    413,453    222,765    -755.3
@@ -144,8 +144,9 @@ kept.
 Row G held the whole response queue over the north row. The placement
 gained on the return and ``rsp_ready`` groups, but every return wire
 then climbed into the channel at the spine, and half of the router's
-vertical congestion count lay in that channel. Row F splits each entry between the
-rows, which spreads those climbs over both sides of the spine.
+vertical congestion count lay in that channel. Row F splits each entry
+between the rows, which spreads those climbs over both sides of the
+spine.
 
 4. Row F
 ========
