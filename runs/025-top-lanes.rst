@@ -89,6 +89,9 @@ K      J, each bank's writeback ready worked out for both   -40.2     -0.4     5
 L      J, the eight writeback ready registers left free of  -130.5    -10.9
        the column anchors; draws 2 and 3                    -33.9     -1.5
                                                             -4.4      -0.01
+M      J, writeback ready counted as if no beat left the    -14.7     -0.08
+       port in the cycle (RTL); fails the bench; draws 2    -33.7     -0.4
+       and 3                                                -85.8     -13.1
 =====  ===================================================  ========  =======  =========  =========  ========
 
 Row J is committed (7c3b960 for B's RTL change, 4e86f03 for the lanes,
@@ -229,6 +232,12 @@ bank 0), and the mean of the draws fell to -83.7 ps. It was committed
 (aa891ba) and taken back (80a9744). Row L left the eight ready registers
 free of the column anchors; the placer still set bank 0's beside its pin
 on the default draw (-130.5 ps, mean -56.3 ps), and it was not kept.
+Row M took ``mem_wb_ready`` out of the ready registers' cone altogether,
+counting the beats as if none left the port in that cycle, so that a
+ready would only come a cycle later. It placed at -14.7, -33.7 and
+-85.8 ps, but the top's bench failed it: the CAR run ran into its
+watchdog at cycle 50,001 (15 of 16 items passed), so the design hangs
+with it. It was never committed.
 
 6. Clock tree and global route of the default draw
 ==================================================
