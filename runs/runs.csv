@@ -211,3 +211,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 025-llc_slice-L3,placement,-0.004,-0.013,,,,,
 025-llc_slice-cts,clock tree,-0.125,-23.610,0.0186,,,13743.1,42321
 025-llc_slice-cts-grt,global route,,,,519715,,,
+025-llc_slice-M,placement,-0.015,-0.078,,,,,
+025-llc_slice-M2,placement,-0.034,-0.364,,,,,
+025-llc_slice-M3,placement,-0.086,-13.131,,,,,
