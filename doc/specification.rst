@@ -428,7 +428,7 @@ writeback valid per bank                    ``llc_mem_if``      each bank's beat
                                                                 the line is picked from the waiting beats a cycle
                                                                 later and ready is raised at the pick
 writeback column, half and mux registers    ``llc_mem_if``      a register per column, then per half of the die,
-                                                                then the port and skid registers
+                                                                then the port register and two skid entries
 writeback port register                     ``llc_mem_if``      loads only while empty, and the departure of a last
                                                                 beat is registered before its ``wb_done``
 memory read candidate                       ``llc_miss_sb``     the next read is picked a cycle ahead, and its match
@@ -466,10 +466,14 @@ memory read port registers and the snoop response register. Their ready
 inputs therefore reach only their valid registers, and each passes a
 beat, a read or a response at most every second cycle, the rate at which
 a bank shows writeback beats, a read candidate is checked and lookup
-slots come. A memory read also waits one cycle after its candidate is
-loaded, and a snoop in the snoop port register
-holds every memory read for its cycle, because the candidate's match with
-the snoop lines comes from a register.
+slots come. The writeback readies to the banks are worked out as if no
+beat left the port in the cycle, so ``mem_wb_ready`` stays beside the
+port; a bank is made ready only while at most two taken beats are
+counted, and the port register and two skid entries hold the three that
+may then be on their way. A memory read also waits one cycle after its
+candidate is loaded, and a snoop in the snoop port register holds every
+memory read for its cycle, because the candidate's match with the snoop
+lines comes from a register.
 
 Slots
 -----

@@ -345,8 +345,16 @@ module llc_mem_if
   end
 
   // --------------------------------------------------------------------------
-  // Writeback port and skid register
+  // Writeback port register and skid queue
   // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [ADDR_W-1:0] addr;
+    logic [BEAT_W-1:0] data;
+    logic              last;
+    logic [BANK_W-1:0] bank;
+    logic [LB_W-1:0]   entry;
+  } wb_out_t;
 
   logic                port_valid_q;
   logic [ADDR_W-1:0]   port_addr_q;
@@ -355,38 +363,52 @@ module llc_mem_if
   logic [BANK_W-1:0]   port_bank_q;
   logic [LB_W-1:0]     port_entry_q;
 
-  logic                skid_valid_q;
-  logic [ADDR_W-1:0]   skid_addr_q;
-  logic [BEAT_W-1:0]   skid_data_q;
-  logic                skid_last_q;
-  logic [BANK_W-1:0]   skid_bank_q;
-  logic [LB_W-1:0]     skid_entry_q;
+  // Two skid entries, entry 0 the older; entry 1 is valid only with entry 0
+  wb_out_t             skid_q [2];
+  logic [1:0]          skid_valid_q;
+  logic [1:0]          skid_kept;
+  wb_out_t             cap_beat;
 
   logic                port_leave;
   logic                port_load;
-  logic                skid_load;
+  logic                skid_pop;
+  logic                skid_push;
   logic [1:0]          beats_q;
   logic [1:0]          beats_next;
+  logic [2:0]          beats_held;
+
+  assign cap_beat = '{addr:  cap_addr_q,
+                      data:  cap_data_q,
+                      last:  cap_last_q,
+                      bank:  cap_bank_q,
+                      entry: cap_entry_q};
 
   // The port register loads only while it is empty, so mem_wb_ready
   // reaches only the valid and count registers and not the 300 data
   // enables. A beat therefore leaves at most every second cycle, which is
-  // the rate at which a bank shows them.
+  // the rate at which a bank shows them. The skid queue takes a beat from
+  // the mux register that cannot go straight to the port.
   assign port_leave = port_valid_q && mem_wb_ready;
-  assign port_load  = !port_valid_q && (skid_valid_q || cap_valid_q);
-  assign skid_load  = cap_valid_q && (skid_valid_q || port_valid_q);
+  assign port_load  = !port_valid_q && (skid_valid_q[0] || cap_valid_q);
+  assign skid_pop   = port_load && skid_valid_q[0];
+  assign skid_push  = cap_valid_q && !(port_load && !skid_valid_q[0]);
+  assign skid_kept  = skid_pop ? {1'b0, skid_valid_q[1]} : skid_valid_q;
 
-  // Beats taken and not yet accepted at the port. Ready is given only with
-  // at most one of them left, so the mux register always finds room in
-  // the port or skid register. A beat is counted one cycle after it was
-  // taken. That is in time, because its bank shows no beat in that cycle
-  // and every other bank's ready is low.
+  // Beats taken and not yet accepted at the port. A beat is counted one
+  // cycle after it was taken. That is in time, because its bank shows no
+  // beat in that cycle and every other bank's ready is low. Ready is
+  // worked out as if no beat left the port in the cycle, so that
+  // mem_wb_ready stays beside the port and does not cross the die to the
+  // ready registers under the banks' pins. Ready is given with at most
+  // two beats so counted, so a taken beat always finds room in the port
+  // register or the two skid entries.
   assign beats_next = beats_q + 2'(beat_take) - 2'(port_leave);
+  assign beats_held = 3'(beats_q) + 3'(beat_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid_q   <= 1'b0;
-      skid_valid_q   <= 1'b0;
+      skid_valid_q   <= '0;
       half_valid_q   <= 1'b0;
       cap_valid_q    <= 1'b0;
       beats_q        <= '0;
@@ -401,7 +423,7 @@ module llc_mem_if
       end else if (port_leave) begin
         port_valid_q <= 1'b0;
       end
-      skid_valid_q   <= skid_load || (skid_valid_q && !port_load);
+      skid_valid_q   <= skid_kept | (skid_push ? (skid_kept[0] ? 2'b10 : 2'b01) : 2'b00);
       half_valid_q   <= column_valid;
       cap_valid_q    <= half_valid_q;
       beats_q        <= beats_next;
@@ -421,31 +443,32 @@ module llc_mem_if
 
       for (int bank = 0; bank < BANKS; bank++) begin
         if (!line_open_q) begin
-          ready_q[bank] <= (beats_next <= 2'd1) && line_pick && sync_done_q
+          ready_q[bank] <= (beats_held <= 3'd2) && line_pick && sync_done_q
                            && BANK_W'(bank) == pick_bank;
         end else begin
-          ready_q[bank] <= (beats_next <= 2'd1) && BANK_W'(bank) == line_bank_q && !beat_last;
+          ready_q[bank] <= (beats_held <= 3'd2) && BANK_W'(bank) == line_bank_q && !beat_last;
         end
       end
     end
   end
 
-  // Skid register loads only when the port register is held
+  // Skid entries load only from the older entry or the mux register
   always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid_addr_q  <= cap_addr_q;
-      skid_data_q  <= cap_data_q;
-      skid_last_q  <= cap_last_q;
-      skid_bank_q  <= cap_bank_q;
-      skid_entry_q <= cap_entry_q;
+    if (skid_pop && skid_valid_q[1]) begin
+      skid_q[0] <= skid_q[1];
+    end else if (skid_push && !skid_kept[0]) begin
+      skid_q[0] <= cap_beat;
+    end
+    if (skid_push && skid_kept[0]) begin
+      skid_q[1] <= cap_beat;
     end
     if (port_load) begin
-      if (skid_valid_q) begin
-        port_addr_q  <= skid_addr_q;
-        port_data_q  <= skid_data_q;
-        port_last_q  <= skid_last_q;
-        port_bank_q  <= skid_bank_q;
-        port_entry_q <= skid_entry_q;
+      if (skid_valid_q[0]) begin
+        port_addr_q  <= skid_q[0].addr;
+        port_data_q  <= skid_q[0].data;
+        port_last_q  <= skid_q[0].last;
+        port_bank_q  <= skid_q[0].bank;
+        port_entry_q <= skid_q[0].entry;
       end else begin
         port_addr_q  <= cap_addr_q;
         port_data_q  <= cap_data_q;
@@ -550,8 +573,10 @@ module llc_mem_if
 
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n) begin
-      assert (!(cap_valid_q && skid_valid_q && port_valid_q))
+      assert (!(skid_push && skid_kept[1]))
         else $error("writeback beat with no room at the port");
+      assert (!(skid_valid_q[1] && !skid_valid_q[0]))
+        else $error("writeback skid entry 1 valid without entry 0");
     end
   end
 `endif
