@@ -830,7 +830,11 @@ north, the register unit without its per-bank injection registers, the
 CAR controller's sequencer without its column copies, and the snoop unit
 above the request checks, because each of them left free spread far from
 its partners and pins (run 018). Each bank column's mux register sits in
-the spine under that column.
+the spine under that column. Every other register that drives an output
+port, straight or through buffers, is held in the edge gap next to its
+pin through the timing-driven placement (run 026), because the placer set
+the memory read port register up to 335 um from its pins, where the port
+budget leaves it about half the period.
 
 Pins
 ----

@@ -93,6 +93,9 @@ export UNIT_LANES_TCL               = $(LEVEL_DIR)/unit_lanes.tcl
 QUEUE_SLOTS                         = 0 1 2 3 4 5 6 7 8 9 10
 export UNIT_LANES                   = $(foreach slot,$(QUEUE_SLOTS),u_return.queue_q[$(slot)] 3 north 0-133 ; u_return.queue_q[$(slot)] 3 south 134-266 ;)
 export COLUMN_ANCHOR_SPREAD         = 2.0
+# Registers that drive output ports are held in the edge channel at their
+# pins through the timing-driven global placement, then released.
+export PRE_GLOBAL_PLACE_TCL         = $(LEVEL_DIR)/port_anchors.tcl
 export POST_GLOBAL_PLACE_TCL        = $(LEVEL_DIR)/global_place_post.tcl
 # Nets that span this many um or more after the global placement keep to
 # the upper layers, as the plan routes the top's signals over the banks.
