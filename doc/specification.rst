@@ -1220,6 +1220,16 @@ chain, and 93 into the register-domain chain. The select copies of
 run 022 raised the core flops to 16,225, which run 022 stitched into
 chains of 1,081 or 1,082 flops once the global placement had set them.
 
+The scan ports are timed in functional mode at their budget too, while
+the top's chain pins stand together on the south edge between columns 2
+and 3 and its strips span the die. Each of the top's chains therefore
+starts at the flop of its clock domain nearest its ``scan_in`` pin and
+ends at the one nearest its ``scan_out`` pin that is no synchronizer's
+first stage, taken from whichever strip held them; only shift paths, at
+the shift period, cross the die. With the writeback skid entries the top
+has 16,605 scan flops, stitched by run 026 into core-domain chains of
+1,081 to 1,103 flops and a register-domain chain of 93.
+
 
 Revision B0
 ===========

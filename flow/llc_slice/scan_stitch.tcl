@@ -162,6 +162,69 @@ foreach port [array names order] {
 }
 
 # ----------------------------------------------------------------------------
+# Heads and tails at the pins
+# ----------------------------------------------------------------------------
+# The scan ports are timed in functional mode too, at their budget, and the
+# top's chain pins stand together on the south edge, while the strips span
+# the die. Each chain therefore starts at the flop of its domain nearest its
+# scan_in pin and ends at the one nearest its scan_out pin that is no
+# synchronizer's first stage, taken from whichever chain held them, so that
+# only shift paths cross the die.
+
+proc pin_centre {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: no port $name"
+  }
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_flop {candidates point taken domain tail} {
+  lassign $point px py
+  set best {}
+  set best_distance {}
+  foreach flop $candidates {
+    lassign $flop x y inst
+    if {[dict exists $taken [$inst getName]]} {
+      continue
+    }
+    if {$tail && [first_stage $inst $domain]} {
+      continue
+    }
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    error "scan stitch: no flop left for a chain end in the $domain domain"
+  }
+  return $best
+}
+
+set taken [dict create]
+foreach port [lsort -integer [array names order]] {
+  set domain [expr {$port == $::env(SCAN_REGISTER_PORT) ? "register" : "core"}]
+  set chain_head($port) [nearest_flop $flops($domain) [pin_centre "scan_in\[$port\]"] \
+      $taken $domain 0]
+  dict set taken [[lindex $chain_head($port) 2] getName] 1
+  set chain_tail($port) [nearest_flop $flops($domain) [pin_centre "scan_out\[$port\]"] \
+      $taken $domain 1]
+  dict set taken [[lindex $chain_tail($port) 2] getName] 1
+}
+foreach port [array names order] {
+  set chain {}
+  foreach flop $order($port) {
+    if {![dict exists $taken [[lindex $flop 2] getName]]} {
+      lappend chain $flop
+    }
+  }
+  set order($port) [concat [list $chain_head($port)] $chain [list $chain_tail($port)]]
+}
+
+# ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
 
