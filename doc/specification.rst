@@ -1054,8 +1054,15 @@ the routed tree with extracted wires. On them, the tree of run 021 put
 the register latency at 827.7 to 897.9 ps slow (spread 70.2 ps) and the
 bank pins 151.9 to 181.0 ps ahead of the register mean, up to 31.3 ps
 more than the view's offset. The tree's check allows 25 ps, so run 021
-was a first pass with that bound at 35 ps. A tree that holds the bank
-pins to the view within 25 ps with the routed views is still open.
+was a first pass with that bound at 35 ps. Run 025's tree stopped at
+that guard, bank 4's pin standing 33.6 ps off the view. A bank pin that
+the tree reaches more than 25 ps earlier than the view asks now gets a
+delay buffer (``BUFx12``, the tree's own) in front of it, and as many
+more as the measured delay of the first calls for; a first buffer that
+would leave the pin further off is taken out again. On the placement of
+run 026 one buffer of 24.3 ps brought bank 7's pin from 29.6 to 5.3 ps
+off, and every bank pin stood within 22.8 ps of the view at the slow
+corner (155.0 to 172.5 ps ahead of a register mean of 550.0 ps).
 
 
 Power grid

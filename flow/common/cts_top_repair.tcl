@@ -150,6 +150,112 @@ if {abs($gap) > $::env(CLOCK_BALANCE_LIMIT)} {
   error [format "cts: reg_clk stays %.1f ps off core_clk at the crossing registers" $gap]
 }
 
+# ----------------------------------------------------------------------------
+# Bank clock pins
+# ----------------------------------------------------------------------------
+# The tree builder takes each bank pin's insertion delay from the view but
+# balances only to its skew bound and in coarse steps, so a bank pin may be
+# reached before the view's insertion delay asks by more than the guard
+# below. Such a pin gets a delay buffer (BANK_DELAY_BUFFER) in front of
+# it, and then as many more as the measured delay of the first calls for;
+# a first buffer that leaves the pin further off than before is taken
+# out again. A pin reached too late is left to the check below.
+
+proc delay_pin {pin master count} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  lassign [$iterm getAvgXY] ok x y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$iterm getNet]
+    set number [incr ::pin_delay_buffers([$inst getName])]
+    set buffer [odb::dbInst_create $block $master "[$inst getName]_clk_delay_$number"]
+    set out [odb::dbNet_create $block "[$inst getName]_clk_delay_net_$number"]
+    $out setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $out
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::delay_cells [list [$buffer getName] [$out getName]]
+  }
+}
+
+# Takes out the last delay buffer in front of a pin
+proc undelay_pin {pin} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set out [$iterm getNet]
+  set buffer [$block findInst "[$inst getName]_clk_delay_$::pin_delay_buffers([$inst getName])"]
+  set net [[$buffer findITerm A] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out
+  $iterm connect $net
+  incr ::pin_delay_buffers([$inst getName]) -1
+  set ::delay_cells [lrange $::delay_cells 0 end-1]
+}
+
+proc bank_pin_errors {pins} {
+  set mean [lindex [arrival_spread $::core_pins core_clk slow] 1]
+  set insertion [dict get $::bank_insertion slow]
+  set errors {}
+  foreach pin $pins {
+    lappend errors [expr {$mean - [arrival $pin core_clk slow] - $insertion}]
+  }
+  return $errors
+}
+
+proc delay_refresh {} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set ::core_pins $core_pins
+set bank_delay_master [[ord::get_db] findMaster $::env(BANK_DELAY_BUFFER)]
+set early {}
+set early_error {}
+foreach pin $bank_pins error [bank_pin_errors $bank_pins] {
+  if {$error > $::env(BANK_INSERTION_LIMIT)} {
+    lappend early $pin
+    lappend early_error $error
+  }
+}
+foreach pin $early error $early_error {
+  puts [format "cts: %s %.1f ps earlier than its view asks" [get_full_name $pin] $error]
+  delay_pin $pin $bank_delay_master 1
+}
+if {[llength $early] > 0} {
+  delay_refresh
+  set changed 0
+  foreach pin $early before $early_error after [bank_pin_errors $early] {
+    set step [expr {$before - $after}]
+    if {abs($after) >= abs($before)} {
+      undelay_pin $pin
+      puts [format "cts: a %.1f ps delay buffer would leave %s further off, taken out" \
+          $step [get_full_name $pin]]
+      set changed 1
+      continue
+    }
+    set count [expr {int($after / $step + 0.5)}]
+    if {$count > 0} {
+      delay_pin $pin $bank_delay_master $count
+      set changed 1
+    }
+  }
+  if {$changed} {
+    delay_refresh
+  }
+  foreach pin $early error [bank_pin_errors $early] {
+    puts [format "cts: %d delay buffers before %s, %.1f ps off its view" \
+        $::pin_delay_buffers([get_full_name [get_cells -of_objects $pin]]) \
+        [get_full_name $pin] $error]
+  }
+}
+
 # Repair must neither size nor remove them
 foreach cell $::delay_cells {
   lassign $cell inst_name net_name
