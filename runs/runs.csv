@@ -214,3 +214,11 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 025-llc_slice-M,placement,-0.015,-0.078,,,,,
 025-llc_slice-M2,placement,-0.034,-0.364,,,,,
 025-llc_slice-M3,placement,-0.086,-13.131,,,,,
+026-llc_slice-A,placement,-0.051,-2.187,,541346,,,
+026-llc_slice-A2,placement,-0.029,-0.195,,,,,
+026-llc_slice-A3,placement,-0.025,-0.293,,,,,
+026-llc_slice,placement,0.0035,0.000,,351882,,,
+026-llc_slice-B2,placement,-0.003,-0.003,,534651,,,
+026-llc_slice-B3,placement,-0.002,-0.002,,540518,,,
+026-llc_slice-cts,clock tree,-0.170,-9.293,0.0203,,,14722.8,43562
+026-llc_slice-cts-grt,global route,,,,409348,,,
