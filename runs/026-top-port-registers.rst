@@ -36,6 +36,8 @@ A      J, writeback readies worked out as if no beat left   -50.8     -2.19    5
 B      A, registers of the output ports held at their       +3.5      0.0      351,882    192,778    -614.4
        pins, each top chain's ends at its scan pins         -2.8      -0.003   534,651    368,749    -683.6
        (flow); draws 2 and 3                                -1.6      -0.002   540,518    374,422    -749.4
+C      B, the timing-driven placement's buffers never kept   -152.9    -39.0    696,999    493,363    -882.3
+       (``GPL_KEEP_OVERFLOW`` = 0)
 =====  ===================================================  ========  =======  =========  =========  ========
 
 Row B is committed (3444112 for A's RTL change, 0756dd3 for the port
@@ -144,6 +146,18 @@ tree):
   requires: 2,833 nets must cross the spine under column 1, between
   x = 221 and 270 um, where the router counts 1,735 tracks.
 
+Row C asked whether the repair buffers crowd the spine. At row B's
+placement, the 48 by 12 um stretch of spine where the route after the
+tree stops holds 2,527 cells (314 um2 of its 581 um2), 1,893 of them
+buffers of the timing-driven placement's repair, and the placement as a
+whole holds 28,073 such buffers, 15,818 of them in the spine and 19,025
+driven by another. The timing-driven placement kept its repair at an
+overflow of 0.24 (+59.6% of cell area). Row C keeps none of it: 12,063
+such buffers were left (6,668 in the spine), but the placement missed
+by 152.9 ps, and its global route overflowed by 696,999 tracks, twice
+row B's. The buffers are not what fills the spine's tracks, and row C
+was not kept.
+
 6. Scan, equivalence and floorplan
 ==================================
 
@@ -154,7 +168,9 @@ scan input tied low failed with 215 errors. The top's synthesized
 netlist of the present RTL was proved equal to it (``make
 equiv-llc_slice``, equivalent). The floorplan check passes on row B
 (aspect 2.498, widest channel 11.95 um, 16,605 scan flops, every one on a
-chain).
+chain). The sign-off gate-level check alone (``--only gatesim``) passed
+12 of its 13 items on the present RTL's netlist; the item of the routed
+netlist errors, because the top has no routed netlist.
 
 7. Mutants
 ==========

@@ -222,3 +222,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 026-llc_slice-B3,placement,-0.002,-0.002,,540518,,,
 026-llc_slice-cts,clock tree,-0.170,-9.293,0.0203,,,14722.8,43562
 026-llc_slice-cts-grt,global route,,,,409348,,,
+026-llc_slice-C,placement,-0.153,-38.987,,696999,,,
