@@ -158,6 +158,31 @@ by 152.9 ps, and its global route overflowed by 696,999 tracks, twice
 row B's. The buffers are not what fills the spine's tracks, and row C
 was not kept.
 
+The same attribution as run 025's (horizontal global-route guides on
+M2, M4 and M6 inside the spine between x = 200 and 650 um, each net
+traced to its source, by a script kept outside the repository) was made
+on row B's default draw. The spine there carries 392,567 um of wire
+(run 025 row A: 507,963), shared as follows:
+
+=================================================  =======
+Source of the spine's horizontal wire              Share
+=================================================  =======
+return column registers and their queue and port   26.6%
+writeback columns, halves and line select          22.4%
+lookup write data to the column copies             20.2%
+fill data to the column copies                     10.5%
+scan enable buffer tree                            5.1%
+lookup address and control                         4.9%
+rest                                               10.4%
+=================================================  =======
+
+The horizontal overflow lies in the spine under columns 1 and 2, and the
+vertical overflow on M7 over the south banks just under it, where wires
+climb out of the spine. Together the four wide data paths (return,
+writeback, write data, fill) make up about four fifths of the spine's
+wire, so a route that closes needs fewer or narrower such buses across
+the inner columns, which is an RTL and floorplan matter, not a setting.
+
 6. Scan, equivalence and floorplan
 ==================================
 
