@@ -146,6 +146,21 @@ tree):
   requires: 2,833 nets must cross the spine under column 1, between
   x = 221 and 270 um, where the router counts 1,735 tracks.
 
+The late end of the core registers' spread after the tree is the
+response port register: its 267 bits stand behind their own clock gate
+(an ``ICGx1``, whose output slews at 194.3 ps and takes 102.0 ps), and
+reach 660 to 686 ps where the other core registers lie between 533 and
+565 ps. The tree's log asks for a skew bound of about 65 ps, since its
+reserve for routing (54 ps) takes up the 25 ps given. With a bound of
+65 ps on the same placement the register spread fell to 100.2 ps, the
+bank pins stood 150.1 to 165.8 ps ahead of the register mean (worst
+16.1 ps off, one delay buffer before bank 5), but setup after the repair
+was -207.2 ps and -20.9 ns (row B: -170.3 ps and -9.3 ns), so the bound
+was left at 25 ps.
+
+6. What fills the spine
+=======================
+
 Row C asked whether the repair buffers crowd the spine. At row B's
 placement, the 48 by 12 um stretch of spine where the route after the
 tree stops holds 2,527 cells (314 um2 of its 581 um2), 1,893 of them
@@ -183,7 +198,7 @@ writeback, write data, fill) make up about four fifths of the spine's
 wire, so a route that closes needs fewer or narrower such buses across
 the inner columns, which is an RTL and floorplan matter, not a setting.
 
-6. Scan, equivalence and floorplan
+7. Scan, equivalence and floorplan
 ==================================
 
 Row B's placed database was written out as a netlist and shifted by
@@ -197,7 +212,7 @@ chain). The sign-off gate-level check alone (``--only gatesim``) passed
 12 of its 13 items on the present RTL's netlist; the item of the routed
 netlist errors, because the top has no routed netlist.
 
-7. Mutants
+8. Mutants
 ==========
 
 The top's sign-off run of lock, design, bench, coverage and mutants on
@@ -210,7 +225,7 @@ draw over all logic, and in the control draw the writeback buffer's
 half select inverted after ``show_next`` (``llc_wb_buf``, in bank 1),
 which survived on run 025's RTL as well.
 
-8. Open
+9. Open
 =======
 
 * The spine still overflows: after the tree, 2,833 nets must cross it
@@ -218,6 +233,9 @@ which survived on run 025's RTL as well.
   registers' wires to the queue and port, the fill paths and the write
   data to the column copies are what is left in it (run 025's
   attribution); fewer wide top buses are needed there.
+* The response port register is clocked about 130 ps after the other
+  core registers, behind its own clock gate, which breaks the
+  specification's port skew at the response port.
 * The core registers' clock spread rose to 129.3 ps after the tree, and
   setup after the tree's repair misses by 170.3 ps on placement
   parasitics; the 110 ps transition was not reached on 2,651 pins.
