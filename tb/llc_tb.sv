@@ -392,6 +392,8 @@ module llc_tb;
   int     id_next            = 0;
   int     requests_done      = 0;
   int     responses_done     = 0;
+  bit     slot_watch         = 0;
+  longint slot_times [$];
 
   function automatic void drive_request();
     if (!request_active && request_queue.size() > 0
@@ -452,6 +454,7 @@ module llc_tb;
     if (cyc - last_new_request < 2) fail("two new requests taken within one slot");
     last_new_request = cyc;
     requests_done++;
+    if (slot_watch) slot_times.push_back(cyc);
     clean = port_was_idle > port_ready_low;
     r = model.accept(request_now.write, request_now.id, request_now.addr, request_now.data, cyc, clean);
     if (trace) $display("%0d request id %0h %s %s hit %0d miss %0d access %0d", cyc, r.id, r.write ? "write" : "read",
@@ -2115,6 +2118,9 @@ module llc_tb;
       wait_idle();
     end
 
+    // Request slots beside failed fills
+    failed_fill_slots();
+
     // Victim order in every unused set of banks 0 and 1, with the upper
     // half locked last
     cycle_limit = cycle_limit + 150000;
@@ -2125,6 +2131,60 @@ module llc_tb;
     victim_rounds_locked(8'hF0, 8);
 
     final_check();
+  endtask
+
+  // Empty slots of a stream of hits in the other banks, beside a good fill
+  // of bank 0 and, a few cycles after it, a failed one
+  task automatic slots_beside_fills(ref addr_t hits [$], input bit with_failed, input int gap, output int empty);
+    addr_t failed;
+    addr_t good;
+    failed = fresh_line(40 + gap, 0);
+    good   = fresh_line(48 + gap, 0);
+    fill_hold_line[good] = 1;
+    if (with_failed) begin
+      fill_fail_line[failed] = 1;
+      fill_hold_line[failed] = 1;
+    end
+    slot_times.delete();
+    slot_watch = 1;
+    if (with_failed) send_read(failed);
+    send_read(good);
+    for (int i = 0; i < 60; i++) send_read(pick(hits));
+    wait_memory_read(good);
+    if (with_failed) wait_memory_read(failed);
+    step(4);
+    release_fill(good);
+    step(gap);
+    if (with_failed) release_fill(failed);
+    wait_sent();
+    slot_watch = 0;
+    wait_idle();
+    empty = 0;
+    for (int i = 1; i < slot_times.size(); i++) empty += int'(slot_times[i] - slot_times[i - 1]) / 2 - 1;
+    step(20);
+  endtask
+
+  // A failed fill is forwarded but never installed, so it raises no hold
+  // and costs the hit stream at most the slot of its forward
+  task automatic failed_fill_slots();
+    addr_t hits [$];
+    int    alone;
+    int    both;
+
+    load_lines(8, 1, 2, 60, 90);
+    foreach (loaded[i]) if (loaded[i][2:0] != 0) hits.push_back(loaded[i]);
+    fill_latency_min = 4;
+    fill_latency_max = 4;
+    for (int gap = 0; gap < 8; gap++) begin
+      slots_beside_fills(hits, 0, gap, alone);
+      slots_beside_fills(hits, 1, gap, both);
+      if (trace) $display("%0d fills of bank 0 %0d cycles apart: %0d empty slots, %0d for the good fill alone", cyc, gap, both, alone);
+      if (both > alone + 1)
+        fail($sformatf("a failed fill %0d cycles after a good one of bank 0 took %0d request slots, at most 1 expected",
+                       gap, both - alone));
+    end
+    fill_latency_min = 12;
+    fill_latency_max = 30;
   endtask
 
   // ==========================================================================
