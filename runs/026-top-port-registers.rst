@@ -225,6 +225,16 @@ draw over all logic, and in the control draw the writeback buffer's
 half select inverted after ``show_next`` (``llc_wb_buf``, in bank 1),
 which survived on run 025's RTL as well.
 
+A check of the request slots beside a failed fill was then added to the
+evict run (the testbench's commit 4f0d7fc). The bank's sign-off run of
+lock, design, bench and mutants on it passed: bench 15 of 15, mutants
+28 of 30 in the draw over all logic (1 more proved equivalent) and 19 of
+20 in the control draw (2 more proved equivalent), in 348 s on 12
+threads. The fill buffer's error gate before an install, a survivor on
+run 025's RTL, is now caught; the writeback buffer's entry capture, the
+line buffers' busy flag and the writeback buffer's set for free entries
+still survive, for the reasons given in the README.
+
 9. Open
 =======
 
