@@ -1064,6 +1064,15 @@ run 026 one buffer of 24.3 ps brought bank 7's pin from 29.6 to 5.3 ps
 off, and every bank pin stood within 22.8 ps of the view at the slow
 corner (155.0 to 172.5 ps ahead of a register mean of 550.0 ps).
 
+Each of the top's eleven clock gates drives 256 to 512 registers. As
+``ICGx1`` cells, the response port register's gate slewed at 194 ps and
+the register was clocked about 130 ps after the others, so every top gate
+is made an ``ICGx4`` before the tree is built. On the same placement the
+core registers' clock then spread over 74.7 ps instead of 129.3 ps (mean
+672.0 ps), every bank pin stood within 23.0 ps of its view without a
+delay buffer, and the response port register still came about 85 ps
+after the mean (run 026).
+
 
 Power grid
 ==========

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_bank_sinks.tcl : bank insertion delay from its views
+# cts_bank_sinks.tcl : bank insertion delays and clock gates before the tree
 # ============================================================================
 # The tree builder takes each bank clock pin as a sink and counts the clock
 # tree path of the bank's view into it. The latest path, to the bank's last
@@ -58,3 +58,26 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts: $bank_pins bank clock pins are sinks of the tree"
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# Each of the top's clock gates drives 256 to 512 registers. An ICGx1 there
+# slewed at 194 ps and took 102 ps, and the response port register behind
+# its gate was clocked 130 ps after the other registers (run 026), so every
+# gate is made CLOCK_GATE_CELL before the tree is built.
+
+if {[info exists ::env(CLOCK_GATE_CELL)] && $::env(CLOCK_GATE_CELL) ne ""} {
+  set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+  if {$gate_master eq "NULL"} {
+    error "cts: no cell $::env(CLOCK_GATE_CELL)"
+  }
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+      $inst swapMaster $gate_master
+      incr swapped
+    }
+  }
+  puts "cts: $swapped clock gates made $::env(CLOCK_GATE_CELL)"
+}

@@ -35,6 +35,7 @@ export BANK_INSERTION_LIMIT   = 25
 export CLOCK_BALANCE_LIMIT    = 25
 export CLOCK_DELAY_BUFFER     = BUFx2_ASAP7_75t_L
 export BANK_DELAY_BUFFER      = BUFx12_ASAP7_75t_L
+export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_COMMON)/cts_bank_sinks.tcl
 export POST_CTS_TCL           = $(FLOW_COMMON)/cts_top_repair.tcl
