@@ -158,6 +158,30 @@ bank pins stood 150.1 to 165.8 ps ahead of the register mean (worst
 was -207.2 ps and -20.9 ns (row B: -170.3 ps and -9.3 ns), so the bound
 was left at 25 ps.
 
+Every one of the top's eleven clock gates drives 256 to 512 registers,
+and as ``ICGx1`` cells they are too weak for it. With every gate made an
+``ICGx4`` before the tree (commit 2e2eb17, on the same placement) the
+tree comes out as follows, against the ``ICGx1`` tree above:
+
+=============================================  ==============  ==============
+Figure                                         ICGx1           ICGx4
+=============================================  ==============  ==============
+core registers' clock, slow (ps)               534.0 to 663.3  659.4 to 734.1
+spread (ps)                                    129.3           74.7
+response port register after the mean (ps)    about 130       about 85
+bank pins, worst off the view (ps)             22.8            23.0
+delay buffers before bank pins                 1               0
+slow setup after the repair (ps, ns)           -170.3, -9.3    -141.4, -14.0
+fast setup after the repair (ps)               +85.4           +78.9
+hold after the repair, slow and fast (ps)      +20.3, +5.4     +8.4, 0.0
+hold buffers, share of cell area               8.38%           6.70%
+global route after the tree, overflow          409,348         380,867
+nets across the spine under column 1           2,833 (1,735)   2,858 (1,731)
+=============================================  ==============  ==============
+
+The tree now balances the gated branches against the rest at a mean
+latency 122 ps higher. The ``ICGx4`` gates are kept.
+
 6. What fills the spine
 =======================
 
@@ -243,10 +267,9 @@ still survive, for the reasons given in the README.
   registers' wires to the queue and port, the fill paths and the write
   data to the column copies are what is left in it (run 025's
   attribution); fewer wide top buses are needed there.
-* The response port register is clocked about 130 ps after the other
-  core registers, behind its own clock gate, which breaks the
-  specification's port skew at the response port.
-* The core registers' clock spread rose to 129.3 ps after the tree, and
-  setup after the tree's repair misses by 170.3 ps on placement
-  parasitics; the 110 ps transition was not reached on 2,651 pins.
+* The response port register is clocked about 85 ps after the other
+  core registers behind its own clock gate (130 ps with ``ICGx1``),
+  which breaks the specification's port skew at the response port.
+* Setup after the tree's repair misses by 141.4 ps on placement
+  parasitics, and the 110 ps transition was not reached on 2,661 pins.
 * The chains now reach 1,103 flops, three over the plan's "about 1,100".

@@ -220,6 +220,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 026-llc_slice,placement,0.0035,0.000,,351882,,,
 026-llc_slice-B2,placement,-0.003,-0.003,,534651,,,
 026-llc_slice-B3,placement,-0.002,-0.002,,540518,,,
-026-llc_slice-cts,clock tree,-0.170,-9.293,0.0203,,,14722.8,43562
-026-llc_slice-cts-grt,global route,,,,409348,,,
+026-llc_slice-cts-icgx1,clock tree,-0.170,-9.293,0.0203,,,14722.8,43562
+026-llc_slice-cts-icgx1-grt,global route,,,,409348,,,
+026-llc_slice-cts,clock tree,-0.141,-14.040,0.0084,,,14634.5,43562
+026-llc_slice-cts-grt,global route,,,,380867,,,
 026-llc_slice-C,placement,-0.153,-38.987,,696999,,,
