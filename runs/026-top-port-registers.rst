@@ -215,6 +215,14 @@ lookup address and control                         4.9%
 rest                                               10.4%
 =================================================  =======
 
+Row D held the response queue's lanes in the centre channel, between
+columns 1 and 2 and under the response port, instead of the channel
+between columns 2 and 3, so that no column's return beats would pass
+under two columns on their way. The first global placement stopped: the
+lanes took the sites of the request checks' unit region there, whose
+cells then needed 107.4% of what was left (GPL-0301). The centre
+channel's regions would have to move first, so row D has no figures.
+
 The horizontal overflow lies in the spine under columns 1 and 2, and the
 vertical overflow on M7 over the south banks just under it, where wires
 climb out of the spine. Together the four wide data paths (return,
