@@ -1066,12 +1066,16 @@ corner (155.0 to 172.5 ps ahead of a register mean of 550.0 ps).
 
 Each of the top's eleven clock gates drives 256 to 512 registers. As
 ``ICGx1`` cells, the response port register's gate slewed at 194 ps and
-the register was clocked about 130 ps after the others, so every top gate
-is made an ``ICGx4`` before the tree is built. On the same placement the
-core registers' clock then spread over 74.7 ps instead of 129.3 ps (mean
-672.0 ps), every bank pin stood within 23.0 ps of its view without a
-delay buffer, and the response port register still came about 85 ps
-after the mean (run 026).
+its registers were the tree's latest, 113.3 ps after the mean, so every
+top gate is made an ``ICGx4`` before the tree is built. A gate whose
+registers still come more than 25 ps after the core mean then takes its
+clock from the net of a tree buffer further up, the one whose arrival
+comes nearest to making up the difference; a move that brings them no
+nearer is taken back. On the placement of run 026 the response port
+register's gate was moved and its registers came 22.9 ps after the
+mean, the core registers' clock spread over 55.9 ps instead of 129.3 ps
+(mean 671.7 ps), and every bank pin stood within 22.7 ps of its view
+without a delay buffer.
 
 
 Power grid

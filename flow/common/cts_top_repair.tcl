@@ -256,6 +256,114 @@ if {[llength $early] > 0} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# A gate's own delay and the tree behind it come on top of the arrival at
+# its clock input, which the tree builder may balance only as a plain sink.
+# A gate whose registers are clocked later than the core mean by more than
+# CLOCK_BALANCE_LIMIT takes its clock from the net of the tree buffer
+# further up whose arrival comes nearest to making up the difference. A
+# move that leaves its registers no nearer the mean is taken back.
+
+# Register clock pins behind a gate, through the tree's buffers
+proc gated_clock_pins {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+          lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        } elseif {![$master isBlock]} {
+          lappend next [[$inst getFirstOutput] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+
+proc gate_lateness {gate pins} {
+  set mean [lindex [arrival_spread $::core_pins core_clk slow] 1]
+  return [expr {[lindex [arrival_spread $pins core_clk slow] 1] - $mean}]
+}
+
+proc gate_clock_input {gate} {
+  return [get_pins "[$gate getName]/CLK"]
+}
+
+foreach gate [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set pins [gated_clock_pins $gate]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set late [gate_lateness $gate $pins]
+  if {$late <= $::env(CLOCK_BALANCE_LIMIT)} {
+    continue
+  }
+  set clock_iterm [$gate findITerm CLK]
+  set first_net [$clock_iterm getNet]
+  set target [expr {[arrival [gate_clock_input $gate] core_clk slow] - $late}]
+
+  # Tree nets above the gate's own, with their drivers' arrivals
+  set candidates {}
+  set net $first_net
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set driver_inst [$driver getInst]
+    set input [$driver_inst getFirstInput]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+    set input_pin [get_pins "[$driver_inst getName]/[[$input getMTerm] getName]"]
+    lappend candidates [list [arrival $input_pin core_clk slow] $net]
+  }
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate value net
+    if {$best eq {} || abs($value - $target) < abs([lindex $best 0] - $target)} {
+      set best $candidate
+    }
+  }
+  if {$best eq {}} {
+    continue
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect [lindex $best 1]
+  delay_refresh
+  set after [gate_lateness $gate $pins]
+  if {abs($after) >= abs($late)} {
+    $clock_iterm disconnect
+    $clock_iterm connect $first_net
+    delay_refresh
+    puts [format "cts: %s left on its net, a move would leave its registers %.1f ps off (now %.1f)" \
+        [$gate getName] $after $late]
+  } else {
+    puts [format "cts: %s clocked from %s, its registers %.1f ps after the core mean (before %.1f)" \
+        [$gate getName] [[lindex $best 1] getName] $after $late]
+  }
+}
+
 # Repair must neither size nor remove them
 foreach cell $::delay_cells {
   lassign $cell inst_name net_name
