@@ -146,11 +146,14 @@ tree):
   requires: 2,833 nets must cross the spine under column 1, between
   x = 221 and 270 um, where the router counts 1,735 tracks.
 
-The late end of the core registers' spread after the tree is the
-response port register: its 267 bits stand behind their own clock gate
-(an ``ICGx1``, whose output slews at 194.3 ps and takes 102.0 ps), and
-reach 660 to 686 ps where the other core registers lie between 533 and
-565 ps. The tree's log asks for a skew bound of about 65 ps, since its
+The late end of the core registers' spread after the tree (663.3 ps,
+113.3 ps after the mean) is the response port register, whose 267 bits
+stand behind their own clock gate, an ``ICGx1`` whose output slews at
+194.3 ps. (That was read from the repaired tree by a script kept outside
+the repository, which estimates clock wires as the platform does, not on
+M5 as the flow's tree does: it put the register 130 ps after the mean,
+a figure given in an earlier commit message that the flow's own does
+not bear out.) The tree's log asks for a skew bound of about 65 ps, since its
 reserve for routing (54 ps) takes up the 25 ps given. With a bound of
 65 ps on the same placement the register spread fell to 100.2 ps, the
 bank pins stood 150.1 to 165.8 ps ahead of the register mean (worst
@@ -161,26 +164,35 @@ was left at 25 ps.
 Every one of the top's eleven clock gates drives 256 to 512 registers,
 and as ``ICGx1`` cells they are too weak for it. With every gate made an
 ``ICGx4`` before the tree (commit 2e2eb17, on the same placement) the
-tree comes out as follows, against the ``ICGx1`` tree above:
+tree balances the gated branches against the rest, at a mean latency
+122 ps higher, but the response port register's gate still leaves its
+registers 41.4 ps after the mean. The tree's check now moves such a gate
+up the tree: its clock comes from the net of the buffer further up
+whose arrival comes nearest to making up the difference, and the move
+is taken back if its registers come no nearer the mean (commit
+d1dd6b0). That gate went to the tree net clknet_13_8__f_clk, and its
+registers to 22.9 ps after the mean. The three trees compare as
+follows:
 
-=============================================  ==============  ==============
-Figure                                         ICGx1           ICGx4
-=============================================  ==============  ==============
-core registers' clock, slow (ps)               534.0 to 663.3  659.4 to 734.1
-spread (ps)                                    129.3           74.7
-response port register after the mean (ps)    about 130       about 85
-bank pins, worst off the view (ps)             22.8            23.0
-delay buffers before bank pins                 1               0
-slow setup after the repair (ps, ns)           -170.3, -9.3    -141.4, -14.0
-fast setup after the repair (ps)               +85.4           +78.9
-hold after the repair, slow and fast (ps)      +20.3, +5.4     +8.4, 0.0
-hold buffers, share of cell area               8.38%           6.70%
-global route after the tree, overflow          409,348         380,867
-nets across the spine under column 1           2,833 (1,735)   2,858 (1,731)
-=============================================  ==============  ==============
+=============================================  ==============  ==============  ==============
+Figure                                         ICGx1           ICGx4           ICGx4, gate
+                                                                               moved
+=============================================  ==============  ==============  ==============
+core registers' clock, slow (ps)               534.0 to 663.3  659.4 to 734.1  659.4 to 715.3
+spread (ps)                                    129.3           74.7            55.9
+latest register after the mean (ps)            113.3           62.1            43.6
+bank pins, worst off the view (ps)             22.8            23.0            22.7
+delay buffers before bank pins                 1               0               0
+slow setup after the repair (ps, ns)           -170.3, -9.3    -141.4, -14.0   -99.2, -16.6
+fast setup after the repair (ps)               +85.4           +78.9           +113.0
+hold after the repair, slow and fast (ps)      +20.3, +5.4     +8.4, 0.0       +19.2, +1.2
+hold buffers, share of cell area               8.38%           6.70%           7.00%
+global route after the tree, overflow          409,348         380,867         396,181
+nets across the spine under column 1           2,833 (1,735)   2,858 (1,731)   2,843 (1,735)
+=============================================  ==============  ==============  ==============
 
-The tree now balances the gated branches against the rest at a mean
-latency 122 ps higher. The ``ICGx4`` gates are kept.
+The ``ICGx4`` gates and the gate move are kept. The tracks that the
+router counts across the spine are in parentheses.
 
 6. What fills the spine
 =======================
@@ -275,9 +287,7 @@ still survive, for the reasons given in the README.
   registers' wires to the queue and port, the fill paths and the write
   data to the column copies are what is left in it (run 025's
   attribution); fewer wide top buses are needed there.
-* The response port register is clocked about 85 ps after the other
-  core registers behind its own clock gate (130 ps with ``ICGx1``),
-  which breaks the specification's port skew at the response port.
-* Setup after the tree's repair misses by 141.4 ps on placement
-  parasitics, and the 110 ps transition was not reached on 2,661 pins.
+* Setup after the tree's repair misses by 99.2 ps (-16.6 ns) on
+  placement parasitics, and the 110 ps transition was not reached on
+  2,620 pins.
 * The chains now reach 1,103 flops, three over the plan's "about 1,100".

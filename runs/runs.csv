@@ -222,6 +222,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 026-llc_slice-B3,placement,-0.002,-0.002,,540518,,,
 026-llc_slice-cts-icgx1,clock tree,-0.170,-9.293,0.0203,,,14722.8,43562
 026-llc_slice-cts-icgx1-grt,global route,,,,409348,,,
-026-llc_slice-cts,clock tree,-0.141,-14.040,0.0084,,,14634.5,43562
-026-llc_slice-cts-grt,global route,,,,380867,,,
+026-llc_slice-cts-icgx4,clock tree,-0.141,-14.040,0.0084,,,14634.5,43562
+026-llc_slice-cts-icgx4-grt,global route,,,,380867,,,
+026-llc_slice-cts,clock tree,-0.099,-16.574,0.0192,,,14006.8,43562
+026-llc_slice-cts-grt,global route,,,,396181,,,
 026-llc_slice-C,placement,-0.153,-38.987,,696999,,,
