@@ -79,8 +79,9 @@ SIGNOFF_OUT := $(BUILD)/signoff
 ci: ci-function ci-layout ci-early ci-reset bench-ecc
 
 # Only one sign-off run goes at a time, since runs side by side share its
-# scratch files; the layout steps go beside them.
-SIGNOFF_THREADS ?= 8
+# scratch files; the layout steps go beside them. The function checks are
+# the longest part of CI, so a sign-off run takes every core.
+SIGNOFF_THREADS ?= $(shell nproc 2>/dev/null || echo 8)
 
 ci-function: ci-function-llc_bank ci-function-llc_slice
 
