@@ -192,7 +192,9 @@ nets across the spine under column 1           2,833 (1,735)   2,858 (1,731)   2
 =============================================  ==============  ==============  ==============
 
 The ``ICGx4`` gates and the gate move are kept. The tracks that the
-router counts across the spine are in parentheses.
+router counts across the spine are in parentheses. The last column was
+made again on main at commit d1dd6b0 by ``make cts-llc_slice`` on 8
+threads, with the same figures to the picosecond.
 
 6. What fills the spine
 =======================
