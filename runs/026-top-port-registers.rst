@@ -38,6 +38,8 @@ B      A, registers of the output ports held at their       +3.5      0.0      3
        (flow); draws 2 and 3                                -1.6      -0.002   540,518    374,422    -749.4
 C      B, the timing-driven placement's buffers never kept   -152.9    -39.0    696,999    493,363    -882.3
        (``GPL_KEEP_OVERFLOW`` = 0)
+E      B, the long nets allowed M4 to M7 instead of M6 and   -105.2    -1.07    403,730    241,827    -667.2
+       M7
 =====  ===================================================  ========  =======  =========  =========  ========
 
 Row B is committed (3444112 for A's RTL change, 0756dd3 for the port
@@ -236,6 +238,11 @@ under two columns on their way. The first global placement stopped: the
 lanes took the sites of the request checks' unit region there, whose
 cells then needed 107.4% of what was left (GPL-0301). The centre
 channel's regions would have to move first, so row D has no figures.
+
+Row E let the long nets use M4 as well as M6 and M7, so that the
+spine's M4 tracks would take part of the M6 overflow. The placement
+missed by 105.2 ps and the global route overflowed by more (403,730
+tracks, 241,827 over 115%), so the long nets stay on M6 and M7.
 
 The horizontal overflow lies in the spine under columns 1 and 2, and the
 vertical overflow on M7 over the south banks just under it, where wires

@@ -227,3 +227,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 026-llc_slice-cts,clock tree,-0.099,-16.574,0.0192,,,14006.8,43562
 026-llc_slice-cts-grt,global route,,,,396181,,,
 026-llc_slice-C,placement,-0.153,-38.987,,696999,,,
+026-llc_slice-E,placement,-0.105,-1.069,,403730,,,
