@@ -58,15 +58,18 @@ export SKIP_REPORT_METRICS     = 1
 export MIN_CLK_ROUTING_LAYER = M4
 
 # TOP_ROUTE_PASS=first takes a layout whose global route overflows on to
-# the end of the flow, for a first sign-off run: the congested guides are
-# kept, and the detailed router stops after its first pass with whatever
-# faults are left. The tree's bank pins may stand 35 ps off the views, as
-# they did on the routed bank's views. The result is only for finding the
+# the end of the flow, for a first sign-off run: the global route keeps
+# its overflow and is repaired on its own parasitics, and the detailed
+# router goes on until it stops for want of progress, with whatever faults
+# are left. The tree's bank pins may stand 35 ps off the views, as they
+# did on the routed bank's views. The result is only for finding the
 # misses of the other checks, never for a release.
 ifeq ($(TOP_ROUTE_PASS),first)
 export BANK_INSERTION_LIMIT          = 35
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
-export DETAILED_ROUTE_END_ITERATION  = 1
+export GLOBAL_ROUTE_ARGS             = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                                       -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION  = 10
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 export PRE_DETAIL_ROUTE_TCL          = $(FLOW_COMMON)/first_pass_route.tcl
 endif
