@@ -6,6 +6,10 @@ include        = "signoff/llc_slice.limits.toml"
 design         = "design.json"
 related_clocks = [["core_clk", "reg_clk"]]
 
+# The top holds eight banks' GDS and about 110,000 cells of its own, so
+# every tool gets three times its usual time.
+patience       = 3
+
 [files]
 synth = "build/llc_slice/synth/llc_slice.v"
 def   = "build/llc_slice/final/llc_slice.def"
