@@ -118,9 +118,9 @@ ci-early: def-llc_bank synth-llc_slice | ci-function-llc_slice
 BANK_FINAL_ODB  := $(BANK_RESULTS)/6_final.odb
 BANK_FINAL_SPEF := $(BANK_RESULTS)/6_final_backend.spef
 
-.PHONY: signoff signoff-own-llc_bank signoff-llc_slice
+.PHONY: signoff signoff-own-llc_bank signoff-llc_slice signoff-own-llc_slice
 
-signoff: signoff-llc_bank signoff-own-llc_bank signoff-llc_slice
+signoff: signoff-llc_bank signoff-own-llc_bank signoff-llc_slice signoff-own-llc_slice
 
 signoff-own-llc_bank: final-llc_bank
 	$(MAKE) check-floorplan-llc_bank check-floorplan-test
@@ -132,3 +132,18 @@ signoff-own-llc_bank: final-llc_bank
 
 signoff-llc_slice: final-llc_slice
 	$(SIGNOFF) run signoff/llc_slice.toml --out $(SIGNOFF_OUT)/llc_slice -j $(THREADS)
+
+# The top's own checks on its final database. Its wires are placement
+# estimates until the top's routed layout can be extracted; the bank's are
+# its extracted parasitics, and its timing view is the routed one.
+TOP_FINAL_ODB := $(TOP_RESULTS)/6_final.odb
+
+signoff-own-llc_slice: final-llc_slice
+	$(MAKE) check-floorplan-llc_slice
+	$(MAKE) check-cells-llc_slice CELLS_STAGE=6_final
+	$(MAKE) scan-sim-llc_slice scan-sim-llc_slice-broken
+	$(MAKE) check-long-nets check-long-nets-test LONG_NET_ODB=$(TOP_FINAL_ODB) \
+	  LONG_NET_BANK_LIB=$(BANK_VIEWS)/llc_bank_slow.lib
+	$(MAKE) flat-timing flat-timing-test FLAT_TOP_ODB=$(TOP_FINAL_ODB) \
+	  FLAT_BANK_NETLIST=$(BANK_FINAL)/llc_bank.v FLAT_BANK_SPEF=$(abspath $(BANK_FINAL_SPEF)) \
+	  FLAT_CLOCKS=propagated

@@ -166,6 +166,8 @@ if {[info exists ::env(CHECK_BREAK)] && $::env(CHECK_BREAK) eq "drivers"} {
       continue
     }
     puts "spoiled: [lindex $entry 0] driver [get_full_name $inst] [get_property $inst ref_name] to [get_name $smallest]"
+    # Lane repeaters are held against the repair; the spoil may change them
+    unset_dont_touch $inst
     replace_cell $inst $smallest
     if {[incr spoiled] == 10} {
       break
