@@ -145,3 +145,23 @@ scan-sim-llc_slice-broken: $(BANK_SCAN)/cells.f $(TOP_SCAN_NETLIST) $(TOP_SCAN_T
 	grep -q 'SCAN FAIL' $(TOP_SCAN)/broken.log
 	grep 'scan: chain\|SCAN FAIL' $(TOP_SCAN)/broken.log
 	@echo "scan simulation refused the broken chain"
+
+# ----------------------------------------------------------------------------
+# Picture of the routed top
+# ----------------------------------------------------------------------------
+# Drawn as the placed pictures are, from the final DEF without its supply
+# nets, with the routed bank's LEF.
+
+TOP_IMAGE_LEFS := $(CELL_LEFS) $(abspath $(BANK_VIEWS))/llc_bank.lef
+
+doc/img/llc_slice_routed.png: $(TOP_FINAL)/llc_slice.def
+	awk '/^SPECIALNETS/ {nets = 1} /^ *- V(DD|SS) .*USE (POWER|GROUND)/ {pin = 1} \
+	     !nets && !pin {print} pin && / ;$$/ {pin = 0} /^END SPECIALNETS/ {nets = 0}' \
+	    $< > $(TOP_FINAL)/llc_slice_image.def
+	IMAGE_LEFS="$(TOP_IMAGE_LEFS)" IMAGE_DEF=$(TOP_FINAL)/llc_slice_image.def \
+	IMAGE_PNG=$(abspath $(TOP_FINAL))/llc_slice_image.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit -no_init flow/common/save_image.tcl
+	magick $(TOP_FINAL)/llc_slice_image.png -resize $(IMAGE_SIZE) -colors 32 PNG8:$@
+
+.PHONY: image-llc_slice-routed
+image-llc_slice-routed: doc/img/llc_slice_routed.png
