@@ -11,7 +11,8 @@ concrete failing case, and each was fixed in the plan before the RTL was
 written. A second review of the fixed plan found six more cases, listed as
 S1 to S6, whose fixes are part of the specification. Row F1 records a
 fault that the bank's global routing showed later (runs 009 and 012), with
-the change it made to the floorplan.
+the change it made to the floorplan, and row F2 one that the top's routing
+showed (runs 021 to 027), which is not fixed yet.
 
 
 Review table
@@ -315,6 +316,27 @@ status table of the README.
      - Global route of the placed bank (``make grt-llc_bank-placed``,
        runs 012 and 015) and the floorplan check, which passes on
        orientations and keep-outs and fails on utilization (28.7%).
+   * - F2
+     - high
+     - Four 256-bit bank buses (lookup write data, fill data, read data
+       and writeback data) and the response queue's 2,937 flops meet the
+       10.8 um spine and the places where the inner channels join it. The
+       spine carries about 320 horizontal wires, and the rest must climb
+       to M6 and M7 over the banks at its edges. After the tree the top's
+       global route overflows by 396,181 tracks (run 026), and the
+       detailed router stops with 1,312,425 violations, 793,648 of them
+       shorts on M6 and M7 (run 027).
+     - None yet. Moving the top's cells (runs 023 to 027), lanes over the
+       banks for the crossing bus and the queue (run 025) and a merge of
+       the read and writeback beats per half of the die (run 027) did not
+       bring the route near closure. Each of the four buses holds a
+       similar share of the overflow, so the plan must carry fewer bank
+       buses along the spine, for example fill and lookup write data on
+       one bank input bus, and keep the response queue out of the inner
+       channels. That change of the plan needs its own review.
+     - The flow's global route after the tree (``make grt-llc_slice``)
+       and the first pass's detailed route (``TOP_ROUTE_PASS=first``),
+       run 027.
 
 
 Cases found sound

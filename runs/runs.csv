@@ -228,3 +228,21 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 026-llc_slice-cts-grt,global route,,,,396181,,,
 026-llc_slice-C,placement,-0.153,-38.987,,696999,,,
 026-llc_slice-E,placement,-0.105,-1.069,,403730,,,
+027-llc_slice-H,placement,-0.046,-2.916,,628574,,,
+027-llc_slice-H2,placement,-0.024,-0.027,,509800,,,
+027-llc_slice-H2-2,placement,-0.054,-2.235,,499938,,,
+027-llc_slice-H2-3,placement,-0.011,-0.074,,576304,,,
+027-llc_slice-L,placement,-0.307,-102.677,,1191382,,,
+027-llc_slice-D,placement,-0.273,-112.642,,616498,,,
+027-llc_slice-R,placement,0.0035,0.000,,169862,,,
+027-llc_slice-R0,placement,0.0035,0.000,,111611,,,
+027-llc_slice-TR-grt,global route,-0.880,-1172.509,-0.2040,214071,,17245.4,111088
+027-llc_slice-TR,route (full),,,,,1357383,,
+027-llc_slice-W-cts,clock tree,-0.317,-366.601,0.0142,,,,
+027-llc_slice-W-grt,global route,,,,472693,,,
+027-llc_slice-S-cts,clock tree,-0.376,-231.088,0.0049,,,18531.2,127911
+027-llc_slice-S-grt,global route,,,,320976,,,
+027-llc_slice-T-grt,global route,-0.766,-1237.230,-0.1550,396181,,16880.3,111501
+027-llc_slice-T,route (first pass),,,,,1312425,,
+027-llc_slice-T,sign-off,-0.634,-778.9,-0.0657,,,16880.4,111501
+027-llc_slice-T-flat,flat timing,-0.268,-83.653,-0.0376,,,,
