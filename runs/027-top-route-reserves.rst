@@ -264,6 +264,16 @@ and nine rows of run 021 had nothing left under them. The top's rows in
 ``signoff/pending`` were then written again from this run's report, each
 with its figure, so every miss of the first pass is listed; the command
 was not run again on them. Its figures went to ``runs/signoff.csv``.
+The last lines of the two runs were::
+
+   SIGNOFF PASS llc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF FAIL llc_slice (not signed off): 22 passed; failed: routing, drc, slack, electrical; open: ir, lvs, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+and three of the top's items::
+
+   fail setup/func/SS: -0.63364 ns (at least 0), u_return.column_beat_q[0][250]$_DFF_P_/QN to u_return.port_beat_q[250]$_DFF_P_/D; 4664 of 38051 endpoints miss, by 778.9 ns in all
+   fail drop/VDD: 2.8046 % (at most 2), 19.6 mV at u_bank1 (318.528, 254.977)
+   fail shorts: 824659 shorts: net90675 to net90679 on M2 at 4.680 328.509 um, ... and 824654 more
 
 The top's own checks on its final database (``make
 signoff-own-llc_slice`` at commit f71dd0f) gave the following.
