@@ -263,7 +263,12 @@ routing shorts, the DRC rules, one M5 minimum area) had no pending row
 and nine rows of run 021 had nothing left under them. The top's rows in
 ``signoff/pending`` were then written again from this run's report, each
 with its figure, so every miss of the first pass is listed; the command
-was not run again on them. Its figures went to ``runs/signoff.csv``.
+was not run again on them before they were committed. Its figures went
+to ``runs/signoff.csv``. A second whole run on the same layout with
+those rows (commit 5e05718, 14 threads, 82 minutes, its own output
+folder, without ``--record``) ended SIGNOFF OPEN: 23 passed, among them
+the record check against the first run's figures, and routing, IR, DRC,
+LVS, slack, clocks and electrical open with the same figures.
 The last lines of the two runs were::
 
    SIGNOFF PASS llc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
