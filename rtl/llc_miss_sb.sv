@@ -31,6 +31,8 @@ module llc_miss_sb
   // Lines of snoops not yet answered
   input  logic [SNOOP_LINES-1:0]               snoop_pend,
   input  logic [SNOOP_LINES-1:0][ADDR_W-1:0]   snoop_pend_addr,
+  input  logic                                 snoop_take,
+  input  logic [ADDR_W-1:0]                    snoop_take_addr,
 
   // Retry re-issue
   output logic                    retry_want,
@@ -203,13 +205,54 @@ module llc_miss_sb
     end
   end
 
-  assign check_waiting = (check_match_q & valid_q & (wait_q | reissue_q)) != '0;
+  // Reads of snooped lines
+  // A read of a line with an unanswered snoop waits here, before its
+  // lookup, until the snoop response has been transferred. It then takes
+  // no fill entry or scoreboard slot while the fabric holds snp_rsp_ready
+  // low, so misses of other lines keep their resources. A new request is
+  // also matched against a snoop taken at its own handshake edge. An entry
+  // is not re-issued while a snoop sits in the snoop port register, which
+  // its registered match does not hold yet.
+  logic                   snoop_arrived;
+  logic [SNOOP_LINES-1:0] check_snooped_q;
+  logic                   check_taken_q;
+  logic [ENTRIES-1:0]     snooped_q;
+  logic                   check_snooped;
+
+  assign snoop_arrived = snoop_pend[SNOOP_LINES-1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_snooped_q <= '0;
+      check_taken_q   <= 1'b0;
+      snooped_q       <= '0;
+    end else begin
+      check_taken_q <= snoop_take && snoop_take_addr == check_addr;
+      for (int line = 0; line < SNOOP_LINES; line++) begin
+        check_snooped_q[line] <= snoop_pend[line] && snoop_pend_addr[line] == check_addr;
+      end
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        logic [ADDR_W-1:0] line_addr;
+        line_addr = (alloc && alloc_index == 2'(entry)) ? alloc_addr : addr_q[entry];
+        snooped_q[entry] <= 1'b0;
+        for (int line = 0; line < SNOOP_LINES; line++) begin
+          if (snoop_pend[line] && snoop_pend_addr[line] == line_addr) begin
+            snooped_q[entry] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  assign check_snooped = !alloc_op && (check_snooped_q != '0 || check_taken_q);
+  assign check_waiting = (check_match_q & valid_q & (wait_q | reissue_q)) != '0 || check_snooped;
   assign reissue_busy  = |reissue_q;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       ready[entry] = valid_q[entry] && wait_q[entry] && !reissue_busy
-                     && !behind_older[entry] && !held[entry];
+                     && !behind_older[entry] && !held[entry]
+                     && (op_q[entry] || !(snooped_q[entry] || snoop_arrived));
     end
   end
 
@@ -395,9 +438,10 @@ module llc_miss_sb
 
   // One slot per bank fill entry, addressed by the memory read tag
   // {bank, entry}. The next read is picked a cycle ahead into a candidate
-  // register. It waits while a snoop of its line is not yet answered, so
-  // memory can order it after that snoop. A waiting candidate is put back
-  // and the search moves on, to keep other lines moving.
+  // register. A read whose lookup went ahead of a snoop of its line waits
+  // until that snoop is answered, so memory can order it after the snoop.
+  // A waiting candidate is put back and the search moves on, to keep other
+  // lines moving.
   logic [BANKS-1:0][LB_ENTRIES-1:0]             sb_valid_q;
   logic [BANKS-1:0][LB_ENTRIES-1:0]             sb_sent_q;
   logic [BANKS-1:0][LB_ENTRIES-1:0][ADDR_W-1:0] sb_addr_q;
@@ -410,7 +454,6 @@ module llc_miss_sb
   logic                  cand_load;
   logic                  cand_checked_q;
   logic                  cand_blocked_q;
-  logic                  snoop_arrived;
   logic                  cand_leave;
   logic                  pick_found;
   logic [SB_TAG_W-1:0]   pick_tag;
@@ -422,8 +465,7 @@ module llc_miss_sb
   // cycle before its read. A snoop still in the snoop port register (the
   // last pending line) is not in that result yet and holds every read for
   // its cycle. Lines answered meanwhile only hold a read one cycle longer.
-  assign cand_load     = !cand_valid_q || cand_leave;
-  assign snoop_arrived = snoop_pend[SNOOP_LINES-1];
+  assign cand_load = !cand_valid_q || cand_leave;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

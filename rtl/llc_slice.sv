@@ -843,6 +843,8 @@ module llc_slice
     .port_wdata     (port_wdata),
     .snoop_pend      (snoop_pend),
     .snoop_pend_addr (snoop_pend_addr),
+    .snoop_take      (snp_valid && snp_ready),
+    .snoop_take_addr (snp_addr),
     .retry_want     (retry_want),
     .retry_index    (retry_index),
     .retry_op       (retry_op),
