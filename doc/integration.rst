@@ -42,10 +42,12 @@ Resets
 ======
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register domain.
-Both are active low and are synchronized inside the slice on ``reg_clk``,
-with no asynchronous clear. Each must stay low across at least one rising
-edge of ``reg_clk``. The exact edges at which each domain resets are given
-in the interface specification (Clocks and resets).
+Both are active low and pass a two-flop synchronizer on ``reg_clk`` inside
+the slice, with no asynchronous clear. Each must stay low for at least two
+``reg_clk`` periods (3.636 ns), because a pulse that only just spans one
+edge can be lost in the first flop, and a shorter pulse may be ignored. The
+exact edges at which each domain resets are given in the interface
+specification (Clocks and resets).
 
 At power-up both resets should be asserted together and released in
 either order. Either may later be asserted alone, with the effects given
@@ -102,8 +104,15 @@ The fabric may hold back the fill of a line until after a snoop response
 for the same line. The slice answers a snoop that meets the pending fill
 of a read miss at once, with status 00, and cancels that line's install
 for an invalidating snoop. The fabric may hold ``snp_rsp_ready`` low. The
-slice then stops taking snoops once its snoop queue is full, but core
-traffic and writebacks continue.
+slice then stops taking snoops once its snoop queue is full, and
+writebacks go on. Core requests go on too, except those that the
+interface specification (Snoop port) lists as waiting for the snoop
+response: a read of a line with an unanswered snoop, the requests of that
+line behind it, and a read whose miss went ahead of the snoop, whose fill
+entry is held until its memory read can be presented. A fill that the
+fabric holds back for a snoop response holds its fill entry in the same
+way. Each waiting request keeps one of the four request buffer entries,
+so four of them hold ``req_ready`` at 0 for every bank.
 
 The fabric must not snoop a line while a core write to that line is
 outstanding, because the snoop can be answered before the write takes
@@ -170,9 +179,9 @@ stall the request port while the sequence runs. Snoops are never held.
 Hand-off views
 ==============
 
-The hand-off views of each level are listed in the following table. They
-are to be built for revisions A0 and B0 once each level is routed, and
-none exists yet.
+The hand-off views of each level are listed in the following table. The
+project README's status says which of them exist for each level and
+revision.
 
 ===============  ====================================  =====================================
 View             Bank (``llc_bank``)                   Slice (``llc_slice``)
@@ -194,9 +203,6 @@ by ``reg_clk``, and the other chains by ``clk``.
 Sign-off status
 ===============
 
-The slice is not signed off. Revision A0 has reached placement at both
-levels, on trial netlists. The top misses timing at placement, and the
-bank's global routing overflows, so detailed routing, the GDS, the
-hand-off views and the sign-off run of either level have not been reached.
-No B0 database exists. The status table in the project README gives the
-measured figures against the targets, with the run that measured each.
+The slice is not signed off. The project README gives the status of each
+level and revision, with the measured figures against the targets and the
+run that measured each.

@@ -51,8 +51,11 @@ Reset          Reset edges                                     First normal edge
                ``r+1``
 =============  ==============================================  ==================================
 
-``rst_n`` must therefore be low at one rising edge of ``reg_clk`` at least,
-and ``reg_clk`` must run while either reset is low.
+Each reset passes a two-flop synchronizer on ``reg_clk``. A pulse that
+only just spans one ``reg_clk`` edge can fall inside the first flop's setup
+or hold window and be lost, so each reset must be low for at least two
+``reg_clk`` periods (3.636 ns). A shorter pulse may be ignored. ``reg_clk``
+must run while either reset is low.
 
 The following rules hold at all ports:
 
@@ -119,14 +122,19 @@ Lookups issue every second cycle, slice-wide. ``req_ready`` is 1 only in a
 cycle whose transfer can issue at the next lookup slot, so a new request (a
 read or beat 0 of a write) is never transferred at two consecutive edges.
 ``req_ready`` is 1 at consecutive edges only when the first of them
-transfers beat 0 of a write and the second is its beat 1. The port
-therefore takes at most one new request every two cycles, which is the
-slice's peak rate of one line per two cycles.
+transfers a write beat (beat 0, then its beat 1, or beat 1, then the next
+request). The port therefore takes at most one new request every two
+cycles, which is the slice's peak rate of one line per two cycles.
 
 ``req_ready`` is 0 while the core domain is in reset and while the tag
-initialization sweep runs after it (see `Core reset alone`_). It can also
-drop when the slice has no room for another request in flight, for
-instance while requests wait for a CAR sequence (see `CAR window`_).
+initialization sweep runs after it (see `Core reset alone`_). Each request
+also holds one of the four entries of the request buffer from its transfer
+to its outcome, and a retried or held request keeps its entry. Four such
+requests hold ``req_ready`` at 0 for every bank until one of them
+completes. Examples are four write misses whose dirty victims wait for
+writeback entries while ``mem_wb_ready`` is 0, requests held by a CAR
+sequence (see `CAR window`_) and reads held by unanswered snoops (see
+`Snoop port`_).
 
 Read hit latency
 ----------------
@@ -141,8 +149,9 @@ at every edge since the last cycle before ``H`` in which ``rsp_valid`` was
 in order, never before ``H+9``.
 
 A request hits at its first lookup when its line is resident and no
-request, fill or writeback of the same line is pending in its bank, and no
-request to that line was retried in the bank's previous two lookup slots.
+request, fill or writeback of the same line is pending in its bank, no
+request to that line was retried in the bank's previous two lookup slots,
+and, for a read, no snoop of its line is unanswered.
 An access to a locked CAR way (see `CAR window`_) always hits at its
 first lookup unless a CAR sequence holds it. Misses, retried requests and
 held requests answer later, with no fixed latency.
@@ -260,11 +269,23 @@ inside the slice until the written line is installed, and is then answered
 invalidating snoop also cancels that fill's install, so the read still gets
 the fill data but the line is not kept.
 
-A read of the snooped line that misses while the snoop is unanswered
-issues its memory read only after the snoop response (see `Reads`_), and
-its line is kept. A read whose fill was already pending when an
-invalidating snoop was looked up is answered with the fill data, but its
-line is not kept.
+A snoop is unanswered from its transfer to the transfer of its response.
+The following core requests wait for ``snp_rsp_ready`` while a snoop of
+their line is unanswered:
+
+* A read transferred in that time waits in its request buffer entry, ahead
+  of its lookup, until the response has been transferred. It takes no fill
+  entry meanwhile, and it hits or misses only after the response.
+* A request of the same line transferred after such a read waits behind it.
+* A read whose lookup went ahead of the snoop and missed keeps its fill
+  entry, and its memory read is presented only after the snoop response
+  (see `Reads`_). While both fill entries of a bank are held in this way,
+  further misses of that bank are retried.
+
+All other requests go on while ``snp_rsp_ready`` is 0, within the limit of
+the request buffer given in `Core request port`_. A read whose fill was
+already pending when an invalidating snoop was looked up is answered with
+the fill data, but its line is not kept.
 
 The fabric must not snoop a line while a core write to that line is
 outstanding (transferred and not yet answered). A snoop issues ahead of a
@@ -454,7 +475,9 @@ slice handles one write and one read at a time, so it takes no new write
 address or data until the previous write response has been transferred, and
 no new read address until the previous read data has been transferred.
 Address bits 1:0 are ignored. ``csr_wstrb`` is ignored and a write
-always writes the whole register. Bits that a register does not define read 0.
+always writes the whole register. Bits that a register does not define read 0 and
+are ignored on a write, so they never cause SLVERR (for instance
+``CAR_WAYS`` bits 31:8 and ``CAR_BASE`` bits 31:25).
 
 The port is not ready (``csr_awready``, ``csr_wready`` and ``csr_arready``
 are 0) in the cycles given under `Clocks and resets`_. A write takes effect in the core
@@ -539,8 +562,9 @@ until the sequence ends. A sequence ends, for an enable as for a teardown,
 only after the last beat of its last flush writeback has been transferred
 on ``mem_wb_``. Its lock and window changes take effect at that point, and
 no earlier. Firmware must wait for ``STATUS`` init done before
-an enable. An enable written earlier is accepted and starts when the sweep
-ends.
+an enable. An enable written earlier is accepted. It shows CAR busy and
+lock pending from its write response on, and starts its flush when the
+sweep ends.
 
 An enable takes these steps, as seen at the ports:
 
@@ -557,6 +581,10 @@ An enable takes these steps, as seen at the ports:
 5. When the sequence ends, the ways become locked, the window opens and CAR
    busy drops. Held window requests are then served as CAR accesses or
    access errors.
+
+A window request still outstanding when ``CAR_WAYS`` is written takes
+effect either before the enable, as an ordinary request, or after it, held
+and then served as a CAR access or an access error. Either order can occur.
 
 A teardown takes these steps:
 
@@ -684,7 +712,9 @@ following.
    so no dirty bit, invalidation or install is lost.
 2. A request that meets a pending fill or writeback of its line, or finds
    no free line buffer or no eligible victim, is retried inside the slice.
-   Its response comes later, and hits to other lines keep flowing.
+   Its response comes later, and hits to other lines keep flowing while
+   one of the four request buffer entries is free (see `Core request
+   port`_).
 3. A miss is not reported as finished until its line is installed. A
    writeback stays visible to lookups until its last ``mem_wb_`` beat is
    transferred. Writebacks of one bank leave in age order, and the memory
@@ -725,11 +755,11 @@ ports.
    * - two writes, same line
      - The later write's data stays.
    * - read and snoop, same line
-     - The order is free. Each sees the line either before or after the
-       other. A read whose fill is pending at an invalidating snoop is
-       answered, but its line is not kept. A read that misses while the
-       snoop is unanswered issues its memory read after the snoop response
-       and returns data ordered after the snoop.
+     - The order is free while neither has been transferred before the
+       other. A read transferred while the snoop is unanswered is looked up
+       after the snoop response and returns data ordered after the snoop.
+       A read whose fill is pending at an invalidating snoop is answered,
+       but its line is not kept.
    * - write and snoop, same line
      - Not allowed while the write is outstanding. The fabric must wait for
        the write response.

@@ -108,7 +108,14 @@ Earlier message-model runs with LB_ENTRIES 2, or with snoops of Y, the reset and
 CAR in one run, went past five minutes and were cut down to the runs above. In
 the pipeline runs a read that overlaps a write by the snoop source is checked
 only through the data it installs, because two values cannot tell its old and
-new data from a third.
+new data from a third. The models also assume that firmware starts a CAR
+enable with no window request outstanding and makes no window request
+until the window is open. The ports allow both (see the interface
+specification, CAR window), so a window request that meets an enable is
+not modelled. The request buffer's hold of a read whose line has an
+unanswered snoop, ahead of its lookup, is not modelled either. The models
+let such a read be looked up at any time, which admits every order that
+the hold leaves.
 
 The models rely on these rules of the environment:
 
@@ -120,8 +127,6 @@ The models rely on these rules of the environment:
   answered.
 * Memory orders a read after the response of every snoop of the same line that
   the slice answered before issuing the read.
-* Firmware starts CAR enable with no window request outstanding and makes no
-  window request until the window is open.
 * A core reset also resets the snoop source.
 
 1.4  Results

@@ -60,7 +60,7 @@ Name                Value  Meaning
 ``BEAT_W``          256    one beat, half a line
 ``SB_TAG_W``        5      memory read tag {bank, entry}
 ``SCAN_BANK``       4      scan chains per bank
-``SCAN_TOP_CORE``   10     core-domain scan chains of the top
+``SCAN_TOP_CORE``   15     core-domain scan chains of the top
 ==================  =====  ================================================
 
 ``LB_ENTRIES`` is a package default, because the hardened bank is
