@@ -144,6 +144,6 @@ signoff-own-llc_slice: final-llc_slice
 	$(MAKE) scan-sim-llc_slice scan-sim-llc_slice-broken
 	$(MAKE) check-long-nets check-long-nets-test LONG_NET_ODB=$(TOP_FINAL_ODB) \
 	  LONG_NET_BANK_LIB=$(BANK_VIEWS)/llc_bank_slow.lib
-	$(MAKE) flat-timing flat-timing-test FLAT_TOP_ODB=$(TOP_FINAL_ODB) \
+	$(MAKE) flat-timing-test flat-timing FLAT_TOP_ODB=$(TOP_FINAL_ODB) \
 	  FLAT_BANK_NETLIST=$(BANK_FINAL)/llc_bank.v FLAT_BANK_SPEF=$(abspath $(BANK_FINAL_SPEF)) \
 	  FLAT_CLOCKS=propagated

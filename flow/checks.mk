@@ -118,12 +118,13 @@ check-long-nets-test: $(LONG_NET_ODB)
 # Flat timing
 # ----------------------------------------------------------------------------
 # The top netlist with every bank instance linked to one bank netlist, each
-# level with its own SPEF. Until both levels are routed, the netlists and
-# SPEFs are written from the latest databases with placement estimates, or
-# with global-route estimates where FLAT_BANK_EST or FLAT_TOP_EST is
-# global_route. The clocks stay ideal, because the top has no tree yet. Once
-# both are routed, the bank is given by FLAT_BANK_NETLIST=$(BANK_FINAL)/llc_bank.v
-# and its extracted SPEF, the top alike, with FLAT_CLOCKS=propagated.
+# level with its own SPEF, timed in each mode with the top's own SDC of that
+# mode. Until both levels are routed, the netlists and SPEFs are written
+# from the latest databases with placement estimates, or with global-route
+# estimates where FLAT_BANK_EST or FLAT_TOP_EST is global_route. The clocks
+# stay ideal before the top's tree. Once both are routed, the bank is given
+# by FLAT_BANK_NETLIST=$(BANK_FINAL)/llc_bank.v and its extracted SPEF, the
+# top alike, with FLAT_CLOCKS=propagated.
 
 FLAT_BANK_ODB     ?= $(BANK_RESULTS)/4_cts.odb
 FLAT_BANK_EST     ?= placement
@@ -134,7 +135,6 @@ FLAT_BANK_NETLIST ?= $(ESTIMATES)/llc_bank.v
 FLAT_BANK_SPEF    ?= $(ESTIMATES)/llc_bank.spef
 FLAT_TOP_NETLIST  ?= $(ESTIMATES)/llc_slice.v
 FLAT_TOP_SPEF     ?= $(ESTIMATES)/llc_slice.spef
-FLAT_TOP_SDC      ?= $(basename $(FLAT_TOP_ODB)).sdc
 FLAT_CLOCKS       ?= ideal
 FLAT_BANKS        := u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7
 
@@ -152,27 +152,46 @@ $(ESTIMATES)/llc_slice.v $(ESTIMATES)/llc_slice.spef &: $(FLAT_TOP_ODB) scripts/
 
 FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF)
 
-# $(1) corner, $(2) report
+# $(1) corner, $(2) mode, $(3) report
 define flat_run
-	CHECK_CORNER=$(1) CHECK_LIBS="$(BANK_LIBS_$(1))" FLAT_BANKS="$(FLAT_BANKS)" \
-	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TOP_SDC=$(FLAT_TOP_SDC) \
+	CHECK_CORNER=$(1) CHECK_LIBS="$(BANK_LIBS_$(1))" FLAT_BANKS="$(FLAT_BANKS)" FLAT_MODE=$(2) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	FLAT_TOP_SDC=constraints/llc_slice.$(2).sdc \
 	FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_CLOCKS=$(FLAT_CLOCKS) \
-	CHECK_WORK=$(CHECKS)/flat FLAT_REPORT=$(CHECKS)/flat/$(2) \
+	CHECK_WORK=$(CHECKS)/flat/$(2)_$(1) FLAT_REPORT=$(CHECKS)/flat/$(3) \
 	$(PNR_RUN) scripts/flat_timing.tcl
 endef
 
-.PHONY: flat-timing flat-timing-slow flat-timing-fast flat-timing-test
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 
-flat-timing: flat-timing-slow flat-timing-fast
+.PHONY: flat-timing flat-timing-test $(addprefix flat-timing-,$(FLAT_RUNS))
 
-flat-timing-slow flat-timing-fast: flat-timing-%: $(FLAT_INPUTS)
+# Every mode and corner is run, and the check fails if any of them does
+flat-timing: $(FLAT_INPUTS)
 	mkdir -p $(CHECKS)/flat
-	$(call flat_run,$*,crossings_$*.rpt)
+	failed=0; \
+	for run in $(FLAT_RUNS); do \
+	  $(MAKE) --no-print-directory flat-timing-$$run > $(CHECKS)/flat/$$run.log 2>&1 || failed=1; \
+	  grep -E "^(FAIL|pass): .* slack |clocks .*: setup WNS|^flat timing of" $(CHECKS)/flat/$$run.log \
+	    || { echo "flat timing $$run: no verdict"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
 
-# Bank 3 gets no SPEF, and its nets must be reported without parasitics
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(FLAT_INPUTS)
+	mkdir -p $(CHECKS)/flat
+	$(call flat_run,$(lastword $(subst -, ,$*)),$(firstword $(subst -, ,$*)),crossings_$*.rpt)
+
+# Bank 3 gets no SPEF, and its nets must be reported without parasitics.
+# Bank 4's late cell delays are tripled and its early data delays dropped,
+# and both checks must fail on paths of bank 4.
 flat-timing-test: $(FLAT_INPUTS)
 	mkdir -p $(CHECKS)/flat
-	! FLAT_NO_SPEF=u_bank3 $(call flat_run,slow,no_spef.rpt) > $(CHECKS)/flat/no_spef.log 2>&1
+	! FLAT_NO_SPEF=u_bank3 $(call flat_run,slow,func,no_spef.rpt) > $(CHECKS)/flat/no_spef.log 2>&1
 	grep -q "FAIL: .* driven nets without parasitics, first u_bank3/" $(CHECKS)/flat/no_spef.log
-	grep -q "flat timing at slow: FAILED" $(CHECKS)/flat/no_spef.log
+	grep -q "flat timing of func at slow: FAILED" $(CHECKS)/flat/no_spef.log
 	@echo "flat timing refused bank 3 without parasitics"
+	! FLAT_SPOIL=u_bank4 $(call flat_run,slow,func,spoiled.rpt) > $(CHECKS)/flat/spoiled.log 2>&1
+	grep -q "^FAIL: setup slack -[0-9.]* ps, worst .*u_bank4/" $(CHECKS)/flat/spoiled.log
+	grep -q "^FAIL: hold slack -[0-9.]* ps, worst .*u_bank4/" $(CHECKS)/flat/spoiled.log
+	grep -q "flat timing of func at slow: FAILED" $(CHECKS)/flat/spoiled.log
+	@echo "flat timing refused bank 4 with spoiled delays"

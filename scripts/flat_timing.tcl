@@ -1,15 +1,16 @@
 # ============================================================================
 # flat_timing.tcl : slack of the slice flat across its bank instances
 # ============================================================================
-# Slack is reported and not judged here, because the sign-off run holds
-# each level to its own limits. The run fails only when its inputs are
-# missing, do not load or leave a net without parasitics. One corner a
-# session. FLAT_NO_SPEF names bank instances that get no SPEF, for the
-# negative test.
+# One corner and one mode a session, with the top's own SDC of that mode.
+# Negative setup or hold slack fails the run, as do missing inputs, a
+# failed link and nets without parasitics. For the negative tests,
+# FLAT_NO_SPEF names bank instances that get no SPEF, and FLAT_SPOIL names
+# one whose late cell delays are tripled and early data delays dropped.
 
 source [file dirname [info script]]/timing_setup.tcl
 
 set corner $::env(CHECK_CORNER)
+set mode   $::env(FLAT_MODE)
 set banks  $::env(FLAT_BANKS)
 set failed 0
 
@@ -20,12 +21,12 @@ proc fail {what} {
 }
 
 proc verdict {} {
-  global failed corner
+  global failed corner mode
   if {$failed} {
-    puts "flat timing at $corner: FAILED"
+    puts "flat timing of $mode at $corner: FAILED"
     exit 1
   }
-  puts "flat timing at $corner: passed"
+  puts "flat timing of $mode at $corner: passed"
 }
 
 # ----------------------------------------------------------------------------
@@ -83,6 +84,14 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
+if {[info exists ::env(FLAT_SPOIL)]} {
+  set spoiled [get_cells $::env(FLAT_SPOIL)/*]
+  puts "cell delays spoiled in $::env(FLAT_SPOIL), [llength $spoiled] cells"
+  set_timing_derate -late -data -cell_delay 3.0 $spoiled
+  set_timing_derate -late -clock -cell_delay 3.0 $spoiled
+  set_timing_derate -early -data -cell_delay 0.0 $spoiled
+}
+
 set skipped {}
 if {[info exists ::env(FLAT_NO_SPEF)]} {
   set skipped $::env(FLAT_NO_SPEF)
@@ -110,9 +119,26 @@ if {[llength $missing] > 0} {
 # Slack
 # ----------------------------------------------------------------------------
 
-puts [format "%s clocks %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
-    $corner $::env(FLAT_CLOCKS) [worst_slack -max] [total_negative_slack -max] \
+puts [format "%s %s clocks %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+    $mode $corner $::env(FLAT_CLOCKS) [worst_slack -max] [total_negative_slack -max] \
     [worst_slack -min] [total_negative_slack -min]]
+
+# Worst path of each check
+foreach {check delay} {setup max hold min} {
+  set worst [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {[llength $worst] == 0} {
+    fail "no $check path found"
+    continue
+  }
+  set path [lindex $worst 0]
+  set slack [expr {[$path slack] * 1e12}]
+  set ends "[get_full_name [$path startpoint]] -> [get_full_name [$path endpoint]]"
+  if {$slack < 0} {
+    fail [format "%s slack %.1f ps, worst %s" $check $slack $ends]
+  } else {
+    puts [format "pass: %s slack %.1f ps, worst %s" $check $slack $ends]
+  }
+}
 
 # Ten worst paths through a bank's boundary pins, by check
 set boundary {}
@@ -130,7 +156,7 @@ foreach {check delay} {setup max hold min} {
   }
   set ranked [lrange [lsort -real -index 0 $ranked] 0 9]
   puts "$check, ten worst paths across a bank boundary:"
-  puts $report "$corner $check"
+  puts $report "$mode $corner $check"
   foreach path $ranked {
     lassign $path slack from to
     set line [format "  %8.1f ps  %s -> %s" $slack $from $to]
