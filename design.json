@@ -68,6 +68,7 @@
       "+test=same_line",
       "+test=evict",
       "+test=snoop_race",
+      "+test=snoop_hold",
       "+test=car",
       "+test=teardown",
       "+test=reset_core",

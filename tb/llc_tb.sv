@@ -2551,6 +2551,165 @@ module llc_tb;
   endtask
 
   // ==========================================================================
+  // snoop_hold: core traffic while the fabric holds snoop responses
+  // ==========================================================================
+
+  // Port events of the run
+  addr_t    hold_lines [2];
+  longint   hold_read_shown [2];
+  longint   hold_snoop_edges [$];
+  bit [1:0] hold_snoop_status [$];
+  longint   hold_taken [int];
+  bit       hold_known [int];
+  longint   hold_first_beat [int];
+
+  function automatic void watch_hold();
+    if (core_quiet) return;
+    if (req_valid && req_ready && model.open_requests.exists(req_id)
+        && model.open_requests[req_id].handshake == cyc) begin
+      hold_taken[req_id] = cyc;
+      hold_known[req_id] = model.open_requests[req_id].known_hit && model.open_requests[req_id].port_clean;
+    end
+    if (rsp_valid && rsp_ready && !rsp_last) hold_first_beat[rsp_id] = cyc;
+    if (snp_rsp_valid && snp_rsp_ready) begin
+      hold_snoop_edges.push_back(cyc);
+      hold_snoop_status.push_back(snp_rsp_status);
+    end
+    for (int k = 0; k < 2; k++)
+      if (mem_rd_valid && mem_rd_addr == hold_lines[k] && hold_read_shown[k] < 0) hold_read_shown[k] = cyc;
+  endfunction
+
+  task automatic test_snoop_hold();
+    localparam int HELD_BANK = 5;
+    addr_t    resident [$];
+    addr_t    others [$];
+    bit [7:0] hit_ids [$];
+    bit [7:0] other_ids [$];
+    bit [7:0] snooped_ids [2];
+    longint   first_snoop;
+    longint   release_edge;
+    longint   start;
+    int       late;
+    int       slow;
+    int       open;
+    string    edges;
+
+    cycle_limit = 20000;
+    start_run();
+
+    // Resident lines outside the held bank
+    for (int i = 0; i < 8; i++) resident.push_back(fresh_line(12 + i, (HELD_BANK + 1 + i % 7) % 8));
+    foreach (resident[i]) send_read(resident[i]);
+    wait_idle();
+    step(30);
+
+    hold_lines[0] = fresh_line(3, HELD_BANK);
+    hold_lines[1] = fresh_line(9, HELD_BANK);
+    for (int i = 0; i < 4; i++) others.push_back(fresh_line(20 + i, HELD_BANK));
+    hold_read_shown = '{-1, -1};
+    hold_snoop_edges.delete();
+    hold_snoop_status.delete();
+    hold_taken.delete();
+    hold_known.delete();
+    hold_first_beat.delete();
+
+    // Two clean snoops, responses held
+    snp_rsp_block = 1;
+    send_snoop(0, hold_lines[0]);
+    send_snoop(0, hold_lines[1]);
+    start = cyc;
+    while (snoop_open.size() == 0 && cyc - start < 40) step();
+    if (snoop_open.size() == 0) begin
+      fail("snoop_hold: first snoop not taken");
+      snp_rsp_block = 0;
+      return;
+    end
+    first_snoop = snoop_open[0].handshake;
+
+    // Timed requests while snp_rsp_ready stays low
+    while (cyc < first_snoop + 1200) begin
+      case (cyc - first_snoop)
+        59, 61: begin
+          send_read(hold_lines[(cyc - first_snoop - 59) / 2]);
+          snooped_ids[(cyc - first_snoop - 59) / 2] = request_queue[$].id;
+        end
+        119, 121, 123, 125: begin
+          send_read(others[(cyc - first_snoop - 119) / 2]);
+          other_ids.push_back(request_queue[$].id);
+        end
+        179: begin
+          foreach (resident[i]) begin
+            send_read(resident[i]);
+            hit_ids.push_back(request_queue[$].id);
+          end
+        end
+        1100: begin
+          open = 0;
+          foreach (other_ids[i]) if (id_busy[other_ids[i]]) open++;
+          if (open > 0)
+            fail($sformatf("snoop_hold: %0d of 4 reads of bank %0d sets 20-23 not answered by S+1100 with snp_rsp_ready low",
+                           open, HELD_BANK));
+        end
+        default: ;
+      endcase
+      step();
+      watch_hold();
+    end
+    edges = "";
+    foreach (snoop_open[i]) edges = {edges, $sformatf(" S+%0d", snoop_open[i].handshake - first_snoop)};
+    $display("snoop_hold: S at cycle %0d, snoops open at S+1200 taken at%s", first_snoop, edges);
+
+    // Hits taken and answered at H+9 while responses were held
+    late = 0;
+    slow = 0;
+    edges = "";
+    foreach (hit_ids[i]) begin
+      int id = hit_ids[i];
+      if (!hold_taken.exists(id) || hold_taken[id] > first_snoop + 400) begin
+        late++;
+        continue;
+      end
+      if (!hold_known[id]) fail($sformatf("snoop_hold: bench, read of resident %s not a known hit", hex_addr(resident[i])));
+      if (!hold_first_beat.exists(id) || hold_first_beat[id] != hold_taken[id] + 9) slow++;
+      edges = {edges, $sformatf(" S+%0d", hold_taken[id] - first_snoop)};
+    end
+    $display("snoop_hold: hits taken at%s", edges == "" ? " no edge up to S+400" : edges);
+    if (late > 0) fail($sformatf("snoop_hold: %0d of 8 hits to other banks not taken by S+400 with snp_rsp_ready low", late));
+    if (slow > 0) fail($sformatf("snoop_hold: %0d of 8 hits not answered at H+9 with snp_rsp_ready low", slow));
+
+    // Responses released
+    snp_rsp_block = 0;
+    release_edge  = cyc + 1;
+    start = cyc;
+    while ((snoop_open.size() > 0 || id_busy[snooped_ids[0]] || id_busy[snooped_ids[1]]) && cyc - start < 1500) begin
+      step();
+      watch_hold();
+    end
+
+    // Snoop responses, then the reads of the snooped lines
+    if (hold_snoop_edges.size() != 2) begin
+      fail($sformatf("snoop_hold: %0d snoop responses after snp_rsp_ready rose, expected 2", hold_snoop_edges.size()));
+    end else begin
+      $display("snoop_hold: snoop responses at S+%0d and S+%0d, snp_rsp_ready high from S+%0d",
+               hold_snoop_edges[0] - first_snoop, hold_snoop_edges[1] - first_snoop, release_edge - first_snoop);
+      foreach (hold_snoop_status[k])
+        if (hold_snoop_status[k] != 2'b00)
+          fail($sformatf("snoop_hold: snoop of absent line %s answered %b", hex_addr(hold_lines[k]), hold_snoop_status[k]));
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (hold_read_shown[k] < 0)
+        fail($sformatf("snoop_hold: no memory read of snooped line %s", hex_addr(hold_lines[k])));
+      else if (k >= hold_snoop_edges.size() || hold_read_shown[k] <= hold_snoop_edges[k])
+        fail($sformatf("snoop_hold: memory read of %s presented at S+%0d, before its snoop response", hex_addr(hold_lines[k]),
+                       hold_read_shown[k] - first_snoop));
+      if (id_busy[snooped_ids[k]])
+        fail($sformatf("snoop_hold: read of snooped line %s not answered after snp_rsp_ready rose", hex_addr(hold_lines[k])));
+    end
+
+    final_check();
+  endtask
+
+  // ==========================================================================
   // car: cache-as-RAM enable, accesses and partial teardown
   // ==========================================================================
 
@@ -3512,6 +3671,7 @@ module llc_tb;
       "same_line":    test_same_line();
       "evict":        test_evict();
       "snoop_race":   test_snoop_race();
+      "snoop_hold":   test_snoop_hold();
       "car":          test_car();
       "teardown":     test_teardown();
       "reset_core":   test_reset_core();
