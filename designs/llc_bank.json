@@ -64,6 +64,7 @@
       "+test=reset_reg",
       "+test=errors",
       "+test=backpressure",
+      "+test=snoop_hold",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],
