@@ -538,10 +538,15 @@ entries, with its write data, from issue to its outcome. A retried entry
 waits and is re-issued later, oldest first and one at a time. It keeps its
 place while re-issued and leaves only on an outcome other than ``RETRY``. A
 new request to a line that a waiting entry holds joins behind it, also
-while that entry is being re-issued. ``req_ready`` needs a free entry. The
-scoreboard tracks the misses in flight by {bank, entry} and issues the
-memory reads. A read candidate waits while ``llc_snoop`` has a snoop of
-its line unanswered, and the search moves on to other lines meanwhile.
+while that entry is being re-issued. ``req_ready`` needs a free entry. A
+read whose line has an unanswered snoop in ``llc_snoop`` (in the snoop port
+register, the queue or the response register, or taken at the read's own
+handshake edge) is allocated as waiting and is not re-issued until the
+response has been transferred, so it takes no fill entry while the fabric
+holds ``snp_rsp_ready`` low. The scoreboard tracks the misses in flight by
+{bank, entry} and issues the memory reads. A read candidate whose lookup
+went ahead of a snoop of its line waits until that snoop is answered, and
+the search moves on to other lines meanwhile.
 
 ``llc_return`` (top) holds the column mux registers, the response queue,
 the line credits and the response port. Access-error beats join the
@@ -609,11 +614,12 @@ at the ports.
    snoop that meets the fill entry of a read miss answers absent, and an
    invalidating snoop marks that entry no-install. If the forward of that
    entry has already left, the entry is freed at that compare. A snoop that
-   meets the fill entry of a write miss is retried. The top issues no
-   memory read for a line while a snoop of that line is queued or
-   unanswered, and the memory side orders a later read after the snoop
-   response, so a line fetched after an invalidating snoop is current and
-   may be installed. A second snoop of a line looks up only after the first
+   meets the fill entry of a write miss is retried. A read transferred
+   while a snoop of its line is unanswered is looked up only after the
+   snoop response. The top issues no memory read for a line while a snoop
+   of that line is queued or unanswered, and the memory side orders a later
+   read after the snoop response, so a line fetched after an invalidating
+   snoop is current and may be installed. A second snoop of a line looks up only after the first
    is answered.
 6. A victim is chosen among ways that are not locked, lock-pending or
    reserved, preferring invalid ways. A locked way is not chosen.
