@@ -76,6 +76,11 @@ if {$failed} {
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
 
+# Port delays taken against the mean clock arrival find their reference
+# register only once the tree is marked as built.
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
 if {[catch {read_corner_sdc $::env(FLAT_TOP_SDC)} message]} {
   fail "the top's SDC does not load: $message"
   verdict
