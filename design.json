@@ -67,8 +67,7 @@
       "+test=workload",
       "+test=same_line",
       "+test=evict",
-      "+test=snoop_race",
-      "+test=snoop_hold",
+      "+test=snoop_race +next=snoop_hold",
       "+test=car",
       "+test=teardown",
       "+test=reset_core",

@@ -57,14 +57,13 @@
       "+test=workload",
       "+test=same_line",
       "+test=evict",
-      "+test=snoop_race",
+      "+test=snoop_race +next=snoop_hold",
       "+test=car",
       "+test=teardown",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=errors",
       "+test=backpressure",
-      "+test=snoop_hold",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

@@ -176,6 +176,9 @@ module llc_tb;
 
   llc_ref      model;
   string       test_name;
+  string       next_name   = "";
+  int          part        = 0;
+  longint      part_start  = 0;
   int unsigned seed        = 0;
   real         period_ns;
   longint      cyc         = 0;
@@ -185,24 +188,52 @@ module llc_tb;
   bit          trace       = 0;
 
   // Percentages for readiness and gaps of the bench side
-  int rsp_ready_pct      = 100;
-  int rsp_burst_pct      = 0;
-  int rd_ready_pct       = 100;
-  int wb_ready_pct       = 100;
-  int fill_gap_pct       = 0;
-  int snp_rsp_ready_pct  = 100;
-  int csr_ready_pct      = 100;
-  int external_write_pct = 0;
-  int fill_latency_min   = 12;
-  int fill_latency_max   = 30;
-  int sync_delay_max     = 6;
-  int request_age_limit  = 3000;
+  int rsp_ready_pct;
+  int rsp_burst_pct;
+  int rd_ready_pct;
+  int wb_ready_pct;
+  int fill_gap_pct;
+  int snp_rsp_ready_pct;
+  int csr_ready_pct;
+  int external_write_pct;
+  int fill_latency_min;
+  int fill_latency_max;
+  int sync_delay_max;
+  int request_age_limit;
 
   // Forced stalls set by tests
-  bit rsp_block     = 0;
-  bit wb_block      = 0;
-  bit sync_block    = 0;
-  bit snp_rsp_block = 0;
+  bit rsp_block;
+  bit wb_block;
+  bit sync_block;
+  bit snp_rsp_block;
+
+  // Bench-side settings at the start of a test
+  function automatic void bench_defaults();
+    rsp_ready_pct      = 100;
+    rsp_burst_pct      = 0;
+    rd_ready_pct       = 100;
+    wb_ready_pct       = 100;
+    fill_gap_pct       = 0;
+    snp_rsp_ready_pct  = 100;
+    csr_ready_pct      = 100;
+    external_write_pct = 0;
+    fill_latency_min   = 12;
+    fill_latency_max   = 30;
+    sync_delay_max     = 6;
+    request_age_limit  = 3000;
+    rsp_block          = 0;
+    wb_block           = 0;
+    sync_block         = 0;
+    snp_rsp_block      = 0;
+    evictions_allowed  = 0;
+    wb_beat_budget     = -1;
+    flush_only         = 0;
+    car_transition     = 0;
+    slot_watch         = 0;
+    measure_on         = 0;
+    fill_hold_line.delete();
+    fill_fail_line.delete();
+  endfunction
 
   function automatic void fail(string message);
     $display("BENCH FAIL cycle %0d: %s", cyc, message);
@@ -231,9 +262,11 @@ module llc_tb;
   bit reg_rst_cmd = 0;
 
   initial begin
+    bench_defaults();
     period_ns = 0.909;
     void'($value$plusargs("period_ns=%f", period_ns));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("next=%s", next_name));
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
     model = new(seed ^ test_seed(test_name));
@@ -1306,8 +1339,8 @@ module llc_tb;
   endfunction
 
   function automatic void watchdog();
-    if (cyc > cycle_limit && cycle_limit > 0) begin
-      $display("BENCH FAIL cycle %0d: watchdog, run longer than %0d cycles", cyc, cycle_limit);
+    if (cyc - part_start > cycle_limit && cycle_limit > 0) begin
+      $display("BENCH FAIL cycle %0d: watchdog, test longer than %0d cycles", cyc, cycle_limit);
       $display("BENCH FAIL");
       $finish;
     end
@@ -1482,7 +1515,10 @@ module llc_tb;
     return 25'h0001ABC;
   endfunction
 
+  // A second test goes on from the first one's slice, model and
+  // scoreboard, with no reset in between.
   task automatic start_run();
+    if (part > 0) return;
     rst_cmd     = 0;
     reg_rst_cmd = 0;
     step(6);
@@ -1493,6 +1529,15 @@ module llc_tb;
     wait_port_up();
   endtask
 
+  // Error counts expected of a first test, checked at the end of the second
+  int carried_corr   = 0;
+  int carried_uncorr = 0;
+  int carried_parity = 0;
+
+  function automatic int add_expected(int first, int second);
+    return (first < 0 || second < 0) ? -1 : first + second;
+  endfunction
+
   // Snoop every line the run touched, then compare memory with the model
   task automatic final_check(int expect_corr = 0, int expect_uncorr = 0, int expect_parity = 0);
     addr_t lines [$];
@@ -1501,6 +1546,17 @@ module llc_tb;
 
     wait_idle();
     step(40);
+
+    // End checks wait for the second test
+    if (part == 0 && next_name != "") begin
+      carried_corr   = expect_corr;
+      carried_uncorr = expect_uncorr;
+      carried_parity = expect_parity;
+      return;
+    end
+    expect_corr   = add_expected(carried_corr, expect_corr);
+    expect_uncorr = add_expected(carried_uncorr, expect_uncorr);
+    expect_parity = add_expected(carried_parity, expect_parity);
 
     csr_read(CSR_ERR_CORR, value);
     if (expect_corr >= 0 && value != expect_corr) fail($sformatf("ERR_CORR reads %0d, expected %0d", value, expect_corr));
@@ -3664,9 +3720,13 @@ module llc_tb;
   // Test selection
   // ==========================================================================
 
-  initial begin
-    wait (model != null);
-    case (test_name)
+  function automatic bit known_test(string name);
+    return name inside {"workload", "same_line", "evict", "snoop_race", "snoop_hold", "car",
+                        "teardown", "reset_core", "reset_reg", "errors", "backpressure", "random"};
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload":     test_workload();
       "same_line":    test_same_line();
       "evict":        test_evict();
@@ -3679,10 +3739,31 @@ module llc_tb;
       "errors":       test_errors();
       "backpressure": test_backpressure();
       "random":       test_random();
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-      end
+      default:        fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // The second test of +next starts once the first is idle, with the
+  // bench-side settings back at their defaults. Both tests go through a
+  // single call of run_test, because the bench build inlines tasks at every
+  // call site and a second call doubles the size of the compiled bench.
+  initial begin
+    wait (model != null);
+    if (!known_test(test_name)) begin
+      fail($sformatf("unknown test %s", test_name));
+    end else if (next_name != "" && !known_test(next_name)) begin
+      fail($sformatf("unknown test %s", next_name));
+    end else begin
+      for (part = 0; part < (next_name == "" ? 1 : 2); part++) begin
+        if (part > 0) begin
+          wait_idle();
+          bench_defaults();
+          part_start = cyc;
+          $display("next test %s from cycle %0d", next_name, cyc);
+        end
+        run_test(part == 0 ? test_name : next_name);
+      end
+    end
     finish_run();
   end
 

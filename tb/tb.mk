@@ -7,6 +7,7 @@ TB_SOURCES := rtl/llc_pkg.sv model/llc_ref.sv $(filter-out rtl/llc_pkg.sv,$(TOP_
 TB_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TB_RUNS    := workload same_line evict snoop_race snoop_hold car teardown reset_core reset_reg errors backpressure random random:2
 TEST       ?= workload
+NEXT       ?=
 SEED       ?= 1
 
 # The clock gate cell comes from the kit at build time
@@ -20,7 +21,7 @@ $(TB_BUILD)/llc_tb: $(TB_SOURCES) tb/tb.mk
 bench-build: $(TB_BUILD)/llc_tb
 
 bench-local: $(TB_BUILD)/llc_tb
-	$(TB_BUILD)/llc_tb +test=$(TEST) +seed=$(SEED) +period_ns=0.909
+	$(TB_BUILD)/llc_tb +test=$(TEST) $(if $(NEXT),+next=$(NEXT)) +seed=$(SEED) +period_ns=0.909
 
 # Every run once, with its verdict and the wall time of all together
 bench-all: $(TB_BUILD)/llc_tb
