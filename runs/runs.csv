@@ -246,3 +246,10 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 027-llc_slice-T,route (first pass),,,,,1312425,,
 027-llc_slice-T,sign-off,-0.634,-778.9,-0.0657,,,16880.4,111501
 027-llc_slice-T-flat,flat timing,-0.268,-83.653,-0.0376,,,,
+028-llc_slice,synthesis,,,,,,7640.9,45328
+028-llc_slice,placement,-0.0481,-1.968,,,,,
+028-llc_slice-cts,clock tree,-0.203,-34.582,0.0185,,,14493.8,102373
+028-llc_slice-grt,global route,-1.208,-3715.936,-0.2153,656240,,16836.4,128323
+028-llc_slice,route (first pass),,,,,1872831,,
+028-llc_slice-flat,flat timing,-0.556,-526.105,-0.0354,,,,
+028-llc_slice,sign-off,-1.122,-2682.0,-0.1016,,,16836.6,128327
