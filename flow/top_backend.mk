@@ -69,7 +69,7 @@ $(llc_slice_RESULTS)/5_1_grt.odb: $(llc_slice_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-5_1_grt
 	$(call top_stage_report,5_1_grt,5_1_grt.odb,5_1_grt.sdc,global_routing)
 
-$(llc_slice_RESULTS)/5_route.odb: $(llc_slice_RESULTS)/5_1_grt.odb
+$(llc_slice_RESULTS)/5_route.odb: $(llc_slice_RESULTS)/5_1_grt.odb flow/common/first_pass_route.tcl
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ----------------------------------------------------------------------------

@@ -61,9 +61,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 # the end of the flow, for a first sign-off run: the global route keeps
 # its overflow and is repaired on its own parasitics, and the detailed
 # router goes on until it stops for want of progress, with whatever faults
-# are left. The tree's bank pins may stand 35 ps off the views, as they
-# did on the routed bank's views. The result is only for finding the
-# misses of the other checks, never for a release.
+# are left, open nets among them (first_pass_route.tcl routes in place of
+# the stage's own step, which stops on an open net). The tree's bank pins
+# may stand 35 ps off the views, as they did on the routed bank's views.
+# The result is only for finding the misses of the other checks, never for
+# a release.
 ifeq ($(TOP_ROUTE_PASS),first)
 export BANK_INSERTION_LIMIT          = 35
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
@@ -72,6 +74,7 @@ export GLOBAL_ROUTE_ARGS             = -congestion_iterations 30 -congestion_rep
 export DETAILED_ROUTE_END_ITERATION  = 10
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 export PRE_DETAIL_ROUTE_TCL          = $(FLOW_COMMON)/first_pass_route.tcl
+export SKIP_DETAILED_ROUTE           = 1
 endif
 
 # ----------------------------------------------------------------------------

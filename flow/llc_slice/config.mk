@@ -102,6 +102,10 @@ export POST_GLOBAL_PLACE_TCL        = $(LEVEL_DIR)/global_place_post.tcl
 export LONG_NET_TCL                 = $(LEVEL_DIR)/long_nets.tcl
 export LONG_NET_LENGTH              = 50
 export LONG_NET_LAYERS              = M6-M7
+# Input ports that the port buffering left bare get a buffer of their own
+# (port_buffers.tcl), kept from later repairs.
+export PORT_BUFFERS_TCL             = $(LEVEL_DIR)/port_buffers.tcl
+export PORT_BUFFER_CELL             = BUFx3_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL  = $(FLOW_COMMON)/place_repair.tcl
 export PLACE_REPAIR_PASSES    = 20
 include $(LEVEL_DIR)/backend.mk

@@ -17,4 +17,5 @@ puts "floorplan: $released column registers released"
 # their 16,000 nets pulled each flop towards its chain neighbours there.
 source $::env(SCAN_STITCH_TCL)
 source $::env(LONG_NET_TCL)
+source $::env(PORT_BUFFERS_TCL)
 source $::env(FLOW_COMMON)/place_checks.tcl
