@@ -114,6 +114,18 @@ fabric holds back for a snoop response holds its fill entry in the same
 way. Each waiting request keeps one of the four request buffer entries,
 so four of them hold ``req_ready`` at 0 for every bank.
 
+The fabric must take every snoop response without waiting for a core
+request or a core response of this slice. It may hold ``snp_rsp_ready``
+low for reasons of its own, for as long as it needs, but not in wait for
+this slice's core traffic. No slice with a bounded request buffer behind
+an in-order request port can serve a fabric that does: the core may send
+reads of lines with unanswered snoops, each answered only after the snoop
+response, until every entry holds one, and a fill held back for a snoop
+response holds its fill entry whatever the slice does. The slice keeps
+such waits off the resources of other lines where it can (reads that
+arrive after the snoop take no fill entry), but the rule above is what
+ends them.
+
 The fabric must not snoop a line while a core write to that line is
 outstanding, because the snoop can be answered before the write takes
 effect. A core reset of the slice drops queued snoops and requests

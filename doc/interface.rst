@@ -283,9 +283,14 @@ their line is unanswered:
   further misses of that bank are retried.
 
 All other requests go on while ``snp_rsp_ready`` is 0, within the limit of
-the request buffer given in `Core request port`_. A read whose fill was
-already pending when an invalidating snoop was looked up is answered with
-the fill data, but its line is not kept.
+the request buffer given in `Core request port`_. The slice cannot take
+more waiting requests than that buffer holds, since each is answered only
+after a snoop response and ``req_ready`` is set before the request that it
+takes is seen. The fabric must therefore take every snoop response without
+waiting for a core request or a core response of this slice (see the
+integration notes, Snoop fabric); each of the waits above then ends. A
+read whose fill was already pending when an invalidating snoop was looked
+up is answered with the fill data, but its line is not kept.
 
 The fabric must not snoop a line while a core write to that line is
 outstanding (transferred and not yet answered). A snoop issues ahead of a

@@ -127,6 +127,10 @@ The models rely on these rules of the environment:
   answered.
 * Memory orders a read after the response of every snoop of the same line that
   the slice answered before issuing the read.
+* The snoop source takes every snoop response without waiting for core
+  traffic of the slice: the rule that takes a response is enabled whenever
+  one is presented, and the liveness runs rely on it (see the integration
+  notes, Snoop fabric).
 * A core reset also resets the snoop source.
 
 1.4  Results
