@@ -253,3 +253,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 028-llc_slice,route (first pass),,,,,1872831,,
 028-llc_slice-flat,flat timing,-0.556,-526.105,-0.0354,,,,
 028-llc_slice,sign-off,-1.122,-2682.0,-0.1016,,,16836.6,128327
+029-llc_slice,placement,-0.0454,-1.723,,,,,
+029-llc_slice-cts,clock tree,-0.113,-15.274,0.0231,,,15144.8,102402
+029-llc_slice-grt,global route,-0.954,-2249.077,-0.2628,639273,,18123.0,121435
+029-llc_slice,route (first pass),,,,,1786782,,
+029-llc_slice-flat,flat timing,-0.330,-140.366,-0.032,,,,
+029-llc_slice,sign-off,-0.817,-1669.0,-0.1749,,,18123.0,

@@ -13,16 +13,16 @@ llc_bank,synth_cells,22480
 llc_bank,timed_endpoints,30590
 llc_bank,wire_length_um,326940
 llc_slice,bench_cycles_per_line,2
-llc_slice,cell_area_um2,16836.6
+llc_slice,cell_area_um2,18123.2
 llc_slice,core_area_um2,285339
 llc_slice,die_area_um2,288064
 llc_slice,excepted_endpoints,8
 llc_slice,exceptions,10
-llc_slice,hold_slack_ns,-0.101566
+llc_slice,hold_slack_ns,-0.174869
 llc_slice,max_delays_ns,6.364
 llc_slice,period_ns,0.909
-llc_slice,power_mw,771.62
-llc_slice,setup_slack_ns,-1.12203
+llc_slice,power_mw,780.725
+llc_slice,setup_slack_ns,-0.816765
 llc_slice,synth_cells,45320
 llc_slice,timed_endpoints,78572
-llc_slice,wire_length_um,3.75851e+06
+llc_slice,wire_length_um,4.12652e+06
