@@ -2766,6 +2766,260 @@ module llc_tb;
   endtask
 
   // ==========================================================================
+  // snoop_hit: reads of a line whose snoop response is held
+  // ==========================================================================
+
+  // Port events of the run
+  longint   hit_status_rise;
+  longint   hit_beat0 [int];
+  longint   hit_beat1 [int];
+  longint   hit_read_shown [addr_t];
+  longint   hit_snoop_edges [$];
+  bit [1:0] hit_snoop_status [$];
+
+  function automatic void watch_hit();
+    if (core_quiet) return;
+    if (rsp_valid && rsp_ready) begin
+      if (!rsp_last) hit_beat0[rsp_id] = cyc;
+      else hit_beat1[rsp_id] = cyc;
+    end
+    if (snp_rsp_valid && hit_status_rise < 0) hit_status_rise = cyc;
+    if (snp_rsp_valid && snp_rsp_ready) begin
+      hit_snoop_edges.push_back(cyc);
+      hit_snoop_status.push_back(snp_rsp_status);
+    end
+    if (mem_rd_valid && !hit_read_shown.exists(mem_rd_addr)) hit_read_shown[mem_rd_addr] = cyc;
+  endfunction
+
+  function automatic void clear_hit_watch();
+    hit_status_rise = -1;
+    hit_beat0.delete();
+    hit_beat1.delete();
+    hit_read_shown.delete();
+    hit_snoop_edges.delete();
+    hit_snoop_status.delete();
+  endfunction
+
+  task automatic hit_step(int count = 1);
+    repeat (count) begin
+      step();
+      watch_hit();
+    end
+  endtask
+
+  function automatic string edge_text(longint seen, longint base);
+    if (seen < 0) return "none";
+    return $sformatf("%0d (H+%0d)", seen, seen - base);
+  endfunction
+
+  // Read hit at a given distance from a held clean snoop of its line
+  task automatic snoop_hit_case(addr_t line, bit dirty, int offset);
+    string    kind;
+    bit [7:0] id;
+    bit [1:0] expected;
+    longint   snoop_edge;
+    longint   rise;
+    longint   aim;
+    longint   taken;
+    longint   release_edge;
+    longint   start;
+
+    kind = dirty ? "dirty" : "clean";
+
+    // Line made resident
+    if (dirty) send_write(line, model.rand_line());
+    else send_read(line);
+    wait_idle();
+    step(30);
+
+    // Clean snoop, status presented and held
+    clear_hit_watch();
+    snp_rsp_block = 1;
+    send_snoop(0, line);
+    start = cyc;
+    while (hit_status_rise < 0 && cyc - start < 300) hit_step();
+    if (hit_status_rise < 0) begin
+      fail($sformatf("snoop_hit: snoop of %s line %s not answered within 300 cycles", kind, hex_addr(line)));
+      snp_rsp_block = 0;
+      wait_idle();
+      return;
+    end
+    rise       = hit_status_rise;
+    snoop_edge = snoop_open[0].handshake;
+    if (dirty && !(wb_done_at.exists(line) && wb_done_at[line] > snoop_edge && wb_done_at[line] < rise))
+      fail($sformatf("snoop_hit: writeback of dirty line %s not complete between the snoop at %0d and its status at %0d",
+                     hex_addr(line), snoop_edge, rise));
+
+    // Requests are taken only in the lookup phase, so an offset of the
+    // other phase moves one cycle earlier, or later at V+2.
+    aim = rise + offset;
+    if (ready_parity >= 0 && int'(aim % 2) != ready_parity) aim = (aim - 1 >= rise + 2) ? aim - 1 : aim + 1;
+    while (cyc < aim - 1) hit_step();
+    send_read(line);
+    id = request_queue[$].id;
+    start = cyc;
+    while (!model.open_requests.exists(id) && cyc - start < 40) hit_step();
+    if (!model.open_requests.exists(id)) begin
+      fail($sformatf("snoop_hit: read of %s not taken within 40 cycles", hex_addr(line)));
+      snp_rsp_block = 0;
+      wait_idle();
+      return;
+    end
+    taken = model.open_requests[id].handshake;
+    if (taken - rise < 2 || taken - rise > 10)
+      fail($sformatf("snoop_hit: bench, read of %s taken at %0d, %0d cycles after snp_rsp_valid rose",
+                     hex_addr(line), taken, taken - rise));
+
+    // Status held well past the expected response
+    while (cyc < taken + 40) hit_step();
+    snp_rsp_block = 0;
+    release_edge  = cyc + 1;
+    start = cyc;
+    while ((id_busy[id] || snoop_open.size() > 0) && cyc - start < 400) hit_step();
+
+    $display("snoop_hit: %s line %s bank %0d, snoop at %0d, status from %0d, read H = %0d (V+%0d), beats at %s and %s",
+             kind, hex_addr(line), line[2:0], snoop_edge, rise, taken, taken - rise,
+             edge_text(hit_beat0.exists(id) ? hit_beat0[id] : -1, taken),
+             edge_text(hit_beat1.exists(id) ? hit_beat1[id] : -1, taken));
+
+    if (!hit_beat0.exists(id) || hit_beat0[id] != taken + 9 || !hit_beat1.exists(id) || hit_beat1[id] != taken + 10)
+      fail($sformatf("snoop_hit: read hit of %s line %s taken at H = %0d, %0d cycles after snp_rsp_valid rose: beats expected at %0d and %0d, seen at %s and %s, snp_rsp_ready high from %0d",
+                     kind, hex_addr(line), taken, taken - rise, taken + 9, taken + 10,
+                     edge_text(hit_beat0.exists(id) ? hit_beat0[id] : -1, taken),
+                     edge_text(hit_beat1.exists(id) ? hit_beat1[id] : -1, taken), release_edge));
+    if (hit_read_shown.exists(line))
+      fail($sformatf("snoop_hit: memory read of resident line %s presented at %0d", hex_addr(line), hit_read_shown[line]));
+    expected = dirty ? 2'b10 : 2'b01;
+    if (hit_snoop_status.size() != 1)
+      fail($sformatf("snoop_hit: %0d snoop responses for %s, expected 1", hit_snoop_status.size(), hex_addr(line)));
+    else if (hit_snoop_status[0] != expected)
+      fail($sformatf("snoop_hit: clean snoop of %s line %s answered %b, expected %b", kind, hex_addr(line),
+                     hit_snoop_status[0], expected));
+    wait_idle();
+  endtask
+
+  task automatic test_snoop_hit();
+    addr_t    absent [2];
+    addr_t    dirty_line;
+    addr_t    clean_line;
+    addr_t    snooped [4];
+    bit [1:0] expected [4];
+    addr_t    held_lines [3];
+    bit [7:0] held_ids [3];
+    int       held_snoop [3];
+    longint   held_taken [3];
+    longint   release_edge;
+    longint   start;
+    longint   last_taken;
+    string    statuses;
+
+    cycle_limit = 20000;
+    start_run();
+
+    // Hits, clean and dirty, at V+2 to V+10 over every bank
+    for (int i = 0; i < 10; i++) snoop_hit_case(fresh_line(10 + i, i % 8), i % 2, 2 + 2 * (i / 2));
+
+    // Misses behind held snoops
+    absent[0]  = fresh_line(30, 1);
+    absent[1]  = fresh_line(31, 3);
+    dirty_line = fresh_line(32, 2);
+    clean_line = fresh_line(33, 4);
+    send_write(dirty_line, model.rand_line());
+    send_read(clean_line);
+    wait_idle();
+    step(30);
+
+    snooped  = '{absent[0], dirty_line, absent[1], clean_line};
+    expected = '{2'b00, 2'b10, 2'b00, 2'b01};
+    clear_hit_watch();
+    snp_rsp_block = 1;
+    send_snoop(0, absent[0]);
+    send_snoop(0, dirty_line);
+    send_snoop(1, absent[1]);
+    send_snoop(1, clean_line);
+
+    // Each read follows the transfer of its line's snoop
+    held_lines = '{absent[0], absent[1], absent[0]};
+    held_snoop = '{0, 2, 0};
+    for (int k = 0; k < 3; k++) begin
+      start = cyc;
+      while (snoop_open.size() <= held_snoop[k] && cyc - start < 100) hit_step();
+      if (snoop_open.size() <= held_snoop[k]) begin
+        fail($sformatf("snoop_hit: snoop of %s not taken", hex_addr(held_lines[k])));
+        snp_rsp_block = 0;
+        final_check();
+        return;
+      end
+      send_read(held_lines[k]);
+      held_ids[k] = request_queue[$].id;
+      start = cyc;
+      while (!model.open_requests.exists(held_ids[k]) && cyc - start < 40) hit_step();
+      held_taken[k] = model.open_requests.exists(held_ids[k]) ? model.open_requests[held_ids[k]].handshake : -1;
+    end
+    last_taken = held_taken[2];
+    while (cyc < last_taken + 300) hit_step();
+
+    // Nothing of the absent lines may move before their snoop responses
+    for (int k = 0; k < 3; k++) begin
+      if (held_taken[k] < 0)
+        fail($sformatf("snoop_hit: read %0d of absent line %s not taken with snp_rsp_ready low", k, hex_addr(held_lines[k])));
+      else if (hit_beat0.exists(held_ids[k]))
+        fail($sformatf("snoop_hit: read of absent line %s taken at %0d answered at %0d, its snoop response not yet transferred",
+                       hex_addr(held_lines[k]), held_taken[k], hit_beat0[held_ids[k]]));
+    end
+    for (int k = 0; k < 2; k++)
+      if (hit_read_shown.exists(absent[k]))
+        fail($sformatf("snoop_hit: memory read of %s presented at %0d, its snoop response not yet transferred",
+                       hex_addr(absent[k]), hit_read_shown[absent[k]]));
+    if (hit_snoop_edges.size() > 0) fail("snoop_hit: snoop response transferred with snp_rsp_ready low");
+
+    // Responses released
+    snp_rsp_block = 0;
+    release_edge  = cyc + 1;
+    start = cyc;
+    while ((snoop_open.size() > 0 || id_busy[held_ids[0]] || id_busy[held_ids[1]] || id_busy[held_ids[2]])
+           && cyc - start < 1000)
+      hit_step();
+
+    statuses = "";
+    foreach (hit_snoop_status[k]) statuses = {statuses, $sformatf(" %b at %0d", hit_snoop_status[k], hit_snoop_edges[k])};
+    $display("snoop_hit: held snoops released at %0d, answered%s", release_edge, statuses);
+    for (int k = 0; k < 3; k++)
+      $display("snoop_hit: read of absent line %s taken at %0d, first beat at %0d, memory read presented at %0d",
+               hex_addr(held_lines[k]), held_taken[k], hit_beat0.exists(held_ids[k]) ? hit_beat0[held_ids[k]] : -1,
+               hit_read_shown.exists(held_lines[k]) ? hit_read_shown[held_lines[k]] : -1);
+    if (hit_snoop_status.size() != 4) begin
+      fail($sformatf("snoop_hit: %0d snoop responses after snp_rsp_ready rose, expected 4", hit_snoop_status.size()));
+    end else begin
+      foreach (snooped[k])
+        if (hit_snoop_status[k] != expected[k])
+          fail($sformatf("snoop_hit: snoop %0d of %s answered %b, expected %b", k, hex_addr(snooped[k]),
+                         hit_snoop_status[k], expected[k]));
+      for (int k = 0; k < 3; k++) begin
+        longint response_edge;
+        response_edge = hit_snoop_edges[held_snoop[k]];
+        if (!hit_beat0.exists(held_ids[k]) || !hit_beat1.exists(held_ids[k]))
+          fail($sformatf("snoop_hit: read of %s taken at %0d not answered after snp_rsp_ready rose at %0d",
+                         hex_addr(held_lines[k]), held_taken[k], release_edge));
+        else if (hit_beat0[held_ids[k]] <= response_edge)
+          fail($sformatf("snoop_hit: read of %s answered at %0d, expected after its snoop response at %0d",
+                         hex_addr(held_lines[k]), hit_beat0[held_ids[k]], response_edge));
+      end
+      for (int k = 0; k < 2; k++) begin
+        longint response_edge;
+        response_edge = hit_snoop_edges[k == 0 ? 0 : 2];
+        if (!hit_read_shown.exists(absent[k]))
+          fail($sformatf("snoop_hit: no memory read of absent line %s", hex_addr(absent[k])));
+        else if (hit_read_shown[absent[k]] <= response_edge)
+          fail($sformatf("snoop_hit: memory read of %s presented at %0d, expected after its snoop response at %0d",
+                         hex_addr(absent[k]), hit_read_shown[absent[k]], response_edge));
+      end
+    end
+
+    final_check();
+  endtask
+
+  // ==========================================================================
   // car: cache-as-RAM enable, accesses and partial teardown
   // ==========================================================================
 
@@ -3721,8 +3975,8 @@ module llc_tb;
   // ==========================================================================
 
   function automatic bit known_test(string name);
-    return name inside {"workload", "same_line", "evict", "snoop_race", "snoop_hold", "car",
-                        "teardown", "reset_core", "reset_reg", "errors", "backpressure", "random"};
+    return name inside {"workload", "same_line", "evict", "snoop_race", "snoop_hold", "snoop_hit",
+                        "car", "teardown", "reset_core", "reset_reg", "errors", "backpressure", "random"};
   endfunction
 
   task automatic run_test(string name);
@@ -3732,6 +3986,7 @@ module llc_tb;
       "evict":        test_evict();
       "snoop_race":   test_snoop_race();
       "snoop_hold":   test_snoop_hold();
+      "snoop_hit":    test_snoop_hit();
       "car":          test_car();
       "teardown":     test_teardown();
       "reset_core":   test_reset_core();

@@ -5,7 +5,7 @@
 TB_BUILD   ?= $(BUILD)/tb
 TB_SOURCES := rtl/llc_pkg.sv model/llc_ref.sv $(filter-out rtl/llc_pkg.sv,$(TOP_RTL)) $(SRAM_MODELS) tb/llc_tb.sv
 TB_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-TB_RUNS    := workload same_line evict snoop_race snoop_hold car teardown reset_core reset_reg errors backpressure random random:2
+TB_RUNS    := workload same_line evict snoop_race snoop_hold snoop_hit car teardown reset_core reset_reg errors backpressure random random:2
 TEST       ?= workload
 NEXT       ?=
 SEED       ?= 1
