@@ -18,6 +18,7 @@ module llc_bank
   input  logic [SET_W-1:0]           lk_set,
   input  logic [TAG_W-1:0]           lk_tag,
   input  logic [2:0]                 lk_way,
+  input  logic                       lk_snooped,
   input  logic [ID_W-1:0]            lk_id,
   input  logic [BEAT_W-1:0]          lk_wdata,
   input  logic                       fwd_grant,
@@ -181,6 +182,7 @@ module llc_bank
   logic [TAG_W-1:0]      match_tag_q;
   logic [1:0]            cmp_tag_parity_q;
   logic [2:0]            cmp_way_q;
+  logic                  cmp_snooped_q;
   logic [ID_W-1:0]       cmp_id_q;
   logic                  cmp_install_dirty_q;
   logic [BEAT_W-1:0]     lk_wdata_q;
@@ -239,6 +241,7 @@ module llc_bank
       cmp_tag_parity_q    <= lk_valid ? {^lk_tag[TAG_W-1:16], ^lk_tag[15:0]}
                                       : {^install_tag[TAG_W-1:16], ^install_tag[15:0]};
       cmp_way_q           <= lk_valid ? lk_way : install_way;
+      cmp_snooped_q       <= lk_snooped;
       cmp_id_q            <= lk_id;
       cmp_install_dirty_q <= install_dirty;
       cmp_install_entry_q <= install_entry;
@@ -413,6 +416,7 @@ module llc_bank
     .match_set            (match_set_q),
     .match_tag            (match_tag_q),
     .cmp_way              (cmp_way_q),
+    .cmp_snooped          (cmp_snooped_q),
     .cmp_install_dirty    (cmp_install_dirty_q),
     .cmp_locked           (lock_ways_q),
     .cmp_car_mask         (car_mask_q),

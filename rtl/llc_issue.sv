@@ -32,6 +32,7 @@ module llc_issue
   output logic [BANKS/2-1:0][SET_W-1:0]   lk_set,
   output logic [BANKS/2-1:0][TAG_W-1:0]   lk_tag,
   output logic [BANKS/2-1:0][2:0]         lk_way,
+  output logic [BANKS/2-1:0]              lk_snooped,
   output logic [BANKS/2-1:0][ID_W-1:0]    lk_id,
   output logic [BANKS/2-1:0][BEAT_W-1:0]  lk_wdata,
   output logic [BEAT_W-1:0]               port_wdata,
@@ -75,6 +76,7 @@ module llc_issue
   // Request buffer and retry queue
   output logic [ADDR_W-1:0]               check_addr,
   input  logic                            check_waiting,
+  input  logic                            check_snooped,
   input  logic [2:0]                      entries_free,
   input  logic [1:0]                      alloc_index,
   output logic                            alloc,
@@ -94,6 +96,7 @@ module llc_issue
   output logic [BEAT_W/32-1:0][1:0]       retry_data_sel,
   output logic                            reissue_abort,
   output logic                            reissue_error,
+  input  logic                            reissue_snooped,
 
   output logic                            core_res,
   output logic [1:0]                      core_res_index,
@@ -526,6 +529,7 @@ module llc_issue
   logic [TAG_W-1:0]  lk_tag_next;
   logic              lk_way_load;
   logic [2:0]        lk_way_next;
+  logic              lk_snooped_next;
   logic              lk_id_load;
   logic [ID_W-1:0]   lk_id_next;
 
@@ -544,19 +548,25 @@ module llc_issue
     end
   end
 
+  // A core lookup is flagged when a snoop of its line is unanswered, and
+  // its bank then holds a read miss rather than give it a fill entry. A
+  // re-issue takes the entry's registered match, a new request the match
+  // made at its handshake.
   always_comb begin
-    lk_way_load = 1'b1;
-    lk_id_load  = 1'b1;
-    lk_set_next = granted_addr_q[BANK_W +: SET_W];
-    lk_tag_next = granted_addr_q[ADDR_W-1 -: TAG_W];
-    lk_way_next = granted_addr_q[11:9];
-    lk_id_next  = granted_id_q;
+    lk_way_load     = 1'b1;
+    lk_id_load      = 1'b1;
+    lk_set_next     = granted_addr_q[BANK_W +: SET_W];
+    lk_tag_next     = granted_addr_q[ADDR_W-1 -: TAG_W];
+    lk_way_next     = granted_addr_q[11:9];
+    lk_id_next      = granted_id_q;
+    lk_snooped_next = 1'b0;
     if (granted_snoop_q) begin
       lk_op_next  = granted_op_q ? OP_SNP_INV : OP_SNP_CLEAN;
       lk_way_load = 1'b0;
       lk_id_load  = 1'b0;
     end else if (granted_retry_q) begin
-      lk_op_next  = core_op(granted_op_q, retry_class);
+      lk_op_next      = core_op(granted_op_q, retry_class);
+      lk_snooped_next = reissue_snooped;
     end else if (granted_car_q) begin
       lk_op_next  = granted_car_op_q;
       lk_set_next = granted_car_set_q;
@@ -564,11 +574,12 @@ module llc_issue
       lk_way_next = granted_car_way_q;
       lk_id_load  = 1'b0;
     end else begin
-      lk_op_next  = core_op(new_op_q, new_class);
-      lk_set_next = new_addr_q[BANK_W +: SET_W];
-      lk_tag_next = new_addr_q[ADDR_W-1 -: TAG_W];
-      lk_way_next = new_addr_q[11:9];
-      lk_id_next  = new_id_q;
+      lk_op_next      = core_op(new_op_q, new_class);
+      lk_set_next     = new_addr_q[BANK_W +: SET_W];
+      lk_tag_next     = new_addr_q[ADDR_W-1 -: TAG_W];
+      lk_way_next     = new_addr_q[11:9];
+      lk_id_next      = new_id_q;
+      lk_snooped_next = check_snooped;
     end
   end
 
@@ -614,9 +625,10 @@ module llc_issue
 
     always_ff @(posedge clk) begin
       if (!column_slot_q) begin
-        lk_op[column]  <= lk_op_next;
-        lk_set[column] <= lk_set_next;
-        lk_tag[column] <= lk_tag_next;
+        lk_op[column]      <= lk_op_next;
+        lk_set[column]     <= lk_set_next;
+        lk_tag[column]     <= lk_tag_next;
+        lk_snooped[column] <= lk_snooped_next;
         if (lk_way_load) begin
           lk_way[column] <= lk_way_next;
         end

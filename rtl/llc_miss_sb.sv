@@ -19,6 +19,7 @@ module llc_miss_sb
   // New request check and allocation
   input  logic [ADDR_W-1:0]       check_addr,
   output logic                    check_waiting,
+  output logic                    check_snooped,
   output logic [2:0]              entries_free,
   output logic [1:0]              alloc_index,
   input  logic                    alloc,
@@ -46,6 +47,7 @@ module llc_miss_sb
   input  logic [BEAT_W/32-1:0][1:0] retry_data_sel,
   input  logic                    reissue_abort,
   input  logic                    reissue_error,
+  output logic                    reissue_snooped,
 
   // Outcome of a core lookup
   input  logic                    core_res,
@@ -206,18 +208,19 @@ module llc_miss_sb
   end
 
   // Reads of snooped lines
-  // A read of a line with an unanswered snoop waits here, before its
-  // lookup, until the snoop response has been transferred. It then takes
-  // no fill entry or scoreboard slot while the fabric holds snp_rsp_ready
-  // low, so misses of other lines keep their resources. A new request is
-  // also matched against a snoop taken at its own handshake edge. An entry
-  // is not re-issued while a snoop sits in the snoop port register, which
-  // its registered match does not hold yet.
+  // A read is looked up with a flag when a snoop of its line is unanswered,
+  // and its bank answers a miss HELD instead of giving it a fill entry. The
+  // entry then waits here until the response has been transferred, so it
+  // holds no fill entry or scoreboard slot while the fabric holds
+  // snp_rsp_ready low. A new request is matched at its handshake, also
+  // against a snoop taken at that edge. A held entry is not re-issued while
+  // a snoop sits in the snoop port register, which its registered match
+  // does not hold yet.
   logic                   snoop_arrived;
   logic [SNOOP_LINES-1:0] check_snooped_q;
   logic                   check_taken_q;
   logic [ENTRIES-1:0]     snooped_q;
-  logic                   check_snooped;
+  logic [ENTRIES-1:0]     snoop_held_q;
 
   assign snoop_arrived = snoop_pend[SNOOP_LINES-1];
 
@@ -244,15 +247,16 @@ module llc_miss_sb
     end
   end
 
-  assign check_snooped = !alloc_op && (check_snooped_q != '0 || check_taken_q);
-  assign check_waiting = (check_match_q & valid_q & (wait_q | reissue_q)) != '0 || check_snooped;
-  assign reissue_busy  = |reissue_q;
+  assign check_snooped   = !alloc_op && (check_snooped_q != '0 || check_taken_q);
+  assign reissue_snooped = !op_q[retry_sel] && snooped_q[retry_sel];
+  assign check_waiting   = (check_match_q & valid_q & (wait_q | reissue_q)) != '0;
+  assign reissue_busy    = |reissue_q;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       ready[entry] = valid_q[entry] && wait_q[entry] && !reissue_busy
                      && !behind_older[entry] && !held[entry]
-                     && (op_q[entry] || !(snooped_q[entry] || snoop_arrived));
+                     && !(snoop_held_q[entry] && (snooped_q[entry] || snoop_arrived));
     end
   end
 
@@ -314,18 +318,20 @@ module llc_miss_sb
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_q   <= '0;
-      wait_q    <= '0;
-      reissue_q <= '0;
-      older_q   <= '0;
+      valid_q      <= '0;
+      wait_q       <= '0;
+      reissue_q    <= '0;
+      snoop_held_q <= '0;
+      older_q      <= '0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
 
         // Allocation at issue
         if (alloc && alloc_index == 2'(entry)) begin
-          valid_q[entry]   <= 1'b1;
-          wait_q[entry]    <= alloc_wait;
-          reissue_q[entry] <= 1'b0;
+          valid_q[entry]      <= 1'b1;
+          wait_q[entry]       <= alloc_wait;
+          reissue_q[entry]    <= 1'b0;
+          snoop_held_q[entry] <= 1'b0;
           for (int other = 0; other < ENTRIES; other++) begin
             older_q[entry][other] <= 1'b0;
             if (other != entry) begin
@@ -336,8 +342,9 @@ module llc_miss_sb
 
         // Re-issue granted, dropped at issue, or turned into an access error
         if (retry_grant && retry_index == 2'(entry)) begin
-          wait_q[entry]    <= 1'b0;
-          reissue_q[entry] <= 1'b1;
+          wait_q[entry]       <= 1'b0;
+          reissue_q[entry]    <= 1'b1;
+          snoop_held_q[entry] <= 1'b0;
         end
         if (reissue_abort && retry_sel == 2'(entry)) begin
           wait_q[entry]    <= 1'b1;
@@ -351,8 +358,9 @@ module llc_miss_sb
         // Outcome
         if (core_res && core_res_index == 2'(entry)) begin
           reissue_q[entry] <= 1'b0;
-          if (res_code == RES_RETRY) begin
-            wait_q[entry] <= 1'b1;
+          if (res_code == RES_RETRY || res_code == RES_HELD) begin
+            wait_q[entry]       <= 1'b1;
+            snoop_held_q[entry] <= res_code == RES_HELD;
           end else begin
             valid_q[entry] <= 1'b0;
           end

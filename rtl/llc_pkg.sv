@@ -52,7 +52,8 @@ package llc_pkg;
     RES_RETRY  = 3'd2,
     RES_ABSENT = 3'd3,
     RES_WB     = 3'd4,
-    RES_AGAIN  = 3'd5
+    RES_AGAIN  = 3'd5,
+    RES_HELD   = 3'd6
   } res_code_e;
 
   // Response status

@@ -146,6 +146,7 @@ module llc_slice
   logic [COLUMNS-1:0][SET_W-1:0]    lk_set;
   logic [COLUMNS-1:0][TAG_W-1:0]    lk_tag;
   logic [COLUMNS-1:0][2:0]          lk_way;
+  logic [COLUMNS-1:0]               lk_snooped;
   logic [COLUMNS-1:0][ID_W-1:0]     lk_id;
   logic [COLUMNS-1:0][BEAT_W-1:0]   lk_wdata;
   logic [BANKS-1:0]                 fwd_grant;
@@ -212,6 +213,7 @@ module llc_slice
     .lk_set        (lk_set[0]),
     .lk_tag        (lk_tag[0]),
     .lk_way        (lk_way[0]),
+    .lk_snooped    (lk_snooped[0]),
     .lk_id         (lk_id[0]),
     .lk_wdata      (lk_wdata[0]),
     .fwd_grant     (fwd_grant[0]),
@@ -265,6 +267,7 @@ module llc_slice
     .lk_set        (lk_set[1]),
     .lk_tag        (lk_tag[1]),
     .lk_way        (lk_way[1]),
+    .lk_snooped    (lk_snooped[1]),
     .lk_id         (lk_id[1]),
     .lk_wdata      (lk_wdata[1]),
     .fwd_grant     (fwd_grant[1]),
@@ -318,6 +321,7 @@ module llc_slice
     .lk_set        (lk_set[2]),
     .lk_tag        (lk_tag[2]),
     .lk_way        (lk_way[2]),
+    .lk_snooped    (lk_snooped[2]),
     .lk_id         (lk_id[2]),
     .lk_wdata      (lk_wdata[2]),
     .fwd_grant     (fwd_grant[2]),
@@ -371,6 +375,7 @@ module llc_slice
     .lk_set        (lk_set[3]),
     .lk_tag        (lk_tag[3]),
     .lk_way        (lk_way[3]),
+    .lk_snooped    (lk_snooped[3]),
     .lk_id         (lk_id[3]),
     .lk_wdata      (lk_wdata[3]),
     .fwd_grant     (fwd_grant[3]),
@@ -424,6 +429,7 @@ module llc_slice
     .lk_set        (lk_set[0]),
     .lk_tag        (lk_tag[0]),
     .lk_way        (lk_way[0]),
+    .lk_snooped    (lk_snooped[0]),
     .lk_id         (lk_id[0]),
     .lk_wdata      (lk_wdata[0]),
     .fwd_grant     (fwd_grant[4]),
@@ -477,6 +483,7 @@ module llc_slice
     .lk_set        (lk_set[1]),
     .lk_tag        (lk_tag[1]),
     .lk_way        (lk_way[1]),
+    .lk_snooped    (lk_snooped[1]),
     .lk_id         (lk_id[1]),
     .lk_wdata      (lk_wdata[1]),
     .fwd_grant     (fwd_grant[5]),
@@ -530,6 +537,7 @@ module llc_slice
     .lk_set        (lk_set[2]),
     .lk_tag        (lk_tag[2]),
     .lk_way        (lk_way[2]),
+    .lk_snooped    (lk_snooped[2]),
     .lk_id         (lk_id[2]),
     .lk_wdata      (lk_wdata[2]),
     .fwd_grant     (fwd_grant[6]),
@@ -583,6 +591,7 @@ module llc_slice
     .lk_set        (lk_set[3]),
     .lk_tag        (lk_tag[3]),
     .lk_way        (lk_way[3]),
+    .lk_snooped    (lk_snooped[3]),
     .lk_id         (lk_id[3]),
     .lk_wdata      (lk_wdata[3]),
     .fwd_grant     (fwd_grant[7]),
@@ -679,6 +688,7 @@ module llc_slice
   // Request buffer and retry queue
   logic [ADDR_W-1:0]     check_addr;
   logic                  check_waiting;
+  logic                  check_snooped;
   logic [2:0]            entries_free;
   logic [1:0]            alloc_index;
   logic                  alloc;
@@ -698,6 +708,7 @@ module llc_slice
   logic [BEAT_W/32-1:0][1:0] retry_data_sel;
   logic                  reissue_abort;
   logic                  reissue_error;
+  logic                  reissue_snooped;
   logic                  core_res;
   logic [1:0]            core_res_index;
   logic                  window_miss;
@@ -752,6 +763,7 @@ module llc_slice
     .lk_set          (lk_set),
     .lk_tag          (lk_tag),
     .lk_way          (lk_way),
+    .lk_snooped      (lk_snooped),
     .lk_id           (lk_id),
     .lk_wdata        (lk_wdata),
     .port_wdata      (port_wdata),
@@ -785,6 +797,7 @@ module llc_slice
     .snoop_res_index (snoop_res_index),
     .check_addr      (check_addr),
     .check_waiting   (check_waiting),
+    .check_snooped   (check_snooped),
     .entries_free    (entries_free),
     .alloc_index     (alloc_index),
     .alloc           (alloc),
@@ -803,6 +816,7 @@ module llc_slice
     .retry_data_sel  (retry_data_sel),
     .reissue_abort   (reissue_abort),
     .reissue_error   (reissue_error),
+    .reissue_snooped (reissue_snooped),
     .core_res        (core_res),
     .core_res_index  (core_res_index),
     .slot_res_code   (slot_res_code),
@@ -833,6 +847,7 @@ module llc_slice
     .closing_ways   (closing_ways),
     .check_addr     (check_addr),
     .check_waiting  (check_waiting),
+    .check_snooped  (check_snooped),
     .entries_free   (entries_free),
     .alloc_index    (alloc_index),
     .alloc          (alloc),
@@ -856,6 +871,7 @@ module llc_slice
     .retry_data_sel (retry_data_sel),
     .reissue_abort  (reissue_abort),
     .reissue_error  (reissue_error),
+    .reissue_snooped (reissue_snooped),
     .core_res       (core_res),
     .core_res_index (core_res_index),
     .res_code       (slot_res_code),

@@ -25,6 +25,7 @@ module llc_tag_pipe
   input  logic [SET_W-1:0]      match_set,
   input  logic [TAG_W-1:0]      match_tag,
   input  logic [2:0]            cmp_way,
+  input  logic                  cmp_snooped,
   input  logic                  cmp_install_dirty,
   input  logic [WAYS-1:0]       cmp_locked,
   input  logic [WAYS-1:0]       cmp_car_mask,
@@ -419,6 +420,10 @@ module llc_tag_pipe
             if (cmp_op == OP_WRITE) begin
               set_entry = way_match;
             end
+          end else if (cmp_snooped && cmp_op == OP_READ) begin
+            // The top keeps a read of a line with an unanswered snoop until
+            // the response, so its miss takes no fill entry meanwhile.
+            res_code = RES_HELD;
           end else if (!miss_ok) begin
             res_code = RES_RETRY;
           end else begin
@@ -555,7 +560,7 @@ module llc_tag_pipe
       pending_valid_q    <= row_write;
       pending_flip_q     <= '0;
       inject_armed_q     <= inject_parity && row_write;
-      history_valid_q[0] <= cmp_lookup && ordinary && res_code == RES_RETRY;
+      history_valid_q[0] <= cmp_lookup && ordinary && (res_code == RES_RETRY || res_code == RES_HELD);
       history_valid_q[1] <= history_valid_q[0];
     end else begin
       inject_armed_q <= 1'b0;

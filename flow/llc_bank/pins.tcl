@@ -12,7 +12,7 @@ source $::env(FLOW_COMMON)/pins.tcl
 # the tag macro at the west end of the stretch.
 
 set control_groups {
-  lookup  {slot lk_valid lk_op lk_set lk_tag lk_way lk_id fwd_grant
+  lookup  {slot lk_valid lk_op lk_set lk_tag lk_way lk_snooped lk_id fwd_grant
            lock_ways lock_pend car_mask inj_valid inj_kind}
   outcome {init_done res_* fwd_req resv_ways lb_busy err_* inj_ack hold}
   handoff {rd_valid rd_last rd_status rd_id wb_valid wb_addr wb_last wb_entry
