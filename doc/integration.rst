@@ -73,8 +73,8 @@ The memory side must meet these obligations:
   The slice then returns a data error and does not keep the line.
 * It must order a read after the response of every snoop of the same line
   that was transferred before the read. The read must return the line as
-  it stands once the agent that sent the snoop has written or released
-  it. The slice holds its reads of a line behind that line's unanswered
+  it stands once the agent that sent the snoop has written or released it.
+  The slice holds its memory reads of a line behind that line's unanswered
   snoops, and relies on this order for the line it then installs.
 * It must take writeback beats without waiting for any snoop response or
   core response of this slice. Snoop responses for dirty lines wait for
@@ -105,26 +105,27 @@ for the same line. The slice answers a snoop that meets the pending fill
 of a read miss at once, with status 00, and cancels that line's install
 for an invalidating snoop. The fabric may hold ``snp_rsp_ready`` low. The
 slice then stops taking snoops once its snoop queue is full, and
-writebacks go on. Core requests go on too, except those that the
-interface specification (Snoop port) lists as waiting for the snoop
-response: a read of a line with an unanswered snoop, the requests of that
-line behind it, and a read whose miss went ahead of the snoop, whose fill
-entry is held until its memory read can be presented. A fill that the
-fabric holds back for a snoop response holds its fill entry in the same
-way. Each waiting request keeps one of the four request buffer entries,
-so four of them hold ``req_ready`` at 0 for every bank.
+writebacks go on. Core requests go on too, except those that the interface
+specification (Snoop port) lists as waiting for the snoop response: a read
+that misses on a line with an unanswered snoop, the requests of that line
+behind it, and a read whose miss went ahead of the snoop, whose fill entry
+is held until its memory read can be presented. A fill that the fabric
+holds back for a snoop response holds its fill entry in the same way. Each
+waiting request keeps one of the four request buffer entries, so four of
+them hold ``req_ready`` at 0 for every bank. A read of a resident line
+hits as usual, whatever the snoops of its line.
 
 The fabric must take every snoop response without waiting for a core
 request or a core response of this slice. It may hold ``snp_rsp_ready``
 low for reasons of its own, for as long as it needs, but not in wait for
 this slice's core traffic. No slice with a bounded request buffer behind
 an in-order request port can serve a fabric that does: the core may send
-reads of lines with unanswered snoops, each answered only after the snoop
-response, until every entry holds one, and a fill held back for a snoop
-response holds its fill entry whatever the slice does. The slice keeps
-such waits off the resources of other lines where it can (reads that
-arrive after the snoop take no fill entry), but the rule above is what
-ends them.
+reads that miss on lines with unanswered snoops, each answered only after
+the snoop response, until every entry holds one, and a fill held back for
+a snoop response holds its fill entry whatever the slice does. The slice
+keeps such waits off the resources of other lines where it can (reads that
+arrive after the snoop and miss take no fill entry), but the rule above is
+what ends them.
 
 The fabric must not snoop a line while a core write to that line is
 outstanding, because the snoop can be answered before the write takes

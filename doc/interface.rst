@@ -133,8 +133,8 @@ to its outcome, and a retried or held request keeps its entry. Four such
 requests hold ``req_ready`` at 0 for every bank until one of them
 completes. Examples are four write misses whose dirty victims wait for
 writeback entries while ``mem_wb_ready`` is 0, requests held by a CAR
-sequence (see `CAR window`_) and reads held by unanswered snoops (see
-`Snoop port`_).
+sequence (see `CAR window`_) and read misses held by unanswered snoops
+(see `Snoop port`_).
 
 Read hit latency
 ----------------
@@ -149,9 +149,8 @@ at every edge since the last cycle before ``H`` in which ``rsp_valid`` was
 in order, never before ``H+9``.
 
 A request hits at its first lookup when its line is resident and no
-request, fill or writeback of the same line is pending in its bank, no
-request to that line was retried in the bank's previous two lookup slots,
-and, for a read, no snoop of its line is unanswered.
+request, fill or writeback of the same line is pending in its bank, and no
+request to that line was retried in the bank's previous two lookup slots.
 An access to a locked CAR way (see `CAR window`_) always hits at its
 first lookup unless a CAR sequence holds it. Misses, retried requests and
 held requests answer later, with no fixed latency.
@@ -270,13 +269,15 @@ invalidating snoop also cancels that fill's install, so the read still gets
 the fill data but the line is not kept.
 
 A snoop is unanswered from its transfer to the transfer of its response.
-The following core requests wait for ``snp_rsp_ready`` while a snoop of
-their line is unanswered:
+The following core requests can wait for ``snp_rsp_ready`` while a snoop
+of their line is unanswered:
 
-* A read transferred in that time waits in its request buffer entry, ahead
-  of its lookup, until the response has been transferred. It takes no fill
-  entry meanwhile, and it hits or misses only after the response.
-* A request of the same line transferred after such a read waits behind it.
+* A read transferred in that time hits if its line is resident at its
+  lookup (see `Read hit latency`_). Otherwise it waits in its request
+  buffer entry, without a fill entry, until the response has been
+  transferred, and is then looked up again.
+* A request of the same line transferred after a read that waits so waits
+  behind it.
 * A read whose lookup went ahead of the snoop and missed keeps its fill
   entry, and its memory read is presented only after the snoop response
   (see `Reads`_). While both fill entries of a bank are held in this way,
@@ -761,8 +762,10 @@ ports.
      - The later write's data stays.
    * - read and snoop, same line
      - The order is free while neither has been transferred before the
-       other. A read transferred while the snoop is unanswered is looked up
-       after the snoop response and returns data ordered after the snoop.
+       other. A read transferred while the snoop is unanswered that hits
+       sees the line either before or after the snoop. One that misses is
+       looked up again after the snoop response and returns data ordered
+       after the snoop.
        A read whose fill is pending at an invalidating snoop is answered,
        but its line is not kept.
    * - write and snoop, same line

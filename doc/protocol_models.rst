@@ -112,10 +112,10 @@ new data from a third. The models also assume that firmware starts a CAR
 enable with no window request outstanding and makes no window request
 until the window is open. The ports allow both (see the interface
 specification, CAR window), so a window request that meets an enable is
-not modelled. The request buffer's hold of a read whose line has an
-unanswered snoop, ahead of its lookup, is not modelled either. The models
-let such a read be looked up at any time, which admits every order that
-the hold leaves.
+not modelled. The hold of a read that misses while a snoop of its line
+is unanswered (outcome ``HELD``) is not modelled either. In the models
+such a miss takes a fill entry and its memory read waits for the snoop
+response, which admits every order that the hold leaves.
 
 The models rely on these rules of the environment:
 

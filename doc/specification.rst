@@ -536,17 +536,19 @@ presented and not taken at the edge before the decision.
 queue, and the miss scoreboard. Each core lookup holds one of four buffer
 entries, with its write data, from issue to its outcome. A retried entry
 waits and is re-issued later, oldest first and one at a time. It keeps its
-place while re-issued and leaves only on an outcome other than ``RETRY``. A
-new request to a line that a waiting entry holds joins behind it, also
-while that entry is being re-issued. ``req_ready`` needs a free entry. A
-read whose line has an unanswered snoop in ``llc_snoop`` (in the snoop port
-register, the queue or the response register, or taken at the read's own
-handshake edge) is allocated as waiting and is not re-issued until the
-response has been transferred, so it takes no fill entry while the fabric
-holds ``snp_rsp_ready`` low. The scoreboard tracks the misses in flight by
-{bank, entry} and issues the memory reads. A read candidate whose lookup
-went ahead of a snoop of its line waits until that snoop is answered, and
-the search moves on to other lines meanwhile.
+place while re-issued and leaves only on an outcome other than ``RETRY`` or
+``HELD``. A new request to a line that a waiting entry holds joins behind
+it, also while that entry is being re-issued. ``req_ready`` needs a free
+entry. A read whose line has an unanswered snoop in ``llc_snoop`` (in the
+snoop port register, the queue or the response register, or taken at the
+read's own handshake edge) is looked up with ``lk_snooped`` set. Its bank
+answers a hit as usual and a miss ``HELD``, with no fill entry, and the
+entry is not re-issued until the response has been transferred, so a held
+miss takes no fill entry while the fabric holds ``snp_rsp_ready`` low. The
+scoreboard tracks the misses in flight by {bank, entry} and issues the
+memory reads. A read candidate whose lookup went ahead of a snoop of its
+line waits until that snoop is answered, and the search moves on to other
+lines meanwhile.
 
 ``llc_return`` (top) holds the column mux registers, the response queue,
 the line credits and the response port. Access-error beats join the
@@ -593,7 +595,9 @@ at the ports.
    forwarding register.
 2. At compare each lookup is matched against its bank's fill and
    writeback entries. A match, no free fill entry, a dirty victim with no
-   free writeback entry, or no eligible victim gives ``RETRY``. The top
+   free writeback entry, or no eligible victim gives ``RETRY``. A read miss
+   with ``lk_snooped`` set gives ``HELD`` and allocates nothing, and the
+   bank's retry history counts it like ``RETRY``. The top
    keeps the request in the request buffer and issues it again, and the
    retried read's return slots go unused.
 3. A fill entry stops matching lookups at the compare edge of its own
@@ -615,8 +619,9 @@ at the ports.
    invalidating snoop marks that entry no-install. If the forward of that
    entry has already left, the entry is freed at that compare. A snoop that
    meets the fill entry of a write miss is retried. A read transferred
-   while a snoop of its line is unanswered is looked up only after the
-   snoop response. The top issues no memory read for a line while a snoop
+   while a snoop of its line is unanswered is looked up at once. It hits
+   if its line is resident, and a miss is answered ``HELD`` and issued
+   again after the snoop response. The top issues no memory read for a line while a snoop
    of that line is queued or unanswered, and the memory side orders a later
    read after the snoop response, so a line fetched after an invalidating
    snoop is current and may be installed. A second snoop of a line looks up only after the first
