@@ -58,6 +58,7 @@
       "+test=same_line",
       "+test=evict",
       "+test=snoop_race +next=snoop_hold",
+      "+test=snoop_hit",
       "+test=car",
       "+test=teardown",
       "+test=reset_core",
