@@ -65,10 +65,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=same_line",
+      "+test=same_line +next=snoop_hit",
       "+test=evict",
       "+test=snoop_race +next=snoop_hold",
-      "+test=snoop_hit",
       "+test=car",
       "+test=teardown",
       "+test=reset_core",

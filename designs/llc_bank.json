@@ -55,10 +55,9 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=same_line",
+      "+test=same_line +next=snoop_hit",
       "+test=evict",
       "+test=snoop_race +next=snoop_hold",
-      "+test=snoop_hit",
       "+test=car",
       "+test=teardown",
       "+test=reset_core",
