@@ -259,3 +259,14 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 029-llc_slice,route (first pass),,,,,1786782,,
 029-llc_slice-flat,flat timing,-0.330,-140.366,-0.032,,,,
 029-llc_slice,sign-off,-0.817,-1669.0,-0.1749,,,18123.0,
+030-llc_bank,synthesis,,,,,,,22386
+030-llc_bank-grt,global route,0.023,0.000,0.0062,,,5243.5,38443
+030-llc_bank,route,0.012,0.000,0.0026,,0,5275.9,39009
+030-llc_bank,sign-off,0.019,0.000,0.0032,,,5276.4,
+030-llc_slice,synthesis,,,,,,7661.1,45545
+030-llc_slice,placement,-0.0069,-0.030,,,,,
+030-llc_slice-cts,clock tree,-0.098,-17.789,0.0206,,,14719.4,100550
+030-llc_slice-grt,global route,-1.000,-1604.522,-0.3979,607671,,18303.2,117497
+030-llc_slice,route (first pass),,,,,1865436,,
+030-llc_slice-flat,flat timing,-0.462,-112.212,-0.0814,,,,
+030-llc_slice,sign-off,-0.775,-800.2,-0.1513,,,18303.0,
