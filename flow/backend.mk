@@ -156,8 +156,6 @@ doc/img/llc_bank_routed.png: $(BANK_FINAL)/llc_bank.def
 	QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit -no_init flow/common/save_image.tcl
 	magick $(BANK_FINAL)/llc_bank_image.png -resize $(IMAGE_SIZE) -colors 32 PNG8:$@
 
-.PHONY: image-llc_bank-routed signoff-llc_bank
+.PHONY: image-llc_bank-routed
 image-llc_bank-routed: doc/img/llc_bank_routed.png
 
-signoff-llc_bank: $(BANK_FINAL)/llc_bank.gds $(BANK_VIEWS)/llc_bank.lef
-	$(SIGNOFF) run signoff/llc_bank.toml --out $(BUILD)/signoff/llc_bank -j $(THREADS)

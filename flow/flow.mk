@@ -32,7 +32,7 @@ $(1)_SCRIPTS := flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) \
 # The stock flow's stages of one call run in order, even under make -j.
 $(1)_ORFS     = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$($(1)_WORK) \
-                SDC_FILE=$$(abspath $$($(1)_SDC)) NUM_CORES=$$(THREADS) $$(PNR_VARS) $$($(1)_EXTRA)
+                SDC_FILE=$$(abspath $$($(1)_SDC)) NUM_CORES=$$(LAYOUT_THREADS) $$(PNR_VARS) $$($(1)_EXTRA)
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_INPUTS) $$(STAMPS)/scripts-$(1)
 	mkdir -p $$($(1)_RESULTS)

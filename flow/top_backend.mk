@@ -52,9 +52,17 @@ $(llc_slice_RESULTS)/3_3_place_gp.odb: flow/llc_slice/scan_stitch.tcl
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
+# The route pass (TOP_ROUTE_PASS, see flow/llc_slice/backend.mk) sets the
+# tree's bank-pin limit and the routers' settings, so it is an input of the
+# tree and of every stage after it: a change of pass redoes them.
+$(STAMPS)/llc_slice-route-pass: FORCE
+	@mkdir -p $(@D)
+	@echo "TOP_ROUTE_PASS=$(TOP_ROUTE_PASS)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
 $(llc_slice_RESULTS)/4_cts.odb: $(llc_slice_RESULTS)/3_place.odb flow/llc_slice/backend.mk \
                                 flow/common/cts_bank_sinks.tcl flow/common/cts_top_repair.tcl \
-                                flow/common/dont_use.tcl
+                                flow/common/dont_use.tcl $(STAMPS)/llc_slice-route-pass
 	@test -s $(TOP_BANK_VIEWS)/llc_bank_slow.lib || { echo "no bank views in $(TOP_BANK_VIEWS)"; exit 1; }
 	$(TOP_ORFS) do-4_1_cts do-4_cts
 	$(call top_stage_report,4_cts,4_cts.odb,4_cts.sdc,placement)

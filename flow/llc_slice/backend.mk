@@ -58,8 +58,9 @@ export SKIP_REPORT_METRICS     = 1
 export MIN_CLK_ROUTING_LAYER = M4
 
 # TOP_ROUTE_PASS=first takes a layout whose global route overflows on to
-# the end of the flow, for a first sign-off run: the global route keeps
-# its overflow and is repaired on its own parasitics, and the detailed
+# the end of the flow, for a first sign-off run (make signoff lays the top
+# out so while it does not route): the global route keeps its overflow
+# and is repaired on its own parasitics, and the detailed
 # router goes on until it stops for want of progress, with whatever faults
 # are left, open nets among them (first_pass_route.tcl routes in place of
 # the stage's own step, which stops on an open net). The tree's bank pins
