@@ -8,4 +8,4 @@ PNR_EXE ?= /usr/local/bin/laypnr
 PNR_VARS := OPENROAD_EXE=$(PNR_EXE) NET_LAYERS_TCL=$(abspath tools/hooks/net_layers.tcl)
 
 # A script of our own in the same tool, outside the stock flow
-PNR_RUN := $(PNR_EXE) -exit -no_init -threads $(THREADS)
+PNR_RUN := $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS)

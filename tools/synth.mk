@@ -6,7 +6,7 @@ GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 
 # gatesyn takes at most 8 threads here, eqcheck 4
-SYNTH_THREADS := $(shell t=$(THREADS); echo $$(( t < 8 ? t : 8 )))
+SYNTH_THREADS := $(shell t=$(LAYOUT_THREADS); echo $$(( t < 8 ? t : 8 )))
 EQ_THREADS    := $(shell t=$(THREADS); echo $$(( t < 4 ? t : 4 )))
 
 # Threshold flavours, the first one gives the flops
