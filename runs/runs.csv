@@ -270,3 +270,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 030-llc_slice,route (first pass),,,,,1865436,,
 030-llc_slice-flat,flat timing,-0.462,-112.212,-0.0814,,,,
 030-llc_slice,sign-off,-0.775,-800.2,-0.1513,,,18303.0,
+031-llc_bank,sign-off,0.019,,0.0032,,,5276.4,
+031-llc_slice-grt,global route,-1.000,-1604.522,-0.3979,607671,,18303.2,117497
+031-llc_slice,route (first pass),,,,,1865436,,
+031-llc_slice,sign-off,-0.775,,-0.1513,,,18303.4,
