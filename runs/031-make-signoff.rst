@@ -6,29 +6,22 @@
 Run 031: ``make signoff`` from a clean checkout, every part to its end
 =====================================================================
 
-1. Cause
-========
+1. Purpose
+==========
 
-``make signoff`` on a clean checkout of commit 6bd846e stopped with exit
-status 2 at the top's global route, which ends in error on congestion
-while the top does not route (review row F2). Only a first pass
-(``TOP_ROUTE_PASS=first``) carried the top on, and that had to be asked
-for by hand, so the whole sign-off gave no run of the command on
-``llc_slice``, whose figures ``runs/signoff.csv`` holds. The target also
-stopped at the first part or own check that failed: the top's long-net
-check ended its own checks before flat timing. The layout's thread count
-followed ``THREADS`` (default 4), while the routed layouts of the run
-records were made on 8 threads.
+The run takes the whole sign-off, ``make signoff``, from a clean checkout
+to its summary, as a user of the repository would, and compares its
+figures with the run records.
 
-2. Fix
-======
+2. What the target does
+=======================
 
-Commits 59c8eac, ada899f and 15ddc6b:
+Commits 59c8eac, ada899f and 15ddc6b set it up as follows.
 
-* ``make signoff`` lays the top out as a first pass while it does not
-  route (``TOP_SIGNOFF_PASS``, default ``first``; empty takes the flow's
-  own route, which still stops at the global route). The global route's
-  overflow is itself a miss, under the routing row of ``signoff/pending``.
+* The top is laid out as a first pass while it does not route
+  (``TOP_SIGNOFF_PASS``, default ``first``; empty takes the flow's own
+  route, which stops at the global route). The global route's overflow
+  is itself a miss, under the routing row of ``signoff/pending``.
 * The route pass is stamped by content and is an input of the top's tree
   and of every stage after it, so a change of pass redoes them and never
   takes the other pass's layout.
@@ -43,16 +36,20 @@ Commits 59c8eac, ada899f and 15ddc6b:
   ``make signoff-summary-test``, part of ``make ci``, saw it refuse a part
   without a verdict and a failed part.
 * Synthesis, placement, routing and the project's own layout scripts take
-  ``LAYOUT_THREADS`` (default 8) instead of ``THREADS``.
+  ``LAYOUT_THREADS`` (default 8, the count of the routed layouts in the
+  run records); ``THREADS`` sets the simulator's threads and the
+  command's jobs.
 
 3. Run
 ======
 
 A clean clone of commit ada899f, ``make signoff THREADS=14`` (the
 command's jobs and the simulator's threads; the layout on 8 threads), in
-2 h 21 min (17:26 to 19:47 by the machine's clock; 7.5 cores busy on average, 18.4 GB at most), with nothing else running. The clone had no locked files beside
-it, so the command's lock check had nothing to compare there (N/A); the
-lock was compared on its own in the working copy (section 5).
+2 h 21 min (17:26 to 19:47 by the machine's clock; 7.5 cores busy on
+average, 18.4 GB at most), with nothing else running. The clone had no
+locked files beside it, so the command's lock check had nothing to
+compare there (N/A); the lock was compared on its own in the working copy
+(section 4).
 
 The layouts repeated run 030's to the figure: the bank's synthesis 22,386
 cells and its ECO stage from setup +33.1 ps, hold +13.9 ps (slow) and hold
